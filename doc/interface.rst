@@ -149,7 +149,7 @@ Per pair the block keeps the acknowledged PSN ``ack`` with a valid bit, the retr
 Events on a READY pair:
 
 - ``ACK``: if ``ack`` is not valid, or ``psn`` is after ``ack``, then ``ack`` becomes ``psn`` (valid) and the retry count becomes 0. Otherwise nothing changes.
-- ``NAK``: ``ack`` becomes ``psn - 1`` (valid), the pair goes to ERROR with cause REMOTE_NAK, and the error record gets ``synd``, ``psn`` and the retry count.
+- ``NAK``: if ``ack`` is not valid, or ``psn - 1`` is after ``ack``, then ``ack`` becomes ``psn - 1`` (valid). Otherwise ``ack`` stays, so a record once at or below ``ack`` always completes with SUCCESS. The pair goes to ERROR with cause REMOTE_NAK, and the error record gets ``synd``, ``psn`` and the retry count.
 - ``RETRY``: the retry count rises by one. If it is now above the retry limit that the event carries, the pair goes to ERROR with cause RETRY_EXCEEDED, and the error record gets syndrome 0, the event's ``psn`` and the new count.
 - ``CFG_FORCE_ERROR``: the pair goes to ERROR with cause forced, and the error record gets syndrome 0, PSN ``ack + 1`` (0 if ``ack`` is not valid) and the retry count.
 - ``CFG_READ_ERROR``: the record is read after every earlier event of the pair has taken effect.
