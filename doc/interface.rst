@@ -183,7 +183,7 @@ Examples (retry limit 7 unless stated):
 Responses
 ---------
 
-``CFG_READ_ERROR`` travels through the pair's slice behind the pair's earlier events and returns on lane 0 as a kind 1 word. ``CFG_READ_COUNTERS`` is answered by the top directly as a kind 2 word. Responses share lane 0 with slice 0's completions. The order between responses and completions on lane 0 is free. Two ``CFG_READ_ERROR`` responses keep their order when they name pairs of one slice. Otherwise the order of responses is free.
+``CFG_READ_ERROR`` travels through the pair's slice behind the pair's earlier events and returns on lane 0 as a kind 1 word. ``CFG_READ_COUNTERS`` is answered by the top directly as a kind 2 word, with the counters as they stand when it is decoded, so drops of events still queued in a slice may be missing from it. Responses share lane 0 with slice 0's completions. The order between responses and completions on lane 0 is free. Two ``CFG_READ_ERROR`` responses keep their order when they name pairs of one slice. Otherwise the order of responses is free.
 
 Throughput and latency
 ----------------------
@@ -196,7 +196,7 @@ Throughput and latency
 Resets
 ------
 
-Both reset pins are asynchronous and active low. Each enters a two-flop synchronizer in each clock domain it resets, so a reset takes effect at the second edge of that clock after the pin falls and ends at the second edge after it rises. Both clocks must run during a reset. Each reset must be held low for at least 8 ``core_clk`` cycles and 6 ``db_clk`` cycles (9.6 ns).
+Both reset pins are asynchronous and active low. Each enters a two-flop synchronizer in each clock domain it resets. The synchronizer output falls at the second edge of that clock after the pin falls, and the registers behind it are reset at the third edge, from which ``evt_ready`` is low. Transfers at the pins between the fall of the pin and that third edge may be lost, and ``db_credit`` pulses up to the third ``db_clk`` edge after ``db_rst_n`` falls must be ignored by the host. The reset ends in the same way, two edges after the pin rises. Both clocks must run during a reset. Each reset must be held low for at least 8 ``core_clk`` cycles and 6 ``db_clk`` cycles (9.6 ns).
 
 ============  ============================================================================================================================
 reset         effect
