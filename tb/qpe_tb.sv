@@ -1,0 +1,1452 @@
+`timescale 1ns / 1ps
+
+module qpe_tb;
+  import qpe_tb_pkg::*;
+
+  localparam real DRIVE_DELAY = 0.1;
+  localparam real DB_PERIOD = 1.6;
+
+  // CLOCKS AND RESETS
+  real  core_period = 1.1976;
+  logic core_clk = 1'b0;
+  logic db_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic db_rst_n = 1'b0;
+
+  // PORTS
+  logic         evt_valid = 1'b0;
+  logic [63:0]  evt_data = 64'd0;
+  logic         evt_ready;
+  logic         db_valid = 1'b0;
+  logic [127:0] db_data = 128'd0;
+  logic         db_credit;
+  logic [3:0]   cpl_valid;
+  logic [3:0][127:0] cpl_data;
+  logic [3:0]   cpl_credit;
+  logic         scan_en = 1'b0;
+  logic [17:0]  scan_in = 18'd0;
+  logic [17:0]  scan_out;
+
+  qpe_top dut (
+    .core_clk    (core_clk),
+    .db_clk      (db_clk),
+    .core_rst_n  (core_rst_n),
+    .db_rst_n    (db_rst_n),
+    .evt_valid   (evt_valid),
+    .evt_data    (evt_data),
+    .evt_ready   (evt_ready),
+    .db_valid    (db_valid),
+    .db_data     (db_data),
+    .db_credit   (db_credit),
+    .cpl0_valid  (cpl_valid[0]),
+    .cpl0_data   (cpl_data[0]),
+    .cpl0_credit (cpl_credit[0]),
+    .cpl1_valid  (cpl_valid[1]),
+    .cpl1_data   (cpl_data[1]),
+    .cpl1_credit (cpl_credit[1]),
+    .cpl2_valid  (cpl_valid[2]),
+    .cpl2_data   (cpl_data[2]),
+    .cpl2_credit (cpl_credit[2]),
+    .cpl3_valid  (cpl_valid[3]),
+    .cpl3_data   (cpl_data[3]),
+    .cpl3_credit (cpl_credit[3]),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  qpe_tb_scoreboard u_scoreboard (
+    .core_clk   (core_clk),
+    .db_clk     (db_clk),
+    .core_rst_n (core_rst_n),
+    .db_rst_n   (db_rst_n),
+    .evt_valid  (evt_valid),
+    .evt_data   (evt_data),
+    .evt_ready  (evt_ready),
+    .db_valid   (db_valid),
+    .db_data    (db_data),
+    .db_credit  (db_credit),
+    .cpl_valid  (cpl_valid),
+    .cpl_data   (cpl_data),
+    .cpl_credit (cpl_credit)
+  );
+
+  qpe_tb_writer u_writer (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .cpl_valid  (cpl_valid),
+    .cpl_credit (cpl_credit)
+  );
+
+  string test_name = "workload";
+  int    seed = 1;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(real'($urandom_range(1, 1599)) / 1000.0);
+    forever #(DB_PERIOD / 2.0) db_clk = ~db_clk;
+  end
+
+  // WATCHDOG
+  initial begin
+    real limit_ns;
+    limit_ns = 400000.0;
+    void'($value$plusargs("watchdog_ns=%f", limit_ns));
+    #(limit_ns);
+    $display("BENCH FAIL: watchdog, test %s still running at %0.0f ns", test_name, $realtime);
+    $finish;
+  end
+
+  // EVENT DRIVER
+  // An entry with bit 64 set is an idle cycle, so a case can set the exact gap between two events.
+  logic [64:0] evt_queue [$];
+  logic [63:0] watched_event = 64'd0;
+  bit          watching_event = 0;
+  longint      watched_edge = 0;
+
+  initial begin
+    forever begin
+      bit seen;
+      @(posedge core_clk);
+      seen = 0;
+      if (evt_valid && evt_ready) begin
+        int index;
+        index = -1;
+        foreach (evt_queue[position]) if (index < 0 && evt_queue[position] == {1'b0, evt_data}) index = position;
+        if (index >= 0) evt_queue.delete(index);
+        seen = watching_event && evt_data == watched_event;
+      end
+      #(DRIVE_DELAY);
+      if (seen) begin
+        watching_event = 0;
+        watched_edge = u_scoreboard.core_edge;
+      end
+      if (evt_queue.size() > 0 && evt_queue[0][64]) begin
+        void'(evt_queue.pop_front());
+        evt_valid = 1'b0;
+        evt_data = {$urandom, $urandom};
+      end else if (evt_queue.size() > 0) begin
+        evt_valid = 1'b1;
+        evt_data = evt_queue[0][63:0];
+      end else begin
+        evt_valid = 1'b0;
+        evt_data = {$urandom, $urandom};
+      end
+    end
+  end
+
+  // POST DRIVER
+  logic [127:0] post_queue [$];
+  bit           post_pause = 0;
+  bit           post_wanted = 0;
+  longint       post_offers = 0;
+  longint       posts_sent = 0;
+
+  initial begin
+    forever begin
+      @(posedge db_clk);
+      if (post_wanted) post_offers++;
+      if (db_valid) begin
+        int index;
+        index = -1;
+        foreach (post_queue[position]) if (index < 0 && post_queue[position] == db_data) index = position;
+        if (index >= 0) post_queue.delete(index);
+        posts_sent++;
+      end
+      #(DRIVE_DELAY);
+      post_wanted = db_rst_n && !post_pause && post_queue.size() > 0;
+      if (post_wanted && u_scoreboard.db_credits > 0) begin
+        db_valid = 1'b1;
+        db_data = post_queue[0];
+      end else begin
+        db_valid = 1'b0;
+        db_data = {$urandom, $urandom, $urandom, $urandom};
+      end
+    end
+  end
+
+  // EVENT AND POST WORDS
+  longint wr_serial = 0;
+  logic [15:0] wr_tag = 16'd0;
+
+  function automatic logic [63:0] next_wr_id();
+    wr_serial++;
+    return {wr_tag, 48'(wr_serial)};
+  endfunction
+
+  function automatic logic [127:0] post_of(logic [10:0] pair, logic [23:0] psn);
+    return post_word(next_wr_id(), pair, psn, 8'($urandom));
+  endfunction
+
+  function automatic logic [63:0] ack_of(logic [10:0] pair, logic [23:0] psn);
+    return event_word(EVT_ACK, pair, psn, 8'($urandom), 3'($urandom));
+  endfunction
+
+  function automatic logic [63:0] nak_of(logic [10:0] pair, logic [23:0] psn, logic [7:0] synd);
+    return event_word(EVT_NAK, pair, psn, synd, 3'($urandom));
+  endfunction
+
+  function automatic logic [63:0] retry_of(logic [10:0] pair, logic [23:0] psn);
+    return event_word(EVT_RETRY, pair, psn, 8'($urandom), 3'($urandom));
+  endfunction
+
+  function automatic logic [63:0] limit_of(logic [2:0] limit);
+    return event_word(EVT_RETRY_LIMIT, 11'($urandom), 24'($urandom), 8'($urandom), limit);
+  endfunction
+
+  function automatic logic [63:0] force_of(logic [10:0] pair);
+    return event_word(EVT_FORCE_ERROR, pair, 24'($urandom), 8'($urandom), 3'($urandom));
+  endfunction
+
+  function automatic logic [63:0] read_error_of(logic [10:0] pair);
+    return event_word(EVT_READ_ERROR, pair, 24'($urandom), 8'($urandom), 3'($urandom));
+  endfunction
+
+  function automatic logic [63:0] read_counters_of();
+    return event_word(EVT_READ_COUNTERS, 11'($urandom), 24'($urandom), 8'($urandom), 3'($urandom));
+  endfunction
+
+  task automatic idle_cycles(int count);
+    repeat (count) evt_queue.push_back({1'b1, 64'd0});
+  endtask
+
+  // PAIRS FOR DIRECTED CASES
+  // Directed cases take local pairs from 0 upwards, background traffic uses 256 to 511 unless told otherwise.
+  int next_local [4] = '{0, 0, 0, 0};
+
+  function automatic logic [10:0] new_pair(int slice);
+    logic [10:0] pair;
+    pair = {9'(next_local[slice]), 2'(slice)};
+    next_local[slice]++;
+    u_scoreboard.status_trace[pair] = "";
+    return pair;
+  endfunction
+
+  // BACKGROUND TRAFFIC
+  bit          traffic_events = 0;
+  bit          traffic_posts = 0;
+  logic [3:0]  traffic_slices = 4'hf;
+  int          traffic_low = 256;
+  int          traffic_high = 511;
+  int          traffic_fixed [$];
+  int          nak_rate = 2;           // per mille of events
+  int          force_rate = 1;
+  int          retry_rate = 30;
+  int          read_rate = 5;
+  int          limit_rate = 2;
+  int          slice_record_limit = 800;
+  logic [23:0] traffic_psn [PAIRS];
+  logic [23:0] traffic_acked [PAIRS];
+
+  initial begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      traffic_psn[pair] = 24'($urandom);
+      traffic_acked[pair] = traffic_psn[pair];
+    end
+  end
+
+  function automatic logic [10:0] traffic_pair();
+    int slice;
+    if (traffic_fixed.size() > 0) return 11'(traffic_fixed[$urandom_range(0, traffic_fixed.size() - 1)]);
+    do slice = $urandom_range(0, 3); while (!traffic_slices[slice]);
+    return {9'($urandom_range(traffic_low, traffic_high)), 2'(slice)};
+  endfunction
+
+  function automatic logic [63:0] traffic_event();
+    logic [10:0] pair;
+    logic [23:0] span;
+    int          roll;
+
+    pair = traffic_pair();
+    span = traffic_psn[pair] - traffic_acked[pair];
+    roll = $urandom_range(0, 999);
+    if (roll < nak_rate) begin
+      traffic_acked[pair] = traffic_psn[pair];
+      return nak_of(pair, traffic_psn[pair] - span + 24'($urandom_range(1, int'(span) + 1)), 8'($urandom));
+    end
+    roll -= nak_rate;
+    if (roll < force_rate) return force_of(pair);
+    roll -= force_rate;
+    if (roll < retry_rate) return retry_of(pair, traffic_acked[pair] + 24'd1);
+    roll -= retry_rate;
+    if (roll < read_rate) return read_error_of(pair);
+    roll -= read_rate;
+    if (roll < limit_rate) return limit_of(3'($urandom_range(3, 7)));
+    traffic_acked[pair] = traffic_psn[pair];
+    return ack_of(pair, traffic_psn[pair]);
+  endfunction
+
+  function automatic logic [127:0] traffic_post();
+    logic [10:0] pair;
+    pair = traffic_pair();
+    for (int attempt = 0; attempt < 8 && u_scoreboard.slice_records(int'(pair[1:0])) > slice_record_limit; attempt++)
+      pair = traffic_pair();
+    traffic_psn[pair] = traffic_psn[pair] + 24'($urandom_range(1, 4));
+    return post_of(pair, traffic_psn[pair]);
+  endfunction
+
+  always @(posedge core_clk) begin
+    #(DRIVE_DELAY / 2.0);
+    while (traffic_events && evt_queue.size() < 4) evt_queue.push_back(traffic_event());
+  end
+
+  always @(posedge db_clk) begin
+    #(DRIVE_DELAY / 2.0);
+    while (traffic_posts && post_queue.size() < 4) post_queue.push_back(traffic_post());
+  end
+
+  task automatic traffic(bit on);
+    traffic_events = on;
+    traffic_posts = on;
+  endtask
+
+  // WAITS
+  task automatic fail(string text);
+    u_scoreboard.fail(text);
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+    #(2.0 * DRIVE_DELAY);
+  endtask
+
+  task automatic db_cycles(int count);
+    repeat (count) @(posedge db_clk);
+    #(2.0 * DRIVE_DELAY);
+  endtask
+
+  task automatic wait_events_accepted();
+    int waited;
+    waited = 0;
+    while (evt_queue.size() > 0) begin
+      core_cycles(1);
+      waited++;
+      if (waited == 20000) begin
+        fail($sformatf("%0d events still waiting for evt_ready after 20000 cycles", evt_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic send_timed(logic [63:0] word, output longint accepted_edge);
+    watched_event = word;
+    watching_event = 1;
+    evt_queue.push_back(word);
+    while (watching_event) core_cycles(1);
+    accepted_edge = watched_edge;
+  endtask
+
+  task automatic wait_posts_landed();
+    int waited;
+    waited = 0;
+    while (post_queue.size() > 0 || u_scoreboard.db_credits < FIFO_ENTRIES) begin
+      db_cycles(1);
+      waited++;
+      if (waited == 20000) begin
+        fail($sformatf("posts do not drain: %0d queued, the host holds %0d credits", post_queue.size(),
+                       u_scoreboard.db_credits));
+        return;
+      end
+    end
+    core_cycles(48);
+  endtask
+
+  function automatic int queued_posts(logic [10:0] pair);
+    int count;
+    count = 0;
+    foreach (post_queue[index]) if (post_queue[index][74:64] == pair) count++;
+    return count;
+  endfunction
+
+  task automatic wait_pair_done(logic [10:0] pair, int limit = 5000);
+    int waited;
+    waited = 0;
+    while (queued_posts(pair) > 0 || u_scoreboard.outstanding(pair) > 0) begin
+      core_cycles(1);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("pair %0d: %0d records still open after %0d cycles", pair, u_scoreboard.outstanding(pair), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_drained(int limit = 30000);
+    int waited;
+    waited = 0;
+    while (u_scoreboard.open_work() > 0) begin
+      core_cycles(16);
+      waited += 16;
+      if (waited >= limit) begin
+        fail($sformatf("%0d records or responses still open after %0d cycles", u_scoreboard.open_work(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_clear_done();
+    int waited;
+    waited = 0;
+    while (u_scoreboard.core_clearing || !u_scoreboard.core_watching) begin
+      core_cycles(1);
+      waited++;
+      if (waited == ERROR_CLEAR_CYCLES + 400) begin
+        fail("evt_ready does not rise after the core reset");
+        return;
+      end
+    end
+  endtask
+
+  // Wait for the quiet that makes the drop counters exact, then read them.
+  task automatic read_counters();
+    wait_events_accepted();
+    core_cycles(64);
+    evt_queue.push_back(read_counters_of());
+    wait_events_accepted();
+  endtask
+
+  // DIRECTED CHECKS
+  function automatic string letters(string pattern, int count);
+    string text;
+    text = "";
+    repeat (count) text = {text, pattern};
+    return text;
+  endfunction
+
+  task automatic wait_statuses(logic [10:0] pair, int count, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (u_scoreboard.status_trace[pair].len() < count && waited < limit) begin
+      core_cycles(1);
+      waited++;
+    end
+  endtask
+
+  task automatic expect_statuses(logic [10:0] pair, string expected, string what);
+    if (u_scoreboard.status_trace[pair] != expected)
+      fail($sformatf("%s: pair %0d completed with statuses %s, expected %s", what, pair,
+                     u_scoreboard.status_trace[pair], expected));
+  endtask
+
+  // The expected record is compared with the model here, and the read compares the block with the model.
+  task automatic expect_record(logic [10:0] pair, bit valid, logic [1:0] cause, logic [3:0] retries,
+                               logic [7:0] synd, logic [23:0] psn, string what);
+    logic [38:0] expected;
+    wait_events_accepted();
+    expected = {valid, cause, retries, synd, psn};
+    if (u_scoreboard.error_record[pair] != expected)
+      fail($sformatf("%s: pair %0d error record is %h in the model, expected %h", what, pair,
+                     u_scoreboard.error_record[pair], expected));
+    evt_queue.push_back(read_error_of(pair));
+  endtask
+
+  task automatic post_list(logic [10:0] pair, logic [23:0] first, int count, int step = 1);
+    for (int index = 0; index < count; index++) post_queue.push_back(post_of(pair, first + 24'(index * step)));
+  endtask
+
+  // RESETS
+  function automatic real reset_length();
+    real core_length;
+    real db_length;
+    core_length = 8.0 * core_period;
+    db_length = 6.0 * DB_PERIOD;
+    return (core_length > db_length ? core_length : db_length) + 0.01;
+  endfunction
+
+  task automatic apply_resets(bit core, bit db);
+    if (core) core_rst_n = 1'b0;
+    if (db) db_rst_n = 1'b0;
+    #(reset_length());
+    if (core) core_rst_n = 1'b1;
+    if (db) db_rst_n = 1'b1;
+  endtask
+
+  task automatic power_up();
+    wr_tag = 16'($urandom);
+    #(reset_length());
+    core_rst_n = 1'b1;
+    db_rst_n = 1'b1;
+    wait_clear_done();
+  endtask
+
+  // Called as the reset pins rise. The event is offered from the first cycle and the post goes out with the first
+  // credit, and both must be handled.
+  task automatic first_after_reset(bit core, output logic [10:0] pair);
+    logic [23:0] psn;
+    pair = new_pair($urandom_range(0, 3));
+    psn = 24'($urandom);
+    if (core) evt_queue.delete();
+    evt_queue.push_front(ack_of(pair, psn));
+    post_queue.push_front(post_of(pair, psn));
+  endtask
+
+  // Send the queued posts and this one, and return just after the doorbell edge that writes this one.
+  task automatic post_now(logic [10:0] pair, logic [23:0] psn);
+    longint target;
+    post_pause = 1;
+    target = u_scoreboard.posts_accepted + post_queue.size() + 1;
+    post_queue.push_back(post_of(pair, psn));
+    post_pause = 0;
+    do begin
+      @(posedge db_clk);
+      #(DRIVE_DELAY / 2.0);
+    end while (u_scoreboard.posts_accepted < target);
+    post_pause = 1;
+  endtask
+
+  // END OF A RUN
+  task automatic close_pairs();
+    traffic(0);
+    post_pause = 0;
+    wait_events_accepted();
+    wait_posts_landed();
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (u_scoreboard.outstanding(pair) > 0 && !u_scoreboard.pair_error[pair])
+        evt_queue.push_back(ack_of(11'(pair), u_scoreboard.last_psn(pair)));
+    end
+    wait_events_accepted();
+    core_cycles(400);
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (u_scoreboard.outstanding(pair) > 0 && !u_scoreboard.pair_error[pair]) evt_queue.push_back(force_of(11'(pair)));
+    end
+    wait_events_accepted();
+    wait_drained();
+    core_cycles(300);
+  endtask
+
+  task automatic finish_run();
+    close_pairs();
+    u_scoreboard.final_check();
+    $display("events %0d, posts %0d, completions %0d, responses %0d, core resets %0d, doorbell resets %0d",
+             u_scoreboard.events_accepted, u_scoreboard.posts_accepted, u_scoreboard.completions,
+             u_scoreboard.responses, u_scoreboard.core_resets, u_scoreboard.db_resets);
+    if (u_scoreboard.fail_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in test %s", u_scoreboard.fail_count, test_name);
+    $finish;
+  endtask
+
+  // RATES
+  longint mark_offers;
+  longint mark_accepted;
+  longint mark_post_offers;
+  longint mark_posts;
+
+  task automatic mark_rates();
+    mark_offers = u_scoreboard.event_offers;
+    mark_accepted = u_scoreboard.events_accepted;
+    mark_post_offers = post_offers;
+    mark_posts = posts_sent;
+  endtask
+
+  function automatic real event_rate();
+    return real'(u_scoreboard.events_accepted - mark_accepted) / real'(u_scoreboard.event_offers - mark_offers);
+  endfunction
+
+  function automatic real post_rate();
+    return real'(posts_sent - mark_posts) / real'(post_offers - mark_post_offers);
+  endfunction
+
+  task automatic quiet_traffic();
+    nak_rate = 0;
+    force_rate = 0;
+    retry_rate = 0;
+    read_rate = 0;
+    limit_rate = 0;
+  endtask
+
+  // WORKLOAD
+  task automatic run_workload();
+    real from_ns;
+    traffic(1);
+    traffic_low = 0;
+    core_cycles(1000);
+    mark_rates();
+    from_ns = $realtime;
+    core_cycles(12000);
+    $display("FIGURE event_rate %0.4f", event_rate());
+    $display("FIGURE post_rate %0.4f", post_rate());
+    $display("FIGURE power_from_ns %0.1f", from_ns);
+    $display("FIGURE power_to_ns %0.1f", $realtime);
+  endtask
+
+  task automatic run_rates();
+    logic [10:0] pair;
+
+    quiet_traffic();
+    pair = new_pair(1);
+    traffic_fixed = '{int'(pair)};
+    traffic(1);
+    core_cycles(200);
+    mark_rates();
+    core_cycles(2000);
+    $display("FIGURE event_rate_one_pair %0.4f", event_rate());
+    $display("FIGURE post_rate_one_pair %0.4f", post_rate());
+    close_pairs();
+
+    // pairs p and p+8 share slice and context bank
+    pair = {9'd40, 2'd2};
+    traffic_fixed = '{int'(pair), int'(pair) + 8};
+    traffic(1);
+    core_cycles(200);
+    mark_rates();
+    core_cycles(2000);
+    $display("FIGURE event_rate_two_pairs_one_bank %0.4f", event_rate());
+    $display("FIGURE post_rate_two_pairs_one_bank %0.4f", post_rate());
+    close_pairs();
+
+    // events to 64 pairs of one bank, which miss the context cache
+    traffic_fixed.delete();
+    for (int local_pair = 300; local_pair < 428; local_pair += 2) traffic_fixed.push_back(local_pair * 4 + 3);
+    traffic_events = 1;
+    core_cycles(200);
+    mark_rates();
+    core_cycles(2000);
+    $display("FIGURE event_rate_one_bank_misses %0.4f", event_rate());
+    traffic_fixed.delete();
+  endtask
+
+  task automatic run_latency();
+    logic [10:0] pair;
+    logic [23:0] psn;
+    longint      accepted_edge;
+    longint      latency;
+    longint      worst;
+
+    worst = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      pair = new_pair(slice);
+      psn = 24'($urandom);
+      for (int round = 0; round < 2; round++) begin
+        post_queue.push_back(post_of(pair, psn + 24'(round)));
+        wait_posts_landed();
+        core_cycles(64);
+        send_timed(ack_of(pair, psn + 24'(round)), accepted_edge);
+        wait_pair_done(pair, 200);
+        latency = u_scoreboard.pair_last_edge[pair] - accepted_edge;
+        $display("pair %0d round %0d: ACK accepted at edge %0d, completion at edge %0d, %0d cycles", pair, round,
+                 accepted_edge, u_scoreboard.pair_last_edge[pair], latency);
+        if (latency > worst) worst = latency;
+      end
+    end
+    $display("FIGURE ack_latency_cycles %0d", worst);
+  endtask
+
+  // FLUSH
+  task automatic run_flush();
+    logic [10:0] pair;
+    logic [10:0] short_pairs [$];
+    logic [23:0] psn;
+    longint      nak_edge;
+    longint      last_edge;
+
+    // one pair holding the whole pool of slice 1
+    quiet_traffic();
+    nak_rate = 2;
+    pair = new_pair(1);
+    psn = 24'($urandom);
+    post_list(pair, psn, RECORDS);
+    wait_posts_landed();
+    traffic_slices = 4'b1001;
+    traffic(1);
+    core_cycles(200);
+    send_timed(nak_of(pair, psn, 8'h5c), nak_edge);
+    wait_pair_done(pair, 4000);
+    $display("FIGURE flush_cycles %0d", u_scoreboard.pair_last_edge[pair] - nak_edge);
+    expect_statuses(pair, {"N", letters("F", RECORDS - 1)}, "full pool flush");
+    close_pairs();
+
+    // 512 pairs of slice 2 with two records each
+    for (int index = 0; index < 512; index++) begin
+      short_pairs.push_back(new_pair(2));
+      post_list(short_pairs[index], psn + 24'(index * 4), 2, 2);
+    end
+    wait_posts_landed();
+    traffic_slices = 4'b1011;
+    traffic_posts = 1;
+    core_cycles(100);
+    watched_event = nak_of(short_pairs[0], psn, 8'h11);
+    watching_event = 1;
+    evt_queue.push_back(watched_event);
+    for (int index = 1; index < 512; index++) evt_queue.push_back(nak_of(short_pairs[index], psn + 24'(index * 4), 8'h11));
+    while (watching_event) core_cycles(1);
+    nak_edge = watched_edge;
+    wait_events_accepted();
+    last_edge = 0;
+    foreach (short_pairs[index]) begin
+      wait_pair_done(short_pairs[index], 4000);
+      if (u_scoreboard.pair_last_edge[short_pairs[index]] > last_edge) last_edge = u_scoreboard.pair_last_edge[short_pairs[index]];
+      expect_statuses(short_pairs[index], "NF", "short list flush");
+    end
+    $display("FIGURE flush_cycles_short_lists %0d", last_edge - nak_edge);
+    if (last_edge - nak_edge > 1040)
+      fail($sformatf("512 short lists take %0d cycles to flush, over the 1040 of the specification", last_edge - nak_edge));
+    traffic_slices = 4'hf;
+  endtask
+
+  // RACES ON ORDER AND STATUS
+  task automatic race_post_nak();
+    logic [10:0] filler;
+    logic [10:0] pair;
+    logic [10:0] other;
+    logic [23:0] psn;
+
+    filler = new_pair(1);
+    other = new_pair(1);
+    psn = 24'($urandom);
+    post_list(filler, psn, 1000);
+    wait_posts_landed();
+
+    for (int offset = 0; offset < 16; offset++) begin
+      pair = new_pair(1);
+      post_queue.push_back(post_of(pair, psn + 24'd10));
+      wait_posts_landed();
+      post_now(pair, psn + 24'd20);
+      post_queue.push_back(post_of(other, psn + 24'(offset)));
+      post_pause = 0;
+      core_cycles(offset);
+      evt_queue.push_back(nak_of(pair, (offset % 2 == 0) ? psn + 24'd10 : psn + 24'd15, 8'(offset)));
+      wait_pair_done(pair);
+      expect_statuses(pair, (offset % 2 == 0) ? "NF" : "SN", "post racing a NAK");
+    end
+    evt_queue.push_back(ack_of(filler, psn + 24'd999));
+    evt_queue.push_back(ack_of(other, psn + 24'd15));
+    wait_pair_done(filler);
+    wait_pair_done(other);
+  endtask
+
+  task automatic race_flush_with_posts();
+    logic [10:0] pair;
+    logic [23:0] psn;
+    pair = new_pair(3);
+    psn = 24'($urandom);
+    post_list(pair, psn, 200);
+    wait_posts_landed();
+    evt_queue.push_back(nak_of(pair, psn + 24'd50, 8'h3c));
+    post_list(pair, psn + 24'd200, 200);
+    wait_pair_done(pair);
+    expect_statuses(pair, {letters("S", 50), "N", letters("F", 349)}, "flush while posts stream in");
+  endtask
+
+  task automatic race_double_ack();
+    logic [10:0] pair;
+    logic [10:0] others [4];
+    logic [23:0] psn;
+
+    for (int burst = 0; burst <= 16; burst += 4) begin
+      pair = new_pair(0);
+      psn = 24'($urandom);
+      post_list(pair, psn + 24'd10, 3, 10);
+      foreach (others[index]) begin
+        others[index] = new_pair(0);
+        post_list(others[index], psn, 8);
+      end
+      wait_posts_landed();
+      for (int index = 0; index < burst; index++) evt_queue.push_back(ack_of(others[index % 4], psn + 24'(index / 4 + 1)));
+      evt_queue.push_back(ack_of(pair, psn + 24'd10));
+      evt_queue.push_back(ack_of(pair, psn + 24'd20));
+      wait_statuses(pair, 2);
+      expect_statuses(pair, "SS", "two ACKs in consecutive cycles");
+      evt_queue.push_back(ack_of(pair, psn + 24'd30));
+      foreach (others[index]) evt_queue.push_back(ack_of(others[index], psn + 24'd7));
+      wait_pair_done(pair);
+      expect_statuses(pair, "SSS", "two ACKs in consecutive cycles");
+    end
+  endtask
+
+  task automatic race_late_posts();
+    logic [10:0] pair;
+    logic [23:0] psn;
+
+    // error named no outstanding request, so the first later post takes the status
+    pair = new_pair(2);
+    psn = 24'($urandom);
+    evt_queue.push_back(nak_of(pair, psn + 24'd5, 8'h42));
+    wait_events_accepted();
+    core_cycles(40);
+    post_list(pair, psn + 24'd10, 2);
+    wait_pair_done(pair);
+    expect_statuses(pair, "NF", "posts after a NAK on an empty list");
+
+    pair = new_pair(2);
+    evt_queue.push_back(force_of(pair));
+    wait_events_accepted();
+    core_cycles(40);
+    post_list(pair, psn, 2);
+    wait_pair_done(pair);
+    expect_statuses(pair, "FF", "posts after a forced error on an empty list");
+
+    pair = new_pair(2);
+    evt_queue.push_back(nak_of(pair, psn + 24'd50, 8'h43));
+    wait_events_accepted();
+    core_cycles(40);
+    post_queue.push_back(post_of(pair, psn + 24'd40));
+    post_queue.push_back(post_of(pair, psn + 24'd60));
+    wait_pair_done(pair);
+    expect_statuses(pair, "SN", "posts below and above the NAK");
+
+    // PSN already acknowledged on a READY pair
+    pair = new_pair(2);
+    evt_queue.push_back(ack_of(pair, psn + 24'd50));
+    wait_events_accepted();
+    core_cycles(40);
+    post_list(pair, psn + 24'd40, 3, 10);
+    wait_statuses(pair, 2);
+    core_cycles(40);
+    expect_statuses(pair, "SS", "posts below the acknowledged PSN");
+    evt_queue.push_back(ack_of(pair, psn + 24'd60));
+    wait_pair_done(pair);
+    expect_statuses(pair, "SSS", "posts below the acknowledged PSN");
+  endtask
+
+  task automatic race_ack_then_nak();
+    logic [10:0] pair;
+    logic [23:0] psn;
+    for (int round = 0; round < 2; round++) begin
+      pair = new_pair(round);
+      psn = 24'($urandom);
+      post_list(pair, psn + 24'd10, 3, 10);
+      wait_posts_landed();
+      evt_queue.push_back(ack_of(pair, psn + 24'd10));
+      evt_queue.push_back(nak_of(pair, psn + 24'd20, 8'h09));
+      wait_pair_done(pair);
+      expect_statuses(pair, "SNF", "NAK behind an ACK not yet retired");
+    end
+
+    // A stale NAK below the acknowledged PSN leaves it where it is
+    pair = new_pair(2);
+    post_list(pair, psn + 24'd10, 3, 10);
+    wait_posts_landed();
+    evt_queue.push_back(ack_of(pair, psn + 24'd20));
+    evt_queue.push_back(nak_of(pair, psn + 24'd15, 8'h0a));
+    wait_pair_done(pair);
+    expect_statuses(pair, "SSN", "NAK below the acknowledged PSN");
+    expect_record(pair, 1, CAUSE_NAK, 4'd0, 8'h0a, psn + 24'd15, "NAK below the acknowledged PSN");
+
+    // NAK inside the third request: the record names the NAK PSN
+    pair = new_pair(3);
+    post_list(pair, psn + 24'd10, 3, 10);
+    wait_posts_landed();
+    evt_queue.push_back(ack_of(pair, psn + 24'd5));
+    evt_queue.push_back(nak_of(pair, psn + 24'd25, 8'h21));
+    wait_pair_done(pair);
+    expect_statuses(pair, "SSN", "NAK inside the third request");
+    expect_record(pair, 1, CAUSE_NAK, 4'd0, 8'h21, psn + 24'd25, "NAK inside the third request");
+  endtask
+
+  // The two failed pairs share the walker, so each turn ends after 64 records and resumes later.
+  task automatic race_turns();
+    logic [10:0] first;
+    logic [10:0] second;
+    logic [10:0] third;
+    logic [10:0] fourth;
+    logic [23:0] psn;
+
+    psn = 24'($urandom);
+    first = new_pair(3);
+    second = new_pair(3);
+    third = new_pair(3);
+    fourth = new_pair(3);
+    post_list(first, psn, 150);
+    post_list(second, psn, 150);
+    post_list(third, psn, 150);
+    post_list(fourth, psn, 150);
+    wait_posts_landed();
+    evt_queue.push_back(nak_of(first, psn, 8'h01));
+    evt_queue.push_back(nak_of(second, psn, 8'h02));
+    evt_queue.push_back(ack_of(third, psn + 24'd69));
+    evt_queue.push_back(nak_of(third, psn + 24'd70, 8'h03));
+    evt_queue.push_back(force_of(fourth));
+    wait_pair_done(first);
+    wait_pair_done(second);
+    wait_pair_done(third);
+    wait_pair_done(fourth);
+    expect_statuses(first, {"N", letters("F", 149)}, "failure status across walker turns");
+    expect_statuses(second, {"N", letters("F", 149)}, "failure status across walker turns");
+    expect_statuses(third, {letters("S", 70), "N", letters("F", 79)}, "failure status across walker turns");
+    expect_statuses(fourth, letters("F", 150), "forced error across walker turns");
+  endtask
+
+  task automatic race_ack_after_error();
+    logic [10:0] pair;
+    logic [23:0] psn;
+    pair = new_pair(0);
+    psn = 24'($urandom);
+    post_list(pair, psn + 24'd10, 3, 10);
+    wait_posts_landed();
+    evt_queue.push_back(limit_of(3'd0));
+    evt_queue.push_back(retry_of(pair, psn + 24'd10));
+    evt_queue.push_back(ack_of(pair, psn + 24'd30));
+    evt_queue.push_back(limit_of(3'd7));
+    wait_pair_done(pair);
+    expect_statuses(pair, "RFF", "ACK to a pair in ERROR");
+    expect_record(pair, 1, CAUSE_RETRY, 4'd1, 8'd0, psn + 24'd10, "ACK to a pair in ERROR");
+  endtask
+
+  task automatic run_races_order();
+    race_post_nak();
+    race_flush_with_posts();
+    race_double_ack();
+    race_late_posts();
+    race_ack_then_nak();
+    race_turns();
+    race_ack_after_error();
+    read_counters();
+  endtask
+
+  // RACES ON EVENTS AND RECORDS
+  task automatic race_retry_limits();
+    logic [10:0] pair;
+    logic [23:0] psn;
+
+    // limit 0 fails on the first RETRY
+    pair = new_pair(0);
+    psn = 24'($urandom);
+    post_list(pair, psn + 24'd10, 2, 10);
+    wait_posts_landed();
+    evt_queue.push_back(limit_of(3'd0));
+    evt_queue.push_back(retry_of(pair, psn + 24'd10));
+    evt_queue.push_back(limit_of(3'd7));
+    wait_pair_done(pair);
+    expect_statuses(pair, "RF", "retry limit 0");
+    expect_record(pair, 1, CAUSE_RETRY, 4'd1, 8'd0, psn + 24'd10, "retry limit 0");
+
+    // limit 7 fails on the eighth, and the count reaches 8
+    pair = new_pair(1);
+    post_list(pair, psn + 24'd10, 2, 10);
+    wait_posts_landed();
+    repeat (7) evt_queue.push_back(retry_of(pair, psn + 24'd10));
+    expect_record(pair, 0, CAUSE_NONE, 4'd0, 8'd0, 24'd0, "retry limit 7 after seven RETRYs");
+    evt_queue.push_back(retry_of(pair, psn + 24'd11));
+    wait_pair_done(pair);
+    expect_statuses(pair, "RF", "retry limit 7");
+    expect_record(pair, 1, CAUSE_RETRY, 4'd8, 8'd0, psn + 24'd11, "retry limit 7");
+
+    // the record names the last RETRY
+    pair = new_pair(2);
+    post_list(pair, psn + 24'd10, 3, 10);
+    wait_posts_landed();
+    evt_queue.push_back(limit_of(3'd2));
+    evt_queue.push_back(retry_of(pair, psn + 24'd10));
+    evt_queue.push_back(retry_of(pair, psn + 24'd11));
+    evt_queue.push_back(retry_of(pair, psn + 24'd12));
+    evt_queue.push_back(limit_of(3'd7));
+    wait_pair_done(pair);
+    expect_statuses(pair, "RFF", "retry exhaustion at limit 2");
+    expect_record(pair, 1, CAUSE_RETRY, 4'd3, 8'd0, psn + 24'd12, "retry exhaustion at limit 2");
+
+    // an advancing ACK clears the count, a repeated one does not
+    pair = new_pair(3);
+    post_list(pair, psn + 24'd10, 2, 10);
+    wait_posts_landed();
+    evt_queue.push_back(limit_of(3'd1));
+    evt_queue.push_back(retry_of(pair, psn + 24'd10));
+    evt_queue.push_back(ack_of(pair, psn + 24'd10));
+    evt_queue.push_back(retry_of(pair, psn + 24'd20));
+    evt_queue.push_back(ack_of(pair, psn + 24'd10));
+    evt_queue.push_back(retry_of(pair, psn + 24'd20));
+    evt_queue.push_back(limit_of(3'd7));
+    wait_pair_done(pair);
+    expect_statuses(pair, "SR", "retry count and ACKs");
+    expect_record(pair, 1, CAUSE_RETRY, 4'd2, 8'd0, psn + 24'd20, "retry count and ACKs");
+  endtask
+
+  // A RETRY accepted before CFG_RETRY_LIMIT keeps the old limit, even when it waits behind a burst.
+  task automatic race_limit_stamp();
+    logic [10:0] pair;
+    logic [10:0] other;
+    logic [10:0] busy [4];
+    logic [23:0] psn;
+
+    psn = 24'($urandom);
+    pair = new_pair(1);
+    other = new_pair(1);
+    post_list(pair, psn + 24'd10, 2, 10);
+    post_list(other, psn + 24'd10, 2, 10);
+    foreach (busy[index]) begin
+      busy[index] = new_pair(1);
+      post_list(busy[index], psn, 4);
+    end
+    wait_posts_landed();
+    evt_queue.push_back(retry_of(pair, psn + 24'd10));
+    for (int index = 0; index < 12; index++) evt_queue.push_back(ack_of(busy[index % 4], psn + 24'(index / 4)));
+    evt_queue.push_back(retry_of(pair, psn + 24'd10));
+    evt_queue.push_back(limit_of(3'd0));
+    evt_queue.push_back(retry_of(other, psn + 24'd10));
+    expect_record(pair, 0, CAUSE_NONE, 4'd0, 8'd0, 24'd0, "RETRY ahead of a new limit");
+    evt_queue.push_back(retry_of(pair, psn + 24'd12));
+    evt_queue.push_back(limit_of(3'd7));
+    foreach (busy[index]) evt_queue.push_back(ack_of(busy[index], psn + 24'd3));
+    wait_pair_done(pair);
+    wait_pair_done(other);
+    expect_statuses(pair, "RF", "RETRY ahead of a new limit");
+    expect_statuses(other, "RF", "RETRY behind a new limit");
+    expect_record(pair, 1, CAUSE_RETRY, 4'd3, 8'd0, psn + 24'd12, "RETRY ahead of a new limit");
+    expect_record(other, 1, CAUSE_RETRY, 4'd1, 8'd0, psn + 24'd10, "RETRY behind a new limit");
+  endtask
+
+  task automatic race_second_failure();
+    logic [10:0] pair;
+    logic [23:0] psn;
+    psn = 24'($urandom);
+    pair = new_pair(2);
+    post_list(pair, psn + 24'd10, 2, 10);
+    wait_posts_landed();
+    evt_queue.push_back(nak_of(pair, psn + 24'd10, 8'h5a));
+    evt_queue.push_back(retry_of(pair, psn + 24'd10));
+    evt_queue.push_back(force_of(pair));
+    evt_queue.push_back(nak_of(pair, psn + 24'd20, 8'h33));
+    evt_queue.push_back(ack_of(pair, psn + 24'd20));
+    evt_queue.push_back(read_error_of(pair));
+    wait_pair_done(pair);
+    expect_statuses(pair, "NF", "second failure");
+    expect_record(pair, 1, CAUSE_NAK, 4'd0, 8'h5a, psn + 24'd10, "second failure");
+  endtask
+
+  task automatic race_psn_wrap();
+    logic [10:0] pair;
+
+    pair = new_pair(3);
+    for (int index = 0; index < 5; index++) post_queue.push_back(post_of(pair, 24'hfffffe + 24'(index)));
+    wait_posts_landed();
+    evt_queue.push_back(ack_of(pair, 24'hfffff0));
+    evt_queue.push_back(ack_of(pair, 24'hffffff));
+    wait_statuses(pair, 2);
+    expect_statuses(pair, "SS", "ACK before the PSN wrap");
+    evt_queue.push_back(ack_of(pair, 24'h000001));
+    wait_statuses(pair, 4);
+    expect_statuses(pair, "SSSS", "ACK across the PSN wrap");
+    evt_queue.push_back(ack_of(pair, 24'hfffffa));
+    evt_queue.push_back(ack_of(pair, 24'h000002));
+    wait_pair_done(pair);
+    expect_statuses(pair, "SSSSS", "ACK across the PSN wrap");
+
+    // the first ACK advances whatever its PSN, here one that is not after zero
+    pair = new_pair(3);
+    post_queue.push_back(post_of(pair, 24'h900000));
+    wait_posts_landed();
+    evt_queue.push_back(ack_of(pair, 24'h900000));
+    wait_pair_done(pair);
+    expect_statuses(pair, "S", "first ACK of a pair");
+
+    // NAK at PSN 0 moves the acknowledged PSN across the wrap
+    pair = new_pair(3);
+    post_queue.push_back(post_of(pair, 24'hfffff5));
+    post_queue.push_back(post_of(pair, 24'h000005));
+    wait_posts_landed();
+    evt_queue.push_back(ack_of(pair, 24'hfffff0));
+    evt_queue.push_back(nak_of(pair, 24'h000000, 8'h77));
+    wait_pair_done(pair);
+    expect_statuses(pair, "SN", "NAK at PSN 0");
+    expect_record(pair, 1, CAUSE_NAK, 4'd0, 8'h77, 24'h000000, "NAK at PSN 0");
+
+    // forced error with the acknowledged PSN at the top of the range
+    pair = new_pair(3);
+    post_queue.push_back(post_of(pair, 24'hffffff));
+    post_queue.push_back(post_of(pair, 24'h000003));
+    wait_posts_landed();
+    evt_queue.push_back(ack_of(pair, 24'hffffff));
+    evt_queue.push_back(force_of(pair));
+    wait_pair_done(pair);
+    expect_statuses(pair, "SF", "forced error at the PSN wrap");
+    expect_record(pair, 1, CAUSE_FORCED, 4'd0, 8'd0, 24'h000000, "forced error at the PSN wrap");
+  endtask
+
+  task automatic race_forced();
+    logic [10:0] pair;
+    logic [23:0] psn;
+    psn = 24'($urandom);
+
+    pair = new_pair(0);
+    post_list(pair, psn + 24'd10, 3, 10);
+    wait_posts_landed();
+    evt_queue.push_back(ack_of(pair, psn + 24'd20));
+    evt_queue.push_back(retry_of(pair, psn + 24'd21));
+    evt_queue.push_back(retry_of(pair, psn + 24'd21));
+    evt_queue.push_back(force_of(pair));
+    evt_queue.push_back(read_error_of(pair));
+    wait_pair_done(pair);
+    expect_statuses(pair, "SSF", "forced error");
+    expect_record(pair, 1, CAUSE_FORCED, 4'd2, 8'd0, psn + 24'd21, "forced error");
+
+    pair = new_pair(1);
+    post_list(pair, psn + 24'd10, 2, 10);
+    wait_posts_landed();
+    evt_queue.push_back(force_of(pair));
+    evt_queue.push_back(read_error_of(pair));
+    wait_pair_done(pair);
+    expect_statuses(pair, "FF", "forced error without an ACK");
+    expect_record(pair, 1, CAUSE_FORCED, 4'd0, 8'd0, 24'd0, "forced error without an ACK");
+  endtask
+
+  // Reads in the cycle after each kind of failure, and reads of one slice that must keep their order
+  task automatic race_read_after_error();
+    logic [10:0] pairs [6];
+    logic [23:0] psn;
+    psn = 24'($urandom);
+    foreach (pairs[index]) begin
+      pairs[index] = new_pair(index % 2);
+      post_list(pairs[index], psn + 24'd10, 2, 10);
+    end
+    wait_posts_landed();
+    evt_queue.push_back(nak_of(pairs[0], psn + 24'd10, 8'hc3));
+    evt_queue.push_back(read_error_of(pairs[0]));
+    evt_queue.push_back(force_of(pairs[1]));
+    evt_queue.push_back(read_error_of(pairs[1]));
+    evt_queue.push_back(limit_of(3'd0));
+    evt_queue.push_back(retry_of(pairs[2], psn + 24'd10));
+    evt_queue.push_back(read_error_of(pairs[2]));
+    evt_queue.push_back(limit_of(3'd7));
+    evt_queue.push_back(read_error_of(pairs[4]));
+    evt_queue.push_back(read_error_of(pairs[0]));
+    evt_queue.push_back(nak_of(pairs[4], psn + 24'd20, 8'hc4));
+    evt_queue.push_back(read_error_of(pairs[4]));
+    evt_queue.push_back(read_error_of(pairs[3]));
+    evt_queue.push_back(ack_of(pairs[3], psn + 24'd20));
+    evt_queue.push_back(ack_of(pairs[5], psn + 24'd20));
+    foreach (pairs[index]) wait_pair_done(pairs[index]);
+    expect_statuses(pairs[0], "NF", "read after NAK");
+    expect_statuses(pairs[1], "FF", "read after forced error");
+    expect_statuses(pairs[2], "RF", "read after retry exhaustion");
+    expect_statuses(pairs[4], "SN", "read before and after NAK");
+  endtask
+
+  // Lane 0 is held so that responses pile up and a counter response lands deep in the response queue.
+  task automatic response_backlog();
+    logic [10:0] pairs [8];
+    logic [10:0] filler;
+    logic [23:0] psn;
+
+    psn = 24'($urandom);
+    filler = new_pair(0);
+    foreach (pairs[index]) pairs[index] = new_pair(index % 4);
+    post_list(filler, psn, LANE_CREDIT_MAX + 8);
+    wait_posts_landed();
+    read_counters();
+    u_writer.hold[0] = 1;
+    evt_queue.push_back(ack_of(filler, psn + 24'(LANE_CREDIT_MAX + 7)));
+    core_cycles(200);
+    for (int index = 0; index < 5; index++) evt_queue.push_back(read_error_of(pairs[index]));
+    evt_queue.push_back(read_counters_of());
+    for (int index = 5; index < 8; index++) evt_queue.push_back(read_error_of(pairs[index]));
+    evt_queue.push_back(read_counters_of());
+    core_cycles(300);
+    u_writer.hold[0] = 0;
+    wait_events_accepted();
+    wait_drained(2000);
+  endtask
+
+  task automatic race_unknown_types();
+    read_counters();
+    for (int kind = 7; kind < 16; kind++) evt_queue.push_back(event_word(4'(kind), 11'($urandom), 24'($urandom)));
+    repeat (5) evt_queue.push_back(event_word(4'($urandom_range(7, 15)), 11'($urandom), 24'($urandom)));
+    read_counters();
+    if (u_scoreboard.unknown_count != 16'd14)
+      fail($sformatf("the model counts %0d unknown events, 14 were sent", u_scoreboard.unknown_count));
+  endtask
+
+  task automatic run_races_events();
+    race_retry_limits();
+    race_limit_stamp();
+    race_second_failure();
+    race_psn_wrap();
+    race_forced();
+    race_read_after_error();
+    response_backlog();
+    race_unknown_types();
+  endtask
+
+  // FLOW CONTROL
+  task automatic pool_exhaustion();
+    logic [10:0] pairs [8];
+    logic [10:0] others [3];
+    logic [23:0] psn;
+    longint      done_before;
+
+    psn = 24'($urandom);
+    foreach (pairs[index]) pairs[index] = new_pair(0);
+    foreach (others[index]) others[index] = new_pair(index + 1);
+    for (int index = 0; index < RECORDS + 96; index++) post_queue.push_back(post_of(pairs[index % 8], psn + 24'(index)));
+    for (int index = 0; index < 30; index++) post_queue.push_back(post_of(others[index % 3], psn + 24'(index)));
+    done_before = u_scoreboard.completions;
+    core_cycles(3000);
+    if (u_scoreboard.db_credits > FIFO_ENTRIES - 96)
+      fail($sformatf("with the pool of slice 0 full the host holds %0d credits", u_scoreboard.db_credits));
+    if (u_scoreboard.completions != done_before) fail("records complete while no ACK was sent");
+    foreach (others[index]) evt_queue.push_back(ack_of(others[index], psn + 24'd40));
+    foreach (pairs[index]) evt_queue.push_back(ack_of(pairs[index], psn + 24'(RECORDS + 96)));
+    wait_posts_landed();
+    foreach (pairs[index]) wait_pair_done(pairs[index], 4000);
+    foreach (others[index]) wait_pair_done(others[index], 4000);
+  endtask
+
+  task automatic withheld_credits();
+    longint words_before;
+    longint words_held;
+
+    quiet_traffic();
+    traffic_slices = 4'b0100;
+    traffic(1);
+    core_cycles(300);
+    u_writer.hold[2] = 1;
+    core_cycles(100);
+    words_before = u_scoreboard.lane_words[2];
+    core_cycles(1500);
+    words_held = u_scoreboard.lane_words[2] - words_before;
+    $display("lane 2 sent %0d words in 1500 cycles without credit return, %0d records open in slice 2", words_held,
+             u_scoreboard.slice_records(2));
+    u_writer.hold[2] = 0;
+    core_cycles(1000);
+    traffic(0);
+    traffic_slices = 4'hf;
+  endtask
+
+  task automatic slow_writer();
+    for (int lane = 0; lane < 4; lane++) u_writer.release_delay[lane] = 40;
+    quiet_traffic();
+    read_rate = 20;
+    traffic(1);
+    core_cycles(3000);
+    traffic(0);
+    for (int lane = 0; lane < 4; lane++) u_writer.release_delay[lane] = 3;
+  endtask
+
+  // MODEL COUNTEREXAMPLES
+  // The cases of tests/cases, each on fresh pairs of the same slice and bank as in the file, with the timing
+  // that the case names swept over a few cycles.
+  function automatic logic [10:0] bank0_pair(int slice);
+    logic [10:0] pair;
+    pair = new_pair(slice);
+    if (pair[2]) pair = new_pair(slice);
+    return pair;
+  endfunction
+
+  task automatic case_nak_below_ack();
+    logic [10:0] pair;
+    for (int gap = 0; gap < 4; gap++) begin
+      pair = new_pair(1);
+      post_queue.push_back(post_of(pair, 24'd20));
+      wait_posts_landed();
+      evt_queue.push_back(ack_of(pair, 24'd20));
+      idle_cycles(gap);
+      evt_queue.push_back(nak_of(pair, 24'd20, 8'h21));
+      wait_pair_done(pair);
+      expect_statuses(pair, "S", "case c1_nak_below_ack");
+      expect_record(pair, 1, CAUSE_NAK, 4'd0, 8'h21, 24'd20, "case c1_nak_below_ack");
+    end
+  endtask
+
+  task automatic case_failure_status_twice();
+    logic [10:0] pair;
+    pair = bank0_pair(0);
+    post_queue.push_back(post_of(pair, 24'd100));
+    post_queue.push_back(post_of(pair, 24'd101));
+    wait_posts_landed();
+    evt_queue.push_back(nak_of(pair, 24'd100, 8'h05));
+    wait_pair_done(pair);
+    expect_statuses(pair, "NF", "case c2_failure_status_twice");
+  endtask
+
+  task automatic case_ack_during_walk();
+    logic [10:0] pair;
+    for (int gap = 0; gap <= 6; gap++) begin
+      pair = bank0_pair(0);
+      post_queue.push_back(post_of(pair, 24'd1));
+      post_queue.push_back(post_of(pair, 24'd2));
+      wait_posts_landed();
+      evt_queue.push_back(ack_of(pair, 24'd1));
+      idle_cycles(gap);
+      evt_queue.push_back(ack_of(pair, 24'd2));
+      wait_pair_done(pair);
+      expect_statuses(pair, "SS", "case c3_ack_during_walk");
+    end
+  endtask
+
+  task automatic case_stalled_walker();
+    logic [10:0] pair;
+    logic [10:0] other;
+    for (int offset = 0; offset < 12; offset++) begin
+      pair = bank0_pair(0);
+      other = bank0_pair(0);
+      post_pause = 1;
+      post_queue.push_back(post_of(pair, 24'd1));
+      post_queue.push_back(post_of(other, 24'd1));
+      post_now(pair, 24'd2);
+      #(core_period * real'(offset));
+      evt_queue.push_back(nak_of(pair, 24'd1, 8'h07));
+      evt_queue.push_back(ack_of(other, 24'd1));
+      post_pause = 0;
+      wait_pair_done(pair);
+      wait_pair_done(other);
+      expect_statuses(pair, "NF", "case c4_stalled_walker_old_tail");
+      expect_statuses(other, "S", "case c4_stalled_walker_old_tail");
+    end
+  endtask
+
+  task automatic run_races_flow();
+    case_nak_below_ack();
+    case_failure_status_twice();
+    case_ack_during_walk();
+    case_stalled_walker();
+    pool_exhaustion();
+    withheld_credits();
+    slow_writer();
+  endtask
+
+  // RESETS
+  task automatic check_first(logic [10:0] pair, string what);
+    wait_pair_done(pair, 4000);
+    expect_statuses(pair, "S", what);
+  endtask
+
+  task automatic run_reset_core();
+    logic [10:0] failed [2];
+    logic [10:0] first;
+    logic [10:0] lane_pairs [4];
+    logic [23:0] psn;
+    longint      words_before [4];
+
+    traffic(1);
+    core_cycles(1500);
+    psn = 24'($urandom);
+    foreach (failed[index]) begin
+      failed[index] = new_pair(index);
+      evt_queue.push_back(nak_of(failed[index], psn, 8'h99));
+    end
+    core_cycles(500);
+
+    // core reset alone with traffic running; lane 1 sees credit pulses that must be ignored
+    traffic_events = 0;
+    u_writer.pulse_in_reset[1] = 1;
+    for (int lane = 0; lane < 3; lane++) u_writer.budget[lane] = 2;
+    u_writer.budget[3] = 1;
+    apply_resets(1, 0);
+    for (int lane = 0; lane < 4; lane++) words_before[lane] = u_scoreboard.lane_words[lane];
+    u_writer.pulse_in_reset[1] = 0;
+    first_after_reset(1, first);
+    wait_clear_done();
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_pairs[lane] = new_pair(lane);
+      post_list(lane_pairs[lane], psn, 6);
+      evt_queue.push_back(ack_of(lane_pairs[lane], psn + 24'd5));
+    end
+    foreach (failed[index]) evt_queue.push_back(read_error_of(failed[index]));
+    traffic_events = 1;
+    core_cycles(600);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (u_scoreboard.lane_words[lane] - words_before[lane] != (lane == 3 ? 1 : 2))
+        fail($sformatf("lane %0d sent %0d words for %0d credits after the core reset", lane,
+                       u_scoreboard.lane_words[lane] - words_before[lane], lane == 3 ? 1 : 2));
+      u_writer.budget[lane] = -1;
+    end
+    check_first(first, "first event and post after a core reset");
+    core_cycles(400);
+
+    // sweep the reset over the crossing of one post
+    for (int step = 0; step < 3; step++) begin
+      logic [10:0] pair;
+      traffic(0);
+      wait_events_accepted();
+      pair = new_pair(step);
+      evt_queue.push_back(ack_of(pair, psn));
+      wait_events_accepted();
+      post_now(pair, psn);
+      #(core_period * real'(step * 2 + step / 2) + real'($urandom_range(0, 999)) / 1000.0);
+      post_pause = 0;
+      traffic_posts = 1;
+      apply_resets(1, 0);
+      first_after_reset(1, first);
+      wait_clear_done();
+      check_first(first, "first event and post after a core reset");
+      traffic(1);
+      core_cycles(200);
+    end
+  endtask
+
+  task automatic run_reset_db();
+    logic [10:0] first;
+    logic [23:0] psn;
+    longint      accepted_before;
+
+    traffic(1);
+    core_cycles(1500);
+    post_pause = 1;
+    db_cycles(1);
+    accepted_before = u_scoreboard.events_accepted;
+    apply_resets(0, 1);
+    post_pause = 0;
+    if (u_scoreboard.events_accepted - accepted_before < 6)
+      fail("events stop during a doorbell reset alone");
+    first_after_reset(0, first);
+    check_first(first, "first post after a doorbell reset");
+    core_cycles(1000);
+
+    // sweep the reset over the crossing of one post, which is delivered or discarded as a whole
+    psn = 24'($urandom);
+    for (int step = 0; step < 12; step++) begin
+      logic [10:0] pair;
+      traffic(0);
+      wait_events_accepted();
+      wait_posts_landed();
+      pair = new_pair(step % 4);
+      evt_queue.push_back(ack_of(pair, psn));
+      wait_events_accepted();
+      post_now(pair, psn);
+      #(core_period * real'(step) + real'($urandom_range(0, 999)) / 1000.0);
+      apply_resets(0, 1);
+      post_pause = 0;
+      first_after_reset(0, first);
+      check_first(first, "first post after a doorbell reset");
+    end
+  endtask
+
+  task automatic run_reset_both();
+    logic [10:0] first;
+    logic [23:0] psn;
+
+    psn = 24'($urandom);
+    for (int step = 0; step < 10; step++) begin
+      logic [10:0] pair;
+      traffic(1);
+      core_cycles(200);
+      traffic(0);
+      wait_events_accepted();
+      pair = new_pair(step % 4);
+      evt_queue.push_back(ack_of(pair, psn));
+      wait_events_accepted();
+      post_now(pair, psn);
+      #(core_period * real'(step) + real'($urandom_range(0, 999)) / 1000.0);
+      apply_resets(1, 1);
+      post_pause = 0;
+      first_after_reset(1, first);
+      wait_clear_done();
+      check_first(first, "first event and post after both resets");
+    end
+  endtask
+
+  // RUNS
+  initial begin
+    #(DRIVE_DELAY);
+    power_up();
+    case (test_name)
+      "workload": run_workload();
+      "rates": run_rates();
+      "latency": run_latency();
+      "flush": run_flush();
+      "races_order": run_races_order();
+      "races_events": run_races_events();
+      "races_flow": run_races_flow();
+      "reset_core": run_reset_core();
+      "reset_db": run_reset_db();
+      "reset_both": run_reset_both();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
