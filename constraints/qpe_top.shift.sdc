@@ -1,0 +1,82 @@
+# CORE CLOCK
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 36 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# DOORBELL CLOCK
+create_clock -name db_clk -period 10000 [get_ports db_clk]
+set_clock_uncertainty -setup 48 [get_clocks db_clk]
+set_clock_uncertainty -hold 8 [get_clocks db_clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The FIFO and error-record memories have a typical view only, so they carry 10% more.
+set typical_only [get_lib_cells {*/fakeregfile_128x64 */fakeram7_2048x39}]
+set_timing_derate -early 0.85 -cell_delay -cell_check $typical_only
+set_timing_derate -late 1.15 -cell_delay -cell_check $typical_only
+
+# MODE
+# Shift holds the enable high, which also opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set db_outside [at_mean_arrival db_clk]
+
+# PORTS
+# The tester side of shift is slow, so every port gets 3 ns each way on its own clock.
+set db_inputs [get_ports {db_valid db_data[*] scan_in[17]}]
+set db_outputs [get_ports {db_credit scan_out[17]}]
+set core_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ni {db_valid scan_in[17] core_rst_n db_rst_n} && ![string match db_data* [get_name $port]]} {
+    lappend core_inputs $port
+  }
+}
+set core_outputs {}
+foreach port [all_outputs] {
+  if {[get_name $port] ni {db_credit scan_out[17]}} {
+    lappend core_outputs $port
+  }
+}
+set_input_delay {*}$core_outside -max 3000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 3000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+set_input_delay {*}$db_outside -max 3000 $db_inputs
+set_input_delay {*}$db_outside -min 0 $db_inputs
+set_output_delay {*}$db_outside -max 3000 $db_outputs
+set_output_delay {*}$db_outside -min 0 $db_outputs
+
+# RESETS
+# Both reset pins are asynchronous and enter two-flop synchronizers in each domain they
+# reset. The pin is bounded to one core period so that an assertion reaches every
+# synchronizer within a cycle of the faster clock.
+set resets [get_ports {core_rst_n db_rst_n}]
+set_max_delay 1197.6 -ignore_clock_latency -from $resets
+# The reset pins have no clock relation to either domain, so they have no hold check.
+set_false_path -hold -from $resets
+
+# DOORBELL FIFO CROSSING
+# The FIFO read data has no timed path between the clocks, because the two-clock memory
+# launches it from its read clock, and the pointers order every read behind its write.
+# The write pointer crosses in Gray code into a core_clk synchronizer. Each bit is bounded
+# to one core period so that the bits of one update can't skew into a second code.
+set write_sync [get_pins {u_doorbell.u_write_sync.stage1*/D}]
+set_max_delay 1197.6 -ignore_clock_latency -from [get_clocks db_clk] -to $write_sync
+# The clocks are asynchronous, so the synchronizer input has no hold relation to db_clk.
+set_false_path -hold -from [get_clocks db_clk] -to $write_sync
+
+# The read pointer crosses back into a db_clk synchronizer under the same bound.
+set read_sync [get_pins {u_doorbell.u_read_sync.stage1*/D}]
+set_max_delay 1197.6 -ignore_clock_latency -from [get_clocks core_clk] -to $read_sync
+# The clocks are asynchronous, so the synchronizer input has no hold relation to core_clk.
+set_false_path -hold -from [get_clocks core_clk] -to $read_sync

@@ -1,0 +1,120 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/pins.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set row_height 0.27
+
+# SCAN FLOPS
+set swapped [swap_scan_flops $block [[$block findBTerm scan_en] getNet]]
+puts "scan: $swapped flops replaced by SDFH"
+
+# MACROS BY NAME
+proc find_macro {block pattern} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] macros match $pattern"
+  }
+  return [lindex $found 0]
+}
+proc size_um {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+set record [find_macro $block $record_pattern]
+set fifos {}
+foreach pattern $fifo_patterns {
+  lappend fifos [find_macro $block $pattern]
+}
+set slices {}
+foreach {name orientation} $slice_order {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "floorplan: no slice instance $name"
+  }
+  lappend slices $inst $orientation
+}
+lassign [size_um [lindex $slices 0]] slice_width slice_height
+lassign [size_um $record] record_width record_height
+lassign [size_um [lindex $fifos 0]] fifo_width fifo_height
+
+# OUTLINE
+# Column widths grow with the channel c as aspect x (2 margin + 4 slice + 3 c) - 2 margin
+# - slice width. The narrowest channel that gives both columns their minimum is used.
+set west_min [expr {$record_width + 2 * $macro_halo + $west_logic}]
+set east_min [expr {$macro_halo + $east_logic}]
+# Each slice after the first may lose up to 0.256 um to its track alignment.
+set fixed_height [expr {2 * $core_margin + 4 * $slice_height + 3 * 0.256}]
+set channel [expr {($west_min + $east_min + 2 * $core_margin + $slice_width - $aspect_ratio * $fixed_height) \
+  / (3 * $aspect_ratio)}]
+set channel [expr {max($min_channel, ceil($channel / $row_height) * $row_height)}]
+if {$channel > $max_channel} {
+  error [format "floorplan: slices of %.2f x %.2f um need %.2f um channels for a 2:1 outline" \
+    $slice_width $slice_height $channel]
+}
+set die_height [expr {$fixed_height + 3 * $channel}]
+set die_width [expr {$aspect_ratio * $die_height}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set spare [expr {$core_width - $slice_width - $west_min - $east_min}]
+set west_width [expr {$west_min + 0.7 * $spare}]
+set east_width [expr {$core_width - $slice_width - $west_width}]
+puts [format "outline: %.2f x %.2f um, channels %.2f um, west column %.2f um, east column %.2f um" \
+  $die_width $die_height $channel $west_width $east_width]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# SLICES
+# The slice pins sit on its own M4 (0.048 um) and M6 (0.064 um) tracks. An R0 copy keeps
+# them on the top's tracks when its origin is a multiple of 0.192 um. A mirrored copy can
+# only match one of the two layers, because the offsets differ by 8 nm modulo their common
+# 0.016 um, so an MX copy is aligned for M6 and its M4 pins sit 8 nm off track. Both are
+# placed exactly, since place_macro's own snap gives up on the mirrored case (MPL-0005).
+set x [expr {floor(($core_margin + $west_width) / 0.054) * 0.054}]
+set top_edge [expr {double([[$block getCoreArea] yMax]) / $dbu}]
+foreach {inst orientation} $slices {
+  set y [expr {floor(($top_edge - $slice_height) / 0.192) * 0.192}]
+  if {$orientation eq "MX"} {
+    set y [expr {$y - fmod($y + $slice_height - 0.032 + 64.0, 0.064)}]
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  set top_edge [expr {$y - $channel}]
+}
+
+# WEST COLUMN MACROS
+# The error record stands at the north end, the FIFO memories at the south end. Their
+# origins are kept on the 0.192 um grid so that the M4 pins stay on track.
+set core_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]
+place_macro -macro_name [$record getName] -orientation MY -exact \
+  -location [list $core_margin [expr {floor(($core_top - $record_height) / 0.192) * 0.192}]]
+set y [expr {ceil($core_margin / 0.192) * 0.192}]
+foreach inst $fifos {
+  place_macro -macro_name [$inst getName] -orientation MY -exact -location [list $core_margin $y]
+  set y [expr {ceil(($y + $fifo_height + 2 * $macro_halo) / 0.192) * 0.192}]
+}
+
+# ROWS AND TAPS
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y [expr {2 * $row_height}] \
+  -row_min_width $min_row_width
+
+# PINS
+constrain_pin_edges $block $west_pins $east_pins $fixed_pins
+place_pins -hor_layers $pin_layers -ver_layers $vertical_pin_layers \
+  -min_distance 2 -min_distance_in_tracks
+
+# REPORT
+report_design_area
+write_db $out_dir/2_floorplan.odb.tmp

@@ -1,0 +1,41 @@
+# SYNTHESIS
+set design qpe_top
+set core_clock core_clk
+set core_period 1197.6
+
+# FLOORPLAN
+# Four slices stacked north to south, R0 and MX in turn, so that the clock pins of slices
+# 3 and 2, and of 1 and 0, face one shared channel each. The outline is 2:1. Its height is
+# four slices, three channels and the core margins, and its width leaves the west and east
+# columns what the slices don't take. The channels are widened, never beyond 12 um, until
+# both columns reach their minimum width.
+set slice_order {u_slice3 R0 u_slice2 MX u_slice1 R0 u_slice0 MX}
+set aspect_ratio 2.0
+set core_margin 1.08
+set min_channel 2.7
+set max_channel 12.0
+set macro_halo 1.08
+set min_row_width 14.0
+set macro_orientations {R0 MX MY}
+
+# West column: the error record and the two FIFO memories stand against the west core edge,
+# mirrored so that their pin edges face the column logic. It needs the record (20.33 um),
+# a keep-out and a logic strip above the tap rule's 14 um. The east column holds the lane
+# registers, 512 flops and their credit logic, in one strip.
+set record_pattern {u_error.*u_record}
+set fifo_patterns {{u_doorbell.*u_fifo_low} {u_doorbell.*u_fifo_high}}
+set west_logic 16.2
+set east_logic 16.2
+
+# Pins
+set west_pins {core_clk db_clk core_rst_n db_rst_n scan_en scan_in* evt_* db_*}
+set east_pins {cpl* scan_out*}
+set pin_layers {M4 M6}
+set vertical_pin_layers M5
+set fixed_pins {}
+
+# PLACEMENT
+set routing_layers M2-M7
+set clock_routing_layers M4-M7
+set place_density 0.55
+set min_rvt_share 0.30

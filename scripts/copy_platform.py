@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import re
+import shutil
+import sys
+
+# Vt field of the kit's file names: _SL_ (LEF, GDS), _SLVT_ (Liberty), _SL.v (Yosys maps)
+SLVT_NAME = re.compile(r"(_SL_|_SLVT_|_SL\.v$)")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("source")
+    parser.add_argument("target")
+    args = parser.parse_args()
+    source = pathlib.Path(args.source)
+    target = pathlib.Path(args.target)
+    staging = target.with_name(target.name + ".tmp")
+
+    if staging.exists():
+        shutil.rmtree(staging)
+    left_out = []
+    for path in sorted(source.rglob("*")):
+        relative = path.relative_to(source)
+        if SLVT_NAME.search(path.name):
+            left_out.append(str(relative))
+            continue
+        destination = staging / relative
+        if path.is_dir():
+            destination.mkdir(parents=True, exist_ok=True)
+        else:
+            destination.parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy2(path, destination)
+
+    # The copy must hold no SLVT view and must keep the LVT and RVT ones.
+    remaining = [p for p in staging.rglob("*") if "SLVT" in p.name or SLVT_NAME.search(p.name)]
+    if remaining:
+        sys.exit(f"copy_platform: SLVT files remain: {remaining}")
+    for needed in ("lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
+                   "lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
+                   "lef/asap7sc7p5t_28_L_1x_220121a.lef",
+                   "lef/asap7sc7p5t_28_R_1x_220121a.lef"):
+        if not (staging / needed).is_file():
+            sys.exit(f"copy_platform: {needed} is missing from the copy")
+    if not left_out:
+        sys.exit("copy_platform: no SLVT file found in the source, check the kit path")
+
+    if target.exists():
+        shutil.rmtree(target)
+    staging.rename(target)
+    with target.with_name(target.name + ".slvt.txt").open("w") as listing:
+        listing.writelines(f"excluded {name}\n" for name in left_out)
+    print(f"copy_platform: {len(left_out)} SLVT files left out")
+
+
+if __name__ == "__main__":
+    main()
