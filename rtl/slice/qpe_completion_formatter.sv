@@ -30,7 +30,6 @@ module qpe_completion_formatter (
   logic         send_response;
   logic         send_completion;
   logic         send;
-  logic         response_turn;
 
   qpe_fifo #(.WIDTH(128), .DEPTH(DEPTH)) u_queue (
     .clk        (clk),
@@ -51,29 +50,38 @@ module qpe_completion_formatter (
   // LANE ARBITRATION
   assign credit_ok       = rst_n && (credit != 6'd0);
   assign have_completion = queue_valid || in_valid;
-  assign rsp_ready       = credit_ok && (response_turn || !have_completion);
   assign send_response   = rsp_valid && rsp_ready;
   assign send_completion = credit_ok && have_completion && !send_response;
   assign send            = send_response || send_completion;
 
-  // Bypass when the queue is empty
-  assign queue_pop  = send_completion && queue_valid;
-  assign queue_push = in_valid && !(send_completion && !queue_valid);
+  // rsp_ready is a register, because the response queue sits in the top's west column
+  // and a combinational ready would cross the slice twice in one cycle. It promises a
+  // credit for the next cycle and steps aside for one cycle after a response while
+  // completions wait, so that neither side starves.
+  logic [5:0] credit_next;
+  logic       rsp_ready_next;
+
+  assign credit_next    = credit + 6'(cpl_credit) - 6'(send);
+  assign rsp_ready_next = (credit_next != 6'd0) && !(send_response && have_completion);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      response_turn <= 1'b0;
-    end else if (send && rsp_valid && have_completion) begin
-      response_turn <= !send_response;
+      rsp_ready <= 1'b0;
+    end else begin
+      rsp_ready <= rsp_ready_next;
     end
   end
+
+  // Bypass when the queue is empty
+  assign queue_pop  = send_completion && queue_valid;
+  assign queue_push = in_valid && !(send_completion && !queue_valid);
 
   // CREDITS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit <= '0;
     end else begin
-      credit <= credit + 6'(cpl_credit) - 6'(send);
+      credit <= credit_next;
     end
   end
 
