@@ -1116,7 +1116,8 @@ module qpe_tb;
     expect_statuses(pairs[4], "SN", "read before and after NAK");
   endtask
 
-  // Lane 0 is held so that responses pile up and a counter response lands deep in the response queue.
+  // Lane 0 is held so that responses pile up. Error reads travel through the slices while counter reads are
+  // answered at once, so the counter reads are spaced to land deep in the queue and in the cycle of a record.
   task automatic response_backlog();
     logic [10:0] pairs [8];
     logic [10:0] filler;
@@ -1131,12 +1132,22 @@ module qpe_tb;
     u_writer.hold[0] = 1;
     evt_queue.push_back(ack_of(filler, psn + 24'(LANE_CREDIT_MAX + 7)));
     core_cycles(200);
-    for (int index = 0; index < 5; index++) evt_queue.push_back(read_error_of(pairs[index]));
+    for (int index = 0; index < 4; index++) evt_queue.push_back(read_error_of(pairs[index]));
+    idle_cycles(40);
     evt_queue.push_back(read_counters_of());
-    for (int index = 5; index < 8; index++) evt_queue.push_back(read_error_of(pairs[index]));
+    for (int index = 4; index < 7; index++) evt_queue.push_back(read_error_of(pairs[index]));
+    idle_cycles(40);
     evt_queue.push_back(read_counters_of());
     core_cycles(300);
     u_writer.hold[0] = 0;
+    wait_events_accepted();
+    wait_drained(2000);
+
+    for (int gap = 0; gap < 10; gap++) begin
+      evt_queue.push_back(read_error_of(pairs[gap % 8]));
+      idle_cycles(gap);
+      evt_queue.push_back(read_counters_of());
+    end
     wait_events_accepted();
     wait_drained(2000);
   endtask
