@@ -25,7 +25,8 @@ export THREADS
 export SLICE_VIEWS := $(SLICE)/views
 
 .DELETE_ON_ERROR:
-.PHONY: all model platform slice slice-synth slice-floorplan slice-pdn slice-gpl slice-place slice-views \
+PHONY_CI := ci ci-checks ci-signoff ci-tests
+.PHONY: $(PHONY_CI) all model platform slice slice-synth slice-floorplan slice-pdn slice-gpl slice-place slice-views \
         top top-synth top-floorplan top-pdn top-gpl top-place ci ci-flow images clean-flow FORCE
 
 all: slice top
@@ -128,7 +129,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.key
 
 $(TOP)/2_floorplan.key: FORCE $(TOP)/1_synth.v $(SLICE)/views/.done
 	@$(STAMP) $@ $(TOP)/1_synth.v $(SLICE)/views/.done flow/floorplan_top.tcl flow/qpe_top.tcl $(LOAD) flow/scan.tcl flow/pins.tcl \
-	  constraints/qpe_top.func.sdc --text "$(TOOLS)"
+	  --text "$(TOOLS)"
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.key $(TOP)/1_synth.v $(SLICE)/views/.done
 	DESIGN=qpe_top OUT_DIR=$(TOP) $(OPENROAD) -threads $(THREADS) -no_init -exit \
@@ -174,12 +175,35 @@ ci-flow: $(SLICE)/4_gpl.odb
 	INPUT_DB=$(SLICE)/4_gpl.odb DESIGN=qpe_slice OUT_DIR=$(SLICE) SDC=constraints/qpe_slice.func.sdc \
 	  $(OPENROAD) -threads $(THREADS) -no_init -exit -log $(SLICE)/ci_checks.log flow/ci_checks.tcl
 
-ci: ci-flow
+# CI
+# The slice through global placement with its checks, the testbench with coverage and
+# mutants, the early sign-off of both levels and the reference model's tests.
+SIGNOFF_CORES ?= 12
 
-# Pictures of the placed levels, drawn by KLayout from a DEF of the database.
-IMAGE_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+ci: ci-flow ci-checks ci-signoff ci-tests
+
+ci-checks: $(SLICE)/4_gpl.odb $(TOP)/1_synth.v
+	$(PYTHON) scripts/check_slvt.py $(SLICE)/1_synth.v $(SLICE)/4_gpl.odb $(TOP)/1_synth.v \
+	  --platform $(PLATFORM) $(LIBS) --logs $(SLICE) $(TOP) flow Makefile
+	$(PYTHON) scripts/check_floorplan.py $(SLICE)/4_gpl.odb --level slice --settings flow/qpe_slice.tcl \
+	  --halo 1.08 0.54 --tolerance 2 --utilization-stage gpl
+	$(PYTHON) scripts/vt_mix.py $(SLICE)/4_gpl.odb --out $(BUILD)/checks/vt_mix_gpl.txt
+
+ci-signoff: $(SLICE)/4_gpl.odb $(TOP)/1_synth.v
+	signoff run signoff/qpe_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-ci-top
+	signoff run signoff/qpe_slice.toml --only lock,design --out $(BUILD)/signoff-ci-slice
+	signoff run signoff/qpe_slice.toml --early $(SLICE)/4_gpl.odb -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-ci-slice-early
+	signoff run signoff/qpe_top.toml --early $(TOP)/1_synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-ci-top-early
+
+ci-tests:
+	python3 -m pytest -q tests
+
+
+# Pictures of the placed levels, drawn by KLayout from a DEF of the database. KLayout
+# reads relative LEF paths from the DEF's folder, so they are made absolute.
+IMAGE_LEFS = $(abspath $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
              $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef \
-             $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeram7_2048x39.lef
+             $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeram7_2048x39.lef)
 
 $(SLICE)/5_place.png: $(SLICE)/5_place.odb flow/image.tcl flow/image.py
 	INPUT_DB=$< OUT_DIR=$(SLICE) $(OPENROAD) -threads 1 -no_init -exit flow/image.tcl
@@ -188,7 +212,7 @@ $(SLICE)/5_place.png: $(SLICE)/5_place.odb flow/image.tcl flow/image.py
 $(TOP)/5_place.png: $(TOP)/5_place.odb flow/image.tcl flow/image.py
 	INPUT_DB=$< OUT_DIR=$(TOP) $(OPENROAD) -threads 1 -no_init -exit flow/image.tcl
 	klayout -zz -r flow/image.py -rd def_file=$(TOP)/5_place.def \
-	  -rd "lef_files=$(IMAGE_LEFS) $(SLICE_VIEWS)/qpe_slice.lef" -rd png=$@
+	  -rd "lef_files=$(IMAGE_LEFS) $(abspath $(SLICE_VIEWS)/qpe_slice.lef)" -rd png=$@
 
 images: $(SLICE)/5_place.png $(TOP)/5_place.png
 

@@ -9,6 +9,21 @@ import sys
 SLVT_NAME = re.compile(r"(_SL_|_SLVT_|_SL\.v$)")
 
 
+# Some LEFs of the kit hold cells of several Vt flavours in one file
+SLVT_MACRO = re.compile(r"^MACRO (\S+_SL)\s*$", re.MULTILINE)
+
+
+def strip_slvt_macros(text):
+    count = 0
+    for name in SLVT_MACRO.findall(text):
+        block = re.compile(rf"^MACRO {re.escape(name)}\s*$.*?^END {re.escape(name)}\s*$\n?", re.MULTILINE | re.DOTALL)
+        text, found = block.subn("", text)
+        if found != 1:
+            sys.exit(f"copy_platform: cannot cut macro {name} out of its LEF")
+        count += 1
+    return text, count
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
@@ -29,12 +44,18 @@ def main():
         destination = staging / relative
         if path.is_dir():
             destination.mkdir(parents=True, exist_ok=True)
+        elif path.suffix == ".lef" and SLVT_MACRO.search(path.read_text(errors="replace")):
+            destination.parent.mkdir(parents=True, exist_ok=True)
+            text, count = strip_slvt_macros(path.read_text())
+            destination.write_text(text)
+            left_out.append(f"{relative}: {count} SLVT macros")
         else:
             destination.parent.mkdir(parents=True, exist_ok=True)
             shutil.copy2(path, destination)
 
     # The copy must hold no SLVT view and must keep the LVT and RVT ones.
     remaining = [p for p in staging.rglob("*") if "SLVT" in p.name or SLVT_NAME.search(p.name)]
+    remaining += [p for p in staging.rglob("*.lef") if SLVT_MACRO.search(p.read_text(errors="replace"))]
     if remaining:
         sys.exit(f"copy_platform: SLVT files remain: {remaining}")
     for needed in ("lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",

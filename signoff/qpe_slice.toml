@@ -14,6 +14,24 @@ sdc = ["constraints/qpe_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/qpe_slice.shift.sdc"]
 
+# Slice ports are driven and sampled by the top's column registers next to the slice
+# edges; the budgets are derived in the slice SDC.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.02, 0.15]
+output_ns = [0.0, 0.12]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
