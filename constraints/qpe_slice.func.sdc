@@ -10,7 +10,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The SRAM has a typical view only, so it carries 10% more than the cells around it.
-set_timing_derate -early 0.85 -cell_delay -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.85 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.15 -cell_delay -cell_check [get_lib_cells */fakeram_256x64]
 
 # MODE
@@ -18,8 +18,7 @@ set_timing_derate -late 1.15 -cell_delay -cell_check [get_lib_cells */fakeram_25
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
-set inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
@@ -33,6 +32,7 @@ set_load 5 [all_outputs]
 # timing model, so these figures and the top's own paths stay consistent.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
+set inputs [all_inputs -no_clocks]
 
 set_input_delay {*}$core_outside -max 150 $inputs
 set_input_delay {*}$core_outside -min 20 $inputs

@@ -16,7 +16,7 @@ set_timing_derate -late 1.05 -net_delay
 
 # The FIFO and error-record memories have a typical view only, so they carry 10% more.
 set typical_only [get_lib_cells {*/fakeregfile_128x64 */fakeram7_2048x39}]
-set_timing_derate -early 0.85 -cell_delay -cell_check $typical_only
+set_timing_derate -early 0.85 -cell_delay $typical_only
 set_timing_derate -late 1.15 -cell_delay -cell_check $typical_only
 
 # MODE
@@ -24,7 +24,7 @@ set_timing_derate -late 1.15 -cell_delay -cell_check $typical_only
 set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -59,8 +59,11 @@ set_output_delay {*}$db_outside -min 0 $db_outputs
 # RESETS
 # Both reset pins are asynchronous and enter two-flop synchronizers in each domain they
 # reset. The pin is bounded to one core period so that an assertion reaches every
-# synchronizer within a cycle of the faster clock.
+# synchronizer within a cycle of the faster clock. The pins get a zero arrival in each
+# domain they reset so that the timer starts the bounded paths at all.
 set resets [get_ports {core_rst_n db_rst_n}]
+set_input_delay 0 -clock core_clk $resets
+set_input_delay 0 -clock db_clk -add_delay [get_ports db_rst_n]
 set_max_delay 1197.6 -ignore_clock_latency -from $resets
 # The reset pins have no clock relation to either domain, so they have no hold check.
 set_false_path -hold -from $resets

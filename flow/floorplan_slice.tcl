@@ -43,7 +43,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
 
 # SLOTS
 # Banks and channels have fixed widths, and the regions share the rest by their weights.
-# A region never falls under the tap rule's 14 um of row plus its keep-outs.
+# A region never falls under the tap rule's 14 um of row plus its keep-outs and the snap
+# of both row ends to the site.
 set macro_width [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
 set fixed 0.0
 foreach slot $slots {
@@ -52,7 +53,7 @@ foreach slot $slots {
     channel { set fixed [expr {$fixed + $pin_channel}] }
   }
 }
-set min_region [expr {$min_row_width + 2 * $macro_halo}]
+set min_region [expr {$min_row_width + 2 * $macro_halo + 2 * $site_width}]
 set spare [expr {$core_width - $fixed}]
 set region_width {}
 foreach slot $slots {

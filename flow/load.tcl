@@ -44,9 +44,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 source $platform/setRC.tcl
 
-# The platform gives M8 and M9 no resistance, which stops the grid analysis. These are
-# the extraction rules' values.
+# The platform gives M8 and M9 no resistance, which stops the grid analysis. The
+# resistances are the extraction rules' values. No signal routes there, so the
+# capacitance is simply M7's.
 if {$design eq "qpe_top"} {
-  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
-  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030e-1
 }

@@ -22,8 +22,10 @@ set placement_growth 1.10
 # 2 x 139 pins. Each pin turns onto a vertical track (M3 at 0.036 um, M5 at 0.048 um,
 # about half of them free beside cell pins and straps), 24 tracks per um, so a pair
 # needs 278 / 24 = 11.6 um, plus a 1.08 um keep-out on each pin edge: 13.8 um. We use
-# 16.2 um so that the rows left in the channel stay over 14 um and get taps.
-set pin_channel 16.2
+# 16.416 um, so that the rows left in the channel stay over 14 um after the keep-outs and
+# the snap of each row end to the 0.054 um site, and get taps. At 16.2 um the rows came
+# to 13.93 um and were dropped, which left the channels without cells.
+set pin_channel 16.416
 set macro_halo 1.08
 set macro_orientations {R0 MY}
 set min_row_width 14.0
