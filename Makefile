@@ -27,7 +27,7 @@ export SLICE_VIEWS := $(SLICE)/views
 .DELETE_ON_ERROR:
 PHONY_CI := ci ci-checks ci-signoff ci-tests
 .PHONY: $(PHONY_CI) all model platform slice slice-synth slice-floorplan slice-pdn slice-gpl slice-place slice-views \
-        top top-synth top-floorplan top-pdn top-gpl top-place ci ci-flow images clean-flow FORCE
+        top top-synth top-floorplan top-pdn top-gpl top-place ci ci-flow images doc-images clean-flow FORCE
 
 all: slice top
 
@@ -215,6 +215,12 @@ $(TOP)/5_place.png: $(TOP)/5_place.odb flow/image.tcl flow/image.py
 	  -rd "lef_files=$(IMAGE_LEFS) $(abspath $(SLICE_VIEWS)/qpe_slice.lef)" -rd png=$@
 
 images: $(SLICE)/5_place.png $(TOP)/5_place.png
+
+# Unit maps of the placed levels for the documents, the top with the slice drawn into
+# every instance. These pictures are generated and committed beside their generator.
+doc-images: $(SLICE)/5_place.odb $(TOP)/5_place.odb flow/placement_map.py
+	$(OPENROAD) -python -exit flow/placement_map.py $(SLICE)/5_place.odb doc/images/qpe_slice_place.png 1400
+	$(OPENROAD) -python -exit flow/placement_map.py $(TOP)/5_place.odb doc/images/qpe_top_place.png 900 $(SLICE)/5_place.odb
 
 clean-flow:
 	rm -rf $(SLICE) $(TOP)

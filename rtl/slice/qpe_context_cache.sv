@@ -40,6 +40,8 @@ module qpe_context_cache (
   output logic [9:0]  po_old_tail,
   output logic        po_list_empty,
   input  logic        po_pend,
+  input  logic        post_prefetch_valid,
+  input  logic [8:0]  post_prefetch_pair,
 
   input  logic        wk_lookup_valid,
   input  logic [8:0]  wk_lookup_pair,
@@ -92,19 +94,23 @@ module qpe_context_cache (
   logic [WAYS-1:0] wk_match;
   logic [WAYS-1:0] pf_match;
   logic            pf_hit;
+  logic [WAYS-1:0] post_prefetch_match;
+  logic            post_prefetch_hit;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_match
     assign ev_match[w] = valid[w] && (tag[w] == ev_lookup_pair);
     assign po_match[w] = valid[w] && (tag[w] == po_lookup_pair);
     assign wk_match[w] = valid[w] && (tag[w] == wk_lookup_pair);
     assign pf_match[w] = valid[w] && (tag[w] == pf_lookup_pair);
+    assign post_prefetch_match[w] = valid[w] && (tag[w] == post_prefetch_pair);
   end
 
   qpe_first_one #(.WIDTH(WAYS)) u_ev_way (.bits(ev_match), .found(ev_hit), .index(ev_way));
   qpe_first_one #(.WIDTH(WAYS)) u_po_way (.bits(po_match), .found(po_hit), .index(po_way));
   qpe_first_one #(.WIDTH(WAYS)) u_wk_way (.bits(wk_match), .found(wk_hit), .index(wk_way));
 
-  assign pf_hit = (pf_match != '0);
+  assign pf_hit            = (pf_match != '0);
+  assign post_prefetch_hit = (post_prefetch_match != '0);
 
   // READ PORTS
   logic        po_walker_same;
@@ -157,6 +163,9 @@ module qpe_context_cache (
   logic       ev_miss;
   logic       pf_miss;
   logic       po_miss;
+  logic       post_prefetch_miss;
+  logic       post_repeat;
+  logic       post_ask;
   logic       wk_miss;
   logic       po_request;
   logic [8:0] po_request_pair;
@@ -185,10 +194,17 @@ module qpe_context_cache (
   assign ev_miss = ev_lookup_valid && !ev_hit;
   assign pf_miss = pf_lookup_valid && !pf_hit && !(ev_lookup_valid && ev_lookup_pair == pf_lookup_pair);
   assign po_miss = po_lookup_valid && !po_hit;
+  assign post_prefetch_miss = post_prefetch_valid && !post_prefetch_hit;
   assign wk_miss = wk_lookup_valid && !wk_hit;
   assign po_aged = po_age[3];
   assign wk_aged = wk_age[3];
   assign po_want = po_request && !(last_fill_valid && last_fill_pair == po_request_pair);
+
+  // Post prefetch
+  // The prefetch shares the post request flop, so the fill arbiter sees no new client. A
+  // publish miss that already holds the flop gives it up to a prefetch miss for one cycle.
+  assign post_repeat = po_request && (po_request_pair == po_lookup_pair);
+  assign post_ask    = po_miss && !(post_repeat && post_prefetch_miss);
   assign wk_want = wk_request && !(last_fill_valid && last_fill_pair == wk_request_pair);
 
   always_ff @(posedge clk) begin
@@ -197,14 +213,14 @@ module qpe_context_cache (
       wk_request      <= 1'b0;
       last_fill_valid <= 1'b0;
     end else begin
-      po_request      <= po_miss;
+      po_request      <= post_ask || post_prefetch_miss;
       wk_request      <= wk_miss;
       last_fill_valid <= fill_grant;
     end
   end
 
   always_ff @(posedge clk) begin
-    po_request_pair <= po_lookup_pair;
+    po_request_pair <= post_ask ? po_lookup_pair : post_prefetch_pair;
     wk_request_pair <= wk_lookup_pair;
     last_fill_pair  <= fill_pair;
   end
@@ -299,7 +315,8 @@ module qpe_context_cache (
 
   always_ff @(posedge clk) begin
     looked_up <= (ev_lookup_valid ? ev_match : '0) | (po_lookup_valid ? po_match : '0) |
-                 (wk_lookup_valid ? wk_match : '0) | (pf_lookup_valid ? pf_match : '0);
+                 (wk_lookup_valid ? wk_match : '0) | (pf_lookup_valid ? pf_match : '0) |
+                 (post_prefetch_valid ? post_prefetch_match : '0);
   end
 
   assign held         = filling | wk_pinned | ev_busy_bits | po_apply_bits | wk_apply_bits | looked_up;

@@ -44,6 +44,8 @@ module qpe_post_ingress #(
   output logic [8:0]            lookup_pair,
   input  logic                  lookup_hit,
   input  logic [2:0]            lookup_way,
+  output logic                  prefetch_valid,
+  output logic [8:0]            prefetch_pair,
 
   output logic                  apply_valid,
   output logic [2:0]            apply_way,
@@ -98,16 +100,15 @@ module qpe_post_ingress #(
   logic [1:0]          flight_write;
   logic [1:0]          flight_read;
   logic                flight_full;
-  logic                alloc_conflict;
   logic                flight_pop;
 
-  assign flight_full    = flight_valid[flight_write];
-  assign new_bank       = alloc_record[BANK_BITS-1:0];
-  assign new_addr       = alloc_record[REC_BITS-1:BANK_BITS];
-  assign alloc_conflict = tail_push && (tail_bank == new_bank);
+  assign flight_full = flight_valid[flight_write];
+  assign new_bank    = alloc_record[BANK_BITS-1:0];
+  assign new_addr    = alloc_record[REC_BITS-1:BANK_BITS];
 
-  // The free list offers only banks with room in both buffers.
-  assign new_push   = queue_valid && alloc_valid && !flight_full && !alloc_conflict;
+  // The free list offers only banks with room in both buffers, and never the bank of an
+  // old-tail update pushed in the same cycle.
+  assign new_push   = queue_valid && alloc_valid && !flight_full;
   assign alloc_take = new_push;
   assign queue_pop  = new_push;
   assign new_wrid   = queue_head[63:0];
@@ -173,6 +174,14 @@ module qpe_post_ingress #(
   assign lookup_valid = written && tail_queue_room;
   assign lookup_pair  = flight_pair[flight_read];
   assign flight_pop   = lookup_valid && lookup_hit;
+
+  // Early fill for the head while its words are written, or else for the post behind it.
+  // Spread posts almost always miss, and one fill after another would cost three cycles a post.
+  logic [1:0] prefetch_slot;
+
+  assign prefetch_slot  = lookup_valid ? flight_read + 2'd1 : flight_read;
+  assign prefetch_valid = flight_valid[prefetch_slot];
+  assign prefetch_pair  = flight_pair[prefetch_slot];
 
   logic                pa_valid;
   logic [2:0]          pa_way;
@@ -338,6 +347,7 @@ module qpe_post_ingress #(
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n) !(post_valid && queue_count == 3'd4 && !queue_pop));
   assert property (@(posedge clk) disable iff (!rst_n) !(read_data && read_linked));
+  assert property (@(posedge clk) disable iff (!rst_n) !(new_push && tail_push && tail_bank == new_bank));
   assert property (@(posedge clk) disable iff (!rst_n) !(tail_queue_push && tail_queue_count == 3'd4));
 
 endmodule

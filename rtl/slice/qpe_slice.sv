@@ -175,6 +175,8 @@ module qpe_slice #(
   logic        po_list_empty;
   logic        po_pend_valid;
   logic [8:0]  po_pend_pair;
+  logic        post_prefetch_valid;
+  logic [8:0]  post_prefetch_pair;
 
   qpe_post_ingress #(.RECORDS(RECORDS)) u_post_ingress (
     .clk             (core_clk),
@@ -211,6 +213,8 @@ module qpe_slice #(
     .lookup_pair     (po_lookup_pair),
     .lookup_hit      (po_hit),
     .lookup_way      (po_way),
+    .prefetch_valid  (post_prefetch_valid),
+    .prefetch_pair   (post_prefetch_pair),
     .apply_valid     (po_apply_valid),
     .apply_way       (po_apply_way),
     .apply_record    (po_apply_record),
@@ -231,11 +235,19 @@ module qpe_slice #(
   logic [2*BANKS-1:0]        write_seen;
   logic [2*BANKS*8-1:0]      write_seen_addr;
 
+  // An old-tail update fills its bank's link buffer slot in the cycle it is pushed, so the
+  // new record comes from another bank instead of waiting a cycle.
+  logic [BANKS-1:0] tail_taken;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_tail_taken
+    assign tail_taken[b] = tail_push && (tail_bank == BANK_BITS'(b));
+  end
+
   qpe_free_list #(.RECORDS(RECORDS)) u_free_list (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
-    .bank_room        (link_room & wrid_room),
-    .bank_quiet       (bank_quiet),
+    .bank_room        (link_room & wrid_room & ~tail_taken),
+    .bank_quiet       (bank_quiet & ~tail_taken),
     .alloc_valid      (alloc_valid),
     .alloc_record     (alloc_record),
     .alloc_take       (alloc_take),
@@ -356,6 +368,8 @@ module qpe_slice #(
     .po_old_tail         (po_old_tail),
     .po_list_empty       (po_list_empty),
     .po_pend             (po_pend_valid),
+    .post_prefetch_valid (post_prefetch_valid),
+    .post_prefetch_pair  (post_prefetch_pair),
     .wk_lookup_valid     (wk_lookup_valid),
     .wk_lookup_pair      (wk_lookup_pair),
     .wk_hit              (wk_hit),
