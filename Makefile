@@ -188,6 +188,7 @@ ci-checks: $(SLICE)/4_gpl.odb $(TOP)/1_synth.v
 	$(PYTHON) scripts/check_floorplan.py $(SLICE)/4_gpl.odb --level slice --settings flow/qpe_slice.tcl \
 	  --halo 1.08 0.54 --tolerance 2 --utilization-stage gpl
 	$(PYTHON) scripts/vt_mix.py $(SLICE)/4_gpl.odb --out $(BUILD)/checks/vt_mix_gpl.txt
+	$(PYTHON) scripts/xcheck --out $(BUILD)/checks/xcheck
 
 ci-signoff: $(SLICE)/4_gpl.odb $(TOP)/1_synth.v
 	signoff run signoff/qpe_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-ci-top

@@ -4,7 +4,7 @@ module qpe_pending_map (
   input  logic       rst_n,
 
   input  logic [2:0] set_valid,
-  input  logic [8:0] set_pair [3],
+  input  logic [2:0][8:0] set_pair,
 
   input  logic       pick_enable,
   input  logic [3:0] hold_valid,
@@ -16,7 +16,7 @@ module qpe_pending_map (
 
   logic [511:0] pending;
   logic [2:0]   set_valid_q;
-  logic [8:0]   set_pair_q [3];
+  logic [2:0][8:0] set_pair_q;
   logic [3:0]   pointer_group;
   logic [31:0]  pointer_mask;  // pairs of the pointer group still ahead in this round
   logic         last_valid;

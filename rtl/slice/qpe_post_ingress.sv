@@ -259,9 +259,12 @@ module qpe_post_ingress #(
 
   always_ff @(posedge clk) begin
     if (pa_valid) begin
-      last_record <= '{pa_record, last_record[0]};
-      last_psn    <= '{pa_psn, last_psn[0]};
-      last_opcode <= '{pa_opcode, last_opcode[0]};
+      last_record[0] <= pa_record;
+      last_record[1] <= last_record[0];
+      last_psn[0]    <= pa_psn;
+      last_psn[1]    <= last_psn[0];
+      last_opcode[0] <= pa_opcode;
+      last_opcode[1] <= last_opcode[0];
     end
   end
 

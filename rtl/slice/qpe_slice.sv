@@ -411,7 +411,7 @@ module qpe_slice #(
     .clk         (core_clk),
     .rst_n       (core_rst_n),
     .set_valid   ({repend_valid, po_pend_valid, ev_pend_valid && !ev_direct}),
-    .set_pair    ('{ev_pend_pair, po_pend_pair, repend_pair}),
+    .set_pair    ({repend_pair, po_pend_pair, ev_pend_pair}),
     .pick_enable (pick_enable),
     .hold_valid  (hold_valid),
     .hold_pair   (hold_pair),

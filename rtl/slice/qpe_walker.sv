@@ -108,8 +108,8 @@ module qpe_walker #(
   // NEXT PAIRS
   logic [1:0]          nq_valid;
   logic [1:0]          nq_ready;
-  logic [8:0]          nq_pair [2];
-  logic [2:0]          nq_way  [2];
+  logic [1:0][8:0]     nq_pair;
+  logic [1:0][2:0]     nq_way;
 
   // UPDATE STAGE
   logic                upd_valid;
@@ -474,11 +474,11 @@ module qpe_walker #(
   logic       lookup_slot;
   logic [1:0] nq_count;
   logic [1:0] seen_ready;
-  logic [2:0] seen_way [2];
+  logic [1:0][2:0] seen_way;
   logic [1:0] kept_valid;
   logic [1:0] kept_ready;
-  logic [8:0] kept_pair [2];
-  logic [2:0] kept_way  [2];
+  logic [1:0][8:0] kept_pair;
+  logic [1:0][2:0] kept_way;
   logic       push_slot;
 
   assign nq_count    = 2'(nq_valid[0]) + 2'(nq_valid[1]);
