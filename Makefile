@@ -226,3 +226,6 @@ doc-images: $(SLICE)/5_place.odb $(TOP)/5_place.odb flow/placement_map.py
 clean-flow:
 	rm -rf $(SLICE) $(TOP)
 
+
+# Back end of the slice after placement
+-include flow/backend.mk

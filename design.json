@@ -75,6 +75,8 @@
       "+test=races_order",
       "+test=races_events",
       "+test=races_flow",
+      "+test=pool",
+      "+test=counters",
       "+test=reset_core",
       "+test=reset_db",
       "+test=reset_both"

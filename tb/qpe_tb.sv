@@ -577,6 +577,8 @@ module qpe_tb;
 
   task automatic run_rates();
     logic [10:0] pair;
+    real         worst_events;
+    real         worst_posts;
 
     quiet_traffic();
     pair = new_pair(1);
@@ -589,16 +591,23 @@ module qpe_tb;
     $display("FIGURE post_rate_one_pair %0.4f", post_rate());
     close_pairs();
 
-    // pairs p and p+8 share slice and context bank
-    pair = {9'd40, 2'd2};
-    traffic_fixed = '{int'(pair), int'(pair) + 8};
-    traffic(1);
-    core_cycles(200);
-    mark_rates();
-    core_cycles(2000);
-    $display("FIGURE event_rate_two_pairs_one_bank %0.4f", event_rate());
-    $display("FIGURE post_rate_two_pairs_one_bank %0.4f", post_rate());
-    close_pairs();
+    // pairs p and p+8 share slice and context bank, once in every slice
+    worst_events = 1.0;
+    worst_posts = 1.0;
+    for (int slice = 0; slice < 4; slice++) begin
+      pair = {9'd40, 2'(slice)};
+      traffic_fixed = '{int'(pair), int'(pair) + 8};
+      traffic(1);
+      core_cycles(200);
+      mark_rates();
+      core_cycles(1000);
+      $display("slice %0d, two pairs of one bank: event rate %0.4f, post rate %0.4f", slice, event_rate(), post_rate());
+      if (event_rate() < worst_events) worst_events = event_rate();
+      if (post_rate() < worst_posts) worst_posts = post_rate();
+      close_pairs();
+    end
+    $display("FIGURE event_rate_two_pairs_one_bank %0.4f", worst_events);
+    $display("FIGURE post_rate_two_pairs_one_bank %0.4f", worst_posts);
 
     // events to 64 pairs of one bank, which miss the context cache
     traffic_fixed.delete();
@@ -658,6 +667,9 @@ module qpe_tb;
     send_timed(nak_of(pair, psn, 8'h5c), nak_edge);
     wait_pair_done(pair, 4000);
     $display("FIGURE flush_cycles %0d", u_scoreboard.pair_last_edge[pair] - nak_edge);
+    if (u_scoreboard.pair_last_edge[pair] - nak_edge > 1040)
+      fail($sformatf("a full pool takes %0d cycles to flush, over the 1040 of the specification",
+                     u_scoreboard.pair_last_edge[pair] - nak_edge));
     expect_statuses(pair, {"N", letters("F", RECORDS - 1)}, "full pool flush");
     close_pairs();
 
@@ -888,6 +900,43 @@ module qpe_tb;
     expect_record(pair, 1, CAUSE_RETRY, 4'd1, 8'd0, psn + 24'd10, "ACK to a pair in ERROR");
   endtask
 
+  // A post below the acknowledged PSN makes its pair pending, and an ACK to another pair of the slice is swept
+  // across the cycles in which the walker picks the first pair and switches to it. Both records must complete
+  // without any later event.
+  task automatic race_pick_and_ack();
+    logic [10:0] picked [4];
+    logic [10:0] acked [4];
+    logic [23:0] psn;
+
+    for (int step = 0; step < 80; step++) begin
+      int offset;
+      offset = step % 40;
+      psn = 24'($urandom);
+      foreach (picked[slice]) begin
+        picked[slice] = new_pair(slice);
+        acked[slice] = new_pair(slice);
+        post_queue.push_back(post_of(acked[slice], psn + 24'd10));
+        evt_queue.push_back(ack_of(picked[slice], psn + 24'd100));
+      end
+      wait_events_accepted();
+      wait_posts_landed();
+      post_pause = 1;
+      for (int slice = 0; slice < 3; slice++) post_queue.push_back(post_of(picked[slice], psn + 24'd50));
+      post_now(picked[3], psn + 24'd50);
+      #(core_period * real'(offset));
+      // the second sweep sends the ACKs in the other slice order
+      for (int index = 0; index < 4; index++)
+        evt_queue.push_back(ack_of(acked[step < 40 ? index : 3 - index], psn + 24'd10));
+      post_pause = 0;
+      foreach (picked[slice]) begin
+        wait_pair_done(picked[slice], 400);
+        wait_pair_done(acked[slice], 400);
+        expect_statuses(picked[slice], "S", "post below the acknowledged PSN");
+        expect_statuses(acked[slice], "S", "ACK while the walker picks another pair");
+      end
+    end
+  endtask
+
   task automatic run_races_order();
     race_post_nak();
     race_flush_with_posts();
@@ -896,6 +945,7 @@ module qpe_tb;
     race_ack_then_nak();
     race_turns();
     race_ack_after_error();
+    race_pick_and_ack();
     read_counters();
   endtask
 
@@ -1152,13 +1202,45 @@ module qpe_tb;
     wait_drained(2000);
   endtask
 
-  task automatic race_unknown_types();
+  // Lane 0 is held until its 63 credits are spent, so responses back up into the queue while record and counter
+  // pushes meet in every order. Unknown types between the counter reads make every counter word different.
+  task automatic response_mix();
+    logic [10:0] pairs [8];
+    int          roll;
+
+    foreach (pairs[index]) pairs[index] = new_pair(index % 4);
+    evt_queue.push_back(nak_of(pairs[0], 24'($urandom), 8'h6e));
+    evt_queue.push_back(force_of(pairs[1]));
+    evt_queue.push_back(limit_of(3'd0));
+    evt_queue.push_back(retry_of(pairs[2], 24'($urandom)));
+    evt_queue.push_back(limit_of(3'd7));
     read_counters();
+
+    for (int round = 0; round < 4; round++) begin
+      u_writer.hold[0] = 1;
+      for (int index = 0; index < 100; index++) begin
+        roll = $urandom_range(0, 9);
+        if (roll < 4) evt_queue.push_back(read_error_of(pairs[$urandom_range(0, 7)]));
+        else if (roll < 7) evt_queue.push_back(read_counters_of());
+        else if (roll < 9) evt_queue.push_back(event_word(4'($urandom_range(7, 15)), 11'($urandom), 24'($urandom)));
+        else idle_cycles($urandom_range(1, 3));
+      end
+      core_cycles(250);
+      u_writer.hold[0] = 0;
+      wait_events_accepted();
+    end
+    wait_drained(3000);
+  endtask
+
+  task automatic race_unknown_types();
+    logic [15:0] unknown_before;
+    read_counters();
+    unknown_before = u_scoreboard.unknown_count;
     for (int kind = 7; kind < 16; kind++) evt_queue.push_back(event_word(4'(kind), 11'($urandom), 24'($urandom)));
     repeat (5) evt_queue.push_back(event_word(4'($urandom_range(7, 15)), 11'($urandom), 24'($urandom)));
     read_counters();
-    if (u_scoreboard.unknown_count != 16'd14)
-      fail($sformatf("the model counts %0d unknown events, 14 were sent", u_scoreboard.unknown_count));
+    if (u_scoreboard.unknown_count - unknown_before != 16'd14)
+      fail($sformatf("the model counts %0d more unknown events, 14 were sent", u_scoreboard.unknown_count - unknown_before));
   endtask
 
   task automatic run_races_events();
@@ -1169,6 +1251,7 @@ module qpe_tb;
     race_forced();
     race_read_after_error();
     response_backlog();
+    response_mix();
     race_unknown_types();
   endtask
 
@@ -1309,6 +1392,70 @@ module qpe_tb;
     slow_writer();
   endtask
 
+  // POOL
+  // In every slice one pair takes 1,023 records and a second pair the last one. The second pair's record must be
+  // in the pool, so it completes on its ACK while the first pair keeps all the others. The second round runs after
+  // every record has been freed once.
+  task automatic run_pool();
+    logic [10:0] holders [4];
+    logic [10:0] lasts [4];
+    logic [23:0] psn;
+    longint      done_before;
+    int          waited;
+
+    quiet_traffic();
+    for (int round = 0; round < 2; round++) begin
+      psn = 24'($urandom);
+      for (int slice = 0; slice < 4; slice++) begin
+        holders[slice] = new_pair(slice);
+        lasts[slice] = new_pair(slice);
+      end
+      for (int index = 0; index < RECORDS - 1; index++)
+        for (int slice = 0; slice < 4; slice++) post_queue.push_back(post_of(holders[slice], psn + 24'(index)));
+      for (int slice = 0; slice < 4; slice++) post_queue.push_back(post_of(lasts[slice], psn));
+      done_before = u_scoreboard.completions;
+
+      // 4,096 posts at one per doorbell cycle, with some margin for the crossing
+      waited = 0;
+      while ((post_queue.size() > 0 || u_scoreboard.db_credits < FIFO_ENTRIES) && waited < 4 * RECORDS + 400) begin
+        db_cycles(1);
+        waited++;
+      end
+      if (waited >= 4 * RECORDS + 400)
+        fail($sformatf("round %0d: the pools do not take 1024 records each, %0d posts still queued, %0d credits", round,
+                       post_queue.size(), u_scoreboard.db_credits));
+      core_cycles(48);
+      if (u_scoreboard.completions != done_before) fail("records complete while no ACK was sent");
+
+      foreach (lasts[slice]) evt_queue.push_back(ack_of(lasts[slice], psn));
+      foreach (lasts[slice]) wait_pair_done(lasts[slice], 200);
+      foreach (holders[slice]) evt_queue.push_back(ack_of(holders[slice], psn + 24'(RECORDS)));
+      foreach (holders[slice]) wait_pair_done(holders[slice], 3000);
+    end
+  endtask
+
+  // COUNTER SATURATION
+  // Only the unknown-type counter is driven to 65,535, since a slice drop counter would double the run. The queue is
+  // fed in small batches because the driver searches it on every accepted event.
+  task automatic run_counters();
+    int sent;
+
+    read_counters();
+    sent = 0;
+    while (sent < 65536 + 4) begin
+      while (evt_queue.size() < 32) begin
+        evt_queue.push_back(event_word(4'($urandom_range(7, 15)), 11'($urandom), 24'($urandom)));
+        sent++;
+      end
+      core_cycles(16);
+      if (sent >= 65500 && u_scoreboard.counter_reads.size() == 0 && u_scoreboard.unknown_count < 16'hffff)
+        evt_queue.push_back(read_counters_of());
+    end
+    read_counters();
+    if (u_scoreboard.unknown_count != 16'hffff)
+      fail($sformatf("the model counts %0d unknown events, it should saturate at 65535", u_scoreboard.unknown_count));
+  endtask
+
   // RESETS
   task automatic check_first(logic [10:0] pair, string what);
     wait_pair_done(pair, 4000);
@@ -1376,6 +1523,23 @@ module qpe_tb;
       check_first(first, "first event and post after a core reset");
       traffic(1);
       core_cycles(200);
+    end
+
+    // reset while posts to eight pairs are inside the slices, then posts to the same pairs
+    for (int step = 0; step < 3; step++) begin
+      logic [10:0] busy [8];
+      traffic(0);
+      wait_events_accepted();
+      wait_posts_landed();
+      foreach (busy[index]) busy[index] = new_pair(index % 4);
+      for (int index = 0; index < 48; index++) post_queue.push_back(post_of(busy[index % 8], psn + 24'(index)));
+      db_cycles(12 + 5 * step);
+      apply_resets(1, 0);
+      wait_clear_done();
+      foreach (busy[index]) post_list(busy[index], psn + 24'd100, 4);
+      wait_posts_landed();
+      foreach (busy[index]) evt_queue.push_back(ack_of(busy[index], psn + 24'd103));
+      foreach (busy[index]) wait_pair_done(busy[index], 2000);
     end
   endtask
 
@@ -1445,16 +1609,18 @@ module qpe_tb;
     #(DRIVE_DELAY);
     power_up();
     case (test_name)
-      "workload": run_workload();
-      "rates": run_rates();
-      "latency": run_latency();
-      "flush": run_flush();
-      "races_order": run_races_order();
-      "races_events": run_races_events();
-      "races_flow": run_races_flow();
-      "reset_core": run_reset_core();
-      "reset_db": run_reset_db();
-      "reset_both": run_reset_both();
+      "workload": run_workload();        // sustained spread traffic, rates and power window
+      "rates": run_rates();              // one pair, two pairs of one bank per slice, bank misses
+      "latency": run_latency();          // uncontended ACK to completion
+      "flush": run_flush();              // full pool and 512 short lists
+      "races_order": run_races_order();  // order and status races, walker pick against ACK
+      "races_events": run_races_events(); // limits, error records, response queue backlog
+      "races_flow": run_races_flow();    // model cases, credits, slow writer
+      "pool": run_pool();                // every record of every slice in use, twice
+      "counters": run_counters();        // unknown-type counter saturation
+      "reset_core": run_reset_core();    // core reset in traffic and in post ingress
+      "reset_db": run_reset_db();        // doorbell reset over the crossing
+      "reset_both": run_reset_both();    // both resets over the crossing
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -48,12 +48,13 @@ module qpe_top (
     .sync_out (core_reset_n)
   );
 
-  // Each slice takes the core reset from a register of its own, one edge after the top,
-  // because one register cannot reach all four slices' west edges within the cycle.
-  (* keep *) logic [3:0] slice_reset_n;
+  // The slices take the core reset from a register of their own, one edge after the top,
+  // because the register that also resets the top's logic cannot reach their west edges
+  // within the cycle.
+  logic slice_reset_n;
 
   always_ff @(posedge core_clk) begin
-    slice_reset_n <= {4{core_reset_n}};
+    slice_reset_n <= core_reset_n;
   end
 
   qpe_sync u_db_reset_db_sync (
@@ -175,7 +176,7 @@ module qpe_top (
 
   qpe_slice u_slice0 (
     .core_clk   (core_clk),
-    .core_rst_n (slice_reset_n[0]),
+    .core_rst_n (slice_reset_n),
     .scan_en    (scan_en),
     .scan_in    (scan_in[3:0]),
     .scan_out   (scan_out[3:0]),
@@ -199,7 +200,7 @@ module qpe_top (
 
   qpe_slice u_slice1 (
     .core_clk   (core_clk),
-    .core_rst_n (slice_reset_n[1]),
+    .core_rst_n (slice_reset_n),
     .scan_en    (scan_en),
     .scan_in    (scan_in[7:4]),
     .scan_out   (scan_out[7:4]),
@@ -223,7 +224,7 @@ module qpe_top (
 
   qpe_slice u_slice2 (
     .core_clk   (core_clk),
-    .core_rst_n (slice_reset_n[2]),
+    .core_rst_n (slice_reset_n),
     .scan_en    (scan_en),
     .scan_in    (scan_in[11:8]),
     .scan_out   (scan_out[11:8]),
@@ -247,7 +248,7 @@ module qpe_top (
 
   qpe_slice u_slice3 (
     .core_clk   (core_clk),
-    .core_rst_n (slice_reset_n[3]),
+    .core_rst_n (slice_reset_n),
     .scan_en    (scan_en),
     .scan_in    (scan_in[15:12]),
     .scan_out   (scan_out[15:12]),
