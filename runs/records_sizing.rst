@@ -3,12 +3,12 @@ Sizing parameter RECORDS
 
 The specification plans 1,024 records per slice and accepts 512 after trial synthesis, whichever lies nearer 22,000 placed cells per slice. Both were synthesized on the same RTL (the 512 run in a scratch copy with the default changed, never in the committed flow).
 
-=========  ====================  ======================  ================
-RECORDS    cells after synthesis  placed standard cells   vs. 22,000
-=========  ====================  ======================  ================
-1,024      31,763                34,018                  +55%
-512        26,465                about 28,350 (scaled)   about +29%
-=========  ====================  ======================  ================
+=========  ======================  ======================  ================
+RECORDS    cells after synthesis   placed standard cells   vs. 22,000
+=========  ======================  ======================  ================
+1,024      31,763                  34,018                  +55%
+512        26,465                  about 28,350 (scaled)   about +29%
+=========  ======================  ======================  ================
 
 512 lies nearer the estimate. We keep 1,024 because the throughput target fails at 512. The testbench on a scratch copy with RECORDS = 512 (``signoff run ... --only bench``) gave:
 

@@ -1,0 +1,83 @@
+# pecan-qpe
+
+pecan-qpe is the queue-pair error-state and flush unit of one 800G scale-up port of an RDMA NIC. It serves 2,048 queue pairs, tracks their acknowledgements, retries and remote NAKs, moves a failed pair to ERROR and completes every posted work request exactly once, in posting order per pair, flushing a failed pair's list while the other pairs keep running. It is built on ASAP7 with LVT and RVT cells only, at 835 MHz, as four identical hardened slices (`qpe_slice`, 512 pairs and 1,024 records each) under a top (`qpe_top`) with the event decoder, the doorbell crossing FIFO, the error record and four completion lanes. The design holds 43 SRAM macros.
+
+![Placed top with the placed slice drawn into each instance](doc/images/qpe_top_place.png)
+
+The picture is the placed top (500 x 250 um) with the placed slice drawn into its four instances, coloured by unit (`make doc-images`). Dark boxes are SRAMs, the tall one at the west is the error record.
+
+**The design is not signed off.** Both levels are placed at full size; clock trees, routing, GDS and the sign-off run are open.
+
+## Targets and results
+
+Figures come from commit `76db8ae` (placement at SS with 5% OCV and setup uncertainty, clocks ideal; bench figures from `signoff run signoff/qpe_top.toml --only lock,design,bench`). Earlier runs are in `runs/index.rst`.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| setup at SS with OCV, slice | WNS >= 0 | +0.26 ps placed, ideal clocks | `make slice-place` |
+| setup at SS with OCV, top | WNS >= 0 | +5.7 ps placed, ideal clocks | `make top-place` |
+| hold at FF | >= 0 | not measured (no clock tree) | open |
+| no SLVT cell or library | none | none in netlists, placed databases, platform copy or logs | `scripts/check_slvt.py` in `make ci` |
+| RVT share per level | >= 30% | slice 98.7%, top 89.0% of standard cells (placed) | `5_place_vt.txt` |
+| ACK west to east | <= 10 cycles | 9 | bench run `latency` |
+| events accepted per cycle | 1.0 | 1.0 (spread, one pair, two pairs of one bank) | bench runs `workload`, `rates` |
+| posts accepted per db_clk cycle | 1.0 | 1.0 (spread, one pair, two pairs of one bank) | bench runs `workload`, `rates` |
+| flush of 1,024 records | <= 1,040 cycles | 1,032 (one pair), 1,033 (512 pairs of two) | bench run `flush` |
+| slice utilization | 53% | 51.8% placed | `scripts/check_floorplan.py` |
+| outline | 2:1, east-west | 499.96 x 249.98 um | `make top-floorplan` |
+| channels between slices | <= 12 um | 8.29 um | `scripts/check_floorplan.py` |
+| static IR drop per rail | <= 3% (1% slice, 2% top) | not run | open |
+| cells per slice | about 22,000 | 34,193 placed (+55%), 32,014 synthesized | RECORDS = 1,024, see `runs/records_sizing.rst` |
+| cells of the top's own | about 10,000 | 7,849 placed (-21%), 6,463 synthesized | `make top-place` |
+
+## Closed and open
+
+Closed:
+
+- Specification (`doc/interface.rst`, `doc/plan.rst`), review table (`doc/design_review.rst`), integration notes.
+- Murphi models of the pair protocol and of the slice pipeline (`make model`, outside CI), Python reference model with its tests.
+- RTL of both levels and a self-checking testbench of twelve runs, passing with coverage above 90% and 28 of 30 plus 17 of 20 mutants caught.
+- Flow through placement of both levels, with the slice abstract and timing views taken from the placed slice, and the own checks for SLVT, Vt mix, floorplan and scan, and unknown outputs after reset.
+
+Open:
+
+- Clock trees, routing, fill and GDS of both levels, and a full `signoff run` in both modes. The slice back-end stage scripts (`flow/backend.mk`) are a first pass.
+- Hold at FF, IR drop, DRC and LVS, flat timing across the hierarchy, the scan shift simulation.
+- Mutant survivors that no short test reaches are listed in `doc/design_review.rst` with their reasons.
+
+## Using it
+
+The tools the project needs are the installed `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and Rumur for the protocol models. The ASAP7 platform is read from `/opt/orfs/flow/platforms/asap7` and copied at build time without its SLVT views.
+
+The test command, which `.ci/run` calls, is:
+
+    make ci
+
+It synthesizes the slice and takes it through global placement with its checks, runs the testbench with coverage and mutants under `signoff run --only`, runs `signoff run --early` on both levels and the reference model's tests. It takes about 12 minutes on 15 cores.
+
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make slice-place`, `make top-place` | synthesis, floorplan, power grid and placement of a level |
+| `make slice-views` | abstract and timing views of the placed slice, one session per corner |
+| `make model` | both Murphi models (about 6 minutes) |
+| `make doc-images` | the unit maps of the placed levels |
+| `signoff run signoff/qpe_top.toml --only lock,design,bench` | the testbench alone |
+
+Every stage writes a database under `build/` and is redone only when the content of its inputs changes. `build/` is not kept in the repository.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | RTL: `slice/`, `top/`, `lib/` (SRAM, clock gate and synchronizer wrappers), `models/` (simulation models of the macros) |
+| `tb/` | the testbench |
+| `model/` | Murphi models and the Python reference model |
+| `constraints/` | SDC of each level and mode |
+| `flow/` | Yosys and OpenROAD stage scripts |
+| `scripts/` | platform copy, stamps and the own checks |
+| `signoff/` | sign-off configurations and the locked limits |
+| `doc/` | specification, plan, review table, integration notes, model notes |
+| `runs/` | run table and run records |
+| `tests/` | reference-model tests, model cases and the X check bench |
