@@ -56,7 +56,7 @@ Inputs are taken as driven by a ``BUFx4_ASAP7_75t_R`` and outputs as loaded with
 Outline and pins
 ----------------
 
-The outline is a 2:1 rectangle, long east-west. The first estimate from the macro sizes is about 446 x 223 um. It will be redone from the first synthesis and is fixed at RTL freeze.
+The outline is a 2:1 rectangle, long east-west, of 501.58 x 250.79 um. The floorplan script derives it from the size of the synthesized slice, so it will move with the RTL until it is fixed at RTL freeze. The first estimate from the macro sizes was 446 x 223 um.
 
 =====  =============================================================================  ====
 edge   signals                                                                        pins
@@ -67,7 +67,7 @@ north  none                                                                     
 south  none                                                                           0
 =====  =============================================================================  ====
 
-Signal pins are on M4 and M6. Their order along each edge is set by the pin placement script and will be given in the LEF. The block uses M1 to M7 for signals and M8 and M9 for its supply mesh, so no chip signal should be routed over it.
+Signal pins are on M4 and M6. The 538 east pins take one position every 0.47 um of the edge. Their order along each edge is set by the pin placement script and will be given in the LEF. The block uses M1 to M7 for signals and M8 and M9 for its supply mesh, so no chip signal should be routed over it.
 
 Power
 -----
@@ -101,6 +101,6 @@ The views will be built by the Makefile from the routed database. Timing in the 
 Not yet available
 -----------------
 
-- The layout is not signed off, and no routed database exists yet.
-- The outline, the pin order and the clock insertion delays are estimates or still to be set.
-- Power figures other than the macro estimates are still to be measured.
+- The layout is placed only. It has no clock tree, is not routed and is not signed off.
+- The outline is measured on the placed database but not yet frozen. The pin order and the clock insertion delays are still to be set.
+- Power figures other than the macro estimates are still to be measured, and static IR drop has not been analysed.

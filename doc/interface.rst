@@ -56,18 +56,18 @@ bits       name   use
 [2:0]      limit  retry limit (CFG_RETRY_LIMIT)
 =========  =====  ===========================================================
 
-=====  ====================  =================================================================================
-type   name                  effect
-=====  ====================  =================================================================================
-0      ``ACK``               cumulative acknowledge of every PSN at or below ``psn``
-1      ``NAK``               remote NAK at ``psn`` with syndrome ``synd``
-2      ``RETRY``             the transport retransmitted ``psn`` once
-3      ``CFG_RETRY_LIMIT``   the retry limit becomes ``limit``; applies to events accepted after this one
-4      ``CFG_FORCE_ERROR``   the pair goes to ERROR
-5      ``CFG_READ_ERROR``    returns the pair's error record on lane 0
-6      ``CFG_READ_COUNTERS`` returns the drop counters on lane 0
-7-15                         dropped, counted in the unknown-type counter
-=====  ====================  =================================================================================
+=====  =====================  =================================================================================
+type   name                   effect
+=====  =====================  =================================================================================
+0      ``ACK``                cumulative acknowledge of every PSN at or below ``psn``
+1      ``NAK``                remote NAK at ``psn`` with syndrome ``synd``
+2      ``RETRY``              the transport retransmitted ``psn`` once
+3      ``CFG_RETRY_LIMIT``    the retry limit becomes ``limit``; applies to events accepted after this one
+4      ``CFG_FORCE_ERROR``    the pair goes to ERROR
+5      ``CFG_READ_ERROR``     returns the pair's error record on lane 0
+6      ``CFG_READ_COUNTERS``  returns the drop counters on lane 0
+7-15                          dropped, counted in the unknown-type counter
+=====  =====================  =================================================================================
 
 ``evt_ready`` is low while the core reset is asserted inside the block, during the memory clear that follows it, and whenever a slice event queue or the response queue is nearly full. The host must treat it as a plain ready.
 
@@ -196,15 +196,15 @@ Throughput and latency
 Resets
 ------
 
-Both reset pins are asynchronous and active low. Each enters a two-flop synchronizer in each clock domain it resets. The synchronizer output falls at the second edge of that clock after the pin falls, and the registers behind it are reset at the third edge, from which ``evt_ready`` is low. The slices take the core reset one edge later from registers of their own. Transfers at the pins between the fall of the pin and that third edge may be lost, and ``db_credit`` pulses up to the third ``db_clk`` edge after ``db_rst_n`` falls must be ignored by the host. The reset ends in the same way, two edges after the pin rises. Both clocks must run during a reset. Each reset must be held low for at least 8 ``core_clk`` cycles and 6 ``db_clk`` cycles (9.6 ns).
+Both reset pins are asynchronous and active low. Each enters a two-flop synchronizer in each clock domain it resets. The synchronizer output falls at the second edge of that clock after the pin falls, and the registers behind it are reset at the third edge, from which ``evt_ready`` is low. The slices take the core reset one edge later, from one register in the top. Transfers at the pins between the fall of the pin and that third edge may be lost, and ``db_credit`` pulses up to the third ``db_clk`` edge after ``db_rst_n`` falls must be ignored by the host. The reset ends in the same way, two edges after the pin rises. Both clocks must run during a reset. Each reset must be held low for at least 8 ``core_clk`` cycles and 6 ``db_clk`` cycles (9.6 ns).
 
-============  ============================================================================================================================
-reset         effect
-============  ============================================================================================================================
-core reset    Clears every slice (records, lists, pending work), the lanes and their credits, the response queue, the retry limit (to 7) and the counters. After it ends, the context banks (256 cycles) and the error record (2,048 cycles) are cleared. ``evt_ready`` stays low and no post leaves the FIFO until both clears are done. Posts already in the FIFO stay there and are delivered afterwards, so no credit is returned for them twice. Completions that were not yet sent are lost.
+==============  ============================================================================================================================
+reset           effect
+==============  ============================================================================================================================
+core reset      Clears every slice (records, lists, pending work), the lanes and their credits, the response queue, the retry limit (to 7) and the counters. After it ends, the context banks (256 cycles) and the error record (2,048 cycles) are cleared. ``evt_ready`` stays low and no post leaves the FIFO until both clears are done. Posts already in the FIFO stay there and are delivered afterwards, so no credit is returned for them twice. Completions that were not yet sent are lost.
 doorbell reset  Clears the FIFO pointers and the credit counter on both sides. Posts still in the FIFO are discarded. After it ends, 128 credits are returned. The host drops its own credit count at the same time. Posts already in the slices are unaffected.
-both          Both effects. Both clear sequences run.
-============  ============================================================================================================================
+both            Both effects. Both clear sequences run.
+==============  ============================================================================================================================
 
 No port accepts a transfer while the logic behind it is in reset: ``evt_valid`` is ignored while ``evt_ready`` is low, ``db_valid`` is ignored during the doorbell reset, and ``cplN_credit`` pulses are ignored during the core reset. The first event after a core reset is accepted at the first edge at which ``evt_ready`` is high. The first post after a doorbell reset may be sent in the cycle after the first credit pulse.
 
@@ -217,7 +217,7 @@ Slice ports
 port             dir  width  use
 ===============  ===  =====  ==============================================================================
 ``core_clk``     in   1      clock
-``core_rst_n``   in   1      synchronous reset from the top's synchronizer, active low
+``core_rst_n``   in   1      synchronous reset from one register in the top, active low
 ``scan_en``      in   1      scan shift enable
 ``scan_in``      in   4      scan chain inputs
 ``scan_out``     out  4      scan chain outputs
@@ -234,12 +234,12 @@ port             dir  width  use
 ``rsp_data``     in   128    lane word, sent as is
 ``rsp_ready``    out  1      the slice takes the response
 ``cpl_valid``    out  1      completion word
-``cpl_data``     out  128    lane word
+``cpl_data``     out  128    lane word, with pair bits [1:0] (word bits [114:113]) zero
 ``cpl_credit``   in   1      one credit returned
 ``drop_count``   out  16     dropped-event counter
 ===============  ===  =====  ==============================================================================
 
-``evt_ready`` and ``post_ready`` are register outputs. The top stops sending events within 6 cycles after ``evt_ready`` falls and sends at most one post after ``post_ready`` falls. ``err`` and ``rsp`` transfer at an edge where valid and ready are both high.
+``evt_ready``, ``post_ready`` and ``rsp_ready`` are register outputs. The top stops sending events within 6 cycles after ``evt_ready`` falls and sends at most one post after ``post_ready`` falls. ``err`` and ``rsp`` transfer at an edge where valid and ready are both high. ``rsp_ready`` is high in a cycle in which the slice holds a lane credit, except for one cycle after a response while completions are waiting, so that neither side starves. A slice knows only its local pair, so the top's east column writes the lane number into word bits [114:113] of every completion.
 
 Slice event word:
 
@@ -253,6 +253,8 @@ bits       name    use
 [3:1]      limit   retry limit stamped by the decoder
 [0]                zero
 =========  ======  ================================================================
+
+The top never sends types 3, 6 and 7 to a slice. A slice drops them without counting them.
 
 Slice post word: wr_id [63:0], local pair [72:64], PSN [96:73], opcode [104:97].
 

@@ -22,7 +22,7 @@ M3    Events on an ERROR pair change nothing in the context, including ``ack`` a
       dropped.
 M4    A pair sends exactly one error report, at the event that fails it. Read requests use the    pair model
       same ``err_`` channel in order behind it.
-M5    A NAK moves ``ack`` only forward. A NAK whose ``psn - 1`` is at or below the stored      pair model, C1
+M5    A NAK moves ``ack`` only forward. A NAK whose ``psn - 1`` is at or below the stored          pair model, C1
       ``ack`` leaves it where it is, so a record once at or below ``ack`` completes with
       SUCCESS whenever the walker reaches it.
 P1    The walker decides the status of a record with its own copy of the "failure status given"   pipeline model,
@@ -110,6 +110,24 @@ The cache holds both pairs, so a miss comes only from the first access or an evi
 
 The model has four switches. Three of them (``WALKER_FORWARDS``, ``FINAL_RECHECK``, ``STALLED_READ_YIELDS``) select rules P1, P2 and P3, and the fourth (``UPDATE_BEFORE_POST``) selects the merge order of P5. Each of P1 to P3 was found by running with its switch set the way the plan reads.
 
+Slice RTL beyond the models
+---------------------------
+
+The pipeline model follows the pipeline of the plan. The slice RTL departs from it in these points, and neither model covers them:
+
+- An event can put its pair straight into the walker's next slot, already pinned, and an idle walker starts on any event to a pair with records, before the PSN compare.
+- Pending bits are set and cleared one edge late.
+- Post and walker fill requests come from flops, one cycle late.
+- The walker's copy of the pair's state and ``ack`` lags the cache by one cycle. Because ``ack`` only moves forward (M5), the lag can end a walk early but cannot change a status.
+- The walker decides between completing and stalling at the record read, not at its update.
+- A turn of 64 records ends only when the next pair is already pinned in the cache.
+- Post ingress prefetches the context of the next post through the post fill request.
+- Step 4 forwards the link words of the last two published posts, not only the last one. Otherwise it reads the old tail, at most once every two cycles.
+- The free list never offers the bank of an old-tail write pushed in the same cycle.
+- The context cache keeps two ways free, keeps the ways of pending pairs unless a walker fill is waiting or a post fill has waited 8 cycles, and evicts ways that were not recently used. The model evicts any way the walker does not hold, at the choice of the environment.
+
+These points are covered only by the testbench. The runs that press on them most are ``races_order`` (two ACKs in consecutive cycles, the walker's pick swept against an ACK over 40 cycles, turns of 64 records), ``races_flow`` (the cases C1 to C4 with their timing swept over a few cycles), ``rates`` and ``flush``. No model or proof checks them, and a timing that no run produces is not covered.
+
 Results
 -------
 
@@ -118,7 +136,7 @@ Results
 =====================================  ==========  ============  ======  =======
 run                                    states      rules fired   time    result
 =====================================  ==========  ============  ======  =======
-pair                                   24,834,333  100,217,910   164 s   pass
+pair                                   28,865,277  116,310,330   177 s   pass
 slice (4 posts, 2 events)              5,660,366   14,437,510    128 s   pass
 slice_eviction (3 posts, 1 eviction)   3,823,550   9,419,618     73 s    pass
 slice with the post merged first       6,731,026   16,730,350    160 s   pass

@@ -10,7 +10,7 @@ Ports, word formats and the outcome of every request are specified in *Interface
 Units and memories
 ------------------
 
-The design contains 43 SRAM macros, all behind the wrappers in ``rtl/lib``. Planned size is about 22,000 cells per slice and 10,000 in the top, or about 98,000 placed instances. ``RECORDS``, the number of records per slice, is 1,024 in this plan. It can drop to 512 if trial synthesis needs the area, and the record bank counts and the flush time then halve.
+The design contains 43 SRAM macros, all behind the wrappers in ``rtl/lib``. The first estimate was about 22,000 cells per slice and 10,000 in the top. Synthesis gives 32,014 cells per slice and 6,463 of the top's own, and placement 34,193 and 7,849 standard cells. ``RECORDS``, the number of records per slice, stays at 1,024. At 512 the slice comes nearer the estimate, but posts to one pair fall to 0.78 per cycle on two link banks. The run record *Sizing parameter RECORDS* gives the figures.
 
 =============  ======================  =========  =================================================================
 memory         macro                   count      content
@@ -52,7 +52,7 @@ Event queue and acknowledge tracker
 
 Events wait in a 16-entry queue and are never dropped there. Each event is one update of its pair's context in the cache.
 
-- ``ACK`` stores the acknowledged PSN, clears the retry count when it advances, and marks the pair for retirement.
+- ``ACK`` stores the acknowledged PSN and clears the retry count when it advances. It marks the pair for retirement only if it advances and the list is not empty.
 - ``NAK``, ``CFG_FORCE_ERROR`` and retry exhaustion set ERROR and the cause, mark the pair for flushing and send one error report to the top.
 - ``CFG_READ_ERROR`` takes the same path as an error report, so the read is ordered behind every earlier error of its pair.
 - ``RETRY`` raises the retry count and fails the pair when the count exceeds the limit stamped in the event.
@@ -84,8 +84,9 @@ Context cache
 
 The two context banks sit behind an 8-entry write-back cache in flops. The cache is the forwarding path. In one cycle it applies one event, one post and one walker update, including several updates to the same pair. The banks see only fills and write-backs, one access per bank per edge, so a busy pair costs no bank access at all.
 
-- The walker's current pair and its prefetched next pair are pinned until their updates are in the cache.
-- The walker's prefetch fill goes first, then event fills. A post fill that has waited 8 cycles goes ahead of events. See Flush time for why the walker comes first.
+- The walker's current pair and its next pair are pinned until their updates are in the cache.
+- Fills serve a post or walker request that has waited 8 cycles first, then the event at the queue head, then an early fill for the event behind it, then posts, then the walker.
+- Two ways are kept free. A victim is chosen among the ways that are not recently used, and the ways of pending pairs are kept unless a walker fill is waiting or a post fill has waited 8 cycles.
 - After a core reset the banks are cleared (256 cycles) before the first fill.
 
 Post ingress
@@ -98,21 +99,23 @@ Each post goes through four steps:
 3. Once both writes are in the SRAM, the context is updated in one step: tail N, count plus one, head N if the list was empty, and the pending bit if the pair is in ERROR or N's PSN is already acknowledged.
 4. If the list held an old tail T, T's link word is read, and written back with link N and link valid set.
 
-Step 4 is skipped when the previous post to the pair is still in flight and its word can be forwarded. The SRAM has no write mask, which is why step 4 reads T before writing it.
+The link words of the last two published posts are kept, and step 4 takes T's word from them when T is one of those posts. Otherwise T is read, at most once every two cycles. The SRAM has no write mask, which is why step 4 reads T before writing it.
+
+Spread posts almost always miss the cache, and one fill after another would cost about three cycles a post. Post ingress therefore asks for a post's context while its words are written, and for the context of the post behind it once the first is in the cache. Both use the one post fill request, so the fill order sees no new client.
 
 Publishing in one step matters. A post that wrote its tail from a stale read could lose an ERROR update, and a post published in two passes could link a record that the walker had already freed.
 
 Record pool and free list
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The free list is a bitmap per bank (1,024 flops in all) with a find-first per bank that keeps two free indices ready. Allocation prefers a bank with no queued write. Record writes wait in a two-entry write buffer per bank. Walker reads have priority, except that a full buffer, or the link write that a stalled walker waits for, takes its bank for one cycle.
+The free list is a bitmap per bank (1,024 flops in all) with a find-first per bank that keeps two free indices ready. Allocation takes only banks with room in both write buffers, prefers a bank with no queued write, and never offers the bank of an old-tail update pushed in the same cycle. Record writes wait in a two-entry write buffer per bank. Walker reads have priority, except that a full buffer, or the link write that a stalled walker waits for, takes its bank for one cycle.
 
 A record is freed only after its link has been read valid, or when the cache shows that it is still the tail at the walker's update. A post therefore never writes a freed record.
 
 Walker
 ~~~~~~
 
-One walker serves both retirement and flush. A pending bitmap (512 flops) and a round-robin pick choose the next pair. An event that gives an idle walker work (an ACK with records to retire, or a failure) starts it directly. The walker starts from the head in the cache and counts as busy until its last update is in the cache.
+One walker serves both retirement and flush. A pending bitmap (512 flops) and a round-robin pick choose the next pair. An idle walker starts directly on any event to a pair with records, before the PSN compare, and an event can also put its pair straight into the walker's next slot. The walker starts from the head in the cache and counts as busy until its last update is in the cache.
 
 The next-record fetch is a one-cycle loop. It selects the link of the bank just read, compares the current record with the tail and drives the next address. The chip enable goes only to the bank of the next record (decoded from ``next[1:0]``), so each record costs one link read and one wr_id read, and the other banks stay free for posts. A record that is not the tail and whose link valid is clear stalls the walker until its link write lands.
 
@@ -126,7 +129,7 @@ On an ERROR pair the walker goes to the tail and gives each record its status:
 
 Bit 63 is kept in the context rather than in the walker, because a turn can end after 64 records and the pair resumes later. A pair leaves ERROR only at a core reset, so the flag is cleared only by the context clear.
 
-When other pairs are pending, a turn ends after 64 records. During a turn the walker prefetches the next pending pair's context and head, and goes from one pair's tail to the next pair's head without a bubble. The tail is known before the read, so the change of pair costs no extra read. With no other pair pending the walk runs on without a break.
+When other pairs are pending, a turn ends after 64 records, but only once the next pair is pinned in the cache. During a turn the walker prefetches the next pending pair's context and head, and goes from one pair's tail to the next pair's head without a bubble. The tail is known before the read, so the change of pair costs no extra read. With no other pair pending the walk runs on without a break.
 
 Completion formatter
 ~~~~~~~~~~~~~~~~~~~~
@@ -150,7 +153,7 @@ There are two modes. In ``func`` both clocks run at speed. In ``shift`` both clo
 Resets
 ------
 
-Internal resets are synchronous, because the ASAP7 scan flops have no asynchronous reset. Each reset pin enters a ``qpe_sync`` in every clock domain it clears, and the internal reset follows the pin two edges later. ``evt_ready`` falls at the same edge as the internal core reset.
+Internal resets are synchronous, because the ASAP7 scan flops have no asynchronous reset. Each reset pin enters a ``qpe_sync`` in every clock domain it clears, and the internal reset follows the pin two edges later. ``evt_ready`` falls at the same edge as the internal core reset. The slices take the core reset from one register in the top, one edge after the top's own logic, because the register that resets the top cannot reach all four slices' west edges within the cycle. ``evt_ready`` stays low until the slices' clear is done, so no event reaches a slice in that edge.
 
 - **Core reset alone.** Every slice, the lanes and their credits, the response queue, the retry limit and the counters are cleared. The context banks (256 cycles) and the error record (2,048 cycles) are then cleared, and ``evt_ready`` stays low and the FIFO read side stays stopped until both are done. Posts already in the FIFO wait and are delivered afterwards, so no doorbell credit is returned twice.
 - **Doorbell reset alone.** The FIFO pointers on both sides and the credit counter are cleared, which discards posts not yet read out. After the reset, 128 credits are returned. Posts already in the slices are unaffected.
@@ -211,12 +214,12 @@ cycle  register
 8      first edge at which ``cplN_valid`` is high
 =====  ============================================================
 
-The count is 8 cycles against the limit of 10. The two spare cycles are kept for repeater flops if the crossing of the 375 um slice does not fit in the stages above. The context store is at the west end and the formatter at the east end, so each stage moves the data east.
+The count is 8 cycles against the limit of 10. The ``latency`` run measures 9 cycles, one more than this count, which leaves one cycle for a repeater stage should the crossing of the 441 um slice need one after routing. The context store is at the west end and the formatter at the east end, so each stage moves the data east.
 
 Flush time
 ----------
 
-For one pair holding all 1,024 records of its slice, a NAK at cycle 0 gives its first completion at cycle 8, as for an ACK. The walker then issues one record per cycle without a break, because no other pair is pending. The last completion is seen at 8 + 1,023 = 1,031 cycles, 9 cycles inside the 1,040-cycle limit. This needs the completion writer to return lane credits as fast as words leave.
+For one pair holding all 1,024 records of its slice, a NAK at cycle 0 gives its first completion at cycle 8, as for an ACK. The walker then issues one record per cycle without a break, because no other pair is pending. The last completion is due at 8 + 1,023 = 1,031 cycles, 9 cycles inside the 1,040-cycle limit. The ``flush`` run measures 1,032. This needs the completion writer to return lane credits as fast as words leave.
 
 For 512 pairs of one slice holding two records each, the walker takes two cycles per pair and changes pair without a bubble, so the walk is again 1,024 cycles and the last completion is due at about 1,031 cycles after the first NAK. Here the context banks are the tighter resource:
 
@@ -224,7 +227,9 @@ For 512 pairs of one slice holding two records each, the walker takes two cycles
 - Offered at one per cycle, the NAKs arrive faster than the walker's one pair per two cycles. Pairs waiting for the walker leave the 8-entry cache and must be filled again, which can cost one more fill and write-back per pair, 1,024 more accesses.
 - 2,048 accesses on two banks take 1,024 cycles, which is the whole walk.
 
-The banks therefore run full for the length of the flush. Events may be held back by ``evt_ready``, but the walker may not, so its prefetch fill is served before event fills. With events first and an 8-cycle age limit, each two-cycle turn could wait up to 8 cycles for its fill. The margin to 1,040 is 9 cycles, so ``flush_cycles_short_lists`` is the figure to watch.
+The banks therefore run full for the length of the flush. With events first and an 8-cycle age limit, each two-cycle turn could wait up to 8 cycles for its fill. We had considered serving the walker's fill ahead of events for this reason. The RTL keeps events first, and two things shorten the wait instead: an event can put its pair straight into the walker's next slot, already pinned, and the cache keeps the ways of pending pairs in preference to others.
+
+The ``flush`` run measures ``flush_cycles_short_lists`` at 1,033 cycles, within the 1,040, so the fill order stays as built. That figure rests on the bench's traffic (512 NAKs offered one per cycle, with background posts to the other three slices). Other traffic during a short-list flush may cost more cycles, and the margin is 7 cycles.
 
 Timing budgets
 --------------
@@ -269,6 +274,20 @@ interface                           clock      external delay  internal budget
 
 The internal budget is the period less the external delay and the setup uncertainty. It contains the register's own clock-to-Q or setup and the wire to the pin. In ``shift`` every port has 3 ns of external delay.
 
+Placed timing
+~~~~~~~~~~~~~
+
+Both levels are placed at SS with the 5% derates and the setup uncertainty, with ideal clocks. The top reads the slice through its timing model. Every path through an SRAM uses the typical-only views with the extra derate, so these figures are estimates.
+
+=====  ========  ========
+level  WNS (ps)  TNS (ps)
+=====  ========  ========
+slice  +0.26     0
+top    +5.7      0
+=====  ========  ========
+
+No clock tree is built and nothing is routed, so hold at FF, clock skew, the SRAM hold buffers and routed setup are still open. The run records *Slice, first placements* and *Top, first placements* give the way there.
+
 Vt plan
 -------
 
@@ -276,39 +295,71 @@ Only LVT and RVT cells are used. The flow copies the platform at build time with
 
 - Flops, clock buffers, clock gates and hold buffers are RVT.
 - Logic is LVT where timing needs it, the walker loop first.
-- After routing, cells with slack are recovered to RVT.
+- After placement the flow recovers cells with slack to RVT. The same step is planned after routing.
 
-At least 30% of the standard cells at each level must be RVT, for the port's idle power budget. Our Vt-mix report counts this per level.
+At least 30% of the standard cells at each level must be RVT, for the port's idle power budget. Our Vt-mix report counts this per level. After placement the slice has 33,746 RVT and 447 LVT cells (98.7% RVT) and the top 6,986 RVT and 863 LVT (89.0%).
 
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, long east-west. Data enters at the west and leaves at the east, so the slices are east-west strips stacked north to south, and the top's own logic sits in a west and an east column. The figures below are a first estimate from the macro sizes. They will be redone from the first synthesis, and the outline is fixed at RTL freeze.
+The outline is a 2:1 rectangle, long east-west. Data enters at the west and leaves at the east, so the slices are east-west strips stacked north to south, and the top's own logic sits in a west and an east column. We first sized the strip from the macro sizes and the cell estimate. The floorplan scripts now derive every size below from the synthesized netlist, and the outline is fixed at RTL freeze.
+
+==================  ==============  ===========================================
+item                first estimate  measured at placement
+==================  ==============  ===========================================
+slice cells         22,000          34,193 placed (32,014 after synthesis)
+slice core          375 x 52.92 um  440.80 x 53.73 um
+slice outline                       442.96 x 55.89 um
+slice utilization   53%             51.8%
+top cells           10,000          7,849 placed (6,463 after synthesis)
+top outline         446 x 223 um    501.58 x 250.79 um
+channels            about 3.7 um    8.19 to 8.29 um
+west column         about 35 um     38.99 um
+east column         about 35 um     17.44 um
+==================  ==============  ===========================================
 
 Slice strip
 ~~~~~~~~~~~
 
-- Macros: 10 x 16.72 x 42.0 um = 7,022 um2.
-- Cells: about 3,500 um2 (22,000 cells).
-- At 53% utilization, counted as the layout tools do (cells, taps and macros over the core): 10,522 / 0.53 = 19,850 um2.
-- Height: one macro (42 um) and about 40 cell rows, or 196 rows of 0.27 um = 52.92 um.
-- Length: 19,850 / 52.92 = 375 um.
+The first estimate took 10 macros of 16.72 x 42.0 um (7,022 um2) and about 3,500 um2 of cells, which at 53% utilization gives 19,850 um2, or 375 um at one macro height of 52.92 um. The cells came out larger, and the strip is now derived as follows.
 
-The ten macros stand in one row, oriented R0 or MY so that their pin edge (M4, on one short side) faces a logic channel. The macro row takes 167 um of the 375 um, and the rest holds the full-height logic. The context pair sits near the west end. The link banks stand as two facing pairs around the walker to keep the loop short. The wr_id banks sit toward the formatter at the east end.
+- Height: one macro (42.0 um), a band of 42 rows (11.34 um) along the south edge for logic and buses, and one row for the snap of the macros to the M4 tracks. That is 199 rows of 0.27 um, 53.73 um, and 55.89 um with the core margins of 1.08 um.
+- Area: 4,899 um2 of cells after the scan swap, taken 10% larger for repair buffers and upsizing in placement, plus the macros and about 136 um2 of taps, is 12,547 um2.
+- Length: 12,547 / (0.53 x 53.73) = 440.6 um, rounded to 440.80 um by the slots below. The placed slice fills 51.8% of its core.
 
-Slice signal pins sit on the west and east edges, on M4 and M6. The west edge carries 359 of them (``evt_``, ``post_``, ``err_``, ``rsp_``, ``drop_count``, reset, ``scan_en``, ``scan_in``) in 52.92 um, about 180 per layer, or one every 0.29 um (6 M4 tracks, 4.6 M6 tracks). The east edge carries 134 (``cpl_``, ``scan_out``). The clock pin sits at mid-length on the channel side.
+The macros stand in one row at the north core edge, in facing pairs (MY and R0) around a pin channel. Each channel carries 2 x 139 macro pins onto vertical tracks at about 24 per um, which needs 11.6 um, or 13.8 um with a 1.08 um keep-out on each pin edge. We use 16.416 um, so that the rows left in the channel stay above the 14 um that the tap rule needs after the keep-outs and the site snap. Five channels and ten macros take 249.3 um, and four logic regions share the remaining 191.5 um by the flops expected in them. From west to east:
+
+- west region (event queue and acknowledge tracker, 21%)
+- context pair
+- pool region (post ingress, free list and write buffers, 46%)
+- link banks 0 and 1
+- walker region (walker and pending bitmap, 14%)
+- link banks 2 and 3, then the wr_id banks in two pairs
+- formatter region (completion formatter, 19%)
+
+The link banks stand on both sides of the walker, to keep the one-cycle loop short.
+
+Slice signal pins sit on the west and east edges, on M4 and M6. The west edge carries 359 of them (``evt_``, ``post_``, ``err_``, ``rsp_``, ``drop_count``, reset, ``scan_en``, ``scan_in``) in 55.89 um, about 180 per layer, or one every 0.31 um (6.5 M4 tracks, 4.9 M6 tracks). The east edge carries 134 (``cpl_``, ``scan_out``). The clock pin sits on M5 at mid-length on the channel side.
+
+.. image:: images/qpe_slice_place.png
+   :width: 100%
 
 Die
 ~~~
 
-Slices alternate R0 and MX, so that slices 0 and 1, and slices 2 and 3, face each other across a common channel that carries their clock and supply connections. The channel between slices 1 and 2 is a plain one. No channel is wider than 12 um.
+From the south the slices are placed MX, R0, MX and R0, so that slices 0 and 1, and slices 2 and 3, face each other across a common channel that carries their clock and supply connections. The channel between slices 1 and 2 is a plain one. No channel may be wider than 12 um.
 
-- Height: 4 x 52.92 = 211.7 um of strips and about 11 um of channels, about 223 um.
-- Width: 2 x 223 = 446 um, of which 375 um is slice and about 70 um is left for the two columns.
-- West column: the error-record macro (20.33 x 166.6 um) stands upright, with the two FIFO macros (8.36 x 33.6 um) beside it, which needs about 35 um with halos and logic.
-- East column: the lane output and credit registers and the port buffers.
+- West column minimum: the error-record macro (20.33 x 166.6 um) upright against the west core edge, a 1.08 um keep-out on both sides, and a 16.2 um logic strip, which is 38.69 um. The two FIFO macros (8.36 x 33.6 um) stand below the error record at the south end.
+- East column minimum: a keep-out and one 16.2 um strip for the 512 lane flops and their credit logic, which is 17.28 um.
+- Height: 4 x 55.89 um of slices, 3 x 0.256 um for the track alignment of each slice after the first, 2.16 um of margins and three channels ``c``.
+- Width: twice the height, and at least the slice plus both column minimums and the margins (501.09 um).
 
-The top's own 10,000 cells are about 1,600 um2 at the slices' average cell size, so the columns are not area-limited. Their width is kept for the pins and the port registers.
+The width condition gives ``c`` of at least 8.02 um, rounded up to whole rows as 8.10 um. The outline is then 501.58 x 250.79 um. The 0.48 um left over goes 70% to the west column. Placing the slices exactly on the M4 and M6 track grids moves them by up to 0.19 um, so the placed channels are 8.19 to 8.29 um, and the columns 38.99 um (west) and 17.44 um (east).
+
+The top's own cells take little area, so the columns are sized by the macros, the pins and the port registers.
+
+.. image:: images/qpe_top_place.png
+   :width: 100%
 
 Pins and routing
 ~~~~~~~~~~~~~~~~
@@ -322,7 +373,7 @@ north   none (supply only)                                             0
 south   none (supply only)                                             0
 ======  =============================================================  =====
 
-The 538 east pins on 223 um are one per 0.41 um, which fits on M4 and M6 with room to spare. Slices route on M1 to M6 and the top on M7, which runs north-south only over the slices. M8 and M9 carry power.
+The 538 east pins on 250.79 um are one per 0.47 um, which fits on M4 and M6 with room to spare. Slices route on M1 to M6 and the top on M7, which runs north-south only over the slices. M8 and M9 carry power.
 
 Clock plan
 ----------
@@ -364,55 +415,74 @@ The protocol is model-checked in Murphi before the slice RTL is written:
 - A message model of one pair, with posts, ACK, NAK, RETRY and forced errors, and the walker as one actor whose turns can end and resume. A message that a state does not expect is an error.
 - A cycle model of the context cache and banks, post ingress with its old-tail update, the free list, the per-bank write buffers and the walker with its one-cycle fetch. It uses two pairs on one bank and four records in two banks, so that records are reused.
 
-Both check exactly-once completion in order, the status of each record, record ownership (no write to a freed record) and deadlock. ``make model`` runs them outside CI. Each counterexample becomes a directed bench case. A model that runs longer than five minutes is cut down, and what it leaves out is written beside it.
+Both check exactly-once completion in order, the status of each record, record ownership (no write to a freed record) and deadlock. ``make -C model model`` runs them outside CI. Each counterexample becomes a directed bench case. A model that runs longer than five minutes is cut down, and what it leaves out is written beside it.
+
+Both models pass. The pair model explores 28.9 million states in 177 s, and the pipeline model 5.7 million and, with an eviction, 3.8 million. The counterexample runs fail as they must. *Protocol models* gives the rules that came out of them and the points where the slice RTL departs from the modelled pipeline.
 
 A Python reference model follows the interface specification, and the self-checking top-level testbench compares the block against it. The testbench is written from the specification, not from the RTL, and by a different author.
 
 Bench runs
 ~~~~~~~~~~
 
-The table lists the planned runs. Names ending in ``*`` stand for a family of runs, one per case.
+The testbench has twelve runs, selected by ``+test``. Each run ends by closing every open pair, and the scoreboard checks every completion and response against its own model of the specification.
 
-==============  =========================================================================  ===============================
-run             content                                                                    figures
-==============  =========================================================================  ===============================
-``workload``    sustained mixed traffic over all pairs, activity for power                 none
-``rates``       one event and one post offered per cycle, spread, one pair, one bank         ``event_rate``, ``post_rate``
-``latency``     uncontended ACK retiring one record                                        ``ack_latency_cycles``
-``flush``       NAK on one pair holding 1,024 records, then on 512 pairs of two records    ``flush_cycles``, ``flush_cycles_short_lists``
-``races*``      directed races (post against NAK and flush, ACK pairs, late events)        none
-``resets*``     each reset alone and both, mid-traffic, at minimum length, first access    none
-==============  =========================================================================  ===============================
+================  ==================================================================================================
+run               content
+================  ==================================================================================================
+``workload``      sustained mixed traffic over all pairs, rates and the activity window for power
+``rates``         one event and one post offered per cycle to one pair, to two pairs of one bank in every slice, and events to 64 pairs of one bank that miss the cache
+``latency``       uncontended ACK retiring one record, twice in every slice
+``flush``         NAK on one pair holding all 1,024 records of a slice, then NAKs to 512 pairs of two records, with background traffic in the other slices
+``races_order``   post racing a NAK, flush while posts stream in, two ACKs in consecutive cycles, posts after a failure or below the acknowledged PSN, NAK behind an ACK, NAK below the acknowledged PSN, failure status across walker turns, ACK to a pair in ERROR, walker pick against an ACK
+``races_events``  retry limits 0, 2 and 7, limit stamping, second failure, PSN wrap, forced errors, error reads after each failure, response backlog and mix on lane 0, unknown types
+``races_flow``    the four model counterexamples C1 to C4, pool exhaustion, withheld lane credits, a slow completion writer
+``pool``          every record of every slice in use, twice
+``counters``      the unknown-type counter driven to saturation
+``reset_core``    core reset in mid-traffic with credit pulses during the reset, reset swept over a post's crossing, reset with posts inside the slices
+``reset_db``      doorbell reset in mid-traffic and swept over a post's crossing
+``reset_both``    both resets together, swept over a post's crossing
+================  ==================================================================================================
 
-============================  =====================================================================================  ========
-figure                        definition                                                                             limit
-============================  =====================================================================================  ========
-``event_rate``                events accepted per ``core_clk`` cycle while one is offered every cycle                >= 1.0
-``post_rate``                 posts accepted per ``db_clk`` cycle while one is offered every cycle                   >= 1.0
-``ack_latency_cycles``        accepting edge of the ACK to the first edge with ``cplN_valid`` high                   <= 10
-``flush_cycles``              accepting edge of the NAK to the last flush completion, one pair with 1,024 records    <= 1,040
-``flush_cycles_short_lists``  accepting edge of the first NAK to the last completion, 512 pairs of two records       <= 1,040
-============================  =====================================================================================  ========
+Every reset is held for the minimum length. The first event and the first post after each reset are sent at the earliest cycle the interface allows.
 
-The first four figures are goals in the sign-off limits. ``flush_cycles_short_lists`` is not, so the ``flush`` run itself fails when it is over 1,040.
+All twelve runs pass under ``signoff run signoff/qpe_top.toml --only lock,design,bench``. Line and branch coverage pass the 90% bar, and the mutant step catches 28 of 30 mutants over all modules and 17 of 20 in control logic. The five survivors are left, each for the reason given:
 
-The reset runs hold each reset for exactly the minimum length, start from a random state, and place the reset in each cycle of a post's transfer between the clocks. The first event and the first post after each reset are sent at the earliest cycle the interface allows.
+- a lost reset of ``flight_wrid_done`` in post ingress, whose bits are all written at allocation before use
+- a push into slot 5 of the response queue, which the reservation logic never reaches
+- a walker that does not wait for a buffered link write, which re-reads and finds the write landed between its reads, at a cost of cycles only
+- ``lookup_valid`` stuck at 1 in the acknowledge tracker, which only adds idle lookups
+- ``bank_quiet`` in the free list, which is only a preference
+
+============================  ======================================================================================  ========  ========
+figure                        definition                                                                              limit     measured
+============================  ======================================================================================  ========  ========
+``event_rate``                events accepted per ``core_clk`` cycle while one is offered every cycle (``workload``)  >= 1.0    1.0
+``post_rate``                 posts accepted per ``db_clk`` cycle while one is offered every cycle (``workload``)     >= 1.0    1.0
+``ack_latency_cycles``        accepting edge of the ACK to the first edge with ``cplN_valid`` high                    <= 10     9
+``flush_cycles``              accepting edge of the NAK to the last flush completion, one pair with 1,024 records     <= 1,040  1,032
+``flush_cycles_short_lists``  accepting edge of the first NAK to the last completion, 512 pairs of two records        <= 1,040  1,033
+============================  ======================================================================================  ========  ========
+
+The first four figures are goals in the sign-off limits. ``flush_cycles_short_lists`` is not, so the ``flush`` run itself fails when it is over 1,040. The ``rates`` run also reports ``event_rate_one_pair``, ``post_rate_one_pair``, ``event_rate_two_pairs_one_bank`` and ``post_rate_two_pairs_one_bank``, all 1.0, and ``event_rate_one_bank_misses`` at 0.5665, above the one event per two cycles of Throughput.
 
 Own checks
 ~~~~~~~~~~
 
-Beyond the ``signoff`` command the project has its own short scripts for:
+Beyond the ``signoff`` command the project has its own short scripts. These exist and run in CI:
+
+- a four-state simulation in Icarus in which no control output is unknown after reset (``scripts/xcheck``)
+- the Vt mix (at least 30% RVT per level) and the absence of SLVT (``scripts/vt_mix.py`` on the slice, ``scripts/check_slvt.py`` on both levels)
+- the floorplan targets (utilization, channel width, pin sides, macro orientation, routing layers), so far on the slice (``scripts/check_floorplan.py``)
+
+These are still to be written:
 
 - a scan shift simulation through all 18 chains
-- a four-state simulation in Icarus in which no control output is unknown after reset
 - flat timing across the hierarchy
-- the Vt mix (at least 30% RVT per level) and the absence of SLVT
-- the floorplan targets (utilization, channel width, pin sides, macro orientation, routing layers)
 
 Open items
 ----------
 
-- The fill order of the context cache (walker prefetch before events) departs from the reviewed plan, which served events first. It follows from the bank count in Flush time and still needs the same review as the other changes.
-- The outline and the slice strip are estimates from the macro sizes and will be redone from the first synthesis.
+- The fill order of the context cache is settled. The RTL serves events first with an 8-cycle age limit for post and walker fills, as reviewed, and ``flush_cycles_short_lists`` is 1,033 against 1,040. The margin rests on the bench's traffic.
+- Nothing is clock-tree built, routed or signed off yet. Hold at FF, static IR drop, DRC, LVS and flat timing have not been run.
 - Every SRAM timing figure rests on typical-only views and is an estimate.
-- No bench run, model or own check listed above has passed yet.
+- The slice is 55% above the first cell estimate, and the outline follows from it. The outline is fixed at RTL freeze.

@@ -4,7 +4,7 @@ pecan-qpe is the queue-pair error-state and flush unit of one 800G scale-up port
 
 ![Placed top with the placed slice drawn into each instance](doc/images/qpe_top_place.png)
 
-The picture is the placed top (500 x 250 um) with the placed slice drawn into its four instances, coloured by unit (`make doc-images`). Dark boxes are SRAMs, the tall one at the west is the error record.
+The picture is the placed top (502 x 251 um) with the placed slice drawn into its four instances, coloured by unit (`make doc-images`). Dark boxes are SRAMs, the tall one at the west is the error record.
 
 **The design is not signed off.** Both levels are placed at full size; clock trees, routing, GDS and the sign-off run are open.
 
@@ -24,7 +24,7 @@ Figures come from commit `76db8ae` (placement at SS with 5% OCV and setup uncert
 | posts accepted per db_clk cycle | 1.0 | 1.0 (spread, one pair, two pairs of one bank) | bench runs `workload`, `rates` |
 | flush of 1,024 records | <= 1,040 cycles | 1,032 (one pair), 1,033 (512 pairs of two) | bench run `flush` |
 | slice utilization | 53% | 51.8% placed | `scripts/check_floorplan.py` |
-| outline | 2:1, east-west | 499.96 x 249.98 um | `make top-floorplan` |
+| outline | 2:1, east-west | 501.58 x 250.79 um (slice 442.96 x 55.89 um) | `make top-floorplan` |
 | channels between slices | <= 12 um | 8.29 um | `scripts/check_floorplan.py` |
 | static IR drop per rail | <= 3% (1% slice, 2% top) | not run | open |
 | cells per slice | about 22,000 | 34,193 placed (+55%), 32,014 synthesized | RECORDS = 1,024, see `runs/records_sizing.rst` |
