@@ -229,3 +229,6 @@ clean-flow:
 
 # Back end of the slice after placement
 -include flow/backend.mk
+
+# Scan shift simulation
+-include flow/scan.mk
