@@ -36,6 +36,15 @@ load_ff = 5
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
+# The slice is tested where it stands, in the top's bench, which also needs the top's macros.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/models/fakeram7_2048x39.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -470,6 +470,9 @@ module qpe_tb;
   task automatic power_up();
     wr_tag = 16'($urandom);
     #(reset_length());
+    // The design's assertions watch from here on. Until the reset synchronizers have passed
+    // the reset on, the design holds whatever state it started in.
+    $asserton;
     core_rst_n = 1'b1;
     db_rst_n = 1'b1;
     wait_clear_done();
@@ -1606,6 +1609,7 @@ module qpe_tb;
 
   // RUNS
   initial begin
+    $assertoff;
     #(DRIVE_DELAY);
     power_up();
     case (test_name)

@@ -171,9 +171,12 @@ module qpe_doorbell_read (
 
   // ASSERTIONS
 
+  // The Gray register must match the count it encodes, which steps by at most one, so it
+  // changes one bit at a time. The check starts one edge late because simulation may begin
+  // from random state before the reset synchronizer has acted.
   a_read_gray: assert property (@(posedge clk) disable iff (!db_rst_n)
-    $countones(read_gray ^ $past(read_gray)) <= 1)
-    else $error("read pointer changed more than one Gray bit");
+    1'b1 ##1 read_gray == (commit_ptr ^ (commit_ptr >> 1)))
+    else $error("read pointer Gray code does not match its count");
 
   a_no_underflow: assert property (@(posedge clk) disable iff (!db_rst_n || !core_rst_n)
     8'(write_bin - fetch_ptr) <= 8'd128)

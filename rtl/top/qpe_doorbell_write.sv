@@ -83,9 +83,10 @@ module qpe_doorbell_write (
 
   // ASSERTIONS
 
+  // Checked one edge late, as on the read side, against the count it encodes
   a_write_gray: assert property (@(posedge clk) disable iff (!rst_n)
-    $countones(write_gray ^ $past(write_gray)) <= 1)
-    else $error("write pointer changed more than one Gray bit");
+    1'b1 ##1 write_gray == (write_bin ^ (write_bin >> 1)))
+    else $error("write pointer Gray code does not match its count");
 
   a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     8'(write_bin - read_bin) <= 8'd128)

@@ -1,0 +1,2 @@
+read_db $::env(INPUT_DB)
+write_verilog $::env(OUTPUT)
