@@ -29,8 +29,17 @@ proc swap_scan_flops {block scan_enable} {
 # port may be tied off in the netlist, in which case the tie cell goes once it drives
 # nothing. A chain never ends on a synchronizer's first stage.
 proc stitch_scan_chain {block index flops} {
-  if {[llength $flops] >= 2 && [string match *sync*stage1* [[lindex $flops end] getName]]} {
-    set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+  # Several first stages can sort to the end, so the last flop that is not one moves there.
+  if {[string match *sync*stage1* [[lindex $flops end] getName]]} {
+    for {set last [expr {[llength $flops] - 1}]} {$last >= 0} {incr last -1} {
+      if {![string match *sync*stage1* [[lindex $flops $last] getName]]} { break }
+    }
+    if {$last < 0} {
+      error "scan: chain $index holds only synchronizer first stages"
+    }
+    set flop [lindex $flops $last]
+    set flops [lreplace $flops $last $last]
+    lappend flops $flop
   }
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
   foreach flop $flops {

@@ -3,19 +3,24 @@ Runs
 
 Placement runs are timed at SS with the 5% derates and the setup uncertainty, with ideal clocks. Hold, overflow and DRC are not m  easured before the clock tree and routing, shown as "-". A commit of "work tree" marks a run on changes that were committed later, so its figures name no commit.
 
-=======  =========  =====  =========  ========  ==========  ====  ========  ===  =========================  =========================
-run      commit     level  stage      WNS (ps)  TNS (ps)    hold  overflow  DRC  area                       record
-=======  =========  =====  =========  ========  ==========  ====  ========  ===  =========================  =========================
-slice-1  work tree  slice  placement  -787.2    -1,109,007  -     -         -    29,535 cells synthesized   slice_first_placement.rst
-slice-2  work tree  slice  placement  -11.7     -199        -     -         -                               slice_first_placement.rst
-slice-3  work tree  slice  placement  -10.4     -43         -     -         -                               slice_first_placement.rst
-slice-4  0b87cb4    slice  placement  +0.3      0           -     -         -    52.0% of 440 x 53.7 um     slice_first_placement.rst
-top-1    work tree  top    placement  -227.3    -105,172    -     -         -                               top_first_placement.rst
-top-2    87f9f9c    top    placement  -107.3    -42,533     -     -         -    84% of 499 x 248 um        top_first_placement.rst
-top-3    work tree  top    placement  -47.2     -146        -     -         -                               top_first_placement.rst
-sizing   44898ee    slice  synthesis  -         -           -     -         -    26,465 (512), 31,763       records_sizing.rst
-slice-5  76db8ae    slice  placement  +0.26     0           -     -         -    51.8% of 440.8 x 53.7 um
-top-4    76db8ae    top    placement  +5.7      0           -     -         -    84.2% of 499.4 x 248.4 um
-=======  =========  =====  =========  ========  ==========  ====  ========  ===  =========================  =========================
+===========  =========  =====  ============  ========  ==========  ======  ========  ===  =========================  =========================
+run          commit     level  stage         WNS (ps)  TNS (ps)    hold    overflow  DRC  area                       record
+===========  =========  =====  ============  ========  ==========  ======  ========  ===  =========================  =========================
+slice-1      work tree  slice  placement     -787.2    -1,109,007  -       -         -    29,535 cells synthesized   slice_first_placement.rst
+slice-2      work tree  slice  placement     -11.7     -199        -       -         -                               slice_first_placement.rst
+slice-3      work tree  slice  placement     -10.4     -43         -       -         -                               slice_first_placement.rst
+slice-4      0b87cb4    slice  placement     +0.3      0           -       -         -    52.0% of 440 x 53.7 um     slice_first_placement.rst
+top-1        work tree  top    placement     -227.3    -105,172    -       -         -                               top_first_placement.rst
+top-2        87f9f9c    top    placement     -107.3    -42,533     -       -         -    84% of 499 x 248 um        top_first_placement.rst
+top-3        work tree  top    placement     -47.2     -146        -       -         -                               top_first_placement.rst
+sizing       44898ee    slice  synthesis     -         -           -       -         -    26,465 (512), 31,763       records_sizing.rst
+slice-5      76db8ae    slice  placement     +0.26     0           -       -         -    51.8% of 440.8 x 53.7 um
+top-4        76db8ae    top    placement     +5.7      0           -       -         -    84.2% of 499.4 x 248.4 um
+slice-cts-1  work tree  slice  clock tree    -126.0    -429        -72.4   -         -    5,990 um2 of cells         slice_cts.rst
+slice-grt-2  work tree  slice  global route  -293.5    -45,233     -168.6  0         -    6,245 um2 of cells         slice_route.rst
+slice-grt-3  work tree  slice  global route  -205.7    -14,793     -118.1  0         -    6,215 um2 of cells         slice_route.rst
+===========  =========  =====  ============  ========  ==========  ======  ========  ===  =========================  =========================
 
 The slice of run slice-5 places 34,193 standard cells (33,746 RVT, 447 LVT), 3,699 taps and 10 macros. Its worst paths are the co  ntext cache entry loads from ``ev_apply_way`` (22 levels, +0.3 ps) and the pending map's picker (20 levels, +1.0 ps). The top of run top-4 places 7,849 standard cells of its own (6,986 RVT, 863 LVT), 4,446 taps, 3 SRAMs and the 4 slices, and its worst paths are the slice reset register to the four ``core_rst_n`` pins (+5.7 to +54.8 ps).
+
+The back-end runs slice-cts-1 to slice-grt-3 start from the placement of run slice-5 and use the stage scripts committed with them (flow/backend.mk); their scripts changed between the runs, so they name no commit. The route stage stops before detailed routing while the global-route WNS is below -150 ps, and it stopped there, so no slice is routed yet.

@@ -3,8 +3,8 @@ design = "designs/qpe_slice.json"
 
 [files]
 synth = "build/qpe_slice/1_synth.v"
-odb = "build/qpe_slice/6_final.odb"
-gds = "build/qpe_slice/6_final.gds"
+odb = "build/qpe_slice/9_final.odb"
+gds = "build/qpe_slice/9_final.gds"
 
 [[mode]]
 name = "func"

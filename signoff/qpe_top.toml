@@ -29,7 +29,7 @@ model = ["rtl/models/fakeram7_2048x39.sv"]
 [[macro]]
 name = "qpe_slice"
 lef = "build/qpe_slice/views/qpe_slice.lef"
-gds = "build/qpe_slice/6_final.gds"
+gds = "build/qpe_slice/9_final.gds"
 lib = { slow = "build/qpe_slice/views/qpe_slice_SS.lib", typical = "build/qpe_slice/views/qpe_slice_TT.lib", fast = "build/qpe_slice/views/qpe_slice_FF.lib" }
 
 [[inserted]]

@@ -38,11 +38,14 @@ Closed:
 - Murphi models of the pair protocol and of the slice pipeline (`make model`, outside CI), Python reference model with its tests.
 - RTL of both levels and a self-checking testbench of twelve runs, passing with coverage above 90% and 28 of 30 plus 17 of 20 mutants caught.
 - Flow through placement of both levels, with the slice abstract and timing views taken from the placed slice, and the own checks for SLVT, Vt mix, floorplan and scan, and unknown outputs after reset.
+- Gate-level simulation of the synthesized slice netlist inside the top's RTL passes every bench run from three random starts and from all ones (`signoff run signoff/qpe_slice.toml --only gatesim`, synthesized part; the final-netlist part needs the routed slice).
+- Scan shift simulation (`make scan-shift-slice`, `make scan-shift-top`): the slice's four chains (1,640 to 1,643 flops) carry the pattern.
 
 Open:
 
 - Clock trees, routing, fill and GDS of both levels, and a full `signoff run` in both modes. The slice back-end stage scripts (`flow/backend.mk`) are a first pass.
-- Hold at FF, IR drop, DRC and LVS, flat timing across the hierarchy, the scan shift simulation.
+- Hold at FF, IR drop, DRC and LVS, flat timing across the hierarchy.
+- The top's db_clk chain ended on a synchronizer's first stage in the placed top (found by the scan shift simulation); the stitching now moves such flops off the chain end, see `runs/index.rst` for the run that checks it.
 - Mutant survivors that no short test reaches are listed in `doc/design_review.rst` with their reasons.
 
 ## Using it
