@@ -23,4 +23,6 @@ slice-grt-3  work tree  slice  global route  -205.7    -14,793     -118.1  0    
 
 The slice of run slice-5 places 34,193 standard cells (33,746 RVT, 447 LVT), 3,699 taps and 10 macros. Its worst paths are the co  ntext cache entry loads from ``ev_apply_way`` (22 levels, +0.3 ps) and the pending map's picker (20 levels, +1.0 ps). The top of run top-4 places 7,849 standard cells of its own (6,986 RVT, 863 LVT), 4,446 taps, 3 SRAMs and the 4 slices, and its worst paths are the slice reset register to the four ``core_rst_n`` pins (+5.7 to +54.8 ps).
 
+Commit eb9726d, which changed the chain stitching, repeated runs slice-5 and top-4 with the same figures, and its scan shift simulation passed on both levels. The first scan shift run of the top, on the placement of top-4, failed with ``FAIL: qpe_top chain 17: ends on the synchronizer first stage \u_doorbell.u_read_sync.stage1[1]$_DFF_P_``, because two first stages had sorted to the end of the db_clk chain and the stitching moved only one.
+
 The back-end runs slice-cts-1 to slice-grt-3 start from the placement of run slice-5 and use the stage scripts committed with them (flow/backend.mk); their scripts changed between the runs, so they name no commit. The route stage stops before detailed routing while the global-route WNS is below -150 ps, and it stopped there, so no slice is routed yet.

@@ -10,7 +10,7 @@ The picture is the placed top (502 x 251 um) with the placed slice drawn into it
 
 ## Targets and results
 
-Figures come from commit `76db8ae` (placement at SS with 5% OCV and setup uncertainty, clocks ideal; bench figures from `signoff run signoff/qpe_top.toml --only lock,design,bench`). Earlier runs are in `runs/index.rst`.
+Figures come from commit `eb9726d`, which repeated the placement figures of `76db8ae` exactly (placement at SS with 5% OCV and setup uncertainty, clocks ideal; bench figures from `signoff run signoff/qpe_top.toml --only lock,design,bench`). Earlier runs are in `runs/index.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -39,13 +39,12 @@ Closed:
 - RTL of both levels and a self-checking testbench of twelve runs, passing with coverage above 90% and 28 of 30 plus 17 of 20 mutants caught.
 - Flow through placement of both levels, with the slice abstract and timing views taken from the placed slice, and the own checks for SLVT, Vt mix, floorplan and scan, and unknown outputs after reset.
 - Gate-level simulation of the synthesized slice netlist inside the top's RTL passes every bench run from three random starts and from all ones (`signoff run signoff/qpe_slice.toml --only gatesim`, synthesized part; the final-netlist part needs the routed slice).
-- Scan shift simulation (`make scan-shift-slice`, `make scan-shift-top`): the slice's four chains (1,640 to 1,643 flops) carry the pattern.
+- Scan shift simulation (`make scan-shift-slice`, `make scan-shift-top`) on the placed netlists at eb9726d: the slice's four chains (1,640 to 1,643 flops) and the top's 18 chains, the 16 through the slices included, carry the pattern.
 
 Open:
 
-- Clock trees, routing, fill and GDS of both levels, and a full `signoff run` in both modes. The slice back-end stage scripts (`flow/backend.mk`) are a first pass.
+- Clock trees, routing, fill and GDS of both levels, and a full `signoff run` in both modes. The slice's first back-end pass (`flow/backend.mk`) reached global route without overflow but at -205.7 ps WNS (SS) and -118.1 ps hold (FF), so detailed routing was not started. The cause is in the clock tree: clock gates placed 40 to 160 um from their flops and a 408 ps spread of register clock arrival (`runs/slice_cts.rst`, `runs/slice_route.rst`). Placement should also buffer `scan_en` (today the tree stage does it).
 - Hold at FF, IR drop, DRC and LVS, flat timing across the hierarchy.
-- The top's db_clk chain ended on a synchronizer's first stage in the placed top (found by the scan shift simulation); the stitching now moves such flops off the chain end, see `runs/index.rst` for the run that checks it.
 - Mutant survivors that no short test reaches are listed in `doc/design_review.rst` with their reasons.
 
 ## Using it
