@@ -434,8 +434,8 @@ run               content
 ``workload``      sustained mixed traffic over all pairs, rates and the activity window for power
 ``rates``         one event and one post offered per cycle to one pair and to two pairs of one bank, and events to 64 pairs of one bank that miss the cache, each in every slice
 ``latency``       uncontended ACK retiring one record, three times in every slice, the third after its pair's context has left the cache
-``flush``         NAK on one pair holding all 1,024 records of a slice, then NAKs to 512 pairs of two records, with background traffic in the other slices
-``races_order``   post racing a NAK, flush while posts stream in, two ACKs in consecutive cycles, posts after a failure or below the acknowledged PSN, NAK behind an ACK, NAK below the acknowledged PSN, failure status across walker turns, ACK to a pair in ERROR, walker pick against an ACK
+``flush``         NAK on one pair holding all 1,024 records of a slice, again while posts to other pairs of that slice wait for its records, then NAKs to 512 pairs of two records sent across the 32-pair groups in turn, with background traffic in the other slices
+``races_order``   post racing a NAK, flush while posts stream in, two ACKs in consecutive cycles, posts after a failure or below the acknowledged PSN, NAK behind an ACK, NAK below the acknowledged PSN, failure status across walker turns, ACK to a pair in ERROR, walker pick against an ACK, every pair of a slice pending at once
 ``races_events``  retry limits 0, 2 and 7, limit stamping, second failure in every slice, PSN wrap, forced errors, error reads after each failure, response backlog and mix on lane 0, unknown types
 ``races_flow``    the four model counterexamples C1 to C4, pool exhaustion, withheld lane credits, a slow completion writer
 ``pool``          every record of every slice in use, twice
@@ -447,7 +447,7 @@ run               content
 
 Every reset is held for the minimum length. The first event and the first post after each reset are sent at the earliest cycle the interface allows.
 
-All twelve runs pass under ``signoff run signoff/qpe_top.toml --only lock,design,bench``. Each run also fails on the figures that the interface states, so that CI catches a slow design and not only a wrong one. The ``workload`` run fails below one event and one post per offered cycle, the ``rates`` run when one pair falls below that or fills the doorbell FIFO, or when the cache misses fall below one event every two cycles, the ``latency`` run above 10 cycles and the ``flush`` run above 1,040 cycles. Each of the checks on rates and latency was seen to fail on mutants of the design that slow it.
+All twelve runs pass under ``signoff run signoff/qpe_top.toml --only lock,design,bench``. Each run also fails on the figures that the interface states, so that CI catches a slow design and not only a wrong one. The ``workload`` run fails below one event and one post per offered cycle, the ``rates`` run when one pair falls below that or fills the doorbell FIFO, or when the cache misses fall below one event every two cycles, the ``latency`` run above 10 cycles and the ``flush`` run when any of its three flushes takes more than 1,040 cycles. Each of the checks on rates and latency was seen to fail on mutants of the design that slow it.
 
 ============================  ======================================================================================  ========  ========
 figure                        definition                                                                              limit     measured
@@ -456,10 +456,11 @@ figure                        definition                                        
 ``post_rate``                 posts accepted per ``db_clk`` cycle while one is offered every cycle (``workload``)     >= 1.0    1.0
 ``ack_latency_cycles``        accepting edge of the ACK to the first edge with ``cplN_valid`` high                    <= 10     10
 ``flush_cycles``              accepting edge of the NAK to the last flush completion, one pair with 1,024 records     <= 1,040  1,032
+``flush_cycles_with_posts``   the same, while posts to other pairs of the slice take each record as it is freed       <= 1,040  1,032
 ``flush_cycles_short_lists``  accepting edge of the first NAK to the last completion, 512 pairs of two records        <= 1,040  1,033
 ============================  ======================================================================================  ========  ========
 
-The first four figures are goals in the sign-off limits. ``flush_cycles_short_lists`` is not, so the ``flush`` run itself fails when it is over 1,040. The latency is 9 cycles when the pair's context is in the cache and 10 when it has to be read from its bank (``ack_latency_cold_cycles``), so the cold case sits exactly on the limit.
+The first four figures are goals in the sign-off limits. ``flush_cycles_with_posts`` and ``flush_cycles_short_lists`` are not, so the ``flush`` run itself fails when one of them is over 1,040. The latency is 9 cycles when the pair's context is in the cache and 10 when it has to be read from its bank (``ack_latency_cold_cycles``), so the cold case sits exactly on the limit.
 
 The ``rates`` run also reports the worst slice of each case: ``event_rate_one_pair`` and ``post_rate_one_pair`` at 1.0, ``event_rate_two_pairs_one_bank`` at 1.0, ``post_rate_two_pairs_one_bank`` at 0.9159 and ``event_rate_one_bank_misses`` at 0.566, above the one event per two cycles of Throughput. The two-pair post rate is counted as credits returned per offered cycle. Counted as posts accepted, it reads 1.0, because the FIFO's 128 free entries absorb the shortfall within a 1,000-cycle window (in slice 2 the host's credits fall to 83 of 128 by its end). Over 8,000 cycles the posts accepted also settle, at 0.945 in slice 2 and 0.964 in slice 1. The interface gives no rate for two pairs, but *Design review of pecan-qpe* (rows R4 and I2) counts on 1.0 there.
 
@@ -472,7 +473,7 @@ All runs together reach 961 of 961 lines and 424 of 424 branches. The coverage c
 - a walker that starts directly on a pair whose post publishes in the same cycle (walker, 5 times)
 - an old-tail read held while its link buffer is full (post ingress, 6 times)
 
-The mutant step catches 28 of 30 mutants over all modules and 17 of 20 in control logic. Two of the five survivors are equivalent at the ports. The other three change only when things happen, by amounts that no figure of the interface bounds, so they stay survivors.
+In the top's draw the mutant step catches 28 of 30 mutants over all modules and 17 of 20 in control logic. Two of the five survivors are equivalent at the ports. The other three change only when things happen, by amounts that no figure of the interface bounds, so they stay survivors.
 
 ======  =================================================  ======================================================================================================
 mutant  change                                             finding
@@ -499,6 +500,56 @@ mutant  change                                             finding
 ======  =================================================  ======================================================================================================
 
 The timing figures in the table come from runs of the mutated design with the traffic described there. That traffic is not part of the twelve bench runs.
+
+The slice's own sign-off draws its mutants from the slice alone and runs the same twelve runs through the top, where the slice is placed four times. In that draw the bench first caught 20 of 30 mutants over all modules (four of them by a hang, which counts as caught) and 16 of 20 in control logic. We added three checks for its survivors, each from a rule or a figure of the interface:
+
+- ``races_order`` makes every pair of slice 1 pending at once. Each pair gets one record at its acknowledged PSN while lane 1 has no credits, and all 512 records must complete without a further event. Mutant 19 clears local pair 234 from the pending bitmap whenever another pair of its group is picked, and that pair's record never completes.
+- ``flush`` flushes a full pool a second time while posts to other pairs of the slice wait for its records (``flush_cycles_with_posts``). Mutant 4 lets a buffered link write take its bank on a stale stall, which blocks the walker, and the flush takes 1,084 cycles.
+- ``flush`` sends the 512 short-list NAKs across the 32-pair groups in turn rather than in pair order. Control mutant 99, which never puts an event's pair straight into the walker's next slot, then takes 1,546 cycles, against 1,036 in pair order. The design takes 1,033 in both orders.
+
+=============  ================  ================
+draw           before            after
+=============  ================  ================
+all modules    20 of 30 (66.7%)  22 of 30 (73.3%)
+control logic  16 of 20 (80%)    17 of 20 (85%)
+=============  ================  ================
+
+The slice's run also reaches 735 of 735 lines and 348 of 348 branches of the slice. The bar for all modules is 85%, so the slice's mutant check stays open. Of the eight survivors, three are equivalent at the ports, four change only when things happen or the order between pairs, and one was not reached by any traffic we tried.
+
+======  =================================================  ======================================================================================================
+mutant  change                                             finding
+======  =================================================  ======================================================================================================
+13      entry 0 of the wr_id write buffer of bank 2 is     Equivalent. Its enable and data change only at rising edges, so the entry takes at the falling edge
+        clocked by the inverted clock                      the value it would take at the next rising edge. A two-entry buffer loads only when it has room, so
+                                                           an entry loaded while it is the head belongs to an empty buffer. The only register that samples it
+                                                           then is the tag of the write report, and the report is not valid in that cycle.
+14      bit 60 of the write data of link bank 1 stuck      Equivalent. Link words use bits 0 to 42. Every write sets bits 43 to 63 to zero, and neither the
+        at 1                                               walker nor the old-tail read looks above bit 42.
+15      bit 54 of entry 0 of the link write buffer of      Equivalent, as for 14. The bit ends up in bit 54 of a link word.
+        bank 3 inverted
+1       an event's pair is not put straight into the       Timing only. The pair stays in the pending bitmap and is picked a few cycles later. The bench figures
+        walker's next slot while a pick is in progress     move by at most 0.012 (events to one bank that miss, 0.554 instead of 0.566), and every limit holds.
+        with both slots free
+2       bit 1 of the round-robin group pointer stuck at 0  Order only. A pick still takes a pending pair that the walker does not hold, so every record
+                                                           completes in its pair's order. Only the order between pairs changes, which the interface leaves
+                                                           free, and both flush figures are unchanged in both NAK orders.
+16      the walker's context fill never takes the aged     Timing only. With 200 pairs of slice 1 pending and events to 64 pairs of one bank that miss the
+        priority                                           cache, 116 records are still open after 1,000 cycles instead of 39, and events are accepted at
+                                                           0.61 per cycle instead of 0.47. Both flush figures are unchanged.
+24      the walker's context fill ages in 4 cycles         Timing only. In the same traffic no record is left open, and events are accepted at 0.43 per cycle.
+        instead of 8
+22      the post in in-flight slot 0 publishes once its    Not reached. The walker would have to read the new record before its link word lands. We probed the
+        wr_id word is written, without its link word       RTL in a scratch build (five of the bench runs, and posts from two to eight pairs of one slice with
+                                                           an event stream that starts the walker directly). A link word trailed its wr_id word by at most
+                                                           3 cycles, and by our estimate the walker's first read of a new record would still have come at
+                                                           least one cycle after the link word landed.
+======  =================================================  ======================================================================================================
+
+The figures for 16 and 24 come from scratch runs of the mutated slice with the traffic described there, which is not part of the twelve bench runs.
+
+Control survivors 100 and 110 change the same fill priority as 16 and 24, and are timing only in the same way. Control survivor 101 makes a post that publishes in the cycle in which the walker retires its pair's last record also link that freed record. That corrupts a list only if the record is reused before the link write lands. The bench reaches the cycle itself, but no run shows a wrong completion, and neither did a scratch sweep of that race with the pool nearly full.
+
+The fill traffic of 16 and 24 also shows a figure that the bench does not check. With the walker filling contexts of the same slice, the design accepts events that miss one bank at 0.47 to 0.49 per cycle, below the one every two cycles that the interface gives for such events. The ``rates`` run measures that rate with the walker idle (0.566).
 
 Own checks
 ~~~~~~~~~~

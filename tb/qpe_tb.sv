@@ -731,7 +731,25 @@ module qpe_tb;
     expect_statuses(pair, {"N", letters("F", RECORDS - 1)}, "full pool flush");
     close_pairs();
 
-    // 512 pairs of slice 2 with two records each
+    // the same with posts to other pairs of slice 1 waiting, which take each record as it is freed
+    pair = new_pair(1);
+    psn = 24'($urandom);
+    post_list(pair, psn, RECORDS);
+    wait_posts_landed();
+    traffic_slices = 4'b0010;
+    traffic_posts = 1;
+    core_cycles(200);
+    send_timed(nak_of(pair, psn, 8'h5d), nak_edge);
+    wait_pair_done(pair, 4000);
+    $display("FIGURE flush_cycles_with_posts %0d", u_scoreboard.pair_last_edge[pair] - nak_edge);
+    if (u_scoreboard.pair_last_edge[pair] - nak_edge > 1040)
+      fail($sformatf("a full pool takes %0d cycles to flush while other posts refill it, over the 1040 of the specification",
+                     u_scoreboard.pair_last_edge[pair] - nak_edge));
+    expect_statuses(pair, {"N", letters("F", RECORDS - 1)}, "full pool flush with posts to other pairs");
+    close_pairs();
+
+    // 512 pairs of slice 2 with two records each. The NAKs go to the 32-pair groups of the slice in turn (local
+    // pairs 0, 32, 64 and so on), so that consecutive NAKs never name neighbouring pairs.
     for (int index = 0; index < 512; index++) begin
       short_pairs.push_back(new_pair(2));
       post_list(short_pairs[index], psn + 24'(index * 4), 2, 2);
@@ -743,7 +761,11 @@ module qpe_tb;
     watched_event = nak_of(short_pairs[0], psn, 8'h11);
     watching_event = 1;
     evt_queue.push_back(watched_event);
-    for (int index = 1; index < 512; index++) evt_queue.push_back(nak_of(short_pairs[index], psn + 24'(index * 4), 8'h11));
+    for (int step = 1; step < 512; step++) begin
+      int index;
+      index = (step % 16) * 32 + step / 16;
+      evt_queue.push_back(nak_of(short_pairs[index], psn + 24'(index * 4), 8'h11));
+    end
     while (watching_event) core_cycles(1);
     nak_edge = watched_edge;
     wait_events_accepted();
@@ -995,6 +1017,45 @@ module qpe_tb;
     end
   endtask
 
+  // Every pair of slice 1 is made pending at once. Each gets one record at its acknowledged PSN while lane 1 has no
+  // credits, so the walker must take all 512 pairs from the pending bitmap, and every record completes without a
+  // further event. The case touches every pair of slice 1, so it runs last.
+  task automatic race_every_pair_pending();
+    logic [10:0] pair;
+    logic [23:0] psn;
+    int          waited;
+
+    wait_drained();
+    psn = 24'($urandom);
+    for (int local_pair = 0; local_pair < 512; local_pair++) begin
+      pair = {9'(local_pair), 2'd1};
+      evt_queue.push_back(ack_of(pair, psn));
+    end
+    wait_events_accepted();
+
+    u_writer.hold[1] = 1;
+    core_cycles(100);
+    for (int local_pair = 0; local_pair < 512; local_pair++) begin
+      pair = {9'(local_pair), 2'd1};
+      post_queue.push_back(post_of(pair, u_scoreboard.ack_psn[pair]));
+    end
+    wait_posts_landed();
+    core_cycles(200);
+    u_writer.hold[1] = 0;
+
+    waited = 0;
+    while (u_scoreboard.slice_records(1) > 0 && waited < 3000) begin
+      core_cycles(1);
+      waited++;
+    end
+    for (int local_pair = 0; local_pair < 512; local_pair++) begin
+      pair = {9'(local_pair), 2'd1};
+      if (u_scoreboard.outstanding(pair) > 0)
+        fail($sformatf("512 pending pairs of slice 1: pair %0d still holds its record %0d cycles after the credits return",
+                       pair, waited));
+    end
+  endtask
+
   task automatic run_races_order();
     race_post_nak();
     race_flush_with_posts();
@@ -1004,6 +1065,7 @@ module qpe_tb;
     race_turns();
     race_ack_after_error();
     race_pick_and_ack();
+    race_every_pair_pending();
     read_counters();
   endtask
 
