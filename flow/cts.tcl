@@ -10,21 +10,26 @@ set clock_net [[$block findBTerm $core_clock] getNet]
 # ahead of the registers that launch its enable. Each gate is split here into clones that
 # drive at most 16 registers each with no buffer below them, placed at the centre of
 # their registers. The clones then sit on the register tree as plain sinks.
-set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
+# A group is also split while its registers spread over more than 20 um either way: with
+# ICGx2 clones of 16 registers over up to 125 um, 1,459 of 6,569 clock pins missed the
+# 60 ps slew limit at TT (runs/slice_cts_spread.rst). ICGx5 has the clock pin load of
+# ICGx2 (2.19 fF) and drives 23 fF in 46 ps at TT where ICGx2 takes 104 ps.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
 set gate_fanout 16
+set gate_spread [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+proc split_sinks {sinks limit spread} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $limit && $width <= $spread && $height <= $spread)} {
+    return [list $sinks]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_sinks [lrange $sorted $half end] $limit]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $spread] \
+    [split_sinks [lrange $sorted $half end] $limit $spread]]
 }
 
 set gates {}
@@ -44,7 +49,7 @@ foreach gate $gates {
     }
   }
   set number 0
-  foreach group [split_sinks $sinks $gate_fanout] {
+  foreach group [split_sinks $sinks $gate_fanout $gate_spread] {
     set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
     if {$number == 0} {
@@ -77,7 +82,7 @@ detailed_placement
 # loads unbuffered. The enable is freed for this repair, which buffers that net.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20
 detailed_placement
 
 # SRAM CLOCK PINS
@@ -250,8 +255,13 @@ report_stage 6_cts_tree
 # clock, which hold does not see. The hold margin of 10 ps covers the 4
 # to 6 ps by which hold inside a slice reads worse in flat timing of the top, and the gap
 # between estimated and extracted wires.
+# Shift mode gives the inputs no early delay where the functional SDC gives 20 ps
+# (constraints/qpe_slice.shift.sdc), so hold is repaired against that; the port paths
+# missed hold in shift mode at sign-off by up to 26.5 ps before.
 repair_timing -setup -repair_tns 100 -max_passes 10
 unset_case_analysis [get_ports scan_en]
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival $core_clock] -min 0 [all_inputs -no_clocks]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 

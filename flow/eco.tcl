@@ -90,30 +90,70 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
+# SLEW
+# A driver whose routed net misses the slew limit at SS gets a BUFx4 beside it that takes
+# over its loads. Before this step, a scan flop with loads 63 um away reached 353 ps
+# against 320 ps (runs/slice_route_eco.rst).
+set slew_cell BUFx4_ASAP7_75t_R
+set slew_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+report_check_types -max_slew -violators > $reports/8_eco_slew.rpt
+set slew_nets {}
+set file [open $reports/8_eco_slew.rpt]
+while {[gets $file line] >= 0} {
+  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts "eco: slew at port $name left"
+    continue
+  }
+  set net [$pin net]
+  set db_net [sta::sta_to_db_net $net]
+  # Clock pins are the tree stage's work; a buffer here would unbalance the tree.
+  if {[$db_net getSigType] eq "CLOCK"} {
+    puts "eco: slew on clock pin $name left"
+    continue
+  }
+  dict set slew_nets [$db_net getName] $net
+}
+close $file
+dict for {name net} $slew_nets {
+  set driver [[sta::sta_to_db_net $net] getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    puts "eco: slew on $name, which a port drives, left"
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  incr slew_buffers
+  insert_buffer -buffer_cell $slew_cell -net $net \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+}
+puts "eco: $slew_buffers slew buffers"
+
 # HOLD
 # With the shift enable free, the few hold misses left after routing are scan paths into
 # SI, at both corners, and paths from input ports in shift mode. Each gets a hold buffer
 # beside its pin. The resizer's hold repair stopped on this
 # database with EST-0104 (inconsistent parasitics state).
-set hold_margin 5.0
+# The margin of 10 ps covers TT, which this session does not load, and the gap between
+# this stage's extraction and sign-off's (1 to 7 ps on the endpoints read so far).
+set hold_margin 10.0
 
-# The shift SDC gives the inputs no early delay where the functional one gives 20 ps, and
-# a session can't read it after this one, so paths from input ports keep 20 ps more.
-set shift_port_margin 20.0
+# Shift mode gives the inputs no early delay where the functional SDC gives 20 ps, so
+# hold is judged against that (constraints/qpe_slice.shift.sdc); setup stays functional.
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival $core_clock] -min 0 [all_inputs -no_clocks]
 set hold_cell [$db findMaster HB1xp67_ASAP7_75t_R]
-set dbu [$block getDbUnitsPerMicron]
 set inserted 0
 unset_case_analysis [get_ports scan_en]
 for {set round 1} {$round <= 3} {incr round} {
   set ends {}
   foreach corner {FF SS} {
-    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max [sta::time_ui_sta [expr {$hold_margin + $shift_port_margin}]] -group_path_count 2000 -endpoint_path_count 1] {
-      set start [get_full_name [[[$path_end path] start_path] pin]]
-      set slack [sta::time_sta_ui [$path_end slack]]
-      set pin [get_full_name [[$path_end path] pin]]
-      if {$slack < $hold_margin || ([llength [get_ports -quiet $start]] && $slack < $hold_margin + $shift_port_margin)} {
-        dict set ends $pin 1
-      }
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max [sta::time_ui_sta $hold_margin] -group_path_count 2000 -endpoint_path_count 1] {
+      dict set ends [get_full_name [[$path_end path] pin]] 1
     }
   }
   if {![dict size $ends]} {

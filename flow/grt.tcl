@@ -55,8 +55,8 @@ puts "grt: [llength $clock_cells] clock cells held in place"
 
 # REPAIR ON ROUTED WIRES
 # Setup is repaired in functional mode and hold with the shift enable free, as after the
-# tree. The margin is the tree stage's.
-repair_design
+# tree, and against shift mode's early input delay of 0. The margins are the tree stage's.
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_design.rpt
@@ -64,6 +64,8 @@ global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 10
 unset_case_analysis [get_ports scan_en]
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival $core_clock] -min 0 [all_inputs -no_clocks]
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement

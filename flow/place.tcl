@@ -19,9 +19,20 @@ foreach inst [$block getInsts] {
 }
 puts "vt: $swapped cells moved from LVT to RVT"
 
-# DESIGN REPAIR
+# PORT BUFFERS
+# Every digital port meets one buffer beside its pin, so the slice's timing views see a
+# known load and drive, and the top's wires end on a buffer. The shift enable is freed
+# for this, since buffer_ports skips an input under case analysis.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+set_case_analysis 0 [get_ports scan_en]
+
+# DESIGN REPAIR
+# The 20% slew margin covers the routed wire over the placement estimate: without it, a
+# scan flop placed 63 um from its loads routed to 353 ps at SS, over the 320 ps limit.
+estimate_parasitics -placement
+repair_design -slew_margin 20
 detailed_placement
 
 # TIMING REPAIR
