@@ -29,10 +29,14 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 set_case_analysis 0 [get_ports scan_en]
 
 # DESIGN REPAIR
-# The 20% slew margin covers the routed wire over the placement estimate: without it, a
-# scan flop placed 63 um from its loads routed to 353 ps at SS, over the 320 ps limit.
+# In the slice a 20% slew margin covers the routed wire over the placement estimate:
+# without it, a scan flop placed 63 um from its loads routed to 353 ps at SS, over the
+# 320 ps limit. The top keeps none. There the margin put 1,721 buffers on 654 long nets,
+# some of them in two channels with a slice between, which only M7 can cross, and global
+# routing overflowed on M3 over a slice.
+set slew_margin [expr {$design eq "qpe_slice" ? 20 : 0}]
 estimate_parasitics -placement
-repair_design -slew_margin 20
+repair_design -slew_margin $slew_margin
 detailed_placement
 
 # TIMING REPAIR

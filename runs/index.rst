@@ -22,6 +22,7 @@ slice-grt-3  work tree  slice  global route  -205.7    -14,793     -118.1  0    
 slice-cts-2  a39e971    slice  clock tree    -1.4      -3          +9.8    -         -    38,015 cells, 5,619 um2    slice_cts_clones.rst
 slice-rt-1   8f039e5    slice  route, ECO    +14.2     0           -26.5   0         0    54.0% util, 38,577 cells   slice_route_eco.rst
 top-rt-1     2afbabd    top    route         -56.1     -677        -21.5   0         0    10,348 cells               -
+slice-rt-2   508e123    slice  route, ECO    +2.5      0           +0.6    0         0    54.2% util, 38,364 cells   slice_route_2.rst
 ===========  =========  =====  ============  ========  ==========  ======  ========  ===  =========================  =========================
 
 The slice of run slice-5 places 34,193 standard cells (33,746 RVT, 447 LVT), 3,699 taps and 10 macros. Its worst paths are the co  ntext cache entry loads from ``ev_apply_way`` (22 levels, +0.3 ps) and the pending map's picker (20 levels, +1.0 ps). The top of run top-4 places 7,849 standard cells of its own (6,986 RVT, 863 LVT), 4,446 taps, 3 SRAMs and the 4 slices, and its worst paths are the slice reset register to the four ``core_rst_n`` pins (+5.7 to +54.8 ps).
@@ -31,3 +32,5 @@ Commit eb9726d, which changed the chain stitching, repeated runs slice-5 and top
 The back-end runs slice-cts-1 to slice-grt-3 start from the placement of run slice-5 and use the stage scripts committed with them (flow/backend.mk); their scripts changed between the runs, so they name no commit. The route stage stops before detailed routing while the global-route WNS is below -150 ps, and it stopped there, so no slice is routed yet.
 
 Run slice-rt-1 gives sign-off's figures (``signoff run signoff/qpe_slice.toml``; hold is the worst of all modes and corners, shift at SS). Run top-rt-1 gives the route stage's own extraction on the slice views of slice-rt-1, with no sign-off run and no ECO yet.
+
+Run slice-rt-2 gives sign-off's figures on the layout that commit 508e123 builds (worst hold of all modes and corners, shift at FF). The later change to ``flow/place.tcl``, which keeps the slew margin to the slice, leaves the slice's placement byte-identical.

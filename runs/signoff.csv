@@ -7,6 +7,7 @@ qpe_slice,bench_event_rate_one_pair,1
 qpe_slice,bench_event_rate_two_pairs_one_bank,1
 qpe_slice,bench_flush_cycles,1032
 qpe_slice,bench_flush_cycles_short_lists,1033
+qpe_slice,bench_flush_cycles_with_posts,1032
 qpe_slice,bench_post_rate,1
 qpe_slice,bench_post_rate_one_pair,1
 qpe_slice,bench_post_rate_two_pairs_one_bank,0.9159
@@ -17,10 +18,10 @@ qpe_slice,core_area_um2,23684.3
 qpe_slice,die_area_um2,24757.1
 qpe_slice,excepted_endpoints,0
 qpe_slice,exceptions,2
-qpe_slice,hold_slack_ns,-0.026511
+qpe_slice,hold_slack_ns,0.000586
 qpe_slice,period_ns,1.1976
 qpe_slice,power_mw,46.7354
-qpe_slice,setup_slack_ns,0.014216
+qpe_slice,setup_slack_ns,0.002501
 qpe_slice,synth_cells,32004
 qpe_slice,timed_endpoints,28598
 qpe_slice,wire_length_um,366513
