@@ -1,11 +1,11 @@
 ORFS_UTIL        ?= /opt/orfs/flow/util
-TOP_THREADS      ?= $(THREADS)
+TOP_THREADS      ?= 8
 SLICE_CLOCK      ?= $(SLICE)/reports/9_final_clock.txt
 TOP_BACKEND      := flow/corners_top.tcl flow/qpe_top.tcl constraints/qpe_top.func.sdc $(SLICE)/views/.done
 TOP_TOOLS        := $(TOOLS) backend threads $(TOP_THREADS) $(shell klayout -v)
 TOP_RUN          := DESIGN=qpe_top OUT_DIR=$(TOP) SLICE_CLOCK=$(SLICE_CLOCK) $(OPENROAD) -threads $(TOP_THREADS) -no_init -exit
 
-.PHONY: top-cts top-grt top-route top-final top-image
+.PHONY: top-cts top-grt top-route top-eco top-final top-image
 
 # CLOCK TREE
 # The trunk is balanced against the slice's own insertion, so the figure file that the
@@ -33,14 +33,26 @@ $(TOP)/8_route.odb: $(TOP)/8_route.key $(TOP)/7_grt.odb
 	INPUT_DB=$(TOP)/7_grt.odb $(TOP_RUN) -log $(TOP)/8_route.log flow/route_top.tcl
 	mv $@.tmp $@
 
+# ECO
+# The routed top is extracted in a session of its own, with the vias' resistance, and
+# repaired on those wires. The nets of new and resized cells are routed again.
+$(TOP)/8_eco.key: FORCE $(TOP)/8_route.odb
+	@$(STAMP) $@ $(TOP)/8_route.odb flow/eco_top.tcl flow/balance_top.tcl flow/extract.tcl flow/corners.tcl \
+	  $(PLATFORM)/rcx_patterns.rules $(TOP_BACKEND) --text "$(TOP_TOOLS)"
+
+$(TOP)/8_eco.odb: $(TOP)/8_eco.key $(TOP)/8_route.odb
+	INPUT_DB=$(TOP)/8_route.odb SPEF_OUT=$(TOP)/8_route_rc.spef $(TOP_RUN) -log $(TOP)/8_extract.log flow/extract.tcl
+	INPUT_DB=$(TOP)/8_route.odb SPEF=$(TOP)/8_route_rc.spef $(TOP_RUN) -log $(TOP)/8_eco.log flow/eco_top.tcl
+	mv $@.tmp $@
+
 # FILL AND GDS
 # The slice's own GDS is merged as a cell. The kit ships no layout for the SRAMs, so the
 # merge is told to leave them empty, the slice's fakeram_256x64 among them.
-$(TOP)/9_final.key: FORCE $(TOP)/8_route.odb
-	@$(STAMP) $@ $(TOP)/8_route.odb flow/final_top.tcl $(TOP_BACKEND) --text "$(TOP_TOOLS)"
+$(TOP)/9_final.key: FORCE $(TOP)/8_eco.odb
+	@$(STAMP) $@ $(TOP)/8_eco.odb flow/final_top.tcl $(TOP_BACKEND) --text "$(TOP_TOOLS)"
 
-$(TOP)/9_final.odb: $(TOP)/9_final.key $(TOP)/8_route.odb
-	INPUT_DB=$(TOP)/8_route.odb $(TOP_RUN) -log $(TOP)/9_final.log flow/final_top.tcl
+$(TOP)/9_final.odb: $(TOP)/9_final.key $(TOP)/8_eco.odb
+	INPUT_DB=$(TOP)/8_eco.odb $(TOP_RUN) -log $(TOP)/9_final.log flow/final_top.tcl
 	mv $@.tmp $@
 
 $(TOP)/klayout.lyt: $(PLATFORM)/.done $(SLICE)/views/.done
@@ -66,6 +78,7 @@ $(TOP)/9_final.png: $(TOP)/9_final.odb flow/image.py
 top-cts: $(TOP)/6_cts.odb
 top-grt: $(TOP)/7_grt.odb
 top-route: $(TOP)/8_route.odb
+top-eco: $(TOP)/8_eco.odb
 top-final: $(TOP)/9_final.gds
 top-image: $(TOP)/9_final.png
 	cp $< doc/images/qpe_top_route.png
