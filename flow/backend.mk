@@ -3,7 +3,7 @@ BACKEND_THREADS  ?= 8
 BACKEND          := flow/corners.tcl flow/qpe_slice.tcl constraints/qpe_slice.func.sdc
 BACKEND_TOOLS    := $(TOOLS) backend threads $(BACKEND_THREADS) $(shell klayout -v)
 
-.PHONY: slice-cts slice-grt slice-route slice-eco slice-final
+.PHONY: slice-cts slice-grt slice-route slice-eco slice-final slice-image
 
 # CLOCK TREE
 $(SLICE)/6_cts.key: FORCE $(SLICE)/5_place.odb
@@ -69,6 +69,13 @@ $(SLICE)/9_final.gds: $(SLICE)/9_final.odb $(SLICE)/klayout.lyt
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(SLICE)/klayout.lyt -rd out_file=$(SLICE)/9_final.tmp.gds \
 	  -r $(ORFS_UTIL)/def2stream.py > $(SLICE)/9_final_gds.log 2>&1 || { tail -20 $(SLICE)/9_final_gds.log; exit 1; }
 	mv $(SLICE)/9_final.tmp.gds $@
+
+# PICTURE
+$(SLICE)/9_final.png: $(SLICE)/9_final.odb flow/image.py
+	klayout -zz -r flow/image.py -rd def_file=$(SLICE)/9_final.def -rd "lef_files=$(IMAGE_LEFS)" -rd png=$@
+
+slice-image: $(SLICE)/9_final.png
+	cp $< doc/images/qpe_slice_route.png
 
 slice-cts: $(SLICE)/6_cts.odb
 slice-grt: $(SLICE)/7_grt.odb
