@@ -23,6 +23,8 @@ slice-cts-2  a39e971    slice  clock tree    -1.4      -3          +9.8    -    
 slice-rt-1   8f039e5    slice  route, ECO    +14.2     0           -26.5   0         0    54.0% util, 38,577 cells   slice_route_eco.rst
 top-rt-1     2afbabd    top    route         -56.1     -677        -21.5   0         0    10,348 cells               -
 slice-rt-2   508e123    slice  route, ECO    +2.5      0           +0.6    0         0    54.2% util, 38,364 cells   slice_route_2.rst
+top-rt-2a    124e5d6    top    route, ECO    +24.6     0           +9.2    0         0    12,013 cells, 86.5% RVT    top_route_eco.rst
+top-rt-2     fc286ec    top    route, ECO    +24.9     0           +8.6    0         0    12,013 cells, 86.5% RVT    top_route_eco.rst
 ===========  =========  =====  ============  ========  ==========  ======  ========  ===  =========================  =========================
 
 The slice of run slice-5 places 34,193 standard cells (33,746 RVT, 447 LVT), 3,699 taps and 10 macros. Its worst paths are the co  ntext cache entry loads from ``ev_apply_way`` (22 levels, +0.3 ps) and the pending map's picker (20 levels, +1.0 ps). The top of run top-4 places 7,849 standard cells of its own (6,986 RVT, 863 LVT), 4,446 taps, 3 SRAMs and the 4 slices, and its worst paths are the slice reset register to the four ``core_rst_n`` pins (+5.7 to +54.8 ps).
@@ -34,3 +36,5 @@ The back-end runs slice-cts-1 to slice-grt-3 start from the placement of run sli
 Run slice-rt-1 gives sign-off's figures (``signoff run signoff/qpe_slice.toml``; hold is the worst of all modes and corners, shift at SS). Run top-rt-1 gives the route stage's own extraction on the slice views of slice-rt-1, with no sign-off run and no ECO yet.
 
 Run slice-rt-2 gives sign-off's figures on the layout that commit 508e123 builds (worst hold of all modes and corners, shift at FF). The later change to ``flow/place.tcl``, which keeps the slew margin to the slice, leaves the slice's placement byte-identical.
+
+Runs top-rt-2a and top-rt-2 give sign-off's figures on the top routed over the views of slice-rt-2: top-rt-2a is the full run on the first ECO layout (one short, 1,154 open slice pins in the GDS), and top-rt-2 the run of every layout check but DRC after the ECO and final stages were fixed (one open net left).

@@ -122,6 +122,9 @@ proc load_count {pin} {
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
+set file [open $out_dir/annotation_${mode}_$corner.txt w]
+puts $file $annotation
+close $file
 set listed 0
 set found 0
 set unannotated {}
@@ -130,8 +133,11 @@ foreach line [split $annotation "\n"] {
     continue
   } elseif {[regexp {^Found (\d+) (?:partially )?unannotated drivers\.$} $line -> count]} {
     incr found $count
-  } elseif {[regexp {^ (\S+)$} $line -> pin_name]} {
-    incr listed
+  } elseif {[regexp {^(\s+)(\S+)$} $line -> indent pin_name]} {
+    # A partially annotated driver lists its unannotated loads below it, indented further.
+    if {[string length $indent] == 1} {
+      incr listed
+    }
     set pin [get_pins -quiet $pin_name]
     if {$pin eq "" && [get_ports -quiet $pin_name] ne ""} {
       set pin [sta::get_port_pin [get_ports $pin_name]]
