@@ -155,4 +155,5 @@ Still failing:
 - Static IR drop is 8.12% on VDD and 11.88% on VSS against 2%, at the centre of slices 0 and 1 (``ir``). The own budget sum with the slice's drop is 8.68% and 12.53% against 3%.
 - One pin is 0.2 ps over the slew limit (``electrical``).
 - ``levels`` wants a passing run of the slice, whose mutant draw is open, and ``record`` has no row for the top.
-- The DRC of this final layout ran separately (``--only drc``); its result is given below if it finished before this record was committed.
+
+``signoff run signoff/qpe_top.toml --only drc`` on the same final layout passed in 43 minutes: every database shape is in the GDS, and the deck found nothing beyond the 139,999 markers in the 20 rules that stock blocks break too. It ran on 266 of the die's 1,326 windows, and the two SRAM types without a layout were taken as their LEF pins.

@@ -10,7 +10,7 @@ The picture is the routed top (502 x 251 um, `make top-image`): the west and eas
 
 ## Targets and results
 
-Slice figures come from `signoff run signoff/qpe_slice.toml` on the layout that commit `508e123` builds (run slice-rt-2 in `runs/index.rst`, record `runs/slice_route_2.rst`). Bench figures come from the same run. Top figures come from `signoff run signoff/qpe_top.toml --only` (every layout check but `drc`) on the layout of commit `fc286ec` (run top-rt-2, record `runs/top_route_eco.rst`). The top's DRC, bench, coverage and mutant figures come from the full run on the first layout of the same routed database (run top-rt-2a).
+Slice figures come from `signoff run signoff/qpe_slice.toml` on the layout that commit `508e123` builds (run slice-rt-2 in `runs/index.rst`, record `runs/slice_route_2.rst`). Bench figures come from the same run. Top figures come from `signoff run signoff/qpe_top.toml --only` (every layout check but `drc`) on the layout of commit `fc286ec` (run top-rt-2, record `runs/top_route_eco.rst`), with DRC from a separate `--only drc` run on the same layout. The top's bench, coverage and mutant figures come from the full run on the first ECO layout of the same routed database (run top-rt-2a).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -33,7 +33,7 @@ Slice figures come from `signoff run signoff/qpe_slice.toml` on the layout that 
 | channels between slices | <= 12 um | 8.29 um | `scripts/check_floorplan.py` |
 | static IR drop per rail | <= 3% (1% slice, 2% top) | slice 0.65% (VSS), 0.56% (VDD); top 8.1% (VDD), 11.9% (VSS), not met | slice-rt-2 |
 | power at TT, workload run | - | slice 47.2 mW (37.9 mW of it in the SRAMs); top 207.5 mW with its four slices | slice-rt-2 |
-| DRC and LVS | clean | slice 0 beyond the stock markers, LVS clean; top not clean (see Open) | slice-rt-2 |
+| DRC and LVS | clean | slice 0 beyond the stock markers, LVS clean; top DRC 0 beyond the stock markers (`--only drc`, 266 of 1,326 windows), LVS one open net | slice-rt-2, top-rt-2 |
 | coverage | >= 90% | 100% of lines and branches (both levels' draws) | `signoff run ... --only coverage` |
 | mutants caught | 85% of 30, 70% of 20 | slice 22 of 30 and 17 of 20; top 28 of 30 and 17 of 20 | slice-rt-2; top bench run |
 | cells per slice | about 22,000 | 32,003 synthesized (+45%), 38,364 placed with buffers and clock gates | slice-rt-2 |
@@ -55,7 +55,6 @@ Open:
 - Top, one open net: the ECO put a hold buffer in front of slice 1's `core_rst_n` and moved the route stage's pin patch onto the new net, but the router's wire ends short of the pin (LVS opens, routing opens, parasitics). The slice reset also leaves almost no window: the slice view asks for 126 ps of hold at FF on `core_rst_n` while `slice_reset_n` launches 100 ps early for setup (-36.5 ps of hold at global route). Registering the reset at each slice edge would remove both.
 - Top, slice pins: the route stage extends every slice pin 0.192 um out of the abstract, because the router stopped with DRT-0073 on pins inside the outline. The layout's abstract therefore differs from the hand-off LEF at 494 pins (`macros`), and the first GDS lost the patches until the final stage wrote them as special wires. The pins should be placed on the outline in the slice flow.
 - Top, static IR drop of 8.1% (VDD) and 11.9% (VSS) against 2%, worst at the centre of the slices, which draw 204 mW of the top's 207.5 mW through their M6 pin shapes. The slice's own drop is 0.65%. The grid between the top's straps and the slices' pins needs more connections.
-- Top DRC: the full run on the first ECO layout found 2 M4 width markers at the east slice edge (483.1 um, the pin patches) besides the missing patch shapes. The DRC of the final layout is in `runs/top_route_eco.rst` if it finished before this commit, otherwise not run.
 - Mutants: the slice's draw catches 22 of 30 (limit 26). Three survivors are equivalent at the ports, four change only timing or the order between pairs, one was not reached (`doc/plan.rst`).
 - While the walker fills contexts in the same slice, events that miss one bank are accepted at 0.47 to 0.49 per cycle, under the one every two cycles of the interface. The bench measures that rate with the walker idle (0.566) and does not check this case.
 - The slice ECO passes its hold margin through `sta::time_ui_sta`, which turns 10 ps into about zero, so the slice keeps only +0.6 ps of hold. The fix needs a new slice route.
