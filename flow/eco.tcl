@@ -152,7 +152,7 @@ unset_case_analysis [get_ports scan_en]
 for {set round 1} {$round <= 3} {incr round} {
   set ends {}
   foreach corner {FF SS} {
-    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max [sta::time_ui_sta $hold_margin] -group_path_count 2000 -endpoint_path_count 1] {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin -group_path_count 2000 -endpoint_path_count 1] {
       dict set ends [get_full_name [[$path_end path] pin]] 1
     }
   }

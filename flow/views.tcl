@@ -33,6 +33,45 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views/${d
 # These do not depend on the corner and are written once. The plain netlist leaves out
 # the cells without signal pins (taps, fill, decap), the power netlist keeps them.
 if {$corner eq "SS"} {
+  # Each M6 supply strap is written as pieces that end halfway between the top's M7
+  # straps (10.8 um apart, centred 1.0 and 1.8 um from the slice's west edge). The top's
+  # drop analysis draws a block's current at the centre of each pin shape, so whole
+  # straps would draw the slice's 50 mW at its centre. The metal is unchanged.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set strap_pitch [expr {round(10.8 * $dbu)}]
+  set first_cut [expr {round(6.8 * $dbu)}]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set pieces {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pieces [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    set count 0
+    foreach piece $pieces {
+      lassign $piece layer x0 y0 x1 y1
+      set cuts {}
+      for {set cut $first_cut} {$cut < $x1 - $strap_pitch / 2} {incr cut $strap_pitch} {
+        if {$cut > $x0 + $strap_pitch / 2} {
+          lappend cuts $cut
+        }
+      }
+      foreach cut [concat $cuts $x1] {
+        odb::dbBox_create $bpin $layer $x0 $y0 $cut $y1
+        set x0 $cut
+        incr count
+      }
+    }
+    $bpin setPlacementStatus FIRM
+    puts "views: [$bterm getName] as $count pin pieces from [llength $pieces] straps"
+  }
+
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
   set physical {}

@@ -13,15 +13,15 @@ qpe_slice,bench_post_rate_one_pair,1
 qpe_slice,bench_post_rate_two_pairs_one_bank,0.9159
 qpe_slice,bench_power_from_ns,3665.5
 qpe_slice,bench_power_to_ns,18041.5
-qpe_slice,cell_area_um2,5661.28
+qpe_slice,cell_area_um2,5733.42
 qpe_slice,core_area_um2,23684.3
 qpe_slice,die_area_um2,24757.1
 qpe_slice,excepted_endpoints,0
 qpe_slice,exceptions,2
-qpe_slice,hold_slack_ns,0.000586
+qpe_slice,hold_slack_ns,0.004565
 qpe_slice,period_ns,1.1976
-qpe_slice,power_mw,46.7354
-qpe_slice,setup_slack_ns,0.002501
+qpe_slice,power_mw,47.2792
+qpe_slice,setup_slack_ns,0.002528
 qpe_slice,synth_cells,32004
-qpe_slice,timed_endpoints,28598
-qpe_slice,wire_length_um,366513
+qpe_slice,timed_endpoints,28904
+qpe_slice,wire_length_um,364847
