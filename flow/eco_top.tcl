@@ -211,12 +211,23 @@ for {set round 1} {$round <= 4} {incr round} {
       puts "eco: no hold buffer at $name, its setup slack is under 30 ps"
       continue
     }
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
     incr hold_buffers
     incr added
-    insert_buffer -buffer_cell $hold_cell -load_pins $pin \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+    set net [$iterm getNet]
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+
+    # A slice pin that is its net's only load gets its buffer on the driver's side, so
+    # that the pin keeps its net and its patch. The last buffer placed in front of a slice
+    # pin took the pin to a new net, and its route ended short of the pin.
+    if {[[[$iterm getInst] getMaster] isBlock] && [llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
+      insert_buffer -buffer_cell $hold_cell -net [$pin net] \
+        -location $location -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+    } else {
+      insert_buffer -buffer_cell $hold_cell -load_pins $pin -location $location \
+        -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+    }
   }
   puts [format "eco: round %d, %d hold buffers in all, worst hold %.1f ps at FF and %.1f ps at SS" \
     $round $hold_buffers [sta::worst_slack -corner FF -min] [sta::worst_slack -corner SS -min]]

@@ -110,6 +110,28 @@ tapcell -distance 25 \
   -halo_width_x $macro_halo -halo_width_y [expr {2 * $row_height}] \
   -row_min_width $min_row_width
 
+# The rows between the two FIFO memories are removed with their taps. The memories' grid
+# keeps its vias out of their halos, so cells there hung on rails that reach a strap only
+# east of the memories, and port buffers placed there read 2.7% of drop.
+foreach lower [lrange $fifos 0 end-1] upper [lrange $fifos 1 end] {
+  set floor [[$lower getBBox] yMax]
+  set ceiling [[$upper getBBox] yMin]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $floor || [$box yMax] > $ceiling || [$box xMin] >= [[$lower getBBox] xMax]} {
+      continue
+    }
+    foreach inst [$block getInsts] {
+      set cell [$inst getBBox]
+      if {[$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax] && [$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    puts [format "floorplan: row %s removed (%.2f to %.2f um)" [$row getName] [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+    odb::dbRow_destroy $row
+  }
+}
+
 # PINS
 constrain_pin_edges $block $west_pins $east_pins $fixed_pins
 place_pins -hor_layers $pin_layers -ver_layers $vertical_pin_layers \
