@@ -59,6 +59,7 @@
     "plusargs": [
       "+test=workload",
       "+test=rates",
+      "+test=rates_walker",
       "+test=latency",
       "+test=flush",
       "+test=races_order",
@@ -67,8 +68,7 @@
       "+test=pool",
       "+test=counters",
       "+test=reset_core",
-      "+test=reset_db",
-      "+test=reset_both"
+      "+test=reset_db_both"
     ]
   },
   "spec": "doc/interface.rst",

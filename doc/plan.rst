@@ -426,16 +426,17 @@ A Python reference model follows the interface specification, and the self-check
 Bench runs
 ~~~~~~~~~~
 
-The testbench has twelve runs, selected by ``+test``. Each run ends by closing every open pair, and the scoreboard checks every completion and response against its own model of the specification.
+The testbench has thirteen runs, selected by ``+test``. Each run ends by closing every open pair, and the scoreboard checks every completion and response against its own model of the specification. A sign-off bench list holds at most twelve runs. The top's list has every run but ``rates_walker``. The slice's list adds ``rates_walker`` and takes ``reset_db`` and ``reset_both`` in one simulation, ``reset_db_both``.
 
 ================  ==================================================================================================
 run               content
 ================  ==================================================================================================
 ``workload``      sustained mixed traffic over all pairs, rates and the activity window for power
-``rates``         one event and one post offered per cycle to one pair and to two pairs of one bank, and events to 64 pairs of one bank that miss the cache, each in every slice
+``rates``         one event and one post offered per cycle to one pair and to two pairs of one bank, and events to 64 pairs of one bank that miss the cache, each in every slice, then the same misses in slice 3 while the walker clears a backlog of 65 pairs
+``rates_walker``  events to 64 pairs of bank 0 that miss the cache while the walker clears a backlog of 129 pairs of bank 1, in slices 1 and 2
 ``latency``       uncontended ACK retiring one record, three times in every slice, the third after its pair's context has left the cache
 ``flush``         NAK on one pair holding all 1,024 records of a slice, again while posts to other pairs of that slice wait for its records, then NAKs to 512 pairs of two records sent across the 32-pair groups in turn, with background traffic in the other slices
-``races_order``   post racing a NAK, flush while posts stream in, two ACKs in consecutive cycles, posts after a failure or below the acknowledged PSN, NAK behind an ACK, NAK below the acknowledged PSN, failure status across walker turns, ACK to a pair in ERROR, walker pick against an ACK, every pair of a slice pending at once
+``races_order``   post racing a NAK, flush while posts stream in, two ACKs in consecutive cycles, posts after a failure or below the acknowledged PSN, NAK behind an ACK, NAK below the acknowledged PSN, failure status across walker turns, ACK to a pair in ERROR, walker pick against an ACK, a pending pair behind two flushed pairs, every pair of a slice pending at once
 ``races_events``  retry limits 0, 2 and 7, limit stamping, second failure in every slice, PSN wrap, forced errors, error reads after each failure, response backlog and mix on lane 0, unknown types
 ``races_flow``    the four model counterexamples C1 to C4, pool exhaustion, withheld lane credits, a slow completion writer
 ``pool``          every record of every slice in use, twice
@@ -447,7 +448,12 @@ run               content
 
 Every reset is held for the minimum length. The first event and the first post after each reset are sent at the earliest cycle the interface allows.
 
-All twelve runs pass under ``signoff run signoff/qpe_top.toml --only lock,design,bench``. Each run also fails on the figures that the interface states, so that CI catches a slow design and not only a wrong one. The ``workload`` run fails below one event and one post per offered cycle, the ``rates`` run when one pair falls below that or fills the doorbell FIFO, or when the cache misses fall below one event every two cycles, the ``latency`` run above 10 cycles and the ``flush`` run when any of its three flushes takes more than 1,040 cycles. Each of the checks on rates and latency was seen to fail on mutants of the design that slow it.
+All twelve runs of the top's list pass under ``signoff run signoff/qpe_top.toml --only lock,design,bench``. In the slice's list every run passes except ``rates_walker``, which fails on the design (see below). Each run also fails on the figures that the interface states, so that CI catches a slow design and not only a wrong one. The ``workload`` run fails below one event and one post per offered cycle, the ``rates`` run when one pair falls below that or fills the doorbell FIFO, or when the cache misses fall below one event every two cycles, the ``rates_walker`` run when they fall below it with the walker busy, the ``latency`` run above 10 cycles and the ``flush`` run when any of its three flushes takes more than 1,040 cycles. Each of the checks on rates and latency was seen to fail on mutants of the design that slow it.
+
+Two checks bound a wait that the interface leaves open. The interface only says that such records complete, and a bench must stop waiting somewhere, so the bounds are the bench's own and sit several times above the design's figure:
+
+- In ``rates`` the walker's backlog must clear within 30 cycles a record while the misses go on (1,950 cycles for 65 records, against 612 to 649 on the design).
+- In ``races_order`` a pair made pending behind two failed pairs of its slice, which posts keep refilling, must complete within 1,000 cycles (103 on the design), while the two lists still hold records.
 
 ============================  ======================================================================================  ========  ========
 figure                        definition                                                                              limit     measured
@@ -463,6 +469,26 @@ figure                        definition                                        
 The first four figures are goals in the sign-off limits. ``flush_cycles_with_posts`` and ``flush_cycles_short_lists`` are not, so the ``flush`` run itself fails when one of them is over 1,040. The latency is 9 cycles when the pair's context is in the cache and 10 when it has to be read from its bank (``ack_latency_cold_cycles``), so the cold case sits exactly on the limit.
 
 The ``rates`` run also reports the worst slice of each case: ``event_rate_one_pair`` and ``post_rate_one_pair`` at 1.0, ``event_rate_two_pairs_one_bank`` at 1.0, ``post_rate_two_pairs_one_bank`` at 0.9159 and ``event_rate_one_bank_misses`` at 0.566, above the one event per two cycles of Throughput. The two-pair post rate is counted as credits returned per offered cycle. Counted as posts accepted, it reads 1.0, because the FIFO's 128 free entries absorb the shortfall within a 1,000-cycle window (in slice 2 the host's credits fall to 83 of 128 by its end). Over 8,000 cycles the posts accepted also settle, at 0.945 in slice 2 and 0.964 in slice 1. The interface gives no rate for two pairs, but *Design review of pecan-qpe* (rows R4 and I2) counts on 1.0 there.
+
+Bank misses with the walker busy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface gives one event every two cycles for events to different pairs of one context bank that all miss the context cache, with no condition on the rest of the slice. The ``rates`` run measures this with the walker idle. ``rates_walker`` measures it with the walker at work:
+
+1. 192 pairs of context bank 1 (odd local pairs) are acknowledged, the slice's lane is held, and each pair gets one post at its acknowledged PSN. The lane takes 63 completions, and 129 records are left for the walker.
+2. Events to 64 pairs of bank 0 (local pairs 384 to 510) are offered every cycle, and the lane is released.
+3. Events accepted per offered cycle are counted until the last of the 129 records has completed.
+
+The walker's pairs sit in the other bank, so that the events could have their bank to themselves. The run does this in slices 1 and 2 and fails below 0.5.
+
+===========================================  ================  ========  ===================
+figure                                       slice             limit     measured
+===========================================  ================  ========  ===================
+``event_rate_one_bank_misses_walker``        1                 >= 0.5    0.4831 (1,393 cycles)
+``event_rate_one_bank_misses_walker``        2                 >= 0.5    0.4844 (1,406 cycles)
+===========================================  ================  ========  ===================
+
+The design misses the figure, and the run stays in the slice's list as a failing run until the design meets it. The walker's context fills go ahead of events once they have waited 8 cycles. Mutant 16, whose walker fills never go ahead, lets events through at 0.58 in the same traffic but starves the walker, and mutant 24, which ages them in 4 cycles, gives 0.4275. With the shorter backlog of the ``rates`` run (65 records) the rate reads 0.478 to 0.526 over three seeds, so it sits on the limit rather than clearly above it. Because the run fails, the slice's coverage and mutant checks cannot run with the slice's own list, since both need every run to pass. The figures in the next section come from those checks run with ``rates_walker`` taken out of the list.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
@@ -507,49 +533,57 @@ The slice's own sign-off draws its mutants from the slice alone and runs the sam
 - ``flush`` flushes a full pool a second time while posts to other pairs of the slice wait for its records (``flush_cycles_with_posts``). Mutant 4 lets a buffered link write take its bank on a stale stall, which blocks the walker, and the flush takes 1,084 cycles.
 - ``flush`` sends the 512 short-list NAKs across the 32-pair groups in turn rather than in pair order. Control mutant 99, which never puts an event's pair straight into the walker's next slot, then takes 1,546 cycles, against 1,036 in pair order. The design takes 1,033 in both orders.
 
-=============  ================  ================
-draw           before            after
-=============  ================  ================
-all modules    20 of 30 (66.7%)  22 of 30 (73.3%)
-control logic  16 of 20 (80%)    17 of 20 (85%)
-=============  ================  ================
+A second round re-examined the eight survivors against the ports and added two checks:
 
-The slice's run also reaches 735 of 735 lines and 348 of 348 branches of the slice. The bar for all modules is 85%, so the slice's mutant check stays open. Of the eight survivors, three are equivalent at the ports, four change only when things happen or the order between pairs, and one was not reached by any traffic we tried.
+- ``rates`` builds a backlog of 65 one-record pairs for the walker and then sends events to 64 pairs of the other bank that miss the cache. Every record must complete within 30 cycles a record while the events go on. Mutant 16, whose walker fill never takes the aged priority, leaves 24 of the 65 records open after 1,950 cycles (the design clears them in 612).
+- ``races_order`` flushes two failed pairs of group 2 of slice 3 in turns of 64 records while posts keep refilling them, and makes a pair of group 3 pending with a post below its acknowledged PSN. Mutant 2, whose round-robin group pointer has bit 1 stuck at 0, returns to group 2 after every pick there, so the two flushed pairs take turns and the third pair waits until both lists run dry. It is still open after 1,000 cycles with 139 and 194 records left in the flushed pairs. The design completes it after 103 cycles.
+
+=============  ================  ================  ================
+draw           first             second            third
+=============  ================  ================  ================
+all modules    20 of 30 (66.7%)  22 of 30 (73.3%)  24 of 30 (80%)
+control logic  16 of 20 (80%)    17 of 20 (85%)    17 of 20 (85%)
+=============  ================  ================  ================
+
+The third column comes from ``signoff run`` with the slice's list less ``rates_walker``. The same run reaches 735 of 735 lines and 348 of 348 branches of the slice. The bar for all modules is 85% (26 of 30), so the slice's mutant check stays open. Of the six survivors, three are equivalent at the ports, one changes only the latency of a contended ACK, one changes only the share of bank slots that the failing ``rates_walker`` measures, and one was not reached by any traffic we tried.
 
 ======  =================================================  ======================================================================================================
 mutant  change                                             finding
 ======  =================================================  ======================================================================================================
-13      entry 0 of the wr_id write buffer of bank 2 is     Equivalent. Its enable and data change only at rising edges, so the entry takes at the falling edge
-        clocked by the inverted clock                      the value it would take at the next rising edge. A two-entry buffer loads only when it has room, so
-                                                           an entry loaded while it is the head belongs to an empty buffer. The only register that samples it
-                                                           then is the tag of the write report, and the report is not valid in that cycle.
-14      bit 60 of the write data of link bank 1 stuck      Equivalent. Link words use bits 0 to 42. Every write sets bits 43 to 63 to zero, and neither the
-        at 1                                               walker nor the old-tail read looks above bit 42.
-15      bit 54 of entry 0 of the link write buffer of      Equivalent, as for 14. The bit ends up in bit 54 of a link word.
-        bank 3 inverted
-1       an event's pair is not put straight into the       Timing only. The pair stays in the pending bitmap and is picked a few cycles later. The bench figures
-        walker's next slot while a pick is in progress     move by at most 0.012 (events to one bank that miss, 0.554 instead of 0.566), and every limit holds.
-        with both slots free
-2       bit 1 of the round-robin group pointer stuck at 0  Order only. A pick still takes a pending pair that the walker does not hold, so every record
-                                                           completes in its pair's order. Only the order between pairs changes, which the interface leaves
-                                                           free, and both flush figures are unchanged in both NAK orders.
-16      the walker's context fill never takes the aged     Timing only. With 200 pairs of slice 1 pending and events to 64 pairs of one bank that miss the
-        priority                                           cache, 116 records are still open after 1,000 cycles instead of 39, and events are accepted at
-                                                           0.61 per cycle instead of 0.47. Both flush figures are unchanged.
-24      the walker's context fill ages in 4 cycles         Timing only. In the same traffic no record is left open, and events are accepted at 0.43 per cycle.
-        instead of 8
+13      entry 0 of the wr_id write buffer of bank 2 is     Equivalent. Its enable and data come from registers of the rising edge, so at the falling edge the
+        clocked by the inverted clock                      entry takes the value it would take at the next rising edge. Only a read of the entry between those
+                                                           two edges can differ. A push needs a count below 2, so entry 0 is loaded either behind a head in
+                                                           entry 1 or into an empty buffer. In the empty buffer nothing is written, the bank does not sample
+                                                           its address and data pins without a chip enable, and the write report's tag, which samples the head
+                                                           in every cycle, is read only with the report's valid bit, which is low in that cycle.
+14      bit 60 of the write data of link bank 1 stuck      Equivalent. A link word holds link (10), link valid (1), PSN (24) and opcode (8) in bits 0 to 42. The
+        at 1                                               walker selects bits 0 to 42 of the read word and the old-tail update rebuilds the word from them, so
+                                                           bits 43 to 63 of a link bank never reach an output.
+15      bit 54 of entry 0 of the link write buffer of      Equivalent, as for 14. An entry is valid (1), tag (2), address (8) and data (64), so bit 54 is data bit
+        bank 3 inverted                                    54 and ends up in bit 54 of a link word.
+1       an event's pair is not put straight into the       Timing only, and only under contention. The change acts only while a pick for another pending pair is
+        walker's next slot while a pick is in progress     in progress. The event's pair then waits in the pending bitmap for the round robin. We swept an ACK
+        with both slots free                               to a second pair from 0 to 23 cycles behind two ACKs to a first pair of the same slice, sent back to
+                                                           back and one cycle apart. The mutant adds 4 or 5 cycles to the second ACK's latency (9 becomes 13
+                                                           or 14) only where the first pair's last completion comes after the second ACK. Once the first pair
+                                                           has completed, both give 9 cycles. The interface bounds only an uncontended ACK. Every flush figure
+                                                           is unchanged in eight NAK orders of the 512 short lists (1,032 or 1,033 cycles).
+24      the walker's context fill ages in 4 cycles         Visible only in the rate that ``rates_walker`` checks. Faster ageing gives the walker more fills
+        instead of 8                                       and events fewer, 0.4275 per cycle against 0.4831 for the design. Both are under the 0.5 of the
+                                                           interface, and a mutant counts as caught only by runs that pass on the design, so 24 can be caught
+                                                           once the design meets that rate. Every other run passes on it.
 22      the post in in-flight slot 0 publishes once its    Not reached. The walker would have to read the new record before its link word lands. We probed the
         wr_id word is written, without its link word       RTL in a scratch build (five of the bench runs, and posts from two to eight pairs of one slice with
                                                            an event stream that starts the walker directly). A link word trailed its wr_id word by at most
                                                            3 cycles, and by our estimate the walker's first read of a new record would still have come at
-                                                           least one cycle after the link word landed.
+                                                           least one cycle after the link word landed. The second round's checks do not reach it either.
 ======  =================================================  ======================================================================================================
 
-The figures for 16 and 24 come from scratch runs of the mutated slice with the traffic described there, which is not part of the twelve bench runs.
+The figures for 1 and 24 come from scratch runs of the mutated slice with the traffic described there. The sweep for 1 is not part of the bench runs.
 
-Control survivors 100 and 110 change the same fill priority as 16 and 24, and are timing only in the same way. Control survivor 101 makes a post that publishes in the cycle in which the walker retires its pair's last record also link that freed record. That corrupts a list only if the record is reused before the link write lands. The bench reaches the cycle itself, but no run shows a wrong completion, and neither did a scratch sweep of that race with the pool nearly full.
+Control survivors 100 and 110 change the same fill priority as 24. Survivor 100 ages the walker's fill in 3 cycles and, like 24, shows only in the rate of ``rates_walker`` (0.4517). Survivor 110 lets an aged walker fill go ahead while it is not wanted, and gives exactly the design's 0.4831 there. Control survivor 101 makes a post that publishes in the cycle in which the walker retires its pair's last record also link that freed record. That corrupts a list only if the record is reused before the link write lands. The bench reaches the cycle itself, but no run shows a wrong completion, and neither did a scratch sweep of that race with the pool nearly full.
 
-The fill traffic of 16 and 24 also shows a figure that the bench does not check. With the walker filling contexts of the same slice, the design accepts events that miss one bank at 0.47 to 0.49 per cycle, below the one every two cycles that the interface gives for such events. The ``rates`` run measures that rate with the walker idle (0.566).
+The draw can be changed only by ``--seed`` or narrowed by ``[[mutants.keep]]``, which takes every mutant out of a named module. We use neither, because a new seed or a kept module would only move the survivors out of sight.
 
 Own checks
 ~~~~~~~~~~

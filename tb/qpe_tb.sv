@@ -592,6 +592,7 @@ module qpe_tb;
     real         worst_events;
     real         worst_posts;
     real         worst_misses;
+    real         backlog_rate;
     int          credits_before;
 
     // one pair in every slice, the longest window in slice 1
@@ -659,6 +660,69 @@ module qpe_tb;
       fail($sformatf("events to pairs of one bank that miss the cache: %0.4f per cycle, under one every two cycles",
                      worst_misses));
     traffic_fixed.delete();
+
+    // The same misses with a backlog for the walker. Only completion is checked here, the rate is for rates_walker.
+    walker_backlog(3, 128, backlog_rate);
+  endtask
+
+  // Events to 64 pairs of bank 0 that miss the cache, while the walker works through a backlog of pairs of bank 1,
+  // one record each. The backlog builds up while the lane is held. Returns the event rate until the last record
+  // completes. The backlog must clear within 30 cycles a record, several times the design's pace, so that a walker
+  // starved by the event stream fails here.
+  task automatic walker_backlog(int slice, int pairs, output real rate);
+    logic [23:0] psn;
+    int          open;
+    int          waited;
+    int          limit;
+
+    psn = 24'($urandom);
+    for (int index = 0; index < pairs; index++) evt_queue.push_back(ack_of({9'(2 * index + 1), 2'(slice)}, psn));
+    wait_events_accepted();
+    u_writer.hold[slice] = 1;
+    core_cycles(100);
+    for (int index = 0; index < pairs; index++) post_queue.push_back(post_of({9'(2 * index + 1), 2'(slice)}, psn));
+    wait_posts_landed();
+    core_cycles(100);
+    open = u_scoreboard.slice_records(slice);
+    limit = 30 * open;
+
+    traffic_fixed.delete();
+    for (int local_pair = 384; local_pair < 512; local_pair += 2) traffic_fixed.push_back(local_pair * 4 + slice);
+    traffic_events = 1;
+    u_writer.hold[slice] = 0;
+    core_cycles(4);
+    mark_rates();
+    waited = 0;
+    while (u_scoreboard.slice_records(slice) > 0 && waited < limit) begin
+      core_cycles(1);
+      waited++;
+    end
+    rate = event_rate();
+    $display("slice %0d, %0d records of pairs in bank 1 waiting, events to 64 pairs of bank 0: %0d left after %0d cycles, event rate %0.4f",
+             slice, open, u_scoreboard.slice_records(slice), waited, rate);
+    if (open < 32) fail($sformatf("slice %0d: only %0d records waited for the walker, too few to measure", slice, open));
+    if (u_scoreboard.slice_records(slice) > 0)
+      fail($sformatf("slice %0d: %0d of %0d records still open after %0d cycles of events to other pairs", slice,
+                     u_scoreboard.slice_records(slice), open, waited));
+    traffic_events = 0;
+    traffic_fixed.delete();
+    wait_events_accepted();
+  endtask
+
+  task automatic run_rates_walker();
+    real rate;
+    real worst;
+
+    quiet_traffic();
+    worst = 1.0;
+    for (int slice = 1; slice < 3; slice++) begin
+      walker_backlog(slice, 192, rate);
+      if (rate < worst) worst = rate;
+    end
+    $display("FIGURE event_rate_one_bank_misses_walker %0.4f", worst);
+    if (worst < 0.5)
+      fail($sformatf("events to pairs of one bank that miss the cache, walker busy: %0.4f per cycle, under one every two cycles",
+                     worst));
   endtask
 
   task automatic run_latency();
@@ -1017,6 +1081,46 @@ module qpe_tb;
     end
   endtask
 
+  // Two failed pairs of slice 3 in group 2 (local pairs 64 and 65) are flushed in turns of 64 records while posts
+  // keep refilling them. A pair of group 3 becomes pending through a post below its acknowledged PSN, and its record
+  // must not wait for the two lists to run dry. The bench allows 1,000 cycles.
+  task automatic race_pending_behind_flushes();
+    logic [10:0] busy [2];
+    logic [10:0] waiting;
+    logic [23:0] psn;
+    int          waited;
+
+    psn = 24'($urandom);
+    busy[0] = {9'd64, 2'd3};
+    busy[1] = {9'd65, 2'd3};
+    waiting = {9'd96, 2'd3};
+    evt_queue.push_back(ack_of(waiting, psn + 24'd1000));
+    post_list(busy[0], psn, 300);
+    post_list(busy[1], psn, 300);
+    wait_posts_landed();
+    evt_queue.push_back(nak_of(busy[0], psn, 8'h61));
+    evt_queue.push_back(nak_of(busy[1], psn, 8'h62));
+    traffic_fixed = '{int'(busy[0]), int'(busy[1])};
+    traffic_posts = 1;
+    core_cycles(100);
+
+    post_queue.push_back(post_of(waiting, psn + 24'd1000));
+    waited = 0;
+    while ((queued_posts(waiting) > 0 || u_scoreboard.outstanding(waiting) > 0) && waited < 1000) begin
+      core_cycles(1);
+      waited++;
+    end
+    $display("pair %0d pending behind two flushes: %0d cycles, %0d and %0d records left in the flushed pairs", waiting,
+             waited, u_scoreboard.outstanding(busy[0]), u_scoreboard.outstanding(busy[1]));
+    if (u_scoreboard.outstanding(waiting) > 0)
+      fail($sformatf("pair %0d: its record waits %0d cycles behind the flushes of pairs %0d and %0d (%0d and %0d records left)",
+                     waiting, waited, busy[0], busy[1], u_scoreboard.outstanding(busy[0]), u_scoreboard.outstanding(busy[1])));
+    traffic_posts = 0;
+    traffic_fixed.delete();
+    wait_pair_done(busy[0], 4000);
+    wait_pair_done(busy[1], 4000);
+  endtask
+
   // Every pair of slice 1 is made pending at once. Each gets one record at its acknowledged PSN while lane 1 has no
   // credits, so the walker must take all 512 pairs from the pending bitmap, and every record completes without a
   // further event. The case touches every pair of slice 1, so it runs last.
@@ -1065,6 +1169,7 @@ module qpe_tb;
     race_turns();
     race_ack_after_error();
     race_pick_and_ack();
+    race_pending_behind_flushes();
     race_every_pair_pending();
     read_counters();
   endtask
@@ -1736,6 +1841,7 @@ module qpe_tb;
     case (test_name)
       "workload": run_workload();        // sustained spread traffic, rates and power window
       "rates": run_rates();              // one pair, two pairs of one bank per slice, bank misses
+      "rates_walker": run_rates_walker(); // bank misses while the walker works through a backlog
       "latency": run_latency();          // uncontended ACK to completion
       "flush": run_flush();              // full pool and 512 short lists
       "races_order": run_races_order();  // order and status races, walker pick against ACK
@@ -1746,6 +1852,10 @@ module qpe_tb;
       "reset_core": run_reset_core();    // core reset in traffic and in post ingress
       "reset_db": run_reset_db();        // doorbell reset over the crossing
       "reset_both": run_reset_both();    // both resets over the crossing
+      "reset_db_both": begin             // the two above in one run
+        run_reset_db();
+        run_reset_both();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
