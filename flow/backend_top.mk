@@ -5,7 +5,7 @@ TOP_BACKEND      := flow/corners_top.tcl flow/qpe_top.tcl constraints/qpe_top.fu
 TOP_TOOLS        := $(TOOLS) backend threads $(TOP_THREADS) $(shell klayout -v)
 TOP_RUN          := DESIGN=qpe_top OUT_DIR=$(TOP) SLICE_CLOCK=$(SLICE_CLOCK) $(OPENROAD) -threads $(TOP_THREADS) -no_init -exit
 
-.PHONY: top-cts top-grt top-route top-eco top-final top-image
+.PHONY: top-cts top-grt top-route top-eco top-fix top-final top-image
 
 # CLOCK TREE
 # The trunk is balanced against the slice's own insertion, so the figure file that the
@@ -45,14 +45,26 @@ $(TOP)/8_eco.odb: $(TOP)/8_eco.key $(TOP)/8_route.odb
 	INPUT_DB=$(TOP)/8_route.odb SPEF=$(TOP)/8_route_rc.spef $(TOP_RUN) -log $(TOP)/8_eco.log flow/eco_top.tcl
 	mv $@.tmp $@
 
+# FIX
+# The last misses of the sign-off run on the ECO's layout: far clock pins over the slew
+# limit at TT (read in a TT session of its own), data nets at the slew limit and hold
+# endpoints. Only the nets of the new cells are routed again.
+$(TOP)/8_fix.key: FORCE $(TOP)/8_eco.odb
+	@$(STAMP) $@ $(TOP)/8_eco.odb $(TOP)/8_eco.spef flow/fix_top.tcl flow/fix_clock_slew.tcl $(TOP_BACKEND) --text "$(TOP_TOOLS)"
+
+$(TOP)/8_fix.odb: $(TOP)/8_fix.key $(TOP)/8_eco.odb
+	INPUT_DB=$(TOP)/8_eco.odb SPEF=$(TOP)/8_eco.spef $(TOP_RUN) -log $(TOP)/8_fix_clock.log flow/fix_clock_slew.tcl
+	INPUT_DB=$(TOP)/8_eco.odb SPEF=$(TOP)/8_eco.spef $(TOP_RUN) -log $(TOP)/8_fix.log flow/fix_top.tcl
+	mv $@.tmp $@
+
 # FILL AND GDS
 # The slice's own GDS is merged as a cell. The kit ships no layout for the SRAMs, so the
 # merge is told to leave them empty, the slice's fakeram_256x64 among them.
-$(TOP)/9_final.key: FORCE $(TOP)/8_eco.odb
-	@$(STAMP) $@ $(TOP)/8_eco.odb flow/final_top.tcl $(TOP_BACKEND) --text "$(TOP_TOOLS)"
+$(TOP)/9_final.key: FORCE $(TOP)/8_fix.odb
+	@$(STAMP) $@ $(TOP)/8_fix.odb flow/final_top.tcl $(TOP_BACKEND) --text "$(TOP_TOOLS)"
 
-$(TOP)/9_final.odb: $(TOP)/9_final.key $(TOP)/8_eco.odb
-	INPUT_DB=$(TOP)/8_eco.odb $(TOP_RUN) -log $(TOP)/9_final.log flow/final_top.tcl
+$(TOP)/9_final.odb: $(TOP)/9_final.key $(TOP)/8_fix.odb
+	INPUT_DB=$(TOP)/8_fix.odb $(TOP_RUN) -log $(TOP)/9_final.log flow/final_top.tcl
 	mv $@.tmp $@
 
 $(TOP)/klayout.lyt: $(PLATFORM)/.done $(SLICE)/views/.done
@@ -79,6 +91,7 @@ top-cts: $(TOP)/6_cts.odb
 top-grt: $(TOP)/7_grt.odb
 top-route: $(TOP)/8_route.odb
 top-eco: $(TOP)/8_eco.odb
+top-fix: $(TOP)/8_fix.odb
 top-final: $(TOP)/9_final.gds
 top-image: $(TOP)/9_final.png
 	cp $< doc/images/qpe_top_route.png

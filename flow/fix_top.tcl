@@ -1,0 +1,176 @@
+source $::env(FLOW_DIR)/corners_top.tcl
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(SPEF)
+}
+report_stage 8_fix_before
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+proc centre {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set count [llength $pins]
+  return [list [expr {$x / $count / $::dbu}] [expr {$y / $count / $::dbu}]]
+}
+
+# CLOCK SLEW
+# The pins come from a TT session of their own (flow/fix_clock_slew.tcl). Where a leaf
+# net reaches a few registers far from the rest, those registers get a clock buffer of
+# their own between them.
+set clock_buffers 0
+set far {}
+set file [open $out_dir/reports/8_fix_clock_pins.txt]
+while {[gets $file line] >= 0} {
+  set pin [get_pins [lindex $line 0]]
+  dict lappend far [[sta::sta_to_db_pin $pin] getNet] $pin
+}
+close $file
+dict for {net pins} $far {
+  incr clock_buffers
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -location [centre $pins] \
+    -buffer_name fix_clock_$clock_buffers -net_name fix_clock_net_$clock_buffers
+  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+  puts "fix: clock buffer for [llength $pins] pins of [$net getName]"
+}
+
+# DATA SLEW
+# A driver whose net reaches 318 ps at SS (limit 320) gets a BUFx12f beside it. The ECO
+# stage left many nets just under 320 ps by its own timer, and sign-off read two of them
+# just over. Slice pins are left out: this session reads about 140 slice input nets over
+# 318 ps where sign-off finds none over 320.
+set slew_buffers 0
+set slew_nets {}
+foreach pin [get_pins -hierarchical *] {
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL" || [[$db_pin getNet] getSigType] ne "SIGNAL"
+      || [[[$db_pin getInst] getMaster] isBlock]} {
+    continue
+  }
+  if {[get_property $pin slew_max] > 318.0} {
+    dict set slew_nets [[$db_pin getNet] getName] [$pin net]
+  }
+}
+dict for {name net} $slew_nets {
+  set driver [[sta::sta_to_db_net $net] getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    puts "fix: slew on $name, which a port drives, left"
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  incr slew_buffers
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $net \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name fix_slew_$slew_buffers -net_name fix_slew_net_$slew_buffers
+  puts "fix: slew buffer on $name"
+}
+
+# HOLD
+# Endpoints under 5 ps at FF or SS, with the shift enable free, get an HB1xp67 beside
+# their pin where setup keeps 30 ps.
+set hold_buffers 0
+unset_case_analysis [get_ports scan_en]
+set ends {}
+foreach corner {FF SS} {
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max 5.0 -group_path_count 1000 -endpoint_path_count 1] {
+    dict set ends [get_full_name [[$path_end path] pin]] 1
+  }
+}
+foreach name [dict keys $ends] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName] eq "qpe_slice"} {
+    puts "fix: no hold buffer at $name"
+    continue
+  }
+  if {[get_property $pin slack_max] < 30.0} {
+    puts "fix: no hold buffer at $name, its setup slack is under 30 ps"
+    continue
+  }
+  incr hold_buffers
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -location [centre $pin] \
+    -buffer_name fix_hold_$hold_buffers -net_name fix_hold_net_$hold_buffers
+  puts "fix: hold buffer at $name"
+}
+set_case_analysis 0 [get_ports scan_en]
+puts [format "fix: %d clock, %d slew and %d hold buffers" $clock_buffers $slew_buffers $hold_buffers]
+
+# LEGALIZATION
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING
+# The nets of the new cells lose their wires and get new guides from a full global route,
+# as in the ECO stage.
+set changed {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_connect
+set violations 0
+if {[dict size $changed] > 0} {
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -congestion_report_file $reports/8_fix_congestion.rpt -congestion_iterations 30
+  detailed_route -output_drc $reports/8_fix_drc.rpt -droute_end_iter 64 -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+}
+puts "fix: [dict size $changed] nets routed again, $violations violations left"
+write_db $out_dir/8_fix.odb.tmp
+
+# REPORTS
+foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [[ord::get_db_tech] findLayer $via] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/8_fix.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $out_dir/8_fix.spef
+}
+report_checks -path_delay min -corner FF -group_path_count 5 -format full -digits 1 > $reports/8_fix_paths.txt
+report_stage 8_fix
+set file [open $reports/8_fix.txt a]
+puts $file [format "clock_buffers %d" $clock_buffers]
+puts $file [format "slew_buffers %d" $slew_buffers]
+puts $file [format "hold_buffers %d" $hold_buffers]
+puts $file [format "violations %d" $violations]
+close $file
+puts [exec cat $reports/8_fix.txt]
+if {$violations > 0} {
+  error "fix: $violations routing violations left"
+}
