@@ -17,7 +17,7 @@ clock          frequency  period      source
 
 The two clocks are asynchronous to each other and cross only inside the block. The block's constraints carry 36 ps (``core_clk``) and 48 ps (``db_clk``) of setup uncertainty and 8 ps of hold uncertainty. The jitter of the clocks at the block's pins must fit within these. In scan shift both clocks run at 100 MHz.
 
-The insertion delay from each clock pin to the port registers will be published in the block's Liberty. It is not known until the clock tree is built.
+On the routed block the mean clock arrival at the port registers is 718 ps at SS, 517 ps at TT and 400 ps at FF for ``core_clk``, and 136, 96 and 73 ps for ``db_clk``. The block's Liberty (``make top-handoff``) carries these delays in its arcs.
 
 Resets
 ------
@@ -56,7 +56,7 @@ Inputs are taken as driven by a ``BUFx4_ASAP7_75t_R`` and outputs as loaded with
 Outline and pins
 ----------------
 
-The outline is a 2:1 rectangle, long east-west, of 501.58 x 250.79 um. The floorplan script derives it from the size of the synthesized slice, so it will move with the RTL until it is fixed at RTL freeze. The first estimate from the macro sizes was 446 x 223 um.
+The outline is a 2:1 rectangle, long east-west, of 501.58 x 250.79 um. The floorplan script derives it from the size of the synthesized slice, and it is fixed with the RTL at the freeze.
 
 =====  =============================================================================  ====
 edge   signals                                                                        pins
@@ -72,35 +72,37 @@ Signal pins are on M4 and M6. The 538 east pins take one position every 0.47 um 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its grid ends in an M8 and M9 mesh, and the block's supply pins are on M9. The chip grid connects to those pins.
+The block has one supply pair, ``VDD`` and ``VSS``. Its grid ends in an M8 and M9 mesh of 2 um straps, each rail every 10.8 um, and the block's supply pins are the M9 straps. The chip grid connects to those pins.
 
-The block's static IR budget is 3% of the supply, measured from its M9 pins (1% inside the slices and 2% in the top's grid). The drop of the chip grid down to the M9 pins is outside this budget and must be carried by the chip. The SRAM macros are estimated at 60.8 mW in all. Cell power will be measured from the activity of the workload run and is not known yet.
+The block's static IR budget is 3% of the supply (1% inside the slices and 2% in the top's grid). The top's share is computed with the supply fed at bump sites 50 um apart in both directions for each rail, centred on the die: VDD at x = 12.5 + 50k um and VSS at x = 37.5 + 50k um, both at y = 25 + 50k um, each site feeding the nearest M9 strap of its rail under a 16 um pad (``scripts/bump_sources.tcl``). The chip must feed the block's M9 pins at least this densely, and the drop of the chip grid down to them is outside the block's budget. The SRAM macros are estimated at 60.8 mW in all. With the cell power of the workload run the block draws about 208 mW at TT.
 
 Scan
 ----
 
-The block has 18 scan chains on ``scan_in`` and ``scan_out``. Chains 0 to 15 belong to the slices, chain 16 to the top's ``core_clk`` logic and chain 17 to its ``db_clk`` logic. ``scan_en`` is the shift enable and the test enable of every clock gate, and it must be held low in functional mode. Chain lengths will be known after scan insertion.
+The block has 18 scan chains on ``scan_in`` and ``scan_out``. Chains 0 to 15 belong to the slices, chain 16 to the top's ``core_clk`` logic and chain 17 to its ``db_clk`` logic. ``scan_en`` is the shift enable and the test enable of every clock gate, and it must be held low in functional mode. Each slice carries four chains of 1,640 to 1,643 flops, and the top's longest chain holds 2,280 flops.
 
 Hand-off views
 --------------
 
-=============  =========================================================================  ================
-view           content                                                                    status
-=============  =========================================================================  ================
-GDS            routed layout of ``qpe_top`` with the slices                               not yet produced
-LEF            abstract with pins, obstructions and supply pins                           not yet produced
-Liberty        timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C)  not yet produced
-netlist        gate-level Verilog of both levels                                          not yet produced
-SPEF           extracted parasitics per corner                                            not yet produced
-SDC            constraints for ``func`` and ``shift``                                     not yet produced
-Vt-mix report  LVT and RVT counts per level, no SLVT                                      not yet produced
-=============  =========================================================================  ================
+``make top-handoff`` builds the views from the routed database. None of them is signed off yet.
 
-The views will be built by the Makefile from the routed database. Timing in the Liberty rests on SRAM views that are typical only, so its SRAM arcs carry a 10% derate and remain estimates.
+=============  =========================================================================
+view           content
+=============  =========================================================================
+GDS            routed layout of ``qpe_top`` with the slices
+LEF            abstract with pins, obstructions and supply pins
+Liberty        timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C)
+netlist        gate-level Verilog of both levels
+SPEF           extracted parasitics
+SDC            constraints for ``func`` and ``shift``
+Vt-mix report  LVT and RVT counts per level, no SLVT
+=============  =========================================================================
 
-Not yet available
------------------
+Timing in the Liberty rests on SRAM views that are typical only, so its SRAM arcs remain estimates. The block's views, like the slice's inside it, are written without on-chip variation of the paths inside the block. Flat timing of the two levels reads up to 63.5 ps worse at SS than the top's sign-off on the slice views, so the chip should time the block flat or keep that margin until the views carry the derates.
 
-- The layout is placed only. It has no clock tree, is not routed and is not signed off.
-- The outline is measured on the placed database but not yet frozen. The pin order and the clock insertion delays are still to be set.
-- Power figures other than the macro estimates are still to be measured, and static IR drop has not been analysed.
+Not yet signed off
+------------------
+
+- The slice misses the bank-miss event rate of the interface while its walker is busy (0.4831 events per cycle against 0.5).
+- Flat timing of the block fails at SS on paths between the top and the slices.
+- The README and ``signoff/pending`` of the block list every open item.

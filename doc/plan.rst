@@ -389,10 +389,12 @@ Inside the slice, each clock gate is split at the tree stage into clones (``ICGx
 Power grid
 ----------
 
-- Slice: M1 and M2 rails, M5 and M6 straps, supply pins on M6. The M5 straps cross the macros' M4 supply pins.
-- Top: M7 straps, and an M8 and M9 mesh with the block's supply pins on M9. Via stacks follow the cut pitches of the kit.
+- Slice: M1 and M2 rails, M5 and M6 straps every 5.4 um, supply pins on M6. The M5 straps cross the macros' M4 supply pins.
+- Top: M5 and M6 straps every 5.4 um in the columns and channels, M7 straps every 5.4 um there and every 10.8 um over the slices, where they land on the slice's M6 pins, and an M8 and M9 mesh of 2 um straps, each rail every 10.8 um, with the block's supply pins on M9. Over the top's SRAMs the M5 straps stand every 1.08 um. Via stacks follow the cut pitches of the kit.
 
 The static drop budget is 3% of the supply per rail. The drops of the two levels add, so it is split as 1% inside the slice and 2% in the top grid down to the slice pins. For the analysis the macros are taken at 1.4 mW per 256x64, 1.1 mW per 128x64 and 2.6 mW for the 2048x39, which is 60.8 mW for the 43 macros. These are estimates. Cell power comes from the activity of the workload run.
+
+The top's drop is computed with the supply fed at bump sites, 50 um apart in both directions for each rail. The VDD and VSS arrays are offset by half a pitch in x and centred on the die, so that each column has a bump of each rail within 25 um of its edge. Each site feeds the nearest M9 strap of its rail at four points under a 16 um pad (``scripts/bump_sources.tcl``). The analysis draws a hardened block's current at the centre of each of its supply pin shapes, so the slice's abstract gives its M6 straps as 10.8 um pieces that end halfway between the top's M7 straps. With whole straps as pins, each slice's 50 mW was drawn at its centre and the top read 8 to 12% of drop. The rows between the two FIFO memories are removed, because the memories' grid keeps its vias out of their halos and cells placed there were fed only through their rails.
 
 Scan
 ----
@@ -602,7 +604,7 @@ These are still to be written:
 Open items
 ----------
 
-- The fill order of the context cache is settled. The RTL serves events first with an 8-cycle age limit for post and walker fills, as reviewed, and ``flush_cycles_short_lists`` is 1,033 against 1,040. The margin rests on the bench's traffic.
-- Nothing is clock-tree built, routed or signed off yet. Hold at FF, static IR drop, DRC, LVS and flat timing have not been run.
+- The fill order of the context cache is not settled. The RTL serves events first with an 8-cycle age limit for post and walker fills, as reviewed, and ``flush_cycles_short_lists`` is 1,033 against 1,040. With the walker busy, though, events that miss one bank are accepted at 0.4831 per cycle, under the one every two cycles of the interface (``rates_walker``). Meeting both figures needs an RTL change to the fill priority, and with it a new slice layout.
+- Both levels are routed to GDS, and neither is signed off. README and ``signoff/pending`` give the open items of each.
 - Every SRAM timing figure rests on typical-only views and is an estimate.
-- The slice is 55% above the first cell estimate, and the outline follows from it. The outline is fixed at RTL freeze.
+- The slice is 55% above the first cell estimate, and the outline follows from it. The outline was fixed at RTL freeze.

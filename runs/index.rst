@@ -25,6 +25,9 @@ top-rt-1     2afbabd    top    route         -56.1     -677        -21.5   0    
 slice-rt-2   508e123    slice  route, ECO    +2.5      0           +0.6    0         0    54.2% util, 38,364 cells   slice_route_2.rst
 top-rt-2a    124e5d6    top    route, ECO    +24.6     0           +9.2    0         0    12,013 cells, 86.5% RVT    top_route_eco.rst
 top-rt-2     fc286ec    top    route, ECO    +24.9     0           +8.6    0         0    12,013 cells, 86.5% RVT    top_route_eco.rst
+slice-rt-3   25ffdb3    slice  ECO           +2.5      0           +4.6    0         0    54.3% util, 38,950 cells   top_route_3.rst
+top-rt-3     6b762ad    top    route, ECO    +9.9      0           -7.8    0         0    11,948 cells, 87.4% RVT    top_route_3.rst
+top-rt-4     ff7d03d    top    fix           +8.9      0           +6.7    0         0    11,956 cells, 87.4% RVT    top_route_3.rst
 ===========  =========  =====  ============  ========  ==========  ======  ========  ===  =========================  =========================
 
 The slice of run slice-5 places 34,193 standard cells (33,746 RVT, 447 LVT), 3,699 taps and 10 macros. Its worst paths are the co  ntext cache entry loads from ``ev_apply_way`` (22 levels, +0.3 ps) and the pending map's picker (20 levels, +1.0 ps). The top of run top-4 places 7,849 standard cells of its own (6,986 RVT, 863 LVT), 4,446 taps, 3 SRAMs and the 4 slices, and its worst paths are the slice reset register to the four ``core_rst_n`` pins (+5.7 to +54.8 ps).
@@ -38,3 +41,5 @@ Run slice-rt-1 gives sign-off's figures (``signoff run signoff/qpe_slice.toml``;
 Run slice-rt-2 gives sign-off's figures on the layout that commit 508e123 builds (worst hold of all modes and corners, shift at FF). The later change to ``flow/place.tcl``, which keeps the slew margin to the slice, leaves the slice's placement byte-identical.
 
 Runs top-rt-2a and top-rt-2 give sign-off's figures on the top routed over the views of slice-rt-2: top-rt-2a is the full run on the first ECO layout (one short, 1,154 open slice pins in the GDS), and top-rt-2 the run of every layout check but DRC after the ECO and final stages were fixed (one open net left).
+
+Run slice-rt-3 gives sign-off's figures on the slice that commit 25ffdb3 builds from the routed database of slice-rt-2 (the ECO stage and the views again), with the bench of 6e1e38d. Run slice-rt-3b is the same layout with the bench of d315460, whose ``rates_walker`` run fails and stops the coverage and mutant checks; its other figures equal slice-rt-3's. Runs top-rt-3 and top-rt-4 are full sign-off runs of the top from its floorplan up, over the views of slice-rt-3: top-rt-3 on the ECO's layout, top-rt-4 after the fix stage (``SIGNOFF OPEN``, with ``macros`` and ``levels`` open).

@@ -25,3 +25,30 @@ qpe_slice,setup_slack_ns,0.002528
 qpe_slice,synth_cells,32004
 qpe_slice,timed_endpoints,28904
 qpe_slice,wire_length_um,364847
+qpe_top,bench_ack_latency_cold_cycles,10
+qpe_top,bench_ack_latency_cycles,10
+qpe_top,bench_event_rate,1
+qpe_top,bench_event_rate_one_bank_misses,0.566
+qpe_top,bench_event_rate_one_pair,1
+qpe_top,bench_event_rate_two_pairs_one_bank,1
+qpe_top,bench_flush_cycles,1032
+qpe_top,bench_flush_cycles_short_lists,1033
+qpe_top,bench_flush_cycles_with_posts,1032
+qpe_top,bench_post_rate,1
+qpe_top,bench_post_rate_one_pair,1
+qpe_top,bench_post_rate_two_pairs_one_bank,0.9159
+qpe_top,bench_power_from_ns,3665.5
+qpe_top,bench_power_to_ns,18041.5
+qpe_top,cell_area_um2,1785.69
+qpe_top,core_area_um2,124049
+qpe_top,die_area_um2,125789
+qpe_top,excepted_endpoints,76
+qpe_top,exceptions,14
+qpe_top,hold_slack_ns,0.00669
+qpe_top,max_delays_ns,1.1976
+qpe_top,period_ns,1.1976
+qpe_top,power_mw,207.676
+qpe_top,setup_slack_ns,0.008938
+qpe_top,synth_cells,6456
+qpe_top,timed_endpoints,12692
+qpe_top,wire_length_um,252101
