@@ -312,6 +312,7 @@ module qpe_context_cache (
   // Ways that a lookup met in the last cycle are not proposed, so a lookup that keeps
   // waiting on its way cannot hold the proposal on it for good.
   logic [WAYS-1:0] looked_up;
+  logic [WAYS-1:0] proposed;
 
   always_ff @(posedge clk) begin
     looked_up <= (ev_lookup_valid ? ev_match : '0) | (po_lookup_valid ? po_match : '0) |
@@ -319,7 +320,15 @@ module qpe_context_cache (
                  (post_prefetch_valid ? post_prefetch_match : '0);
   end
 
-  assign held         = filling | wk_pinned | ev_busy_bits | po_apply_bits | wk_apply_bits | looked_up;
+  // The proposed way is left out of the next proposal, because it is either evicted in this
+  // cycle or met. Otherwise the next proposal names the way just evicted, and evictions, and
+  // with them fills, come only every second cycle.
+  for (genvar w = 0; w < WAYS; w++) begin : g_proposed
+    assign proposed[w] = proposal_valid && (proposal_way == 3'(w));
+  end
+
+  assign held         = filling | wk_pinned | ev_busy_bits | po_apply_bits | wk_apply_bits | looked_up |
+                        proposed;
   assign urgent       = po_aged || wk_aged || wk_want;
   assign victim_any   = valid & ~held;
   assign victim_plain = victim_any & ~hint;
