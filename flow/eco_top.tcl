@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/corners_top.tcl
 source $::env(FLOW_DIR)/balance_top.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
+slice_output_margin
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -20,17 +21,6 @@ report_stage 8_eco_before
 # Every cell's master and place, so that only the nets of new, resized or moved cells
 # are routed again.
 set before {}
-set slice_pin_nets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "qpe_slice"} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend slice_pin_nets [list [$inst getName] [[$iterm getMTerm] getName]] [$net getName]
-      }
-    }
-  }
-}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
@@ -219,8 +209,8 @@ for {set round 1} {$round <= 4} {incr round} {
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 
     # A slice pin that is its net's only load gets its buffer on the driver's side, so
-    # that the pin keeps its net and its patch. The last buffer placed in front of a slice
-    # pin took the pin to a new net, and its route ended short of the pin.
+    # that the pin keeps its net. A buffer placed in front of a slice pin took the pin to a
+    # new net, and its route ended short of the pin.
     if {[[[$iterm getInst] getMaster] isBlock] && [llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
       insert_buffer -buffer_cell $hold_cell -net [$pin net] \
         -location $location -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
@@ -237,36 +227,6 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 set_case_analysis 0 [get_ports scan_en]
 puts [format "eco: WNS %.1f ps before routing" [sta::worst_slack -corner SS -max]]
-
-# SLICE PIN PATCHES
-# The route stage draws a patch of metal on the net of each slice pin, where it leaves
-# the abstract. A buffer in front of a slice pin moves the pin to a new net, and its
-# patch then shorted the old net to the new one (eco_hold_net_35912 to slice_reset_n on
-# M4), so the patch follows the pin.
-set moved_patches 0
-foreach {key old_name} $slice_pin_nets {
-  lassign $key inst_name term_name
-  set iterm [[$block findInst $inst_name] findITerm $term_name]
-  set net [$iterm getNet]
-  if {[$net getName] eq $old_name} {
-    continue
-  }
-  set old [$block findNet $old_name]
-  set pin [$iterm getBBox]
-  foreach swire [$old getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box xMin] <= [$pin xMax] && [$box xMax] >= [$pin xMin] && [$box yMin] <= [$pin yMax] && [$box yMax] >= [$pin yMin]} {
-        set patch [odb::dbSWire_create $net ROUTED]
-        odb::dbSBox_create $patch [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-        odb::dbSWire_destroy $swire
-        incr moved_patches
-        puts "eco: patch at $inst_name/$term_name moved from $old_name to [$net getName]"
-        break
-      }
-    }
-  }
-}
-puts "eco: $moved_patches slice pin patches moved"
 
 # LEGALIZATION
 # Cells that were there before, with the same footprint, stay where they are while the

@@ -13,21 +13,7 @@ check_power_grid -net VSS
 # The DEF feeds the GDS merge. Both are written before extraction, which drops the
 # router's patches.
 write_db $out_dir/9_final.odb.tmp
-
-# The route stage's patches at the slice pins are special wires of signal nets, which the
-# DEF leaves out unless the net is special, and the merged GDS then lost them (1,154 nets
-# open at the slice pins). Those nets are special only while the DEF is written.
-set patched {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getSWires]] > 0} {
-    $net setSpecial
-    lappend patched $net
-  }
-}
 write_def $out_dir/9_final.def
-foreach net $patched {
-  $net clearSpecial
-}
 
 # EXTRACTION
 foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {

@@ -76,20 +76,52 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # SLICES
-# The slice pins sit on its own M4 (0.048 um) and M6 (0.064 um) tracks. An R0 copy keeps
-# them on the top's tracks when its origin is a multiple of 0.192 um. A mirrored copy can
-# only match one of the two layers, because the offsets differ by 8 nm modulo their common
-# 0.016 um, so an MX copy is aligned for M6 and its M4 pins sit 8 nm off track. Both are
-# placed exactly, since place_macro's own snap gives up on the mirrored case (MPL-0005).
-set x [expr {floor(($core_margin + $west_width) / 0.054) * 0.054}]
+# The slice's signal pins sit on its own M4 tracks (0.048 um pitch, 0.012 um offset) and
+# its clock pin on an M5 track (0.048 um pitch). An R0 copy keeps them on the top's tracks
+# when its origin is a multiple of 0.048 um in both axes. A mirrored copy puts a pin at
+# y + height - local y, so its origin must sit 2 x 0.012 - height modulo 0.048 um. The x
+# origin is also a multiple of the 0.054 um site, so 0.432 um in all.
+set x [expr {floor(($core_margin + $west_width) / 0.432) * 0.432}]
 set top_edge [expr {double([[$block getCoreArea] yMax]) / $dbu}]
+set slice_height_dbu [[[lindex $slices 0] getMaster] getHeight]
+set track_dbu [expr {round(0.048 * $dbu)}]
+set mirror_dbu [expr {((2 * round(0.012 * $dbu) - $slice_height_dbu) % $track_dbu + $track_dbu) % $track_dbu}]
 foreach {inst orientation} $slices {
-  set y [expr {floor(($top_edge - $slice_height) / 0.192) * 0.192}]
+  set y_dbu [expr {int(floor(($top_edge - $slice_height) / 0.192)) * round(0.192 * $dbu)}]
   if {$orientation eq "MX"} {
-    set y [expr {$y - fmod($y + $slice_height - 0.032 + 64.0, 0.064)}]
+    set y_dbu [expr {$y_dbu - (($y_dbu - $mirror_dbu) % $track_dbu + $track_dbu) % $track_dbu}]
   }
+  set y [expr {double($y_dbu) / $dbu}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   set top_edge [expr {$y - $channel}]
+}
+
+# Every slice signal pin must land on a track of its own layer, or the router finds no
+# access to it (DRT-0073).
+set off_track {}
+foreach {inst orientation} $slices {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set box [$iterm getBBox]
+    set grid [$block findTrackGrid $layer]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      set tracks [$grid getGridY]
+    } else {
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      set tracks [$grid getGridX]
+    }
+    if {[lsearch -integer -sorted $tracks $centre] < 0} {
+      lappend off_track "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $off_track]} {
+  error "floorplan: [llength $off_track] slice pins off the top's tracks, [lindex $off_track 0] first"
 }
 
 # WEST COLUMN MACROS

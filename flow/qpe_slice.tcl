@@ -52,10 +52,12 @@ set slots {
 }
 
 # Pins. Everything from the steering registers and the error arbiter enters at the west,
-# the lane and the scan outputs leave at the east.
+# the lane and the scan outputs leave at the east. Signal pins use M4 only. The top mirrors
+# every other slice, and a mirrored copy can put only one horizontal layer on the top's
+# tracks, since the M4 and M6 track offsets differ by 8 nm modulo 16 nm.
 set west_pins {core_rst_n scan_en scan_in* evt_* post_* err_* rsp_* drop_count*}
 set east_pins {cpl_* scan_out*}
-set pin_layers {M4 M6}
+set pin_layers {M4}
 set vertical_pin_layers M5
 set clock_pin_layer M5
 set fixed_pins core_clk
