@@ -3,6 +3,11 @@ FLAT_THREADS    ?= $(THREADS)
 STA             ?= sta
 TOP_FINAL       ?= $(TOP)/9_final
 
+# Timing views are characterized at this input slew (ps), which becomes each input's
+# limit, and carry the sign-off's 5% on-chip variation on their check arcs.
+VIEW_SLEW       := 80
+VIEW_DERATE     := 0.05
+
 # The sign-off runs stay in the command's own output folder, where the top's run looks for
 # the slice's.
 SIGNOFF_RUNS    := build/signoff
@@ -18,8 +23,11 @@ CHECKS          := $(BUILD)/checks/signoff
 define handoff
 	rm -rf $(1)/handoff.tmp && mkdir -p $(1)/handoff.tmp
 	for corner in SS TT FF; do \
-	  INPUT_DB=$(3).odb SPEF=$(3).spef VIEWS_DIR=$(1)/handoff.tmp DESIGN=$(2) OUT_DIR=$(1) CORNER=$$corner \
+	  INPUT_DB=$(3).odb SPEF=$(3).spef VIEWS_DIR=$(1)/handoff.tmp DESIGN=$(2) OUT_DIR=$(1) CORNER=$$corner INPUT_SLEW=$(VIEW_SLEW) \
 	    $(OPENROAD) -threads $(HANDOFF_THREADS) -no_init -exit -log $(1)/handoff_$$corner.log flow/views.tcl || exit 1; \
+	  $(PYTHON) scripts/view_margins.py $(1)/handoff.tmp/$(2)_$$corner.zero.lib $(1)/handoff.tmp/$(2)_$$corner.slew.lib \
+	    $(1)/handoff.tmp/$(2)_$$corner.lib --derate $(VIEW_DERATE) --max-transition $(VIEW_SLEW) || exit 1; \
+	  rm $(1)/handoff.tmp/$(2)_$$corner.zero.lib $(1)/handoff.tmp/$(2)_$$corner.slew.lib; \
 	done
 	cp $(3).gds $(1)/handoff.tmp/$(2).gds
 	cp $(3).spef $(1)/handoff.tmp/$(2).spef
@@ -31,14 +39,16 @@ endef
 
 $(SLICE)/handoff.key: FORCE $(SLICE)/9_final.gds
 	@$(STAMP) $@ $(SLICE)/9_final.odb $(SLICE)/9_final.spef $(SLICE)/9_final.gds flow/views.tcl $(LOAD) flow/qpe_slice.tcl \
-	  constraints/qpe_slice.func.sdc constraints/qpe_slice.shift.sdc scripts/vt_mix.py --text "$(TOOLS)"
+	  constraints/qpe_slice.func.sdc constraints/qpe_slice.shift.sdc scripts/vt_mix.py scripts/view_margins.py \
+	  --text "$(TOOLS) slew $(VIEW_SLEW) derate $(VIEW_DERATE)"
 
 $(SLICE)/handoff/.done: $(SLICE)/handoff.key
 	$(call handoff,$(SLICE),qpe_slice,$(SLICE)/9_final)
 
 $(TOP)/handoff.key: FORCE $(TOP_FINAL).gds $(SLICE_VIEWS)/.done
 	@$(STAMP) $@ $(TOP_FINAL).odb $(TOP_FINAL).spef $(TOP_FINAL).gds $(SLICE_VIEWS)/.done flow/views.tcl $(LOAD) \
-	  flow/qpe_top.tcl constraints/qpe_top.func.sdc constraints/qpe_top.shift.sdc scripts/vt_mix.py --text "$(TOOLS)"
+	  flow/qpe_top.tcl constraints/qpe_top.func.sdc constraints/qpe_top.shift.sdc scripts/vt_mix.py scripts/view_margins.py \
+	  --text "$(TOOLS) slew $(VIEW_SLEW) derate $(VIEW_DERATE)"
 
 $(TOP)/handoff/.done: $(TOP)/handoff.key
 	$(call handoff,$(TOP),qpe_top,$(TOP_FINAL))

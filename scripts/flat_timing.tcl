@@ -90,9 +90,40 @@ foreach slice $slices {
 }
 
 # CONSTRAINTS
+# The top's port budgets count from the mean clock arrival at its registers. Sign-off times
+# the top with the slices and SRAMs as blocks, which that mean leaves out. Here the slices'
+# registers are leaf cells, and they would pull the mean about 100 ps earlier, so they and
+# the SRAMs are left out again each time the SDC loads the helpers that measure it.
+rename source source_file
+proc source {args} {
+  set result [uplevel 1 [list source_file {*}$args]]
+  if {[file tail [lindex $args end]] eq "sdc.tcl" && [info commands ::clock_arrival::latencies] ne ""} {
+    catch {rename ::clock_arrival::latencies_all ""}
+    rename ::clock_arrival::latencies ::clock_arrival::latencies_all
+    proc ::clock_arrival::latencies {{skip {}}} {
+      set found {}
+      dict for {clock pins} [latencies_all [concat $skip $::macro_names]] {
+        dict for {pin corners} $pins {
+          if {[lindex [split [get_full_name $pin] /] 0] ni $::slices} {
+            dict set found $clock $pin $corners
+          }
+        }
+      }
+      if {![dict size $found]} {
+        error "no top register is left to measure the mean clock arrival"
+      }
+      return $found
+    }
+  }
+  return $result
+}
+set macro_names {fakeram_256x64 fakeregfile_128x64 fakeram7_2048x39}
+
 # The slices' SRAMs get the derate of the slice SDC, which the top SDC does not name.
 set ::clock_tree_built 1
 read_sdc $sdc
+rename source ""
+rename source_file source
 foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
