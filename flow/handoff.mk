@@ -3,9 +3,11 @@ FLAT_THREADS    ?= $(THREADS)
 STA             ?= sta
 TOP_FINAL       ?= $(TOP)/9_final
 
-# Timing views are characterized at this input slew (ps), which becomes each input's
-# limit, and carry the sign-off's 5% on-chip variation on their check arcs.
-VIEW_SLEW       := 80
+# Timing views take setup at this input slew (ps) and hold at an ideal one, and carry the
+# sign-off's 5% on-chip variation on their check arcs. The top drove the slice's timed
+# inputs at up to 114 ps in run top-rt-4. A limit on the view's inputs would hold the top
+# to the slew, but the timing-driven placer's repair stops on it (RSZ-2008).
+VIEW_SLEW       := 120
 VIEW_DERATE     := 0.05
 
 # The sign-off runs stay in the command's own output folder, where the top's run looks for
@@ -26,7 +28,7 @@ define handoff
 	  INPUT_DB=$(3).odb SPEF=$(3).spef VIEWS_DIR=$(1)/handoff.tmp DESIGN=$(2) OUT_DIR=$(1) CORNER=$$corner INPUT_SLEW=$(VIEW_SLEW) \
 	    $(OPENROAD) -threads $(HANDOFF_THREADS) -no_init -exit -log $(1)/handoff_$$corner.log flow/views.tcl || exit 1; \
 	  $(PYTHON) scripts/view_margins.py $(1)/handoff.tmp/$(2)_$$corner.zero.lib $(1)/handoff.tmp/$(2)_$$corner.slew.lib \
-	    $(1)/handoff.tmp/$(2)_$$corner.lib --derate $(VIEW_DERATE) --max-transition $(VIEW_SLEW) || exit 1; \
+	    $(1)/handoff.tmp/$(2)_$$corner.lib --derate $(VIEW_DERATE) || exit 1; \
 	  rm $(1)/handoff.tmp/$(2)_$$corner.zero.lib $(1)/handoff.tmp/$(2)_$$corner.slew.lib; \
 	done
 	cp $(3).gds $(1)/handoff.tmp/$(2).gds

@@ -26,9 +26,9 @@ if {[info exists ::env(SPEF)]} {
 
 # TIMING VIEW
 # One corner per session. With several corners loaded, every view would get the slow
-# corner's clock-to-output. The model's checks are scalars, so it is written twice: hold
-# is taken at ideal input slew and setup at the slew that the view then sets as each
-# input's limit. write_timing_model leaves out set_timing_derate, which the hand-off adds.
+# corner's clock-to-output. The model's checks are scalars, so it is written twice, at an
+# ideal input slew for hold and at INPUT_SLEW for setup. write_timing_model leaves out
+# set_timing_derate, which the hand-off adds to the checks.
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.zero.lib
 set_input_transition $::env(INPUT_SLEW) [all_inputs -no_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.slew.lib

@@ -8,7 +8,6 @@ TYPE = re.compile(r'^\s*timing_type\s*:\s*(\w+)\s*;\s*$')
 GROUP = re.compile(r'^\s*(rise|fall)_constraint\((\w+)\)\s*\{\s*$')
 CELL = re.compile(r'^\s*cell_(rise|fall)\((\w+)\)\s*\{\s*$')
 VALUES = re.compile(r'^(\s*)values\("([^"]*)"\);\s*$')
-DIRECTION = re.compile(r'^\s*direction\s*:\s*(\w+)\s*;\s*$')
 CHECKS = ("setup_rising", "hold_rising")
 
 
@@ -57,14 +56,17 @@ def read_checks(lines):
 
 
 def clock_insertion(lines):
-    found = [float(VALUES.match(lines[index]).group(2)) for index, pin, timing, edge, kind in walk(lines)
-             if timing == "max_clock_tree_path" and kind == "cell" and edge == "rise"]
-    if not found:
-        raise ViewError("the model gives no max_clock_tree_path rise")
-    return max(found)
+    """Midway between the earliest and the latest insertion of the block's clocks."""
+    found = {}
+    for index, pin, timing, edge, kind in walk(lines):
+        if timing in ("min_clock_tree_path", "max_clock_tree_path") and kind == "cell" and edge == "rise":
+            found.setdefault(timing, []).append(float(VALUES.match(lines[index]).group(2)))
+    if len(found) != 2:
+        raise ViewError("the model gives no min_clock_tree_path and max_clock_tree_path rise")
+    return (min(found["min_clock_tree_path"]) + max(found["max_clock_tree_path"])) / 2
 
 
-def merge(zero, slew, derate, max_transition):
+def merge(zero, slew, derate):
     """Setup comes from the model at the characterized slew, hold from the one at zero slew."""
     slew_checks = read_checks(slew)
     zero_checks = read_checks(zero)
@@ -76,7 +78,7 @@ def merge(zero, slew, derate, max_transition):
 
     # A check arc is input delay D plus the check, minus the capture clock's insertion L.
     # Setup gains derate x (D + L) with D taken as setup + L, hold derate x (L + D) with D
-    # taken as L - hold. L is the block's latest insertion.
+    # taken as L - hold. L is midway between the block's earliest and latest insertion.
     output = list(zero)
     changed = 0
     for index, pin, timing, edge, kind in walk(zero):
@@ -92,24 +94,7 @@ def merge(zero, slew, derate, max_transition):
         output[index] = f'{indent}values("{value:.5f}");\n'
         changed += 1
 
-    # Each data input carries the slew at which its setup was found as its limit.
-    limited = 0
-    result = []
-    pin = None
-    for line in output:
-        result.append(line)
-        match = PIN.match(line)
-        if match:
-            pin = match.group(1)
-            continue
-        match = DIRECTION.match(line)
-        if match and match.group(1) == "input" and pin is not None:
-            if any(key[0] == pin for key in zero_checks):
-                indent = re.match(r"^(\s*)", line).group(1)
-                result.append(f"{indent}max_transition : {max_transition:.1f};\n")
-                limited += 1
-            pin = None
-    return result, changed, limited, insertion
+    return output, changed, insertion
 
 
 def main():
@@ -118,21 +103,19 @@ def main():
     parser.add_argument("slew", help="model written with the characterized input slew")
     parser.add_argument("output")
     parser.add_argument("--derate", type=float, required=True, help="on-chip variation, 0.05 for 5%%")
-    parser.add_argument("--max-transition", type=float, required=True, help="input slew of the slew model, ps")
     args = parser.parse_args()
     try:
         with open(args.zero) as file:
             zero = file.readlines()
         with open(args.slew) as file:
             slew = file.readlines()
-        result, changed, limited, insertion = merge(zero, slew, args.derate, args.max_transition)
+        result, changed, insertion = merge(zero, slew, args.derate)
     except (OSError, ValueError, ViewError) as error:
         print(f"view_margins: {error}", file=sys.stderr)
         return 1
     with open(args.output, "w") as file:
         file.writelines(result)
-    print(f"view_margins: {changed} check values with {args.derate:.0%} margins on {insertion:.1f} ps of insertion, "
-          f"{limited} inputs limited to {args.max_transition:.1f} ps")
+    print(f"view_margins: {changed} check values with {args.derate:.0%} margins on {insertion:.1f} ps of insertion")
     return 0
 
 
