@@ -36,7 +36,7 @@ $(SLICE)/8_route.odb: $(SLICE)/8_route.key $(SLICE)/7_grt.odb
 # Setup and hold are repaired once more on extracted wires, and only the touched nets
 # are routed again.
 $(SLICE)/8_eco.key: FORCE $(SLICE)/8_route.odb
-	@$(STAMP) $@ $(SLICE)/8_route.odb flow/eco.tcl flow/extract.tcl $(BACKEND) --text "$(BACKEND_TOOLS)"
+	@$(STAMP) $@ $(SLICE)/8_route.odb flow/eco.tcl flow/eco_route.tcl flow/extract.tcl $(BACKEND) --text "$(BACKEND_TOOLS)"
 
 $(SLICE)/8_eco.odb: $(SLICE)/8_eco.key $(SLICE)/8_route.odb
 	INPUT_DB=$(SLICE)/8_route.odb DESIGN=qpe_slice OUT_DIR=$(SLICE) SPEF_OUT=$(SLICE)/8_route_rc.spef \

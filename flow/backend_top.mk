@@ -37,7 +37,7 @@ $(TOP)/8_route.odb: $(TOP)/8_route.key $(TOP)/7_grt.odb
 # The routed top is extracted in a session of its own, with the vias' resistance, and
 # repaired on those wires. The nets of new and resized cells are routed again.
 $(TOP)/8_eco.key: FORCE $(TOP)/8_route.odb
-	@$(STAMP) $@ $(TOP)/8_route.odb flow/eco_top.tcl flow/balance_top.tcl flow/extract.tcl flow/corners.tcl \
+	@$(STAMP) $@ $(TOP)/8_route.odb flow/eco_top.tcl flow/eco_route.tcl flow/balance_top.tcl flow/extract.tcl flow/corners.tcl \
 	  $(PLATFORM)/rcx_patterns.rules $(TOP_BACKEND) --text "$(TOP_TOOLS)"
 
 $(TOP)/8_eco.odb: $(TOP)/8_eco.key $(TOP)/8_route.odb
@@ -50,7 +50,7 @@ $(TOP)/8_eco.odb: $(TOP)/8_eco.key $(TOP)/8_route.odb
 # limit at TT (read in a TT session of its own), data nets at the slew limit and hold
 # endpoints. Only the nets of the new cells are routed again.
 $(TOP)/8_fix.key: FORCE $(TOP)/8_eco.odb
-	@$(STAMP) $@ $(TOP)/8_eco.odb $(TOP)/8_eco.spef flow/fix_top.tcl flow/fix_clock_slew.tcl $(TOP_BACKEND) --text "$(TOP_TOOLS)"
+	@$(STAMP) $@ $(TOP)/8_eco.odb $(TOP)/8_eco.spef flow/fix_top.tcl flow/eco_route.tcl flow/fix_clock_slew.tcl $(TOP_BACKEND) --text "$(TOP_TOOLS)"
 
 $(TOP)/8_fix.odb: $(TOP)/8_fix.key $(TOP)/8_eco.odb
 	INPUT_DB=$(TOP)/8_eco.odb SPEF=$(TOP)/8_eco.spef $(TOP_RUN) -log $(TOP)/8_fix_clock.log flow/fix_clock_slew.tcl

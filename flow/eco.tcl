@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 
@@ -225,7 +226,7 @@ set_global_routing_layer_adjustment M6 0.10
 global_route -congestion_report_file $reports/8_eco_congestion.rpt
 global_connect
 if {[dict size $changed] > 0} {
-  detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  eco_detailed_route $reports/8_eco_drc.rpt
 }
 set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $reports/8_eco_antenna.rpt

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/corners_top.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
 source $::env(FLOW_DIR)/balance_top.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
@@ -288,7 +289,7 @@ set violations 0
 if {[dict size $changed] > 0} {
   set_global_routing_layer_adjustment M2-M7 0.25
   global_route -congestion_report_file $reports/8_eco_congestion.rpt -congestion_iterations 30
-  detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  eco_detailed_route $reports/8_eco_drc.rpt
   set violations [drt::detailed_route_num_drvs]
   puts "eco: $violations violations left by the detailed router"
 }

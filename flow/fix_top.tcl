@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/corners_top.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 slice_output_margin
@@ -147,7 +148,7 @@ set violations 0
 if {[dict size $changed] > 0} {
   set_global_routing_layer_adjustment M2-M7 0.25
   global_route -congestion_report_file $reports/8_fix_congestion.rpt -congestion_iterations 30
-  detailed_route -output_drc $reports/8_fix_drc.rpt -droute_end_iter 64 -verbose 1
+  eco_detailed_route $reports/8_fix_drc.rpt
   set violations [drt::detailed_route_num_drvs]
 }
 puts "fix: [dict size $changed] nets routed again, $violations violations left"
