@@ -58,5 +58,9 @@ set balance_tolerance 5.0
 # wire, and its hop takes about 270 ps at SS where the slice budget leaves 150 ps. It is
 # clocked 100 ps ahead of the column at SS. The slice's hold window on core_rst_n allows
 # that at both corners.
-set early_registers {{^slice_reset_n} 100.0}
+#
+# The response queue's valid register feeds slice 0's rsp_valid, whose path inside the
+# slice takes about 870 ps at SS. With the variation that the slice views now carry, the
+# tree stage left it 54 ps short, so it leads its column by 70 ps.
+set early_registers {{^slice_reset_n} 100.0 {^rsp_valid\$} 70.0}
 set early_buffer BUFx4_ASAP7_75t_R
