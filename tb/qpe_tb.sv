@@ -241,6 +241,7 @@ module qpe_tb;
   int          read_rate = 5;
   int          limit_rate = 2;
   int          slice_record_limit = 800;
+  bit          advancing_acks = 0;
   logic [23:0] traffic_psn [PAIRS];
   logic [23:0] traffic_acked [PAIRS];
 
@@ -278,6 +279,7 @@ module qpe_tb;
     if (roll < read_rate) return read_error_of(pair);
     roll -= read_rate;
     if (roll < limit_rate) return limit_of(3'($urandom_range(3, 7)));
+    if (advancing_acks) traffic_psn[pair] = traffic_psn[pair] + 24'd1;
     traffic_acked[pair] = traffic_psn[pair];
     return ack_of(pair, traffic_psn[pair]);
   endfunction
@@ -722,6 +724,48 @@ module qpe_tb;
     $display("FIGURE event_rate_one_bank_misses_walker %0.4f", worst);
     if (worst < 0.5)
       fail($sformatf("events to pairs of one bank that miss the cache, walker busy: %0.4f per cycle, under one every two cycles",
+                     worst));
+  endtask
+
+  // As rates_walker, but every ACK advances its pair's acknowledged PSN, so every evicted context is written
+  // back to the bank that the events miss in.
+  task automatic run_rates_writeback();
+    real rate;
+    real worst;
+
+    quiet_traffic();
+    advancing_acks = 1;
+
+    // walker idle
+    worst = 1.0;
+    for (int slice = 1; slice < 3; slice++) begin
+      traffic_fixed.delete();
+      for (int local_pair = 384; local_pair < 512; local_pair += 2) traffic_fixed.push_back(local_pair * 4 + slice);
+      traffic_events = 1;
+      core_cycles(200);
+      mark_rates();
+      core_cycles(1000);
+      traffic_events = 0;
+      $display("slice %0d, 64 pairs of bank 0, every ACK advancing: event rate %0.4f", slice, event_rate());
+      if (event_rate() < worst) worst = event_rate();
+      wait_events_accepted();
+    end
+    traffic_fixed.delete();
+    $display("FIGURE event_rate_one_bank_misses_writeback_idle %0.4f", worst);
+    if (worst < 0.5)
+      fail($sformatf("events that advance their ACK to pairs of one bank: %0.4f per cycle, under one every two cycles",
+                     worst));
+
+    // walker busy
+    worst = 1.0;
+    for (int slice = 1; slice < 3; slice++) begin
+      walker_backlog(slice, 192, rate);
+      if (rate < worst) worst = rate;
+    end
+    advancing_acks = 0;
+    $display("FIGURE event_rate_one_bank_misses_writeback %0.4f", worst);
+    if (worst < 0.5)
+      fail($sformatf("events that advance their ACK to pairs of one bank, walker busy: %0.4f per cycle, under one every two cycles",
                      worst));
   endtask
 
@@ -1336,6 +1380,51 @@ module qpe_tb;
     expect_record(pair, 1, CAUSE_FORCED, 4'd0, 8'd0, 24'h000000, "forced error at the PSN wrap");
   endtask
 
+  // PSNs on either side of a carry into each bit below 23
+  task automatic race_psn_carries();
+    logic [10:0] pairs [23];
+    logic [23:0] upper [23];
+
+    for (int k = 0; k < 23; k++) begin
+      pairs[k] = new_pair(k % 4);
+      upper[k] = (24'($urandom) >> (k + 1) << (k + 1)) | (24'd1 << k);
+      post_queue.push_back(post_of(pairs[k], upper[k] - 24'd1));
+      post_queue.push_back(post_of(pairs[k], upper[k]));
+    end
+    wait_posts_landed();
+
+    foreach (pairs[k]) evt_queue.push_back(ack_of(pairs[k], upper[k] - 24'd1));
+    wait_events_accepted();
+    foreach (pairs[k]) wait_statuses(pairs[k], 1, 200);
+    core_cycles(40);
+    foreach (pairs[k]) expect_statuses(pairs[k], "S", $sformatf("ACK just below a carry into PSN bit %0d", k));
+
+    foreach (pairs[k]) evt_queue.push_back(ack_of(pairs[k], upper[k]));
+    wait_events_accepted();
+    foreach (pairs[k]) begin
+      wait_pair_done(pairs[k], 200);
+      expect_statuses(pairs[k], "SS", $sformatf("ACK just above a carry into PSN bit %0d", k));
+    end
+
+    // the same PSNs with the ACK at the upper one first, and NAK on the next PSN
+    for (int k = 0; k < 23; k++) begin
+      pairs[k] = new_pair(k % 4);
+      post_queue.push_back(post_of(pairs[k], upper[k] - 24'd1));
+      post_queue.push_back(post_of(pairs[k], upper[k]));
+      post_queue.push_back(post_of(pairs[k], upper[k] + 24'd1));
+    end
+    wait_posts_landed();
+    foreach (pairs[k]) begin
+      evt_queue.push_back(ack_of(pairs[k], upper[k]));
+      evt_queue.push_back(nak_of(pairs[k], upper[k] + 24'd1, 8'(k)));
+    end
+    wait_events_accepted();
+    foreach (pairs[k]) begin
+      wait_pair_done(pairs[k], 200);
+      expect_statuses(pairs[k], "SSN", $sformatf("NAK above a carry into PSN bit %0d", k));
+    end
+  endtask
+
   task automatic race_forced();
     logic [10:0] pair;
     logic [23:0] psn;
@@ -1477,6 +1566,7 @@ module qpe_tb;
     race_limit_stamp();
     race_second_failure();
     race_psn_wrap();
+    race_psn_carries();
     race_forced();
     race_read_after_error();
     response_backlog();
@@ -1842,6 +1932,7 @@ module qpe_tb;
       "workload": run_workload();        // sustained spread traffic, rates and power window
       "rates": run_rates();              // one pair, two pairs of one bank per slice, bank misses
       "rates_walker": run_rates_walker(); // bank misses while the walker works through a backlog
+      "rates_writeback": run_rates_writeback(); // the same with a write-back for every miss
       "latency": run_latency();          // uncontended ACK to completion
       "flush": run_flush();              // full pool and 512 short lists
       "races_order": run_races_order();  // order and status races, walker pick against ACK
