@@ -87,6 +87,7 @@ The two context banks sit behind an 8-entry write-back cache in flops. The cache
 - The walker's current pair and its next pair are pinned until their updates are in the cache.
 - Fills serve a post or walker request that has waited 8 cycles first, then the event at the queue head, then an early fill for the event behind it, then posts, then the walker.
 - Two ways are kept free. A victim is chosen among the ways that are not recently used, and the ways of pending pairs are kept unless a walker fill is waiting or a post fill has waited 8 cycles.
+- A victim is proposed one cycle ahead and evicted if nothing meets it in the next cycle. The way proposed in one cycle is left out of the next proposal, since it is then either evicted or in use, so a way can be evicted in every cycle.
 - After a core reset the banks are cleared (256 cycles) before the first fill.
 
 Post ingress
@@ -373,7 +374,7 @@ north   none (supply only)                                             0
 south   none (supply only)                                             0
 ======  =============================================================  =====
 
-The 538 east pins on 250.79 um are one per 0.47 um, which fits on M4 and M6 with room to spare. Slices route on M1 to M6 and the top on M7, which runs north-south only over the slices. M8 and M9 carry power.
+The 538 east pins on 250.79 um are one per 0.47 um, which fits on M4 and M6 with room to spare. The slice's own signal pins sit on M4 alone, 359 on its west edge and 134 on its east edge, at least two tracks apart. Its mirrored copies could keep only one horizontal layer on the top's tracks, because the M4 and M6 track offsets differ by 8 nm modulo 16 nm, and the router finds no access to a pin off its track. The floorplan places each slice's origin on a multiple of 0.432 um in x, and a mirrored copy at 0.024 um less its height modulo 0.048 um in y, and stops if any slice pin is off track. Slices route on M1 to M6 and the top on M7, which runs north-south only over the slices. M8 and M9 carry power.
 
 Clock plan
 ----------
@@ -381,6 +382,12 @@ Clock plan
 ``core_clk`` enters at the west and runs along these two channels to each slice's mid-length clock pin, with separate branches to the west and the east column. Port budgets count from the mean arrival at the top's port registers, so the absolute insertion cancels. The port registers of both columns must lie within 5% of the period (60 ps) of that mean. The east branch is the longer one, so the west branch is padded to match.
 
 Each slice's tree publishes its insertion delay in the slice timing model, and the trunk reaches the slice pins that much earlier than the columns. The registers at the two ends of each hop between the levels absorb the remaining skew, with hold buffers where needed. Flat timing across the hierarchy checks the result, because the sign-off of the top alone times each slice by its timing model.
+
+The slice timing model from ``write_timing_model`` has three gaps, and each is covered on the top's side:
+
+- The model leaves out ``set_timing_derate``, so its checks lack the 5% of the slice's input paths and clock. The hand-off adds 5% of the input delay and of the insertion to each setup and hold check (``scripts/view_margins.py``), with the insertion taken midway between the model's earliest and latest (306 ps at SS). Before that, the top read the setup of ``rsp_valid`` 75 ps short of flat timing.
+- Its checks are scalars at one input slew. Setup is taken from a model written at 120 ps, above the 114 ps that the top gave a timed slice input in run top-rt-4, and hold from one written at ideal slew, which is the later of the two. A slew limit on the view's inputs would be the exact answer, but the top's timing-driven placement stops on it (RSZ-2008).
+- It gives each output one clock-to-output delay, its latest, and hold at the top is read from it too. In flat timing at SS an output changed up to 30 ps earlier. The top's flow therefore gives every register that captures a slice output 30 ps more hold uncertainty while it repairs. Sign-off reads the SDC alone.
 
 ``db_clk`` stays in the west column. Clock gates come from the RTL as ``qpe_clock_gate`` (ICGx1), with the test enable on ``scan_en``.
 
@@ -490,7 +497,17 @@ figure                                       slice             limit     measure
 ``event_rate_one_bank_misses_walker``        2                 >= 0.5    0.4844 (1,406 cycles)
 ===========================================  ================  ========  ===================
 
-The design misses the figure, and the run stays in the slice's list as a failing run until the design meets it. The walker's context fills go ahead of events once they have waited 8 cycles. Mutant 16, whose walker fills never go ahead, lets events through at 0.58 in the same traffic but starves the walker, and mutant 24, which ages them in 4 cycles, gives 0.4275. With the shorter backlog of the ``rates`` run (65 records) the rate reads 0.478 to 0.526 over three seeds, so it sits on the limit rather than clearly above it. Because the run fails, the slice's coverage and mutant checks cannot run with the slice's own list, since both need every run to pass. The figures in the next section come from those checks run with ``rates_walker`` taken out of the list.
+The design first missed the figure, at 0.4831 in slice 1 and 0.4844 in slice 2. The cause was not the fill order but the eviction. The victim proposal was registered from the ways that were valid in the cycle before, so the proposal after an eviction named the way just evicted, and that cycle evicted nothing. Evictions, and with them fills, came only every second cycle, and in slice 1 no way was free in 579 of the 1,397 cycles. Since c2a9b9a the way proposed in one cycle is left out of the next proposal. The fill order is unchanged.
+
+===========================================  ================  ========  ===================  ===================
+figure                                       slice             limit     before c2a9b9a       since c2a9b9a
+===========================================  ================  ========  ===================  ===================
+``event_rate_one_bank_misses_walker``        1                 >= 0.5    0.4831 (1,393 cyc.)  0.8705 (1,108 cyc.)
+``event_rate_one_bank_misses_walker``        2                 >= 0.5    0.4844 (1,406 cyc.)  0.8752 (1,104 cyc.)
+``event_rate_one_bank_misses``               worst of four     >= 0.5    0.5660               0.9900
+===========================================  ================  ========  ===================  ===================
+
+Every other figure of the bench is unchanged. Over three more seeds ``rates_walker`` read 0.8698 to 0.8736.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
@@ -540,14 +557,18 @@ A second round re-examined the eight survivors against the ports and added two c
 - ``rates`` builds a backlog of 65 one-record pairs for the walker and then sends events to 64 pairs of the other bank that miss the cache. Every record must complete within 30 cycles a record while the events go on. Mutant 16, whose walker fill never takes the aged priority, leaves 24 of the 65 records open after 1,950 cycles (the design clears them in 612).
 - ``races_order`` flushes two failed pairs of group 2 of slice 3 in turns of 64 records while posts keep refilling them, and makes a pair of group 3 pending with a post below its acknowledged PSN. Mutant 2, whose round-robin group pointer has bit 1 stuck at 0, returns to group 2 after every pick there, so the two flushed pairs take turns and the third pair waits until both lists run dry. It is still open after 1,000 cycles with 139 and 194 records left in the flushed pairs. The design completes it after 103 cycles.
 
-=============  ================  ================  ================
-draw           first             second            third
-=============  ================  ================  ================
-all modules    20 of 30 (66.7%)  22 of 30 (73.3%)  24 of 30 (80%)
-control logic  16 of 20 (80%)    17 of 20 (85%)    17 of 20 (85%)
-=============  ================  ================  ================
+=============  ================  ================  ================  ================  ================
+draw           first             second            third             fourth, before    fourth, after
+=============  ================  ================  ================  ================  ================
+all modules    20 of 30 (66.7%)  22 of 30 (73.3%)  24 of 30 (80%)    22 of 30 (73.3%)  23 of 30 (76.7%)
+control logic  16 of 20 (80%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)
+=============  ================  ================  ================  ================  ================
 
-The third column comes from ``signoff run`` with the slice's list less ``rates_walker``. The same run reaches 735 of 735 lines and 348 of 348 branches of the slice. The bar for all modules is 85% (26 of 30), so the slice's mutant check stays open. Of the six survivors, three are equivalent at the ports, one changes only the latency of a contended ACK, one changes only the share of bank slots that the failing ``rates_walker`` measures, and one was not reached by any traffic we tried.
+The third column comes from ``signoff run`` with the slice's list less ``rates_walker``. The fourth draw follows c2a9b9a, which changed the text of the context cache and so moved the draw. Since that change every run of the slice's list passes, so the fourth draw uses all twelve runs. Mutants 1, 13, 14, 15, 16, 22 and 24 name the same changes as in the third draw, and 27 is new. We added one check for 27:
+
+- ``races_events`` posts two records on either side of a carry into each PSN bit k from 0 to 22 (PSNs u - 1 and u, where u has bit k set and the bits below it clear) and acknowledges them in both orders, then repeats this with a NAK at u + 1 behind an ACK at u. Mutant 27 holds one node of the walker's serial compare at 0 (``same[101]``, which covers PSN bits 20 to 22). A record PSN whose bits 20 to 22 equal those of the acknowledged PSN and whose bits 16 to 19 are lower then reads as after it. At the carry into bit 16 the record below the ACK completes REMOTE_NAK and the next one FLUSH, where SUCCESS and REMOTE_NAK are due, so the run fails with 17 errors. The random PSNs of the other runs meet that pattern too rarely.
+
+The last column is ``signoff run signoff/qpe_slice.toml --only lock,design,bench,coverage,mutants``, which also reaches 735 of 735 lines and 348 of 348 branches. The bar for all modules is 85% (26 of 30), so the slice's mutant check stays open. Of the seven survivors, three are equivalent at the ports, one changes only the latency of a contended ACK, two change only how the fill port is shared between the walker and the events, and one was not reached by any traffic we tried.
 
 ======  =================================================  ======================================================================================================
 mutant  change                                             finding
@@ -564,26 +585,34 @@ mutant  change                                             finding
 15      bit 54 of entry 0 of the link write buffer of      Equivalent, as for 14. An entry is valid (1), tag (2), address (8) and data (64), so bit 54 is data bit
         bank 3 inverted                                    54 and ends up in bit 54 of a link word.
 1       an event's pair is not put straight into the       Timing only, and only under contention. The change acts only while a pick for another pending pair is
-        walker's next slot while a pick is in progress     in progress. The event's pair then waits in the pending bitmap for the round robin. We swept an ACK
-        with both slots free                               to a second pair from 0 to 23 cycles behind two ACKs to a first pair of the same slice, sent back to
-                                                           back and one cycle apart. The mutant adds 4 or 5 cycles to the second ACK's latency (9 becomes 13
-                                                           or 14) only where the first pair's last completion comes after the second ACK. Once the first pair
-                                                           has completed, both give 9 cycles. The interface bounds only an uncontended ACK. Every flush figure
-                                                           is unchanged in eight NAK orders of the 512 short lists (1,032 or 1,033 cycles).
-24      the walker's context fill ages in 4 cycles         Visible only in the rate that ``rates_walker`` checks. Faster ageing gives the walker more fills
-        instead of 8                                       and events fewer, 0.4275 per cycle against 0.4831 for the design. Both are under the 0.5 of the
-                                                           interface, and a mutant counts as caught only by runs that pass on the design, so 24 can be caught
-                                                           once the design meets that rate. Every other run passes on it.
+        walker's next slot while a pick is in progress     in progress. We swept 0 to 15 idle cycles between two ACKs to a first pair (the second retiring
+        with both slots free                               nothing, or its last record) and an ACK to a second pair of slice 1. The mutant raises the second
+                                                           ACK's latency from 9 to 13 or 14 cycles only at gaps of 2 and 3, where the first pair's completion
+                                                           leaves after the second ACK is accepted. The design itself gives 13 at gaps of 3 to 5 there. The
+                                                           interface bounds only an uncontended ACK, and every flush figure is unchanged.
+16      the walker's context fill never takes the aged     Timing only. Since c2a9b9a the events leave gaps in the fill port, and the walker fills in them. In
+        priority                                           ``rates_walker`` the 129 records clear in 1,500 and 1,730 cycles (design 1,104 and 1,106), and with
+                                                           ACKs that write back in 2,531 cycles to more than 3,870 (design 1,143 to 1,241). It went over the
+                                                           bench's own bound of 30 cycles a record (3,870) in one slice of the 14 we ran, and that traffic
+                                                           fails on the design (see below). 512 short lists NAKed in pair order flush in 1,033 cycles,
+                                                           as on the design, because the walker follows each NAK directly and needs no fill. The interface
+                                                           states no completion time under sustained misses.
+24      the walker's context fill ages in 4 cycles         Timing only. Faster ageing gives the walker more fills and the events fewer. In ``rates_walker`` the
+        instead of 8                                       events are accepted at 0.7533 (design 0.8705), above the 0.5 of the interface. With ACKs that write
+                                                           back, 24 gives 0.4183 to 0.4817 and the design 0.4875 to 0.5088 per slice, so both can fall under
+                                                           0.5 there (see below).
 22      the post in in-flight slot 0 publishes once its    Not reached. The walker would have to read the new record before its link word lands. We probed the
         wr_id word is written, without its link word       RTL in a scratch build (five of the bench runs, and posts from two to eight pairs of one slice with
                                                            an event stream that starts the walker directly). A link word trailed its wr_id word by at most
                                                            3 cycles, and by our estimate the walker's first read of a new record would still have come at
-                                                           least one cycle after the link word landed. The second round's checks do not reach it either.
+                                                           least one cycle after the link word landed. The later checks do not reach it either.
 ======  =================================================  ======================================================================================================
 
-The figures for 1 and 24 come from scratch runs of the mutated slice with the traffic described there. The sweep for 1 is not part of the bench runs.
+The figures for 1, 16 and 24 come from scratch runs of the mutated slice with the traffic described there. The sweep for 1, the pair-order flush and the runs with write-backs are not part of the slice's list.
 
-Control survivors 100 and 110 change the same fill priority as 24. Survivor 100 ages the walker's fill in 3 cycles and, like 24, shows only in the rate of ``rates_walker`` (0.4517). Survivor 110 lets an aged walker fill go ahead while it is not wanted, and gives exactly the design's 0.4831 there. Control survivor 101 makes a post that publishes in the cycle in which the walker retires its pair's last record also link that freed record. That corrupts a list only if the record is reused before the link write lands. The bench reaches the cycle itself, but no run shows a wrong completion, and neither did a scratch sweep of that race with the pool nearly full.
+Control survivors 100 and 110 change the same fill priority as 24. Survivor 100 ages the walker's fill in 3 cycles and gives 0.8436 in ``rates_walker`` and 0.5071 to 0.5085 with write-backs. Survivor 110 lets an aged walker fill go ahead while it is not wanted, and gives exactly the design's figures. Control survivor 101 makes a post that publishes in the cycle in which the walker retires its pair's last record also link that freed record. That corrupts a list only if the record is reused before the link write lands. The bench reaches the cycle itself, but no run shows a wrong completion, and neither did a scratch sweep of that race with the pool nearly full.
+
+The run ``rates_writeback`` repeats ``rates_walker`` with ACKs that advance their pair's acknowledged PSN, so that every event miss also writes a context back to bank 0. With the walker idle, the events are accepted at 0.537 to 0.555 per cycle. With the walker busy they are accepted at 0.4887 to 0.5055 per slice over three seeds, and the worse slice of each seed reads 0.4951, 0.4887 and 0.5000, so two of the three seeds fall under the one every two cycles of the interface. The run fails on the design and is in neither sign-off list, because both lists are full and a failing run stops the slice's coverage and mutant checks. In the fill arbiter an event whose bank is taken by a write-back still holds the fill port, so a walker fill for the other bank waits until it has aged, and it then takes a cycle in which the event's bank would have been free.
 
 The draw can be changed only by ``--seed`` or narrowed by ``[[mutants.keep]]``, which takes every mutant out of a named module. We use neither, because a new seed or a kept module would only move the survivors out of sight.
 
