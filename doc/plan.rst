@@ -383,11 +383,15 @@ Clock plan
 
 Each slice's tree publishes its insertion delay in the slice timing model, and the trunk reaches the slice pins that much earlier than the columns. The registers at the two ends of each hop between the levels absorb the remaining skew, with hold buffers where needed. Flat timing across the hierarchy checks the result, because the sign-off of the top alone times each slice by its timing model.
 
-The slice timing model from ``write_timing_model`` has three gaps, and each is covered on the top's side:
+The slice timing model from ``write_timing_model`` has three gaps, which flat timing shows:
 
-- The model leaves out ``set_timing_derate``, so its checks lack the 5% of the slice's input paths and clock. The hand-off adds 5% of the input delay and of the insertion to each setup and hold check (``scripts/view_margins.py``), with the insertion taken midway between the model's earliest and latest (306 ps at SS). Before that, the top read the setup of ``rsp_valid`` 75 ps short of flat timing.
-- Its checks are scalars at one input slew. Setup is taken from a model written at 120 ps, above the 114 ps that the top gave a timed slice input in run top-rt-4, and hold from one written at ideal slew, which is the later of the two. A slew limit on the view's inputs would be the exact answer, but the top's timing-driven placement stops on it (RSZ-2008).
-- It gives each output one clock-to-output delay, its latest, and hold at the top is read from it too. In flat timing at SS an output changed up to 30 ps earlier. The top's flow therefore gives every register that captures a slice output 30 ps more hold uncertainty while it repairs. Sign-off reads the SDC alone.
+- The model leaves out ``set_timing_derate``, so its checks lack the 5% of the slice's input paths and clock. In run top-rt-4 the top read the setup of ``rsp_valid`` 75 ps short of flat timing.
+- Its checks are scalars at one input slew, here an ideal one. The top drove timed slice inputs at up to 114 ps, which adds about 36 ps of setup.
+- It gives each output one clock-to-output delay, its latest, and hold at the top is read from it too. In flat timing at SS an output changed up to 30 ps earlier.
+
+The hand-off can write views that close the first two gaps (``make VIEW_SLEW=120 VIEW_DERATE=0.05``). Setup then comes from a model written at 120 ps of input slew and hold from one at ideal slew, and ``scripts/view_margins.py`` adds 5% of the input delay and of the insertion (midway between the model's earliest and latest, 306 ps at SS) to each check. ``rsp_valid`` then reads 637.9 ps of setup at SS, against 613.9 ps in flat timing and 538.8 ps in the plain view. A slew limit on the view's inputs would be more exact, but the top's timing-driven placement stops on it (RSZ-2008). A trial top on those views, from floorplan to global route, ended 112.6 ps short at SS on ``slice_reset_n`` into ``u_slice0/core_rst_n``. The reset's window at a slice pin is 272 ps at SS, and hold at FF on the nearest slice put buffers on the shared trunk ahead of all four branches. The release views stay plain until the reset reaches the slices through a register of its own per slice.
+
+For the third gap the top's flow gives every register that captures a slice output 30 ps more hold uncertainty while it repairs (``slice_output_margin``). Sign-off reads the SDC alone.
 
 ``db_clk`` stays in the west column. Clock gates come from the RTL as ``qpe_clock_gate`` (ICGx1), with the test enable on ``scan_en``.
 

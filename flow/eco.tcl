@@ -137,8 +137,9 @@ puts "eco: $slew_buffers slew buffers"
 # HOLD
 # With the shift enable free, the few hold misses left after routing are scan paths into
 # SI, at both corners, and paths from input ports in shift mode. Each gets a hold buffer
-# beside its pin. The resizer's hold repair stopped on this
-# database with EST-0104 (inconsistent parasitics state).
+# beside its pin, where setup keeps 80 ps, since an HB1xp67 takes about 70 ps at SS. The
+# resizer's hold repair stopped on this database with EST-0104 (inconsistent parasitics
+# state).
 # The margin of 10 ps covers TT, which this session does not load, and the gap between
 # this stage's extraction and sign-off's (1 to 7 ps on the endpoints read so far).
 set hold_margin 10.0
@@ -165,8 +166,8 @@ for {set round 1} {$round <= 3} {incr round} {
       puts "eco: no hold buffer at output port $pin"
       continue
     }
-    if {[get_property [get_pins $pin] slack_max] < 30.0} {
-      puts "eco: no hold buffer at $pin, its setup slack is under 30 ps"
+    if {[get_property [get_pins $pin] slack_max] < 80.0} {
+      puts "eco: no hold buffer at $pin, its setup slack is under 80 ps"
       continue
     }
     set iterm [sta::sta_to_db_pin [get_pins $pin]]
@@ -211,9 +212,14 @@ foreach inst [$block getInsts] {
 puts "eco: [dict size $changed] nets touched"
 
 # ROUTING
-# The touched nets lose their wires and are routed again, from the guides of a new global
-# route with the global route stage's layer adjustments.
-dict for {name net} $changed {
+# Every signal net loses its wires and is routed again, from the guides of a new global
+# route with the global route stage's layer adjustments. With about 400 hold buffers, a
+# route of the touched nets alone stopped twice on pins without access (DRT-1231) and then
+# kept 732 violations.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -225,9 +231,7 @@ set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.10
 global_route -congestion_report_file $reports/8_eco_congestion.rpt
 global_connect
-if {[dict size $changed] > 0} {
-  eco_detailed_route $reports/8_eco_drc.rpt
-}
+eco_detailed_route $reports/8_eco_drc.rpt
 set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $reports/8_eco_antenna.rpt
 check_placement -verbose
@@ -251,3 +255,8 @@ set file [open $reports/8_eco.txt a]
 puts $file [format "violations %d" $violations]
 puts $file [format "nets_rerouted %d" [dict size $changed]]
 close $file
+
+# A layout that the router left with violations goes no further.
+if {$violations > 0} {
+  error "eco: $violations routing violations left, see $reports/8_eco_drc.rpt"
+}
