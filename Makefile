@@ -1,5 +1,5 @@
 BUILD       ?= build
-THREADS     ?= 4
+THREADS     ?= 8
 PYTHON      ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 YOSYS       ?= yosys
 OPENROAD    ?= openroad

@@ -1,5 +1,5 @@
 ORFS_UTIL        ?= /opt/orfs/flow/util
-TOP_THREADS      ?= 8
+TOP_THREADS      ?= 12
 SLICE_CLOCK      ?= $(SLICE)/reports/9_final_clock.txt
 TOP_BACKEND      := flow/corners_top.tcl flow/qpe_top.tcl constraints/qpe_top.func.sdc $(SLICE)/views/.done
 TOP_TOOLS        := $(TOOLS) backend threads $(TOP_THREADS) $(shell klayout -v)

@@ -142,6 +142,7 @@ proc report_clocks {stage} {
     }
   }
   set slice_west [tcl::mathfunc::min {*}[lmap inst $slices {[$inst getBBox] xMin}]]
+  set slice_east [tcl::mathfunc::max {*}[lmap inst $slices {[$inst getBBox] xMax}]]
 
   set port_registers {}
   foreach port [all_inputs -no_clocks] {
@@ -167,7 +168,7 @@ proc report_clocks {stage} {
     if {[dict exists $times $::db_clock]} {
       set side db
     } elseif {[dict exists $times $::core_clock]} {
-      set side [expr {[lindex [$inst getLocation] 0] < $slice_west ? "west" : "east"}]
+      set side [expr {[lindex [$inst getLocation] 0] < ($slice_west + $slice_east) / 2 ? "west" : "east"}]
     } else {
       continue
     }

@@ -48,10 +48,13 @@ foreach iterm [$core_net getITerms] {
   if {$iterm in $slice_pins || $iterm in $sram_pins} {
     continue
   }
+  # The placer may put a register into a channel's mouth. One within 20 um of a column
+  # joins that column's branch.
   lassign [center $iterm] x y
-  if {$x < $slice_west} {
+  set reach [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {$x < $slice_west + $reach} {
     set side west
-  } elseif {$x > $slice_east} {
+  } elseif {$x > $slice_east - $reach} {
     set side east
   } else {
     error "cts: [[$iterm getInst] getName] lies between the columns"
