@@ -69,31 +69,6 @@ proc report_stage {stage} {
   puts [exec cat $::reports/${stage}.txt]
 }
 
-# SLICE OUTPUT HOLD MARGIN
-# The slice's timing view gives each output one clock-to-output delay, its latest, and
-# hold is read from it too. In flat timing at SS an output changed up to 30 ps earlier
-# than the view says, so the registers that capture slice outputs get 30 ps more hold
-# uncertainty while the flow repairs. Sign-off reads the SDC alone.
-proc slice_output_margin {{extra 30.0}} {
-  set outputs [get_pins -quiet -filter "direction == output" u_slice*/*]
-  if {![llength $outputs]} {
-    error "no slice output pins found"
-  }
-  set clock_pins {}
-  foreach path_end [find_timing_paths -from $outputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
-    set end [$path_end pin]
-    if {[$end is_top_level_port]} {
-      continue
-    }
-    set clock_pin [get_pins -quiet [get_full_name [$end instance]]/CLK]
-    if {$clock_pin ne "" && $clock_pin ni $clock_pins} {
-      lappend clock_pins $clock_pin
-    }
-  }
-  set_clock_uncertainty -hold [expr {8.0 + $extra}] $clock_pins
-  puts "slice outputs: [llength $clock_pins] capturing registers with [expr {8.0 + $extra}] ps of hold uncertainty"
-}
-
 # CLOCK ARRIVALS
 # Mean of early and late arrival at a pin, in ps, as the port budgets count it.
 proc arrival {pin corner {clock core_clk}} {

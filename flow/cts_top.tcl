@@ -249,7 +249,6 @@ detailed_placement
 # Port budgets count from the mean arrival at the registers, so the SDC is read again
 # once the clocks are propagated.
 read_sdc constraints/$design.func.sdc
-slice_output_margin
 estimate_parasitics -placement
 report_clock_latency -clocks $core_clock
 report_stage 6_cts_tree

@@ -3,7 +3,6 @@ source $::env(FLOW_DIR)/eco_route.tcl
 source $::env(FLOW_DIR)/balance_top.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
-slice_output_margin
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -2,7 +2,6 @@ source $::env(FLOW_DIR)/corners_top.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
-slice_output_margin
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

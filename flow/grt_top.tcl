@@ -1,7 +1,6 @@
 source $::env(FLOW_DIR)/corners_top.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
-slice_output_margin
 
 set block [ord::get_db_block]
 

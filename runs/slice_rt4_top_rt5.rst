@@ -102,3 +102,14 @@ WNS at global route     +2.9 ps     -112.6 ps (``slice_reset_n`` to ``u_slice0/c
 The reset reaches all four slices from one register over about 250 um, and its setup and hold window at a slice pin is 272 ps at SS. Hold at FF on the nearest slice put three buffers on the shared trunk. The margined views are therefore off in the release (``VIEW_SLEW`` and ``VIEW_DERATE`` in ``flow/handoff.mk``), and the response queue's valid register leads its column by 70 ps.
 
 Flat timing counted the slices' registers into the mean clock arrival that the top's port budgets count from. Sign-off leaves blocks out of that mean, so the flat script's port budgets were about 100 ps earlier, and ``scan_in[16]`` failed hold by 45.3 ps in shift mode. With the slices and SRAMs left out, on the data of top-rt-4, that path is gone and func and shift both read -22.0 ps of hold, on slice outputs into ``counter_word``.
+
+A flow-only hold uncertainty of 38 ps (30 ps more than the SDC's 8) on the 1,890 top registers that capture slice outputs, meant for the views' single clock-to-output delay, stopped the top's tree stage:
+
+::
+
+   [INFO RSZ-0046] Found 1547 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 2718 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+It was taken out again before run top-rt-5.
