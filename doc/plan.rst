@@ -629,15 +629,16 @@ Beyond the ``signoff`` command the project has its own short scripts. These exis
 - the Vt mix (at least 30% RVT per level) and the absence of SLVT (``scripts/vt_mix.py`` on the slice, ``scripts/check_slvt.py`` on both levels)
 - the floorplan targets (utilization, channel width, pin sides, macro orientation, routing layers), so far on the slice (``scripts/check_floorplan.py``)
 
-These are still to be written:
+``make signoff`` runs these on the final data as well, with two more:
 
-- a scan shift simulation through all 18 chains
-- flat timing across the hierarchy
+- a scan shift simulation through all 18 chains of both levels' final netlists (``scripts/scan/scan_shift.py``)
+- flat timing across the hierarchy at SS and FF in both modes (``scripts/flat_timing.tcl``)
 
 Open items
 ----------
 
-- The fill order of the context cache is not settled. The RTL serves events first with an 8-cycle age limit for post and walker fills, as reviewed, and ``flush_cycles_short_lists`` is 1,033 against 1,040. With the walker busy, though, events that miss one bank are accepted at 0.4831 per cycle, under the one every two cycles of the interface (``rates_walker``). Meeting both figures needs an RTL change to the fill priority, and with it a new slice layout.
+- Events that miss one bank while every miss also writes a context back read 0.4887 to 0.5055 per cycle with the walker busy (``rates_writeback``), at the interface's one every two cycles. The likely cause, from reading the fill arbiter but not yet measured, is that an event fill blocked by a write-back still holds the fill port, so the walker's fill for the other bank waits until it has aged.
+- The slice reset reaches all four slices from one register, and its window at a slice pin is too narrow for views with on-chip variation. A register for each slice would let the top close on such views.
 - Both levels are routed to GDS, and neither is signed off. README and ``signoff/pending`` give the open items of each.
 - Every SRAM timing figure rests on typical-only views and is an estimate.
 - The slice is 55% above the first cell estimate, and the outline follows from it. The outline was fixed at RTL freeze.
