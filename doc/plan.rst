@@ -340,7 +340,7 @@ The macros stand in one row at the north core edge, in facing pairs (MY and R0) 
 
 The link banks stand on both sides of the walker, to keep the one-cycle loop short.
 
-Slice signal pins sit on the west and east edges, on M4 and M6. The west edge carries 359 of them (``evt_``, ``post_``, ``err_``, ``rsp_``, ``drop_count``, reset, ``scan_en``, ``scan_in``) in 55.89 um, about 180 per layer, or one every 0.31 um (6.5 M4 tracks, 4.9 M6 tracks). The east edge carries 134 (``cpl_``, ``scan_out``). The clock pin sits on M5 at mid-length on the channel side.
+Slice signal pins sit on the west and east edges, on M4. The west edge carries 359 of them (``evt_``, ``post_``, ``err_``, ``rsp_``, ``drop_count``, reset, ``scan_en``, ``scan_in``) in 55.89 um, one every 0.156 um (3.2 M4 tracks). The east edge carries 134 (``cpl_``, ``scan_out``). The clock pin sits on M5 at mid-length on the channel side.
 
 .. image:: images/qpe_slice_place.png
    :width: 100%
@@ -355,7 +355,7 @@ From the south the slices are placed MX, R0, MX and R0, so that slices 0 and 1, 
 - Height: 4 x 55.89 um of slices, 3 x 0.256 um for the track alignment of each slice after the first, 2.16 um of margins and three channels ``c``.
 - Width: twice the height, and at least the slice plus both column minimums and the margins (501.09 um).
 
-The width condition gives ``c`` of at least 8.02 um, rounded up to whole rows as 8.10 um. The outline is then 501.58 x 250.79 um. The 0.48 um left over goes 70% to the west column. Placing the slices exactly on the M4 and M6 track grids moves them by up to 0.19 um, so the placed channels are 8.19 to 8.29 um, and the columns 38.99 um (west) and 17.44 um (east).
+The width condition gives ``c`` of at least 8.02 um, rounded up to whole rows as 8.10 um. The outline is then 501.58 x 250.79 um. The 0.48 um left over goes 70% to the west column. Placing the slices exactly on the M4 track grid moves them by up to 0.24 um, and their x origins onto 0.432 um.
 
 The top's own cells take little area, so the columns are sized by the macros, the pins and the port registers.
 

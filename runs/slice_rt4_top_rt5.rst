@@ -113,3 +113,19 @@ A flow-only hold uncertainty of 38 ps (30 ps more than the SDC's 8) on the 1,890
    [ERROR RSZ-0060] Max buffer count reached.
 
 It was taken out again before run top-rt-5.
+
+Top on the new slice
+--------------------
+
+Run top-rt-5 took the top from synthesis over the plain views of slice-rt-4. The floorplan put all 494 pins of the four slices on track. Placement put ``counter_word[27]`` into a channel mouth 1 um east of the west column, which stopped the tree stage (``cts: counter_word\[27\]$_DFF_P_ lies between the columns``). A register within 20 um of a column now joins that column's branch. The tree stage then ended at +6.7 ps of setup and +9.7 ps of hold at FF. Global route took all 30 of its extra iterations and stopped:
+
+::
+
+   M3              775205        191073           24.65%             0 /  1 / 28
+   M4              590601         47690            8.07%             2 /  0 /  4
+   M5              587072        103529           17.63%             0 /  2 / 39
+   M7              404565         33826            8.36%             0 /  1 / 26
+   Total          3417234        456542           13.36%             2 /  4 / 97
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Run top-rt-4 needed 22 extra iterations on the same grid. The overflow sits in the west column between the error record's SRAM and the slices (x 12 to 33 um, y 82 to 108 um), on the nets that carry the slice inputs to all four slices (``slice_post_data``, ``slice_evt_data``) and the response queue's clocks. With every slice pin on M4, the pins of a slice edge now take twice the M4 tracks they took before, and their access comes through the same gcells. A global route with a layer adjustment of 0.20 in place of 0.25 was started on the tree stage's database as a trial and had not finished when this record was written. No routed top, sign-off run or flat timing exists for slice-rt-4 yet.
