@@ -5,7 +5,9 @@ read_sdc constraints/$design.func.sdc
 set block [ord::get_db_block]
 
 # LAYER ADJUSTMENTS
-set_global_routing_layer_adjustment M2-M7 0.25
+# With every slice pin on M4, 0.25 left 97 gcell edges over in the west column after 30
+# extra iterations; 0.20 cleared them in 12.
+set_global_routing_layer_adjustment M2-M7 0.20
 
 # GLOBAL ROUTE
 # Routing stops with an error on any overflow, and the report then lists every congested

@@ -31,6 +31,7 @@ top-rt-4     ff7d03d    top    fix           +8.9      0           +6.7    0    
 slice-rt-4   6e23b28    slice  ECO           -16.2     -117        -8.1    0         0    54.4% util, 38,860 cells   slice_rt4_top_rt5.rst
 top-x        work tree  top    global route  -112.6    -1,822      +3.0    0         -    16,229 cells               slice_rt4_top_rt5.rst
 top-rt-5     c9f0489    top    global route  -         -           -       97        -    tree: WNS +6.7 ps          slice_rt4_top_rt5.rst
+top-rt-5b    work tree  top    global route  -108.7    -109        -10.3   0         -    12,105 cells               slice_rt4_top_rt5.rst
 ===========  =========  =====  ============  ========  ==========  ======  ========  ===  =========================  =========================
 
 The slice of run slice-5 places 34,193 standard cells (33,746 RVT, 447 LVT), 3,699 taps and 10 macros. Its worst paths are the co  ntext cache entry loads from ``ev_apply_way`` (22 levels, +0.3 ps) and the pending map's picker (20 levels, +1.0 ps). The top of run top-4 places 7,849 standard cells of its own (6,986 RVT, 863 LVT), 4,446 taps, 3 SRAMs and the 4 slices, and its worst paths are the slice reset register to the four ``core_rst_n`` pins (+5.7 to +54.8 ps).
@@ -47,4 +48,4 @@ Runs top-rt-2a and top-rt-2 give sign-off's figures on the top routed over the v
 
 Run slice-rt-3 gives sign-off's figures on the slice that commit 25ffdb3 builds from the routed database of slice-rt-2 (the ECO stage and the views again), with the bench of 6e1e38d. Run slice-rt-3b is the same layout with the bench of d315460, whose ``rates_walker`` run fails and stops the coverage and mutant checks; its other figures equal slice-rt-3's. Runs top-rt-3 and top-rt-4 are full sign-off runs of the top from its floorplan up, over the views of slice-rt-3: top-rt-3 on the ECO's layout, top-rt-4 after the fix stage (``SIGNOFF OPEN``, with ``macros`` and ``levels`` open).
 
-Run slice-rt-4 gives sign-off's figures on the slice that commit 6e23b28 builds from the RTL of c2a9b9a, with its signal pins on M4 and an ECO that routes every signal net again (``SIGNOFF OPEN``). Its hold figure is the worst of all modes and corners (shift, FF). Run top-x is a trial top on margined slice views of slice-rt-3 (floorplan to global route, 4 threads), which decided to keep the release views plain. Run top-rt-5 takes the top from synthesis over the views of slice-rt-4; its global route ended with overflow, so it has no routed layout and no sign-off run.
+Run slice-rt-4 gives sign-off's figures on the slice that commit 6e23b28 builds from the RTL of c2a9b9a, with its signal pins on M4 and an ECO that routes every signal net again (``SIGNOFF OPEN``). Its hold figure is the worst of all modes and corners (shift, FF). Run top-x is a trial top on margined slice views of slice-rt-3 (floorplan to global route, 4 threads), which decided to keep the release views plain. Run top-rt-5 takes the top from synthesis over the views of slice-rt-4; its global route ended with overflow, so it has no routed layout and no sign-off run. Run top-rt-5b repeats its global route on the same tree with the layer adjustment of 0.20 that the flow now uses.

@@ -128,4 +128,22 @@ Run top-rt-5 took the top from synthesis over the plain views of slice-rt-4. The
    Total          3417234        456542           13.36%             2 /  4 / 97
    [ERROR GRT-0116] Global routing finished with congestion.
 
-Run top-rt-4 needed 22 extra iterations on the same grid. The overflow sits in the west column between the error record's SRAM and the slices (x 12 to 33 um, y 82 to 108 um), on the nets that carry the slice inputs to all four slices (``slice_post_data``, ``slice_evt_data``) and the response queue's clocks. With every slice pin on M4, the pins of a slice edge now take twice the M4 tracks they took before, and their access comes through the same gcells. A global route with a layer adjustment of 0.20 in place of 0.25 was started on the tree stage's database as a trial and had not finished when this record was written. No routed top, sign-off run or flat timing exists for slice-rt-4 yet.
+Run top-rt-4 needed 22 extra iterations on the same grid. The overflow sits in the west column between the error record's SRAM and the slices (x 12 to 33 um, y 82 to 108 um), on the nets that carry the slice inputs to all four slices (``slice_post_data``, ``slice_evt_data``) and the response queue's clocks. With every slice pin on M4, the pins of a slice edge now take twice the M4 tracks they took before, and their access comes through the same gcells. A global route of the tree stage's database with a layer adjustment of 0.20 in place of 0.25 (run top-rt-5b) ended without overflow after 12 extra iterations, and ``flow/grt_top.tcl`` now uses 0.20. Its repair then left the slice reset 108.7 ps short at SS:
+
+::
+
+       final |       0 |      16 |            0 |    +0.1% |  -5.373 |  -5.373 | u_slice1/core_rst_n
+
+   Startpoint: slice_reset_n$_DFF_P_
+   Endpoint: u_slice0 (rising edge-triggered flip-flop clocked by core_clk)
+     35.9  792.1 v hold4486/Y (BUFx2_ASAP7_75t_R)
+     29.0  821.1 v hold3229/Y (BUFx2_ASAP7_75t_R)
+     34.7  855.8 v hold4487/Y (BUFx2_ASAP7_75t_R)
+    116.4 1015.1 ^ hold5724/Y (BUFx2_ASAP7_75t_R)
+    118.5 1133.6 ^ u_slice0/core_rst_n (qpe_slice)
+          -108.7   slack (VIOLATED)
+
+The first line is the hold repair's last line (at FF), and the path is the worst setup path at SS after it.
+
+The new slice's ``core_rst_n`` needs 245.4 ps of hold at SS and 146.8 ps at FF in its plain view, against 219.4 and 125.7 ps for slice-rt-3, while its setup stayed at about 566 ps at SS. The window at a slice pin is about 30 ps narrower, and hold repair at FF on the nearest slice again put buffers on the trunk that all four slices share. The route stage's entry check (-50 ps) would stop there. A register on ``core_rst_n`` inside each slice, next to its pin, or one reset register for each slice at the top, would widen the window. No routed top, sign-off run or flat timing exists for slice-rt-4 yet.
+

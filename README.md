@@ -6,7 +6,7 @@ pecan-qpe is the queue-pair error-state and flush unit of one 800G scale-up port
 
 The picture is the routed top (502 x 251 um, `make top-image`): the west and east columns hold the top's own logic and its SRAMs, and the four slices are stacked between them with 8.3 um channels. The routed slice is in `doc/images/qpe_slice_route.png` (`make slice-image`), and the unit maps of the placed levels are in `doc/images/qpe_*_place.png`.
 
-**The design is not signed off.** Both levels are routed to GDS and have a full `signoff run`. The slice's run is OPEN: every bench run passes, with coverage of 100% of lines and branches, gate-level simulation, equivalence, DRC and LVS, and setup, hold, port skew, four slew pins and the mutant draw are open. The top has not been rebuilt on this slice: its global route overflowed in the west column (97 gcell edges over, run top-rt-5), so the top's figures below are those of run top-rt-4, built on the slice of run slice-rt-3 before the eviction fix and the M4 pins. That run was OPEN with 27 checks passing. Flat timing across both levels fails at SS on paths between the top and the slices, which the slices' timing views do not show. Every miss is listed in `signoff/pending`.
+**The design is not signed off.** Both levels are routed to GDS and have a full `signoff run`. The slice's run is OPEN: every bench run passes, with coverage of 100% of lines and branches, gate-level simulation, equivalence, DRC and LVS, and setup, hold, port skew, four slew pins and the mutant draw are open. The top has not been rebuilt on this slice: its global route overflowed in the west column (97 gcell edges over, run top-rt-5), and with that cleared the slice reset missed setup by 108.7 ps (run top-rt-5b), so the top's figures below are those of run top-rt-4, built on the slice of run slice-rt-3 before the eviction fix and the M4 pins. That run was OPEN with 27 checks passing. Flat timing across both levels fails at SS on paths between the top and the slices, which the slices' timing views do not show. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -56,7 +56,7 @@ Open:
 - Slice mutants: 23 of 30 (limit 26). Three survivors are equivalent at the ports, three change only rates or a contended latency that the interface does not bound, one was not reached (`doc/plan.rst`).
 - `rates_writeback`: with every miss also writing a context back and the walker busy, events that miss one bank are accepted at 0.4887 to 0.5055 per cycle over three seeds, at the interface's one every two cycles. The run is in the testbench but in neither sign-off list, which are at their cap of twelve runs.
 - Flat timing fails at SS on the data of slice-rt-3b and top-rt-4: setup -63.3 ps into the slices (rsp_valid into u_slice0, slice_reset_n into every slice, slice_post_data into the post queues) and hold -22.0 ps from the slices' drop_count into counter_word, in both modes. The shift-mode miss of 45.3 ps on scan_in[16] was the flat script's own: it counted the slices' registers into the mean clock arrival of the port budgets, which sign-off leaves out. The slice views carry no on-chip variation of the slice's input paths, take their checks at ideal input slew and give one clock-to-output delay. Views with slew and variation margins are built (`make VIEW_SLEW=120 VIEW_DERATE=0.05`), but a trial top on them stopped 112.6 ps short at global route on the slice reset, whose window at a slice pin is narrower than the spread of its one register's four branches. A reset register for each slice is the next step.
-- Top on the slice of slice-rt-4: placement and the tree pass (WNS +6.7 ps after the tree), but global route ended with 97 gcell edges over capacity, at most 2 on any edge, in the west column between the error record's SRAM and the slices (x 12 to 33 um, y 82 to 108 um), where the slice inputs fan out to all four slices. The slices' pins are all on M4 now. A trial with a layer adjustment of 0.20 in place of 0.25 was started and had not finished. The top's `macros` and `levels` checks, its sign-off and flat timing wait for this route.
+- Top on the slice of slice-rt-4: placement and the tree pass (WNS +6.7 ps after the tree), but global route ended with 97 gcell edges over capacity, at most 2 on any edge, in the west column between the error record's SRAM and the slices (x 12 to 33 um, y 82 to 108 um), where the slice inputs fan out to all four slices. The slices' pins are all on M4 now. With a layer adjustment of 0.20, which the flow now uses, global route ended without overflow (run top-rt-5b), but its repair left the slice reset 108.7 ps short at SS: the new slice needs about 30 ps more hold at `core_rst_n`, and hold buffers for the nearest slice sit on the trunk that all four slices share. A reset register next to each slice's pin would widen the window. The top's `macros` and `levels` checks, its sign-off and flat timing wait for this route.
 - `signoff/pending` lists every open sign-off item with its figure and cause.
 
 ## Using it
