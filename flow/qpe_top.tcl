@@ -54,13 +54,11 @@ set trunk_inset 3.0
 set repeater_spacing 110.0
 set balance_tolerance 5.0
 
-# The slice reset register drives all four slices from the west column, over 250 um of
-# wire, and its hop takes about 270 ps at SS where the slice budget leaves 150 ps. It is
-# clocked 100 ps ahead of the column at SS. The slice's hold window on core_rst_n allows
-# that at both corners.
+# Each slice's reset register sits beside that slice's core_rst_n pin and is timed as a
+# column register, so it needs no lead.
 #
 # The response queue's valid register feeds slice 0's rsp_valid, whose path inside the
 # slice takes about 870 ps at SS. With the variation that the slice views now carry, the
 # tree stage left it 54 ps short, so it leads its column by 70 ps.
-set early_registers {{^slice_reset_n} 100.0 {^rsp_valid\$} 70.0}
+set early_registers {{^rsp_valid\$} 70.0}
 set early_buffer BUFx4_ASAP7_75t_R

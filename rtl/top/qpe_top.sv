@@ -48,13 +48,21 @@ module qpe_top (
     .sync_out (core_reset_n)
   );
 
-  // The slices take the core reset from a register of their own, one edge after the top,
-  // because the register that also resets the top's logic cannot reach their west edges
-  // within the cycle.
-  logic slice_reset_n;
+  // Each slice takes the core reset from a register of its own, one edge after the top,
+  // placed beside that slice's core_rst_n pin. The register that also resets the top's
+  // logic cannot reach the slices' west edges within the cycle, and a single register for
+  // all four drives one shared trunk, whose hold buffers for the nearest slice delay the
+  // farthest past its setup window. The keep stops synthesis from merging the four.
+  logic [3:0] slice_reset_n;
 
-  always_ff @(posedge core_clk) begin
-    slice_reset_n <= core_reset_n;
+  for (genvar s = 0; s < 4; s++) begin : g_slice_reset
+    (* keep *) logic reset_n;
+
+    (* keep *) always_ff @(posedge core_clk) begin
+      reset_n <= core_reset_n;
+    end
+
+    assign slice_reset_n[s] = reset_n;
   end
 
   qpe_sync u_db_reset_db_sync (
@@ -176,7 +184,7 @@ module qpe_top (
 
   qpe_slice u_slice0 (
     .core_clk   (core_clk),
-    .core_rst_n (slice_reset_n),
+    .core_rst_n (slice_reset_n[0]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[3:0]),
     .scan_out   (scan_out[3:0]),
@@ -200,7 +208,7 @@ module qpe_top (
 
   qpe_slice u_slice1 (
     .core_clk   (core_clk),
-    .core_rst_n (slice_reset_n),
+    .core_rst_n (slice_reset_n[1]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[7:4]),
     .scan_out   (scan_out[7:4]),
@@ -224,7 +232,7 @@ module qpe_top (
 
   qpe_slice u_slice2 (
     .core_clk   (core_clk),
-    .core_rst_n (slice_reset_n),
+    .core_rst_n (slice_reset_n[2]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[11:8]),
     .scan_out   (scan_out[11:8]),
@@ -248,7 +256,7 @@ module qpe_top (
 
   qpe_slice u_slice3 (
     .core_clk   (core_clk),
-    .core_rst_n (slice_reset_n),
+    .core_rst_n (slice_reset_n[3]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[15:12]),
     .scan_out   (scan_out[15:12]),
