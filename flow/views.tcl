@@ -76,6 +76,37 @@ if {$corner eq "SS"} {
     puts "views: [$bterm getName] as $count pin pieces from [llength $pieces] straps"
   }
 
+  # The floorplan draws the clock pin 48 nm wide on M5, which is not a width of the
+  # layer's width table (24, 120, 216 nm), and the top's router then finds no access
+  # point on it (DRT-0073). The abstract gives the pin as the 24 nm wire on its track,
+  # centred in the drawn metal, so the top's wire lands inside the real pin.
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      set boxes [$bpin getBoxes]
+      if {[llength $boxes] != 1} {
+        continue
+      }
+      set box [lindex $boxes 0]
+      set layer [$box getTechLayer]
+      if {[$layer getDirection] ne "VERTICAL"} {
+        continue
+      }
+      set wire [$layer getWidth]
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {[$box xMax] - [$box xMin] > $wire} {
+        lassign [list [$box yMin] [$box yMax]] y0 y1
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer [expr {$centre - $wire / 2}] $y0 [expr {$centre + $wire / 2}] $y1
+        $bpin setPlacementStatus FIRM
+        puts "views: [$bterm getName] narrowed to $wire nm on [$layer getName]"
+      }
+    }
+  }
+
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
   set physical {}
