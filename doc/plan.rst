@@ -154,7 +154,7 @@ There are two modes. In ``func`` both clocks run at speed. In ``shift`` both clo
 Resets
 ------
 
-Internal resets are synchronous, because the ASAP7 scan flops have no asynchronous reset. Each reset pin enters a ``qpe_sync`` in every clock domain it clears, and the internal reset follows the pin two edges later. ``evt_ready`` falls at the same edge as the internal core reset. The slices take the core reset from one register in the top, one edge after the top's own logic, because the register that resets the top cannot reach all four slices' west edges within the cycle. ``evt_ready`` stays low until the slices' clear is done, so no event reaches a slice in that edge.
+Internal resets are synchronous, because the ASAP7 scan flops have no asynchronous reset. Each reset pin enters a ``qpe_sync`` in every clock domain it clears, and the internal reset follows the pin two edges later. ``evt_ready`` falls at the same edge as the internal core reset. Each slice takes the core reset from a register of its own in the top, one edge after the top's own logic, because the register that resets the top cannot reach all four slices' west edges within the cycle. The four registers sit beside the slices' ``core_rst_n`` pins. With one register for all four, the hold buffers of the nearest slice sat on the shared trunk and delayed the farthest past its setup window (run top-rt-5b). ``evt_ready`` stays low until the slices' clear is done, so no event reaches a slice in that edge.
 
 - **Core reset alone.** Every slice, the lanes and their credits, the response queue, the retry limit and the counters are cleared. The context banks (256 cycles) and the error record (2,048 cycles) are then cleared, and ``evt_ready`` stays low and the FIFO read side stays stopped until both are done. Posts already in the FIFO wait and are delivered afterwards, so no doorbell credit is returned twice.
 - **Doorbell reset alone.** The FIFO pointers on both sides and the credit counter are cleared, which discards posts not yet read out. After the reset, 128 credits are returned. Posts already in the slices are unaffected.
@@ -340,7 +340,7 @@ The macros stand in one row at the north core edge, in facing pairs (MY and R0) 
 
 The link banks stand on both sides of the walker, to keep the one-cycle loop short.
 
-Slice signal pins sit on the west and east edges, on M4. The west edge carries 359 of them (``evt_``, ``post_``, ``err_``, ``rsp_``, ``drop_count``, reset, ``scan_en``, ``scan_in``) in 55.89 um, one every 0.156 um (3.2 M4 tracks). The east edge carries 134 (``cpl_``, ``scan_out``). The clock pin sits on M5 at mid-length on the channel side.
+Slice signal pins sit on the west and east edges, on M4. The west edge carries 359 of them (``evt_``, ``post_``, ``err_``, ``rsp_``, ``drop_count``, reset, ``scan_en``, ``scan_in``) in 55.89 um, one every 0.156 um (3.2 M4 tracks). The east edge carries 134 (``cpl_``, ``scan_out``). The clock pin sits on M5 at mid-length on the channel side. The floorplan draws it 48 nm wide, which is not a width of M5's width table (24, 120 and 216 nm), and the top's router found no access point on it (DRT-0073 in run top-rt-6a). The abstract therefore gives the pin as the 24 nm wire on its track, centred in the drawn metal. The next slice floorplan should draw the pin at 24 nm.
 
 .. image:: images/qpe_slice_place.png
    :width: 100%
@@ -389,7 +389,7 @@ The slice timing model from ``write_timing_model`` has three gaps, which flat ti
 - Its checks are scalars at one input slew, here an ideal one. The top drove timed slice inputs at up to 114 ps, which adds about 36 ps of setup.
 - It gives each output one clock-to-output delay, its latest, and hold at the top is read from it too. In flat timing at SS an output changed up to 30 ps earlier.
 
-The hand-off can write views that close the first two gaps (``make VIEW_SLEW=120 VIEW_DERATE=0.05``). Setup then comes from a model written at 120 ps of input slew and hold from one at ideal slew, and ``scripts/view_margins.py`` adds 5% of the input delay and of the insertion (midway between the model's earliest and latest, 306 ps at SS) to each check. ``rsp_valid`` then reads 637.9 ps of setup at SS, against 613.9 ps in flat timing and 538.8 ps in the plain view. A slew limit on the view's inputs would be more exact, but the top's timing-driven placement stops on it (RSZ-2008). A trial top on those views, from floorplan to global route, ended 112.6 ps short at SS on ``slice_reset_n`` into ``u_slice0/core_rst_n``. The reset's window at a slice pin is 272 ps at SS, and hold at FF on the nearest slice put buffers on the shared trunk ahead of all four branches. The release views stay plain until the reset reaches the slices through a register of its own per slice.
+The hand-off can write views that close the first two gaps (``make VIEW_SLEW=120 VIEW_DERATE=0.05``). Setup then comes from a model written at 120 ps of input slew and hold from one at ideal slew, and ``scripts/view_margins.py`` adds 5% of the input delay and of the insertion (midway between the model's earliest and latest, 306 ps at SS) to each check. ``rsp_valid`` then reads 637.9 ps of setup at SS, against 613.9 ps in flat timing and 538.8 ps in the plain view. A slew limit on the view's inputs would be more exact, but the top's timing-driven placement stops on it (RSZ-2008). A trial top on those views, from floorplan to global route, ended 112.6 ps short at SS on ``slice_reset_n`` into ``u_slice0/core_rst_n``. The reset's window at a slice pin is 272 ps at SS, and hold at FF on the nearest slice put buffers on the shared trunk ahead of all four branches. The release views stay plain. Since run top-rt-6 the reset reaches each slice through a register of its own, so a top on the margined views is worth another trial.
 
 For the third gap we tried 30 ps more hold uncertainty, in the top's flow only, on the 1,890 registers that capture slice outputs. The tree stage's hold repair then stopped at its buffer limit (RSZ-0060, 2,718 buffers), so the release flow does without it, and flat timing shows that gap too.
 
@@ -561,18 +561,24 @@ A second round re-examined the eight survivors against the ports and added two c
 - ``rates`` builds a backlog of 65 one-record pairs for the walker and then sends events to 64 pairs of the other bank that miss the cache. Every record must complete within 30 cycles a record while the events go on. Mutant 16, whose walker fill never takes the aged priority, leaves 24 of the 65 records open after 1,950 cycles (the design clears them in 612).
 - ``races_order`` flushes two failed pairs of group 2 of slice 3 in turns of 64 records while posts keep refilling them, and makes a pair of group 3 pending with a post below its acknowledged PSN. Mutant 2, whose round-robin group pointer has bit 1 stuck at 0, returns to group 2 after every pick there, so the two flushed pairs take turns and the third pair waits until both lists run dry. It is still open after 1,000 cycles with 139 and 194 records left in the flushed pairs. The design completes it after 103 cycles.
 
-=============  ================  ================  ================  ================  ================
-draw           first             second            third             fourth, before    fourth, after
-=============  ================  ================  ================  ================  ================
-all modules    20 of 30 (66.7%)  22 of 30 (73.3%)  24 of 30 (80%)    22 of 30 (73.3%)  23 of 30 (76.7%)
-control logic  16 of 20 (80%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)
-=============  ================  ================  ================  ================  ================
+=============  ================  ================  ================  ================  ================  ================
+draw           first             second            third             fourth, before    fourth, after     fifth
+=============  ================  ================  ================  ================  ================  ================
+all modules    20 of 30 (66.7%)  22 of 30 (73.3%)  24 of 30 (80%)    22 of 30 (73.3%)  23 of 30 (76.7%)  24 of 30 (80%)
+control logic  16 of 20 (80%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)
+=============  ================  ================  ================  ================  ================  ================
 
 The third column comes from ``signoff run`` with the slice's list less ``rates_walker``. The fourth draw follows c2a9b9a, which changed the text of the context cache and so moved the draw. Since that change every run of the slice's list passes, so the fourth draw uses all twelve runs. Mutants 1, 13, 14, 15, 16, 22 and 24 name the same changes as in the third draw, and 27 is new. We added one check for 27:
 
 - ``races_events`` posts two records on either side of a carry into each PSN bit k from 0 to 22 (PSNs u - 1 and u, where u has bit k set and the bits below it clear) and acknowledges them in both orders, then repeats this with a NAK at u + 1 behind an ACK at u. Mutant 27 holds one node of the walker's serial compare at 0 (``same[101]``, which covers PSN bits 20 to 22). A record PSN whose bits 20 to 22 equal those of the acknowledged PSN and whose bits 16 to 19 are lower then reads as after it. At the carry into bit 16 the record below the ACK completes REMOTE_NAK and the next one FLUSH, where SUCCESS and REMOTE_NAK are due, so the run fails with 17 errors. The random PSNs of the other runs meet that pattern too rarely.
 
-The last column is ``signoff run signoff/qpe_slice.toml --only lock,design,bench,coverage,mutants``, which also reaches 735 of 735 lines and 348 of 348 branches. The bar for all modules is 85% (26 of 30), so the slice's mutant check stays open. Of the seven survivors, three are equivalent at the ports, one changes only the latency of a contended ACK, two change only how the fill port is shared between the walker and the events, and one was not reached by any traffic we tried.
+After slice-rt-4 we took up the four survivors that are not equivalent once more. The draw of that run still gives mutants 1, 16, 22 and 24 the changes in the table below. We added one check:
+
+- ``rates`` builds a second backlog, in slice 2. 192 pairs of context bank 1 are acknowledged, the lane is held, and each pair gets one post at its acknowledged PSN, so 129 records are left for the walker. Events then go to the other 64 pairs of bank 1 (local pairs 385 to 511), and every ACK advances its pair's acknowledged PSN, so that every miss evicts a context that must be written back. The event fills then hold the fill port in almost every cycle, and the walker gets a fill only once its request has aged. The 129 records must complete within 30 cycles a record (3,870 cycles). The design clears them in 1,333 to 1,364 cycles over three seeds. Mutant 16, whose walker fill never takes the aged priority, leaves 42 to 65 of them open.
+
+In that traffic the design accepts only 0.4449 to 0.4489 events per cycle, under the one every two cycles of the interface. ``rates`` checks only completion there, for the reason given for ``rates_writeback`` below. The shortfall is larger than in ``rates_writeback``, where the walker's pairs sit in the other bank. Its cause has not been measured.
+
+The last two columns come from ``signoff run signoff/qpe_slice.toml --only lock,design,bench,coverage,mutants``, before and after the check for 16. The fifth run also reaches 735 of 735 lines and 348 of 348 branches. The bar for all modules is 85% (26 of 30), so the slice's mutant check stays open. Of the six survivors, three are equivalent at the ports, one changes only the latency of a contended ACK, one lets the walker's fills go ahead of the events' sooner, and one was not reached by any traffic we tried.
 
 ======  =================================================  ======================================================================================================
 mutant  change                                             finding
@@ -588,31 +594,44 @@ mutant  change                                             finding
                                                            bits 43 to 63 of a link bank never reach an output.
 15      bit 54 of entry 0 of the link write buffer of      Equivalent, as for 14. An entry is valid (1), tag (2), address (8) and data (64), so bit 54 is data bit
         bank 3 inverted                                    54 and ends up in bit 54 of a link word.
-1       an event's pair is not put straight into the       Timing only, and only under contention. The change acts only while a pick for another pending pair is
-        walker's next slot while a pick is in progress     in progress. We swept 0 to 15 idle cycles between two ACKs to a first pair (the second retiring
-        with both slots free                               nothing, or its last record) and an ACK to a second pair of slice 1. The mutant raises the second
-                                                           ACK's latency from 9 to 13 or 14 cycles only at gaps of 2 and 3, where the first pair's completion
-                                                           leaves after the second ACK is accepted. The design itself gives 13 at gaps of 3 to 5 there. The
-                                                           interface bounds only an uncontended ACK, and every flush figure is unchanged.
-16      the walker's context fill never takes the aged     Timing only. Since c2a9b9a the events leave gaps in the fill port, and the walker fills in them. In
-        priority                                           ``rates_walker`` the 129 records clear in 1,500 and 1,730 cycles (design 1,104 and 1,106), and with
-                                                           ACKs that write back in 2,531 cycles to more than 3,870 (design 1,143 to 1,241). It went over the
-                                                           bench's own bound of 30 cycles a record (3,870) in one slice of the 14 we ran, and that traffic
-                                                           fails on the design (see below). 512 short lists NAKed in pair order flush in 1,033 cycles,
-                                                           as on the design, because the walker follows each NAK directly and needs no fill. The interface
-                                                           states no completion time under sustained misses.
-24      the walker's context fill ages in 4 cycles         Timing only. Faster ageing gives the walker more fills and the events fewer. In ``rates_walker`` the
-        instead of 8                                       events are accepted at 0.7533 (design 0.8705), above the 0.5 of the interface. With ACKs that write
-                                                           back, 24 gives 0.4183 to 0.4817 and the design 0.4875 to 0.5088 per slice, so both can fall under
-                                                           0.5 there (see below).
-22      the post in in-flight slot 0 publishes once its    Not reached. The walker would have to read the new record before its link word lands. We probed the
-        wr_id word is written, without its link word       RTL in a scratch build (five of the bench runs, and posts from two to eight pairs of one slice with
-                                                           an event stream that starts the walker directly). A link word trailed its wr_id word by at most
-                                                           3 cycles, and by our estimate the walker's first read of a new record would still have come at
-                                                           least one cycle after the link word landed. The later checks do not reach it either.
+1       an event's pair is not put straight into the       Timing only, and only under contention. The stuck bit turns a count of 0 held slots into 1 and a count
+        walker's next slot while a pick is in progress     of 2 into 3. With both slots free and a pick in its second stage, the sum with the pick is then 2, so
+        with both slots free                               the push is refused. With both slots held, 3 and the pick would wrap to 0 in two bits and push over a
+                                                           held slot, but a pick starts only while the slots, the pick in progress and a direct push add up to at
+                                                           most one, so both slots are never held during a second stage. A push beside a second stage also needs
+                                                           that pick to have found no pair. The change therefore acts only when a pick comes up empty, because
+                                                           its pair entered the walker directly or was picked a cycle before, and an event offers another pair in
+                                                           that same cycle. That pair then goes through the pending bitmap. We swept 0 to 15 idle cycles between
+                                                           two ACKs to a first pair (the second retiring nothing, or its last record) and an ACK to a second pair
+                                                           of slice 1. The mutant raises the second ACK's latency from 9 to 13 or 14 cycles only at gaps of 2 and
+                                                           3, where the first pair's completion leaves after the second ACK is accepted. The design itself gives
+                                                           13 at gaps of 3 to 5 there. The interface bounds only an uncontended ACK, and every flush figure is
+                                                           unchanged.
+24      the walker's context fill ages in 4 cycles         Timing only, and in the walker's favour. The stuck bit takes the age from 0 to 5 in the first cycle
+        instead of 8                                       of waiting, so the fill ages after 4 cycles. The walker gets fills sooner and the events fewer, so no
+                                                           bound on the walker's wait can catch it. With the second backlog of ``rates`` in slices 1 and 2 the
+                                                           129 records clear in 953 and 955 cycles (design 1,382 and 1,347), and the events are accepted at
+                                                           0.3966 and 0.3958 (design 0.4320 and 0.4365). In ``rates_walker`` the events are accepted at 0.7533
+                                                           (design 0.8705), above the 0.5 of the interface. With ACKs that write back to the other bank, 24
+                                                           gives 0.4183 to 0.4817 and the design 0.4875 to 0.5088 per slice (see below). Only an event rate
+                                                           under 0.5 could catch it, and in every traffic where 24 falls under 0.5 the design does too.
+22      the post in in-flight slot 0 publishes once its    Not reached. Slot 0 then publishes as soon as its wr_id word is written. A scratch copy of the slice
+        wr_id word is written, without its link word       with the change and a monitor shows that this happens. Over 20,000 cycles of posts and advancing ACKs
+                                                           to two to six pairs of one slice, 63 to 94 posts published before their link word was written, and the
+                                                           write was reported 1 to 6 cycles after the publish (mostly 3). In spread traffic over 2 to 64 pairs a
+                                                           slice it was reported up to 43 cycles after. Posts to a pair whose acknowledged PSN lies far ahead,
+                                                           which make the pair pending as they publish, were published up to 8 cycles early behind such traffic,
+                                                           and the walker, busy with that traffic, still read them after their link word. In none of these runs,
+                                                           nor in ``workload``, ``races_order``, ``races_flow``, ``flush`` and ``pool``, did a walker read or an
+                                                           old-tail read meet such a record before its link word landed. The walker reaches a new record either
+                                                           through the old tail's link valid, which needs the old-tail update to land first, or, as the head of
+                                                           an empty list, through the pending bitmap, a pick and a context read. The old-tail read of the record
+                                                           itself comes only after two more posts have published. A link write is late mostly while old-tail
+                                                           reads take its bank, and those reads delay the update that the walker waits for as well. This is our
+                                                           reading of the RTL and of the monitor, not a proof.
 ======  =================================================  ======================================================================================================
 
-The figures for 1, 16 and 24 come from scratch runs of the mutated slice with the traffic described there. The sweep for 1, the pair-order flush and the runs with write-backs are not part of the slice's list.
+The figures for 1, 22 and 24 come from scratch runs of the mutated slice with the traffic described there. The sweep for 1, the monitor for 22 and the runs with write-backs to the other bank are not part of the slice's list.
 
 Control survivors 100 and 110 change the same fill priority as 24. Survivor 100 ages the walker's fill in 3 cycles and gives 0.8436 in ``rates_walker`` and 0.5071 to 0.5085 with write-backs. Survivor 110 lets an aged walker fill go ahead while it is not wanted, and gives exactly the design's figures. Control survivor 101 makes a post that publishes in the cycle in which the walker retires its pair's last record also link that freed record. That corrupts a list only if the record is reused before the link write lands. The bench reaches the cycle itself, but no run shows a wrong completion, and neither did a scratch sweep of that race with the pool nearly full.
 
@@ -637,8 +656,7 @@ Beyond the ``signoff`` command the project has its own short scripts. These exis
 Open items
 ----------
 
-- Events that miss one bank while every miss also writes a context back read 0.4887 to 0.5055 per cycle with the walker busy (``rates_writeback``), at the interface's one every two cycles. The likely cause, from reading the fill arbiter but not yet measured, is that an event fill blocked by a write-back still holds the fill port, so the walker's fill for the other bank waits until it has aged.
-- The slice reset reaches all four slices from one register, and its window at a slice pin is too narrow for views with on-chip variation. A register for each slice would let the top close on such views.
+- Events that miss one bank while every miss also writes a context back read 0.4887 to 0.5055 per cycle with the walker busy (``rates_writeback``), at the interface's one every two cycles. The likely cause, from reading the fill arbiter but not yet measured, is that an event fill blocked by a write-back still holds the fill port, so the walker's fill for the other bank waits until it has aged. In the second backlog of ``rates`` (misses in the walker's own bank, each written back) the design accepts 0.4449 to 0.4489 events per cycle over three seeds, below the interface's figure. ``rates`` checks only completion there, so the miss does not stop the coverage and mutant steps.
 - Both levels are routed to GDS, and neither is signed off. README and ``signoff/pending`` give the open items of each.
 - Every SRAM timing figure rests on typical-only views and is an estimate.
 - The slice is 55% above the first cell estimate, and the outline follows from it. The outline was fixed at RTL freeze.

@@ -664,14 +664,20 @@ module qpe_tb;
     traffic_fixed.delete();
 
     // The same misses with a backlog for the walker. Only completion is checked here, the rate is for rates_walker.
-    walker_backlog(3, 128, backlog_rate);
+    walker_backlog(3, 128, 0, backlog_rate);
+
+    // Misses in the walker's own bank, each ACK advancing, so that every eviction is written back. The event fills
+    // then hold the fill port in most cycles, and the backlog clears only if an aged walker fill goes first.
+    advancing_acks = 1;
+    walker_backlog(2, 192, 1, backlog_rate);
+    advancing_acks = 0;
   endtask
 
-  // Events to 64 pairs of bank 0 that miss the cache, while the walker works through a backlog of pairs of bank 1,
+  // Events to 64 pairs of one bank that miss the cache, while the walker works through a backlog of pairs of bank 1,
   // one record each. The backlog builds up while the lane is held. Returns the event rate until the last record
   // completes. The backlog must clear within 30 cycles a record, several times the design's pace, so that a walker
   // starved by the event stream fails here.
-  task automatic walker_backlog(int slice, int pairs, output real rate);
+  task automatic walker_backlog(int slice, int pairs, int event_bank, output real rate);
     logic [23:0] psn;
     int          open;
     int          waited;
@@ -689,7 +695,7 @@ module qpe_tb;
     limit = 30 * open;
 
     traffic_fixed.delete();
-    for (int local_pair = 384; local_pair < 512; local_pair += 2) traffic_fixed.push_back(local_pair * 4 + slice);
+    for (int local_pair = 384 + event_bank; local_pair < 512; local_pair += 2) traffic_fixed.push_back(local_pair * 4 + slice);
     traffic_events = 1;
     u_writer.hold[slice] = 0;
     core_cycles(4);
@@ -700,8 +706,8 @@ module qpe_tb;
       waited++;
     end
     rate = event_rate();
-    $display("slice %0d, %0d records of pairs in bank 1 waiting, events to 64 pairs of bank 0: %0d left after %0d cycles, event rate %0.4f",
-             slice, open, u_scoreboard.slice_records(slice), waited, rate);
+    $display("slice %0d, %0d records of pairs in bank 1 waiting, events to 64 pairs of bank %0d: %0d left after %0d cycles, event rate %0.4f",
+             slice, open, event_bank, u_scoreboard.slice_records(slice), waited, rate);
     if (open < 32) fail($sformatf("slice %0d: only %0d records waited for the walker, too few to measure", slice, open));
     if (u_scoreboard.slice_records(slice) > 0)
       fail($sformatf("slice %0d: %0d of %0d records still open after %0d cycles of events to other pairs", slice,
@@ -718,7 +724,7 @@ module qpe_tb;
     quiet_traffic();
     worst = 1.0;
     for (int slice = 1; slice < 3; slice++) begin
-      walker_backlog(slice, 192, rate);
+      walker_backlog(slice, 192, 0, rate);
       if (rate < worst) worst = rate;
     end
     $display("FIGURE event_rate_one_bank_misses_walker %0.4f", worst);
@@ -759,7 +765,7 @@ module qpe_tb;
     // walker busy
     worst = 1.0;
     for (int slice = 1; slice < 3; slice++) begin
-      walker_backlog(slice, 192, rate);
+      walker_backlog(slice, 192, 0, rate);
       if (rate < worst) worst = rate;
     end
     advancing_acks = 0;
