@@ -54,11 +54,16 @@ set trunk_inset 3.0
 set repeater_spacing 110.0
 set balance_tolerance 5.0
 
-# Each slice's reset register sits beside that slice's core_rst_n pin and is timed as a
-# column register, so it needs no lead.
+# Each slice's reset register sits beside that slice's core_rst_n pin. The slice asks
+# for 566 ps of setup there at SS, so a column register reaches the pin with no margin,
+# while hold at FF leaves 20 to 60 ps. Each reset register leads its column by 40 ps at
+# SS, about 22 ps at FF. Database names keep the netlist's escapes before brackets.
 #
 # The response queue's valid register feeds slice 0's rsp_valid, whose path inside the
 # slice takes about 870 ps at SS. With the variation that the slice views now carry, the
 # tree stage left it 54 ps short, so it leads its column by 70 ps.
-set early_registers {{^rsp_valid\$} 70.0}
+set early_registers {
+  {^g_slice_reset\\?\[0\\?\]} 40.0 {^g_slice_reset\\?\[1\\?\]} 40.0 {^g_slice_reset\\?\[2\\?\]} 40.0
+  {^g_slice_reset\\?\[3\\?\]} 40.0 {^rsp_valid\$} 70.0
+}
 set early_buffer BUFx4_ASAP7_75t_R
