@@ -145,7 +145,7 @@ dict for {name net} $changed {
 global_connect
 set violations 0
 if {[dict size $changed] > 0} {
-  set_global_routing_layer_adjustment M2-M7 0.25
+  set_global_routing_layer_adjustment M2-M7 0.20
   global_route -congestion_report_file $reports/8_fix_congestion.rpt -congestion_iterations 30
   eco_detailed_route $reports/8_fix_drc.rpt
   set violations [drt::detailed_route_num_drvs]
