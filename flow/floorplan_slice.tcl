@@ -132,8 +132,10 @@ tapcell -distance 25 \
 # PINS
 constrain_pin_edges $block $west_pins $east_pins [list $core_clock]
 
-# The clock enters at mid-length on the south edge, which faces the shared channel.
-place_pin -pin_name $core_clock -layer $clock_pin_layer -pin_size {0.048 0.5} \
+# The clock enters at mid-length on the south edge, which faces the shared channel. The
+# pin is as wide as an M5 wire: a 48 nm pin is not a width of M5's table, so the top's
+# router found no access to it, and its wire made the merged metal bend (M5.AUX.3).
+place_pin -pin_name $core_clock -layer $clock_pin_layer -pin_size {0.024 0.5} \
   -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
 place_pins -hor_layers $pin_layers -ver_layers $clock_pin_layer \
   -min_distance 2 -min_distance_in_tracks
