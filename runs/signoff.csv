@@ -29,7 +29,7 @@ qpe_slice,wire_length_um,362767
 qpe_top,bench_ack_latency_cold_cycles,10
 qpe_top,bench_ack_latency_cycles,10
 qpe_top,bench_event_rate,1
-qpe_top,bench_event_rate_one_bank_misses,0.566
+qpe_top,bench_event_rate_one_bank_misses,0.99
 qpe_top,bench_event_rate_one_pair,1
 qpe_top,bench_event_rate_two_pairs_one_bank,1
 qpe_top,bench_flush_cycles,1032
@@ -40,16 +40,16 @@ qpe_top,bench_post_rate_one_pair,1
 qpe_top,bench_post_rate_two_pairs_one_bank,0.9159
 qpe_top,bench_power_from_ns,3665.5
 qpe_top,bench_power_to_ns,18041.5
-qpe_top,cell_area_um2,1785.69
+qpe_top,cell_area_um2,1800.69
 qpe_top,core_area_um2,124049
 qpe_top,die_area_um2,125789
 qpe_top,excepted_endpoints,76
 qpe_top,exceptions,14
-qpe_top,hold_slack_ns,0.00669
+qpe_top,hold_slack_ns,0.000397
 qpe_top,max_delays_ns,1.1976
 qpe_top,period_ns,1.1976
-qpe_top,power_mw,207.676
-qpe_top,setup_slack_ns,0.008938
-qpe_top,synth_cells,6456
-qpe_top,timed_endpoints,12692
-qpe_top,wire_length_um,252101
+qpe_top,power_mw,208.214
+qpe_top,setup_slack_ns,-0.119124
+qpe_top,synth_cells,6468
+qpe_top,timed_endpoints,12704
+qpe_top,wire_length_um,253761
