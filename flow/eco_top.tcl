@@ -273,25 +273,25 @@ foreach inst [$block getInsts] {
 puts "eco: $touched_cells new or changed cells, [dict size $changed] nets touched"
 
 # ROUTING
-# The incremental global router crashes on a database read from disk (addDirtyNet), so the
-# touched nets lose their wires and a full global route gives new guides, with the global
-# route stage's adjustment. The detailed router still walks the whole die and can rip up
-# nets that kept their wires where it repairs a violation.
-dict for {name net} $changed {
+# Every signal net loses its wires and is routed again from the guides of a full global
+# route, as in the slice's ECO. Routing only the touched nets stopped on DRT-1231 in the
+# middle of the detailed route of top-rt-6 (u_doorbell.u_read.g_skid[0].data[19]/SE),
+# although pin access found every pin before it, and each retry met the next such pin.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
 global_connect
-set violations 0
-if {[dict size $changed] > 0} {
-  set_global_routing_layer_adjustment M2-M7 0.20
-  global_route -congestion_report_file $reports/8_eco_congestion.rpt -congestion_iterations 30
-  eco_detailed_route $reports/8_eco_drc.rpt
-  set violations [drt::detailed_route_num_drvs]
-  puts "eco: $violations violations left by the detailed router"
-}
+set_global_routing_layer_adjustment M2-M7 0.20
+global_route -congestion_report_file $reports/8_eco_congestion.rpt -congestion_iterations 30
+eco_detailed_route $reports/8_eco_drc.rpt
+set violations [drt::detailed_route_num_drvs]
+puts "eco: $violations violations left by the detailed router"
 
 # ANTENNAS
 # The kit has no antenna rules and no diode, so any violation stops the stage.
@@ -330,7 +330,7 @@ puts $file [format "upsized    %d" $upsized]
 puts $file [format "slew_buffers %d" $slew_buffers]
 puts $file [format "hold_buffers %d" $hold_buffers]
 puts $file [format "delay_cells %d" [llength $delay_cells]]
-puts $file [format "nets_rerouted %d" [dict size $changed]]
+puts $file [format "nets_touched %d" [dict size $changed]]
 puts $file [format "violations %d" $violations]
 puts $file [format "antennas   %d" $antennas]
 close $file

@@ -127,3 +127,18 @@ shift FF   -6.9 hold     as in func
 The ``rsp_valid`` gap between the view and flat timing is the known one (the view has no variation on the slice's input path and takes its checks at ideal slew). ``rsp_valid`` leads its column by 70 ps, which is not enough once the view is left.
 
 The drop budget sum (``scripts/ir_budget.py``) passes at 1.78% on VDD and 2.32% on VSS against 3%.
+
+ECO with every signal net routed again (top-rt-7 trial)
+--------------------------------------------------------
+
+Pin access on the ECO's database just before routing found every pin, so the access was lost in the middle of the detailed route and not by the placement. The ECO stage now destroys the wires of every signal net and routes them all again from a full global route, as the slice's ECO does. A scratch run of that stage on the route stage's database of top-rt-6 (12 threads) converged:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 6172.
+   [INFO DRT-0199]   Number of violations = 947.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: 0 violations left by the detailed router
+
+Its detailed route took 27 minutes. The stage's report after its own extraction gives WNS +6.4 ps at SS, hold -0.8 ps at FF and -4.8 ps at SS, with 18 LVT swaps, 62 slew buffers, 5 hold buffers and 4 delay cells on the east branch. The final stage, run on it without the fix stage, reports -49.7 ps at SS on the credit inputs, so the credit paths are still short after fill and the final extraction. This layout has no sign-off run, and the fix stage has not run on it.

@@ -53,7 +53,7 @@ Closed:
 
 Open:
 
-- Top ECO: on top-rt-6 its repair met setup (+14.4 ps) and hold (+6.5 ps at FF) with 71 changed cells and balanced the columns to 3.7 ps, but its detailed route rose to 2,778 violations in the first pass and stopped on DRT-1231 at a flop beside the changed cells, then kept failing as each retry reached the next such pin. Rerouting also the nets of every cell within 1 um of a changed cell (1,970 nets) made it worse, 9,127 violations at 80% of the first pass, with DRT-1231 on the same pin. Until it converges, the top's port skew (95.5 ps), the credit inputs' setup (-119.1 ps) and 122 slew pins stay open.
+- Top ECO: on top-rt-6 its repair met setup (+14.4 ps) and hold (+6.5 ps at FF) with 71 changed cells and balanced the columns to 3.7 ps, but its detailed route rose to 2,778 violations in the first pass and stopped on DRT-1231 at a flop beside the changed cells, then kept failing as each retry reached the next such pin. Rerouting also the nets of every cell within 1 um of a changed cell (1,970 nets) made it worse. The stage now routes every signal net again, as the slice's ECO does, and a scratch run of it on the database of top-rt-6 converged to 0 violations in 27 minutes, with WNS +6.4 ps and hold -4.8 ps at SS on its own extraction, and -49.7 ps on the credit inputs after the final stage (`runs/top_rt6.rst`). That layout has no fix stage and no sign-off run yet, so the top's port skew (95.5 ps), the credit inputs' setup (-119.1 ps) and 122 slew pins stay open.
 - Slice clock pin: the floorplan draws it 48 nm wide on M5, not a width of the layer's table. The abstract narrows it so that the top's router finds access, but the merged metal then bends (2 DRC markers, M5.AUX.3). The next slice layout should draw the pin at 24 nm.
 - Slice timing: the ECO's full route of every signal net left setup at -16.2 ps (16 endpoints in the context cache), hold at -6.9 ps (func, FF, an SRAM address pin with little setup to spare) and -8.1 ps (shift, FF), 13 port registers up to 90.7 ps from their mean behind clock gates, and four post-queue data pins at 345.3 ps of slew. The late port registers hang on leaf buffers about 125 um from their driver (`clkbuf_5_28_0_core_clk`). A fix stage that keeps setup and hold together is still to be written.
 - Slice mutants: 24 of 30 (limit 26). Three survivors are equivalent at the ports, two change only rates or a contended latency that the interface does not bound, one was not reached (`doc/plan.rst`).
