@@ -160,6 +160,9 @@ module qpe_context_cache (
   // FILL REQUESTS
   // A post or walker miss that has waited 8 cycles goes first. Those misses ask one cycle
   // late from flops, so a request for the pair filled in the cycle before is dropped.
+  // A client whose bank takes a write-back in this cycle is passed over. Otherwise a blocked
+  // event fill holds the port while the other bank is idle, and the walker gets its fills
+  // only once aged, in cycles that the events' bank could have used.
   logic       ev_miss;
   logic       pf_miss;
   logic       po_miss;
@@ -185,6 +188,7 @@ module qpe_context_cache (
   logic       free_found;
   logic [2:0] free_way;
   logic       fill_grant;
+  logic [1:0] bank_writing;
 
   localparam logic [1:0] CLIENT_EVENT = 2'd0;
   localparam logic [1:0] CLIENT_POST = 2'd1;
@@ -225,26 +229,29 @@ module qpe_context_cache (
     last_fill_pair  <= fill_pair;
   end
 
+  assign bank_writing[0] = write_back && !write_back_pair[0];
+  assign bank_writing[1] = write_back && write_back_pair[0];
+
   always_comb begin
     fill_request = 1'b1;
     fill_client  = CLIENT_EVENT;
     fill_pair    = ev_lookup_pair;
-    if (po_want && po_aged) begin
+    if (po_want && po_aged && !bank_writing[po_request_pair[0]]) begin
       fill_client = CLIENT_POST;
       fill_pair   = po_request_pair;
-    end else if (wk_want && wk_aged) begin
+    end else if (wk_want && wk_aged && !bank_writing[wk_request_pair[0]]) begin
       fill_client = CLIENT_WALKER;
       fill_pair   = wk_request_pair;
-    end else if (ev_miss) begin
+    end else if (ev_miss && !bank_writing[ev_lookup_pair[0]]) begin
       fill_client = CLIENT_EVENT;
       fill_pair   = ev_lookup_pair;
-    end else if (pf_miss) begin
+    end else if (pf_miss && !bank_writing[pf_lookup_pair[0]]) begin
       fill_client = CLIENT_PREFETCH;
       fill_pair   = pf_lookup_pair;
-    end else if (po_want) begin
+    end else if (po_want && !bank_writing[po_request_pair[0]]) begin
       fill_client = CLIENT_POST;
       fill_pair   = po_request_pair;
-    end else if (wk_want) begin
+    end else if (wk_want && !bank_writing[wk_request_pair[0]]) begin
       fill_client = CLIENT_WALKER;
       fill_pair   = wk_request_pair;
     end else begin
@@ -254,8 +261,7 @@ module qpe_context_cache (
 
   qpe_first_one #(.WIDTH(WAYS)) u_free (.bits(~valid), .found(free_found), .index(free_way));
 
-  assign fill_grant = fill_request && free_found && clear_done &&
-                      !(write_back && write_back_pair[0] == fill_pair[0]);
+  assign fill_grant = fill_request && free_found && clear_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
