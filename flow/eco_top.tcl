@@ -1,8 +1,13 @@
 source $::env(FLOW_DIR)/corners_top.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
 source $::env(FLOW_DIR)/balance_top.tcl
-set ::clock_tree_built 1
+
+# Port budgets are taken once the columns are balanced (below). An input delay with a
+# reference pin can't be replaced in OpenSTA, so this first reading leaves them on the
+# ideal clock, and the clocks are propagated here.
+set ::clock_tree_built 0
 read_sdc constraints/$design.func.sdc
+set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -44,6 +49,70 @@ if {[gap $column(west) $column(east)] > 0} {
   settle [list [list "east column" [[$block findInst clock_east] findITerm A] [list gap $column(east) $column(west)]]]
 }
 report_clocks 8_eco_balanced
+
+# CONSTRAINTS AFTER THE BALANCE
+# The budgets count from the register nearest the mean arrival, which the balance moved.
+# Read before it, they left the lane credit inputs 56 ps short of the final stage's
+# reading (top-rt-6).
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+
+# SURPLUS HOLD BUFFERS
+# The tree stage's hold buffers were sized against the columns as estimated. Once the
+# balance moves a column on extracted wires, a path into the later column can carry hold
+# buffers that it no longer needs and miss setup (the credit inputs behind 16 of them).
+# On a path that misses setup, one such buffer at a time is taken out where hold through
+# it, with the shift enable free, keeps 45 ps at both corners before losing the buffer's
+# delay (a BUFx2 takes 11 ps at FF and 26 ps at SS on the early side).
+set surplus_margin 10.0
+set surplus_floor 45.0
+set surplus_removed 0
+unset_case_analysis [get_ports scan_en]
+for {set round 1} {$round <= 20} {incr round} {
+  # Path ends are freed by the next timing query, so the names are collected first.
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay max -corner SS -slack_max $surplus_margin -group_path_count 200 -endpoint_path_count 1] {
+    set names {}
+    foreach pin [[$path_end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst ne "NULL" && [regexp {^(hold\d+|eco_hold_\d+|fix_hold_\d+)$} [$inst getName]]} {
+        lappend names [$inst getName]
+      }
+    }
+    lappend paths $names
+  }
+  set chosen {}
+  foreach names $paths {
+    foreach name $names {
+      if {[dict exists $chosen $name]} {
+        break
+      }
+      set inst [$block findInst $name]
+      set input_net [[$inst findITerm A] getNet]
+      set output_net [[$inst findITerm Y] getNet]
+      if {[llength [$input_net getBTerms]] || [llength [$output_net getBTerms]]} {
+        continue
+      }
+      if {[get_property [get_pins $name/Y] slack_min] >= $surplus_floor} {
+        dict set chosen $name 1
+        break
+      }
+    }
+  }
+  if {![dict size $chosen]} {
+    break
+  }
+  foreach name [dict keys $chosen] {
+    if {[$block findInst $name] eq "NULL"} {
+      error "eco: hold buffer $name not found"
+    }
+    remove_buffers [get_cells $name]
+    incr surplus_removed
+  }
+  puts [format "eco: round %d, %d surplus hold buffers removed in all, WNS %.1f ps, hold %.1f ps at FF" \
+    $round $surplus_removed [sta::worst_slack -corner SS -max] [sta::worst_slack -corner FF -min]]
+}
+set_case_analysis 0 [get_ports scan_en]
 
 # SLEW
 # A data driver whose routed net misses the slew limit at SS gets a BUFx12f beside it
@@ -329,6 +398,7 @@ puts $file [format "lvt_swaps  %d" $lvt_swaps]
 puts $file [format "upsized    %d" $upsized]
 puts $file [format "slew_buffers %d" $slew_buffers]
 puts $file [format "hold_buffers %d" $hold_buffers]
+puts $file [format "surplus_hold_removed %d" $surplus_removed]
 puts $file [format "delay_cells %d" [llength $delay_cells]]
 puts $file [format "nets_touched %d" [dict size $changed]]
 puts $file [format "violations %d" $violations]
