@@ -3,7 +3,7 @@ BACKEND_THREADS  ?= 8
 BACKEND          := flow/corners.tcl flow/qpe_slice.tcl constraints/qpe_slice.func.sdc
 BACKEND_TOOLS    := $(TOOLS) backend threads $(BACKEND_THREADS) $(shell klayout -v)
 
-.PHONY: slice-cts slice-grt slice-route slice-eco slice-final slice-image
+.PHONY: slice-cts slice-grt slice-route slice-eco slice-fix slice-final slice-image
 
 # CLOCK TREE
 $(SLICE)/6_cts.key: FORCE $(SLICE)/5_place.odb
@@ -45,15 +45,26 @@ $(SLICE)/8_eco.odb: $(SLICE)/8_eco.key $(SLICE)/8_route.odb
 	  $(OPENROAD) -threads $(BACKEND_THREADS) -no_init -exit -log $(SLICE)/8_eco.log flow/eco.tcl
 	mv $@.tmp $@
 
+# FIX
+# The last misses on the ECO's extracted layout: LVT swaps on setup, slew buffers and hold
+# cells. Only the nets of the new cells are routed again.
+$(SLICE)/8_fix.key: FORCE $(SLICE)/8_eco.odb
+	@$(STAMP) $@ $(SLICE)/8_eco.odb $(SLICE)/8_eco.spef flow/fix.tcl flow/eco_route.tcl $(BACKEND) --text "$(BACKEND_TOOLS)"
+
+$(SLICE)/8_fix.odb: $(SLICE)/8_fix.key $(SLICE)/8_eco.odb
+	INPUT_DB=$(SLICE)/8_eco.odb SPEF=$(SLICE)/8_eco.spef DESIGN=qpe_slice OUT_DIR=$(SLICE) \
+	  $(OPENROAD) -threads $(BACKEND_THREADS) -no_init -exit -log $(SLICE)/8_fix.log flow/fix.tcl
+	mv $@.tmp $@
+
 # FILL AND GDS
 # KLayout reads the LEF paths of its technology file relative to the DEF's folder, so the
 # file is generated beside the DEF. The kit ships no layout for fakeram_256x64, and the
 # merge is told to leave that cell empty.
-$(SLICE)/9_final.key: FORCE $(SLICE)/8_eco.odb
-	@$(STAMP) $@ $(SLICE)/8_eco.odb flow/final.tcl $(BACKEND) --text "$(BACKEND_TOOLS)"
+$(SLICE)/9_final.key: FORCE $(SLICE)/8_fix.odb
+	@$(STAMP) $@ $(SLICE)/8_fix.odb flow/final.tcl $(BACKEND) --text "$(BACKEND_TOOLS)"
 
-$(SLICE)/9_final.odb: $(SLICE)/9_final.key $(SLICE)/8_eco.odb
-	INPUT_DB=$(SLICE)/8_eco.odb DESIGN=qpe_slice OUT_DIR=$(SLICE) $(OPENROAD) -threads $(BACKEND_THREADS) -no_init -exit \
+$(SLICE)/9_final.odb: $(SLICE)/9_final.key $(SLICE)/8_fix.odb
+	INPUT_DB=$(SLICE)/8_fix.odb DESIGN=qpe_slice OUT_DIR=$(SLICE) $(OPENROAD) -threads $(BACKEND_THREADS) -no_init -exit \
 	  -log $(SLICE)/9_final.log flow/final.tcl
 	mv $@.tmp $@
 
@@ -81,6 +92,7 @@ slice-cts: $(SLICE)/6_cts.odb
 slice-grt: $(SLICE)/7_grt.odb
 slice-route: $(SLICE)/8_route.odb
 slice-eco: $(SLICE)/8_eco.odb
+slice-fix: $(SLICE)/8_fix.odb
 slice-final: $(SLICE)/9_final.gds
 
 # Supply feed points of the top for the IR check, from its M9 straps. The output is kept in
