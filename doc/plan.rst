@@ -576,7 +576,7 @@ After slice-rt-4 we took up the four survivors that are not equivalent once more
 
 - ``rates`` builds a second backlog, in slice 2. 192 pairs of context bank 1 are acknowledged, the lane is held, and each pair gets one post at its acknowledged PSN, so 129 records are left for the walker. Events then go to the other 64 pairs of bank 1 (local pairs 385 to 511), and every ACK advances its pair's acknowledged PSN, so that every miss evicts a context that must be written back. The event fills then hold the fill port in almost every cycle, and the walker gets a fill only once its request has aged. The 129 records must complete within 30 cycles a record (3,870 cycles). The design clears them in 1,333 to 1,364 cycles over three seeds. Mutant 16, whose walker fill never takes the aged priority, leaves 42 to 65 of them open.
 
-In that traffic the design accepts only 0.4449 to 0.4489 events per cycle, under the one every two cycles of the interface. ``rates`` checks only completion there, for the reason given for ``rates_writeback`` below. The shortfall is larger than in ``rates_writeback``, where the walker's pairs sit in the other bank. Its cause has not been measured.
+In that traffic the design accepts 0.4365 to 0.4480 events per cycle over three seeds, under the one every two cycles of the interface. ``rates`` checks only completion there, for the reason given for ``rates_writeback`` below. Counters on the fill port in a scratch build of the RTL found bank 1 busy with fills and write-backs in 99.5% of cycles, so this traffic is bound by the bank and not by the arbiter.
 
 The last two columns come from ``signoff run signoff/qpe_slice.toml --only lock,design,bench,coverage,mutants``, before and after the check for 16. The fifth run also reaches 735 of 735 lines and 348 of 348 branches. The bar for all modules is 85% (26 of 30), so the slice's mutant check stays open. Of the six survivors, three are equivalent at the ports, one changes only the latency of a contended ACK, one lets the walker's fills go ahead of the events' sooner, and one was not reached by any traffic we tried.
 
@@ -635,7 +635,7 @@ The figures for 1, 22 and 24 come from scratch runs of the mutated slice with th
 
 Control survivors 100 and 110 change the same fill priority as 24. Survivor 100 ages the walker's fill in 3 cycles and gives 0.8436 in ``rates_walker`` and 0.5071 to 0.5085 with write-backs. Survivor 110 lets an aged walker fill go ahead while it is not wanted, and gives exactly the design's figures. Control survivor 101 makes a post that publishes in the cycle in which the walker retires its pair's last record also link that freed record. That corrupts a list only if the record is reused before the link write lands. The bench reaches the cycle itself, but no run shows a wrong completion, and neither did a scratch sweep of that race with the pool nearly full.
 
-The run ``rates_writeback`` repeats ``rates_walker`` with ACKs that advance their pair's acknowledged PSN, so that every event miss also writes a context back to bank 0. With the walker idle, the events are accepted at 0.537 to 0.555 per cycle. With the walker busy they are accepted at 0.4887 to 0.5055 per slice over three seeds, and the worse slice of each seed reads 0.4951, 0.4887 and 0.5000, so two of the three seeds fall under the one every two cycles of the interface. The run fails on the design and is in neither sign-off list, because both lists are full and a failing run stops the slice's coverage and mutant checks. In the fill arbiter an event whose bank is taken by a write-back still holds the fill port, so a walker fill for the other bank waits until it has aged, and it then takes a cycle in which the event's bank would have been free.
+The run ``rates_writeback`` repeats ``rates_walker`` with ACKs that advance their pair's acknowledged PSN, so that every event miss also writes a context back to bank 0. It first read 0.4887 to 0.5055 events per cycle with the walker busy, and failed. An event whose bank was taken by a write-back still held the fill port, so a walker fill for the other bank waited until it had aged, and it then took a cycle in which the event's bank would have been free. Since 50f327e the fill arbiter passes over any client whose bank is writing back. The events are now accepted at 0.5350 to 0.5520 per cycle with the walker idle and at 0.5320 to 0.5458 with it busy, over seeds 1 to 3, and the worse slice of each seed reads 0.5341, 0.5320 and 0.5395. The run passes but is in neither sign-off list, because both lists are full.
 
 The draw can be changed only by ``--seed`` or narrowed by ``[[mutants.keep]]``, which takes every mutant out of a named module. We use neither, because a new seed or a kept module would only move the survivors out of sight.
 
@@ -656,7 +656,7 @@ Beyond the ``signoff`` command the project has its own short scripts. These exis
 Open items
 ----------
 
-- Events that miss one bank while every miss also writes a context back read 0.4887 to 0.5055 per cycle with the walker busy (``rates_writeback``), at the interface's one every two cycles. The likely cause, from reading the fill arbiter but not yet measured, is that an event fill blocked by a write-back still holds the fill port, so the walker's fill for the other bank waits until it has aged. In the second backlog of ``rates`` (misses in the walker's own bank, each written back) the design accepts 0.4449 to 0.4489 events per cycle over three seeds, below the interface's figure. ``rates`` checks only completion there, so the miss does not stop the coverage and mutant steps.
+- In the second backlog of ``rates`` (misses in the walker's own bank, each written back) the design accepts 0.4365 to 0.4480 events per cycle over three seeds, below the interface's figure, with the bank busy in 99.5% of cycles. ``rates`` checks only completion there, so the miss does not stop the coverage and mutant steps. Whether the interface bounds this traffic is open.
 - Both levels are routed to GDS, and neither is signed off. README and ``signoff/pending`` give the open items of each.
 - Every SRAM timing figure rests on typical-only views and is an estimate.
 - The slice is 55% above the first cell estimate, and the outline follows from it. The outline was fixed at RTL freeze.
