@@ -47,7 +47,7 @@ $(SLICE)/8_eco.odb: $(SLICE)/8_eco.key $(SLICE)/8_route.odb
 
 # FIX
 # The last misses on the ECO's extracted layout: LVT swaps on setup, slew buffers and hold
-# cells. Only the nets of the new cells are routed again.
+# cells. Every signal net is routed again, as in the ECO.
 $(SLICE)/8_fix.key: FORCE $(SLICE)/8_eco.odb
 	@$(STAMP) $@ $(SLICE)/8_eco.odb $(SLICE)/8_eco.spef flow/fix.tcl flow/eco_route.tcl $(BACKEND) --text "$(BACKEND_TOOLS)"
 

@@ -17,11 +17,11 @@ foreach inst [$block getInsts] {
 }
 
 # SETUP
-# The ECO's full route moves setup by some picoseconds against its own estimate. Cells on
-# paths under 5 ps move to their LVT twin, which keeps every pin shape and so every wire.
-# A cell through which hold keeps less than 25 ps, with the shift enable free, stays RVT,
-# since the swap speeds its short paths too.
-set setup_margin 5.0
+# The ECO's full route moves setup by some picoseconds against its own estimate, and this
+# stage's route moves it again. Cells on paths under 15 ps move to their LVT twin, which
+# keeps every pin shape. A cell through which hold keeps less than 25 ps, with the shift
+# enable free, stays RVT, since the swap speeds its short paths too.
+set setup_margin 15.0
 set swap_hold_floor 25.0
 set lvt_swaps 0
 for {set round 1} {$round <= 10} {incr round} {
@@ -106,12 +106,11 @@ dict for {name net} $slew_nets {
 set_max_transition 320 [current_design]
 
 # HOLD
-# Endpoints under 3 ps at FF or SS, with the shift enable free and the shift SDC's input
-# hold delay of 0, get a delay cell beside their pin. The ECO kept 10 ps, and a second
-# pass at that margin put 290 cells on endpoints that sign-off passes. The cell is the slowest of three
+# Endpoints under 6 ps at FF or SS, with the shift enable free and the shift SDC's input
+# hold delay of 0, get a delay cell beside their pin. The cell is the slowest of three
 # whose delay at SS still leaves 10 ps of setup, since several misses after the ECO sit on
 # paths with only 30 to 40 ps of setup (a context bank's address pin).
-set hold_margin 3.0
+set hold_margin 6.0
 set hold_cells {
   HB1xp67_ASAP7_75t_R 80.0
   BUFx2_ASAP7_75t_R   40.0
@@ -180,7 +179,9 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTING
-# Only the nets of the new cells lose their wires. A Vt swap needs no new wire.
+# Every signal net loses its wires and is routed again, as in the ECO. A route of the new
+# cells' nets alone (31 nets) stopped on DRT-1231 at the SE pins of untouched flops three
+# times in a row, each retry meeting the next one.
 set changed {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} {
@@ -193,24 +194,24 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $changed {
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
 global_connect
-set violations 0
-if {[dict size $changed] > 0} {
-  set_global_routing_layer_adjustment M2-M3 0.25
-  set_global_routing_layer_adjustment M4 0.10
-  set_global_routing_layer_adjustment M5 0.25
-  set_global_routing_layer_adjustment M6 0.10
-  global_route -congestion_report_file $reports/8_fix_congestion.rpt
-  eco_detailed_route $reports/8_fix_drc.rpt
-  set violations [drt::detailed_route_num_drvs]
-}
-puts "fix: [dict size $changed] nets routed again, $violations violations left"
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.25
+set_global_routing_layer_adjustment M6 0.10
+global_route -congestion_report_file $reports/8_fix_congestion.rpt
+eco_detailed_route $reports/8_fix_drc.rpt
+set violations [drt::detailed_route_num_drvs]
+puts "fix: [dict size $changed] nets of new cells, every signal net routed again, $violations violations left"
 check_antennas -report_file $reports/8_fix_antenna.rpt
 write_db $out_dir/8_fix.odb.tmp
 
@@ -233,7 +234,7 @@ set file [open $reports/8_fix.txt a]
 puts $file [format "lvt_swaps  %d" $lvt_swaps]
 puts $file [format "slew_buffers %d" $slew_buffers]
 puts $file [format "hold_buffers %d" $hold_buffers]
-puts $file [format "nets_rerouted %d" [dict size $changed]]
+puts $file [format "nets_touched %d" [dict size $changed]]
 puts $file [format "violations %d" $violations]
 close $file
 puts [exec cat $reports/8_fix.txt]
