@@ -561,12 +561,12 @@ A second round re-examined the eight survivors against the ports and added two c
 - ``rates`` builds a backlog of 65 one-record pairs for the walker and then sends events to 64 pairs of the other bank that miss the cache. Every record must complete within 30 cycles a record while the events go on. Mutant 16, whose walker fill never takes the aged priority, leaves 24 of the 65 records open after 1,950 cycles (the design clears them in 612).
 - ``races_order`` flushes two failed pairs of group 2 of slice 3 in turns of 64 records while posts keep refilling them, and makes a pair of group 3 pending with a post below its acknowledged PSN. Mutant 2, whose round-robin group pointer has bit 1 stuck at 0, returns to group 2 after every pick there, so the two flushed pairs take turns and the third pair waits until both lists run dry. It is still open after 1,000 cycles with 139 and 194 records left in the flushed pairs. The design completes it after 103 cycles.
 
-=============  ================  ================  ================  ================  ================  ================
-draw           first             second            third             fourth, before    fourth, after     fifth
-=============  ================  ================  ================  ================  ================  ================
-all modules    20 of 30 (66.7%)  22 of 30 (73.3%)  24 of 30 (80%)    22 of 30 (73.3%)  23 of 30 (76.7%)  24 of 30 (80%)
-control logic  16 of 20 (80%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)
-=============  ================  ================  ================  ================  ================  ================
+=============  ================  ================  ================  ================  ================  ================  ================
+draw           first             second            third             fourth, before    fourth, after     fifth             sixth
+=============  ================  ================  ================  ================  ================  ================  ================
+all modules    20 of 30 (66.7%)  22 of 30 (73.3%)  24 of 30 (80%)    22 of 30 (73.3%)  23 of 30 (76.7%)  24 of 30 (80%)    24 of 30 (80%)
+control logic  16 of 20 (80%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)    18 of 20 (90%)
+=============  ================  ================  ================  ================  ================  ================  ================
 
 The third column comes from ``signoff run`` with the slice's list less ``rates_walker``. The fourth draw follows c2a9b9a, which changed the text of the context cache and so moved the draw. Since that change every run of the slice's list passes, so the fourth draw uses all twelve runs. Mutants 1, 13, 14, 15, 16, 22 and 24 name the same changes as in the third draw, and 27 is new. We added one check for 27:
 
@@ -578,7 +578,9 @@ After slice-rt-4 we took up the four survivors that are not equivalent once more
 
 In that traffic the design accepts 0.4365 to 0.4480 events per cycle over three seeds, under the one every two cycles of the interface. ``rates`` checks only completion there, for the reason given for ``rates_writeback`` below. Counters on the fill port in a scratch build of the RTL found bank 1 busy with fills and write-backs in 99.5% of cycles, so this traffic is bound by the bank and not by the arbiter.
 
-The last two columns come from ``signoff run signoff/qpe_slice.toml --only lock,design,bench,coverage,mutants``, before and after the check for 16. The fifth run also reaches 735 of 735 lines and 348 of 348 branches. The bar for all modules is 85% (26 of 30), so the slice's mutant check stays open. Of the six survivors, three are equivalent at the ports, one changes only the latency of a contended ACK, one lets the walker's fills go ahead of the events' sooner, and one was not reached by any traffic we tried.
+The fourth and fifth columns come from ``signoff run signoff/qpe_slice.toml --only lock,design,bench,coverage,mutants``, before and after the check for 16.
+
+The sixth draw follows 50f327e, which changed the text of the fill arbiter and so moved the draw again. Mutants 1, 13, 14 and 15 name the same changes as in the fifth draw, 25 is the former 24, and 23 is new. The former 22 is no longer drawn. Since that change ``rates_walker`` also runs its two backlogs with ACKs that advance, so that every event miss writes a context back to the bank that the events use, and it fails there too below one event every two cycles. The design reads 0.5318 (``event_rate_one_bank_misses_writeback``, worse of slices 1 and 2). The sixth column comes from the same ``signoff run`` with that check, which also reaches 735 of 735 lines and 348 of 348 branches. The bar for all modules is 85% (26 of 30), so the slice's mutant check stays open. Of the six survivors, three are equivalent at the ports, one changes only the latency of a contended ACK, one lets the walker's fills go ahead of the events' sooner, and one was not reached by any traffic we tried.
 
 ======  =================================================  ======================================================================================================
 mutant  change                                             finding
@@ -605,37 +607,44 @@ mutant  change                                             finding
                                                            two ACKs to a first pair (the second retiring nothing, or its last record) and an ACK to a second pair
                                                            of slice 1. The mutant raises the second ACK's latency from 9 to 13 or 14 cycles only at gaps of 2 and
                                                            3, where the first pair's completion leaves after the second ACK is accepted. The design itself gives
-                                                           13 at gaps of 3 to 5 there. The interface bounds only an uncontended ACK, and every flush figure is
-                                                           unchanged.
-24      the walker's context fill ages in 4 cycles         Timing only, and in the walker's favour. The stuck bit takes the age from 0 to 5 in the first cycle
+                                                           13 at gaps of 3 to 5 there. The interface bounds only an uncontended ACK. Every flush figure is
+                                                           unchanged, and so is a flush of 512 short lists with the NAKs offered every cycle or every second
+                                                           cycle, in pair order or across the groups (1,033 and 1,034 cycles for design and mutant alike).
+25      the walker's context fill ages in 4 cycles         Timing only, and in the walker's favour. The stuck bit takes the age from 0 to 5 in the first cycle
         instead of 8                                       of waiting, so the fill ages after 4 cycles. The walker gets fills sooner and the events fewer, so no
-                                                           bound on the walker's wait can catch it. With the second backlog of ``rates`` in slices 1 and 2 the
-                                                           129 records clear in 953 and 955 cycles (design 1,382 and 1,347), and the events are accepted at
-                                                           0.3966 and 0.3958 (design 0.4320 and 0.4365). In ``rates_walker`` the events are accepted at 0.7533
-                                                           (design 0.8705), above the 0.5 of the interface. With ACKs that write back to the other bank, 24
-                                                           gives 0.4183 to 0.4817 and the design 0.4875 to 0.5088 per slice (see below). Only an event rate
-                                                           under 0.5 could catch it, and in every traffic where 24 falls under 0.5 the design does too.
-22      the post in in-flight slot 0 publishes once its    Not reached. Slot 0 then publishes as soon as its wr_id word is written. A scratch copy of the slice
-        wr_id word is written, without its link word       with the change and a monitor shows that this happens. Over 20,000 cycles of posts and advancing ACKs
-                                                           to two to six pairs of one slice, 63 to 94 posts published before their link word was written, and the
-                                                           write was reported 1 to 6 cycles after the publish (mostly 3). In spread traffic over 2 to 64 pairs a
-                                                           slice it was reported up to 43 cycles after. Posts to a pair whose acknowledged PSN lies far ahead,
-                                                           which make the pair pending as they publish, were published up to 8 cycles early behind such traffic,
-                                                           and the walker, busy with that traffic, still read them after their link word. In none of these runs,
-                                                           nor in ``workload``, ``races_order``, ``races_flow``, ``flush`` and ``pool``, did a walker read or an
-                                                           old-tail read meet such a record before its link word landed. The walker reaches a new record either
-                                                           through the old tail's link valid, which needs the old-tail update to land first, or, as the head of
-                                                           an empty list, through the pending bitmap, a pick and a context read. The old-tail read of the record
-                                                           itself comes only after two more posts have published. A link write is late mostly while old-tail
-                                                           reads take its bank, and those reads delay the update that the walker waits for as well. This is our
-                                                           reading of the RTL and of the monitor, not a proof.
+                                                           bound on the walker's wait can catch it. Only an event rate under 0.5 could catch it. The walker's
+                                                           fills compete with the events' only in the bank that the events use. With ACKs that write back and a
+                                                           backlog of 129 records in slice 2, of which none, a quarter, a half or three quarters sit in that
+                                                           bank, 25 accepts 0.5323, 0.4809, 0.4572 and 0.4146 events per cycle, and the design 0.5323,
+                                                           0.4929, 0.4621 and 0.4572. With the whole backlog there (the second backlog of ``rates``) they read
+                                                           0.3966 and 0.4320. Wherever 25 falls under 0.5 the design does too. With the backlog in the other
+                                                           bank, the arbiter passes over the bank that is writing back, so the walker's fills no longer wait for
+                                                           the events' and 25 gives the design's figures within noise (0.5366 to 0.5400 against 0.5366 to
+                                                           0.5414 over seeds 1 to 3). Without write-backs ``rates_walker`` reads 0.8300 against 0.8797.
+23      a write report of a new link word in bank 1        Not reached. Slot 0 can then publish before its own link word is in the SRAM, as the former 22 did
+        also marks the link word of in-flight slot 0 as    after every wr_id write. An early publish does harm only if a reader meets the record before the word
+        written                                            lands. The publish needs the record's wr_id report, and a reader comes at the earliest one edge
+                                                           after the publish, so the link write must trail the wr_id write by two cycles or more, with a bank 1
+                                                           report in between. Walker reads hold off both words of a bank alike, so the link word trails only
+                                                           behind old-tail reads and old-tail updates in its own bank. A scratch copy of the slice with the
+                                                           change and a monitor of every walker read and old-tail read against the link words still buffered
+                                                           counted up to 50 early publishes a run. The traffic was ``workload``, ``rates``, ``flush`` and
+                                                           ``races_flow``, posts with ACKs to 2 to 6 pairs of one slice with and without a flush of a long list
+                                                           of one of them, and a pool held full but for 4 to 32 records while posts to 2 to 4 pairs with their
+                                                           acknowledged PSN far ahead recycle them (one to three seeds each). Each early publish came exactly one
+                                                           cycle ahead of its own write report, at the edge at which its link word was written, and no read met
+                                                           a record before its link word. A link word trailed its wr_id word by 3 to 6 cycles for at most 10
+                                                           posts a run, and none of those was published early. This is our reading of the RTL and of the
+                                                           monitor, not a proof.
 ======  =================================================  ======================================================================================================
 
-The figures for 1, 22 and 24 come from scratch runs of the mutated slice with the traffic described there. The sweep for 1, the monitor for 22 and the runs with write-backs to the other bank are not part of the slice's list.
+The figures for 1, 23 and 25 come from scratch runs of the mutated slice, or of the mutated netlist that ``signoff run`` builds, with the traffic described there. The short-list flushes for 1, the monitor for 23 and the backlog mixes for 25 are not part of the slice's list.
 
-Control survivors 100 and 110 change the same fill priority as 24. Survivor 100 ages the walker's fill in 3 cycles and gives 0.8436 in ``rates_walker`` and 0.5071 to 0.5085 with write-backs. Survivor 110 lets an aged walker fill go ahead while it is not wanted, and gives exactly the design's figures. Control survivor 101 makes a post that publishes in the cycle in which the walker retires its pair's last record also link that freed record. That corrupts a list only if the record is reused before the link write lands. The bench reaches the cycle itself, but no run shows a wrong completion, and neither did a scratch sweep of that race with the pool nearly full.
+The backlog mixes also show the design under the interface's one event every two cycles as soon as a quarter of the walker's backlog sits in the bank that the events miss in, with write-backs. The design is not changed for this, and *Open items* keeps the question of whether the interface bounds such traffic.
 
-The run ``rates_writeback`` repeats ``rates_walker`` with ACKs that advance their pair's acknowledged PSN, so that every event miss also writes a context back to bank 0. It first read 0.4887 to 0.5055 events per cycle with the walker busy, and failed. An event whose bank was taken by a write-back still held the fill port, so a walker fill for the other bank waited until it had aged, and it then took a cycle in which the event's bank would have been free. Since 50f327e the fill arbiter passes over any client whose bank is writing back. The events are now accepted at 0.5350 to 0.5520 per cycle with the walker idle and at 0.5320 to 0.5458 with it busy, over seeds 1 to 3, and the worse slice of each seed reads 0.5341, 0.5320 and 0.5395. The run passes but is in neither sign-off list, because both lists are full.
+Control survivor 100 changes the same fill priority as 25 and ages the walker's fill in 3 cycles. It gives 0.8532 in ``rates_walker`` and 0.5313 with write-backs (design 0.8797 and 0.5318). Control survivor 101 makes a post that publishes in the cycle in which the walker retires its pair's last record also link that freed record. That corrupts a list only if the record is reused before the link write lands. The bench reaches the cycle itself, but no run shows a wrong completion, and neither did a scratch sweep of that race with the pool nearly full.
+
+The write-back case of ``rates_walker`` first ran on its own, as ``rates_writeback``, and read 0.4887 to 0.5055 events per cycle with the walker busy, and failed. An event whose bank was taken by a write-back still held the fill port, so a walker fill for the other bank waited until it had aged, and it then took a cycle in which the event's bank would have been free. Since 50f327e the fill arbiter passes over any client whose bank is writing back. The events are now accepted at 0.5350 to 0.5520 per cycle with the walker idle and at 0.5320 to 0.5458 with it busy, over seeds 1 to 3, and the worse slice of each seed reads 0.5341, 0.5320 and 0.5395. The busy case is now part of ``rates_walker``. ``rates_writeback`` keeps the idle case, which is in neither sign-off list because both lists are full.
 
 The draw can be changed only by ``--seed`` or narrowed by ``[[mutants.keep]]``, which takes every mutant out of a named module. We use neither, because a new seed or a kept module would only move the survivors out of sight.
 

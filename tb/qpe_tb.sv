@@ -731,18 +731,27 @@ module qpe_tb;
     if (worst < 0.5)
       fail($sformatf("events to pairs of one bank that miss the cache, walker busy: %0.4f per cycle, under one every two cycles",
                      worst));
+
+    // the same with every ACK advancing, so that every miss also writes a context back to the events' bank
+    advancing_acks = 1;
+    worst = 1.0;
+    for (int slice = 1; slice < 3; slice++) begin
+      walker_backlog(slice, 192, 0, rate);
+      if (rate < worst) worst = rate;
+    end
+    advancing_acks = 0;
+    $display("FIGURE event_rate_one_bank_misses_writeback %0.4f", worst);
+    if (worst < 0.5)
+      fail($sformatf("events that advance their ACK to pairs of one bank, walker busy: %0.4f per cycle, under one every two cycles",
+                     worst));
   endtask
 
-  // As rates_walker, but every ACK advances its pair's acknowledged PSN, so every evicted context is written
-  // back to the bank that the events miss in.
+  // Misses that each write a context back to the events' bank, with the walker idle
   task automatic run_rates_writeback();
-    real rate;
     real worst;
 
     quiet_traffic();
     advancing_acks = 1;
-
-    // walker idle
     worst = 1.0;
     for (int slice = 1; slice < 3; slice++) begin
       traffic_fixed.delete();
@@ -757,21 +766,10 @@ module qpe_tb;
       wait_events_accepted();
     end
     traffic_fixed.delete();
+    advancing_acks = 0;
     $display("FIGURE event_rate_one_bank_misses_writeback_idle %0.4f", worst);
     if (worst < 0.5)
       fail($sformatf("events that advance their ACK to pairs of one bank: %0.4f per cycle, under one every two cycles",
-                     worst));
-
-    // walker busy
-    worst = 1.0;
-    for (int slice = 1; slice < 3; slice++) begin
-      walker_backlog(slice, 192, 0, rate);
-      if (rate < worst) worst = rate;
-    end
-    advancing_acks = 0;
-    $display("FIGURE event_rate_one_bank_misses_writeback %0.4f", worst);
-    if (worst < 0.5)
-      fail($sformatf("events that advance their ACK to pairs of one bank, walker busy: %0.4f per cycle, under one every two cycles",
                      worst));
   endtask
 
@@ -1937,8 +1935,8 @@ module qpe_tb;
     case (test_name)
       "workload": run_workload();        // sustained spread traffic, rates and power window
       "rates": run_rates();              // one pair, two pairs of one bank per slice, bank misses
-      "rates_walker": run_rates_walker(); // bank misses while the walker works through a backlog
-      "rates_writeback": run_rates_writeback(); // the same with a write-back for every miss
+      "rates_walker": run_rates_walker(); // bank misses while the walker works through a backlog, then with write-backs
+      "rates_writeback": run_rates_writeback(); // the same misses with a write-back each, walker idle
       "latency": run_latency();          // uncontended ACK to completion
       "flush": run_flush();              // full pool and 512 short lists
       "races_order": run_races_order();  // order and status races, walker pick against ACK
