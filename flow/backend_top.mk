@@ -46,9 +46,9 @@ $(TOP)/8_eco.odb: $(TOP)/8_eco.key $(TOP)/8_route.odb
 	mv $@.tmp $@
 
 # FIX
-# The last misses of the sign-off run on the ECO's layout: far clock pins over the slew
-# limit at TT (read in a TT session of its own), data nets at the slew limit and hold
-# endpoints. Only the nets of the new cells are routed again.
+# The last misses of the sign-off run on the ECO's layout: setup by LVT swaps, far clock
+# pins over the slew limit at TT (read in a TT session of its own), data nets at the slew
+# limit and hold endpoints. Every signal net is routed again, as in the ECO.
 $(TOP)/8_fix.key: FORCE $(TOP)/8_eco.odb
 	@$(STAMP) $@ $(TOP)/8_eco.odb $(TOP)/8_eco.spef flow/fix_top.tcl flow/eco_route.tcl flow/fix_clock_slew.tcl $(TOP_BACKEND) --text "$(TOP_TOOLS)"
 

@@ -27,6 +27,60 @@ proc centre {pins} {
   return [list [expr {$x / $count / $::dbu}] [expr {$y / $count / $::dbu}]]
 }
 
+# SETUP
+# Cells on paths under 15 ps move to their LVT twin, which keeps every pin shape and so
+# every wire. A cell through which hold keeps less than 25 ps, with the shift enable free,
+# stays RVT, since the swap speeds its short paths too. Registers, macros and clock cells
+# keep their masters.
+set db [ord::get_db]
+set setup_margin 15.0
+set swap_hold_floor 25.0
+set lvt_swaps 0
+for {set round 1} {$round <= 10} {incr round} {
+  # Path ends are freed by the next timing query, so the names are collected first.
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -corner SS -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst ne "NULL" && [string match *_ASAP7_75t_R [[$inst getMaster] getName]]
+          && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+        dict set names [$inst getName] 1
+      }
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set swapped 0
+  foreach name [dict keys $names] {
+    set inst [$block findInst $name]
+    set fast [$db findMaster [regsub {_ASAP7_75t_R$} [[$inst getMaster] getName] {_ASAP7_75t_L}]]
+    if {$fast eq "NULL"} {
+      continue
+    }
+    set hold 1e9
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+      if {[$iterm isOutputSignal]} {
+        set pin [get_pins $name/[[$iterm getMTerm] getName]]
+        set hold [expr {min($hold, [get_property $pin slack_min])}]
+      }
+    }
+    if {$clocked || $hold < $swap_hold_floor} {
+      continue
+    }
+    $inst swapMaster $fast
+    incr swapped
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  incr lvt_swaps $swapped
+  puts [format "fix: round %d, %d cells to LVT, WNS %.1f ps" $round $swapped [sta::worst_slack -corner SS -max]]
+  if {$swapped == 0} {
+    break
+  }
+}
+
 # CLOCK SLEW
 # The pins come from a TT session of their own (flow/fix_clock_slew.tcl). Where a leaf
 # net reaches a few registers far from the rest, those registers get a clock buffer of
@@ -79,13 +133,19 @@ dict for {name net} $slew_nets {
 }
 
 # HOLD
-# Endpoints under 5 ps at FF or SS, with the shift enable free, get an HB1xp67 beside
-# their pin where setup keeps 30 ps.
+# Endpoints under 8 ps at FF or SS, with the shift enable free, get a delay cell beside
+# their pin. The cell is the slowest of three whose delay at SS still leaves 10 ps of
+# setup (an HB1xp67 takes about 70 ps there).
+set hold_cells {
+  HB1xp67_ASAP7_75t_R 80.0
+  BUFx2_ASAP7_75t_R   40.0
+  BUFx2_ASAP7_75t_L   30.0
+}
 set hold_buffers 0
 unset_case_analysis [get_ports scan_en]
 set ends {}
 foreach corner {FF SS} {
-  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max 5.0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max 8.0 -group_path_count 1000 -endpoint_path_count 1] {
     dict set ends [get_full_name [[$path_end path] pin]] 1
   }
 }
@@ -95,17 +155,25 @@ foreach name [dict keys $ends] {
     puts "fix: no hold buffer at $name"
     continue
   }
-  if {[get_property $pin slack_max] < 30.0} {
-    puts "fix: no hold buffer at $name, its setup slack is under 30 ps"
+  set setup [get_property $pin slack_max]
+  set cell ""
+  foreach {candidate needed} $hold_cells {
+    if {$setup >= $needed} {
+      set cell $candidate
+      break
+    }
+  }
+  if {$cell eq ""} {
+    puts [format "fix: no hold buffer at %s, its setup slack is %.1f ps" $name $setup]
     continue
   }
   incr hold_buffers
-  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -location [centre $pin] \
+  insert_buffer -buffer_cell $cell -load_pins $pin -location [centre $pin] \
     -buffer_name fix_hold_$hold_buffers -net_name fix_hold_net_$hold_buffers
-  puts "fix: hold buffer at $name"
+  puts "fix: $cell at $name"
 }
 set_case_analysis 0 [get_ports scan_en]
-puts [format "fix: %d clock, %d slew and %d hold buffers" $clock_buffers $slew_buffers $hold_buffers]
+puts [format "fix: %d LVT swaps, %d clock, %d slew and %d hold buffers" $lvt_swaps $clock_buffers $slew_buffers $hold_buffers]
 
 # LEGALIZATION
 set locked {}
@@ -122,8 +190,9 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTING
-# The nets of the new cells lose their wires and get new guides from a full global route,
-# as in the ECO stage.
+# Every signal net loses its wires and is routed again from a full global route, as in
+# the ECO stage. A route of the new cells' nets alone, in a trial on the ECO database of
+# top-rt-6, still held 2,062 violations after its first pass.
 set changed {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} {
@@ -136,21 +205,21 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $changed {
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
 global_connect
-set violations 0
-if {[dict size $changed] > 0} {
-  set_global_routing_layer_adjustment M2-M7 0.20
-  global_route -congestion_report_file $reports/8_fix_congestion.rpt -congestion_iterations 30
-  eco_detailed_route $reports/8_fix_drc.rpt
-  set violations [drt::detailed_route_num_drvs]
-}
-puts "fix: [dict size $changed] nets routed again, $violations violations left"
+set_global_routing_layer_adjustment M2-M7 0.20
+global_route -congestion_report_file $reports/8_fix_congestion.rpt -congestion_iterations 30
+eco_detailed_route $reports/8_fix_drc.rpt
+set violations [drt::detailed_route_num_drvs]
+puts "fix: [dict size $changed] nets of new cells, every signal net routed again, $violations violations left"
 write_db $out_dir/8_fix.odb.tmp
 
 # REPORTS
@@ -166,6 +235,7 @@ foreach corner {SS FF} {
 report_checks -path_delay min -corner FF -group_path_count 5 -format full -digits 1 > $reports/8_fix_paths.txt
 report_stage 8_fix
 set file [open $reports/8_fix.txt a]
+puts $file [format "lvt_swaps  %d" $lvt_swaps]
 puts $file [format "clock_buffers %d" $clock_buffers]
 puts $file [format "slew_buffers %d" $slew_buffers]
 puts $file [format "hold_buffers %d" $hold_buffers]
