@@ -3,7 +3,8 @@ qpe_slice,bench_ack_latency_cold_cycles,10
 qpe_slice,bench_ack_latency_cycles,10
 qpe_slice,bench_event_rate,1
 qpe_slice,bench_event_rate_one_bank_misses,0.99
-qpe_slice,bench_event_rate_one_bank_misses_walker,0.8705
+qpe_slice,bench_event_rate_one_bank_misses_walker,0.8797
+qpe_slice,bench_event_rate_one_bank_misses_writeback,0.5318
 qpe_slice,bench_event_rate_one_pair,1
 qpe_slice,bench_event_rate_two_pairs_one_bank,1
 qpe_slice,bench_flush_cycles,1032
@@ -14,18 +15,18 @@ qpe_slice,bench_post_rate_one_pair,1
 qpe_slice,bench_post_rate_two_pairs_one_bank,0.9159
 qpe_slice,bench_power_from_ns,3665.5
 qpe_slice,bench_power_to_ns,18041.5
-qpe_slice,cell_area_um2,5742.68
-qpe_slice,core_area_um2,23672.7
-qpe_slice,die_area_um2,24745.1
+qpe_slice,cell_area_um2,5735.92
+qpe_slice,core_area_um2,23704.6
+qpe_slice,die_area_um2,24778.3
 qpe_slice,excepted_endpoints,0
 qpe_slice,exceptions,2
-qpe_slice,hold_slack_ns,-0.008051
+qpe_slice,hold_slack_ns,-0.001169
 qpe_slice,period_ns,1.1976
-qpe_slice,power_mw,47.3758
-qpe_slice,setup_slack_ns,-0.016203
-qpe_slice,synth_cells,31973
-qpe_slice,timed_endpoints,28992
-qpe_slice,wire_length_um,362767
+qpe_slice,power_mw,47.2417
+qpe_slice,setup_slack_ns,-0.013454
+qpe_slice,synth_cells,32255
+qpe_slice,timed_endpoints,28882
+qpe_slice,wire_length_um,368021
 qpe_top,bench_ack_latency_cold_cycles,10
 qpe_top,bench_ack_latency_cycles,10
 qpe_top,bench_event_rate,1
