@@ -96,6 +96,13 @@ dict for {name net} $slew_nets {
     puts "fix: slew on $name, which a port drives, left"
     continue
   }
+
+  # A buffer behind a tie cell takes its input slew from the tie cell's weak drive: one
+  # on a tie-low net of 84 loads reached 620 ps at SS (slice-rt-5).
+  if {[string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    puts "fix: slew on $name, which a tie cell drives, left"
+    continue
+  }
   lassign [$driver getAvgXY] found x y
   incr slew_buffers
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $net \

@@ -54,18 +54,26 @@ foreach slot $slots {
   }
 }
 set min_region [expr {$min_row_width + 2 * $macro_halo + 2 * $site_width}]
+puts [format "core: cells %.0f um2 (x %.2f), macros %.0f um2, taps about %.0f um2, %.2f um wide by area, %.3f um frozen" \
+  $cell_area $placement_growth $macro_area [expr {$taps * $tap_area}] $core_width $frozen_core_width]
+set core_width $frozen_core_width
 set spare [expr {$core_width - $fixed}]
 set region_width {}
 foreach slot $slots {
   if {[lindex $slot 0] eq "region"} {
     set width [expr {max($min_region, $spare * [lindex $slot 2])}]
-    dict set region_width [lindex $slot 1] [expr {ceil($width / $site_width) * $site_width}]
+    dict set region_width [lindex $slot 1] [expr {floor($width / $site_width + 1e-6) * $site_width}]
   }
 }
-set core_width [expr {$fixed + [tcl::mathop::+ {*}[dict values $region_width]]}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-puts [format "core: cells %.0f um2 (x %.2f), macros %.0f um2, taps about %.0f um2, %.2f x %.2f um" \
-  $cell_area $placement_growth $macro_area [expr {$taps * $tap_area}] $core_width $core_height]
+
+# The sites left over by rounding go to the widest region.
+set left [expr {$core_width - $fixed - [tcl::mathop::+ {*}[dict values $region_width]]}]
+if {$left < -1e-6} {
+  error [format "floorplan: the regions need %.3f um more than the frozen core width" [expr {-$left}]]
+}
+set widest [lindex [lsort -real -decreasing -stride 2 -index 1 $region_width] 0]
+dict set region_width $widest [expr {[dict get $region_width $widest] + $left}]
+puts [format "core: %.3f x %.2f um" $core_width $core_height]
 
 # OUTLINE
 set die_width [expr {$core_width + 2 * $core_margin}]

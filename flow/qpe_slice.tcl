@@ -18,6 +18,11 @@ set core_margin 1.08
 set target_utilization 0.53
 set placement_growth 1.10
 
+# The outline was fixed at the RTL freeze (doc/plan.rst). Later RTL changes keep its core
+# width, since the top's columns have no width to spare, and the floorplan reports the
+# width that the synthesized area alone would give.
+set frozen_core_width 440.586
+
 # Macro groups by instance name, west to east. The channel between a facing pair carries
 # 2 x 139 pins. Each pin turns onto a vertical track (M3 at 0.036 um, M5 at 0.048 um,
 # about half of them free beside cell pins and straps), 24 tracks per um, so a pair
