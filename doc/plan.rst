@@ -669,4 +669,4 @@ Open items
 - Both levels are routed to GDS, and neither is signed off. README and ``signoff/pending`` give the open items of each.
 - Every SRAM timing figure rests on typical-only views and is an estimate.
 - The slice is 55% above the first cell estimate, and the outline follows from it. The outline was fixed at RTL freeze.
-- The slice floorplan sizes the slice from its synthesized area at every build. After 50f327e the slice is 443.34 um wide, 0.59 um over the 442.75 um of the freeze, and the top's columns, already within 0.1 um of their minimum, lose that width. The top's global route then kept overflow in the west column (``runs/slice_rt5.rst``). The slice's width should be held at the frozen figure.
+- The slice floorplan sizes the slice from its synthesized area at every build. After 50f327e the slice is 443.34 um wide, 0.59 um over the 442.75 um of the freeze, and the top's columns, already within 0.1 um of their minimum, lose that width. The top's global route then kept overflow in the west column (``runs/slice_rt5.rst``). Since 8000fbc the slice floorplan keeps the frozen core width of 440.586 um and reports the width that the area alone would give (441.04 um for that RTL). No slice has been routed at that width yet.

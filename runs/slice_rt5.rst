@@ -86,7 +86,21 @@ layer adjustment 0.15                   overflow after over 100 extra iterations
 0.15, routability-driven placement      776 overflow after 2 extra iterations
 ======================================  ==================================================
 
-Most of the overflow (778 of the 821 congested edges that the report lists) is vertical, in the west column at y 80 to 100 um, at the bottom of the error record SRAM (y 82.75 um) and beside slice 1's west pins. The setting stays at 0.20. The slice's width should be held at the frozen outline's 442.75 um rather than derived again from each synthesis, which needs a new slice layout and then the top.
+Most of the overflow (778 of the 821 congested edges that the report lists) is vertical, in the west column at y 80 to 100 um, at the bottom of the error record SRAM (y 82.75 um) and beside slice 1's west pins. The setting stays at 0.20. Routability-driven placement, tried in scratch with the adjustment at 0.20 and 30 extra iterations a round, still had overflow after 78 iterations and was stopped.
+
+The slice floorplan now keeps the core width of the freeze, 440.586 um, and gives the width that the synthesized area alone would give in its log (441.04 um for this RTL) (commit 8000fbc). From synthesis to global route in a build folder of its own (run slice-grt-6):
+
+======================  ==============  ==============
+global route            slice-rt-5      slice-grt-6
+======================  ==============  ==============
+die width               443.34 um       442.746 um
+WNS at SS               -10.9 ps        -8.3 ps
+hold at FF              +9.9 ps         +10.0 ps
+overflow                0               0
+cells                   38,718          38,812
+======================  ==============  ==============
+
+That slice has not been routed, and no top has been built on it.
 
 Not run
 -------

@@ -10,7 +10,7 @@ The picture is the routed top (502 x 251 um, `make top-image`): the west and eas
 
 ## Targets and results
 
-Slice figures come from `signoff run signoff/qpe_slice.toml --record` on the layout that commit `a19f4d0` builds (run slice-rt-5, record `runs/slice_rt5.rst`), and the slice's own checks ran on the same data. Top figures come from `signoff run signoff/qpe_top.toml --record` on the route stage's layout of commit `e90e3bd` over the views of slice-rt-4, taken through the final stage by hand (run top-rt-6, record `runs/top_rt6.rst`), with the own checks that need both levels and flat timing on slice-rt-4b and top-rt-6.
+Slice figures come from `signoff run signoff/qpe_slice.toml --record` on the layout that commit `a19f4d0` builds (later commits change the slice's floorplan and fix stage, and their layout is not yet built) (run slice-rt-5, record `runs/slice_rt5.rst`), and the slice's own checks ran on the same data. Top figures come from `signoff run signoff/qpe_top.toml --record` on the route stage's layout of commit `e90e3bd` over the views of slice-rt-4, taken through the final stage by hand (run top-rt-6, record `runs/top_rt6.rst`), with the own checks that need both levels and flat timing on slice-rt-4b and top-rt-6.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -54,7 +54,7 @@ Closed:
 
 Open:
 
-- Top on slice-rt-5: not built. The slice floorplan sizes the slice from its synthesized area, so the RTL change of `50f327e` made it 0.59 um wider (443.34 um). The top's outline is fixed, and its columns were already within 0.1 um of their minimum, so the west column lost 0.42 um. The slice's pins also moved with its new placement. The top's global route then kept overflow at layer adjustments of 0.20 and 0.15, vertical, in the west column at the bottom of the error record SRAM and beside slice 1's west pins (1,498 edges after two extra iterations at 0.15; 776 with routability-driven placement). The slice's width should stay at the frozen 442.75 um, which needs a new slice layout and then the top.
+- Top on slice-rt-5: not built. The slice floorplan sizes the slice from its synthesized area, so the RTL change of `50f327e` made it 0.59 um wider (443.34 um). The top's outline is fixed, and its columns were already within 0.1 um of their minimum, so the west column lost 0.42 um. The slice's pins also moved with its new placement. The top's global route then kept overflow at layer adjustments of 0.20 and 0.15, vertical, in the west column at the bottom of the error record SRAM and beside slice 1's west pins (1,498 edges after two extra iterations at 0.15; 776 with routability-driven placement). Since `8000fbc` the slice floorplan keeps the frozen width (442.746 um), and that slice reaches global route with no overflow and WNS -8.3 ps (run slice-grt-6); it still has to be routed and signed off, and the top built on it.
 - Top timing: the ECO now reads the port budgets again after the column balance and takes surplus hold buffers of the tree stage off paths that miss setup. In scratch on top-rt-6's route database it removed 13 such buffers and read WNS +14.4 ps before routing, where the earlier ECO's layout read -49.7 ps on the credit inputs at the final stage (`runs/slice_rt5.rst`). The top's fix stage now swaps cells to LVT for setup and chooses its hold cell by the setup left. Both stages route every signal net again, and neither has run through detailed routing on current data, so the top's port skew (95.5 ps), credit-input setup (-119.1 ps) and 122 slew pins (top-rt-6) stay open.
 - Slice timing: the fix stage met setup and hold before its route, and its route of every signal net left setup at -13.5 ps and hold at -1.2 ps on two endpoints each. A route of the new cells' nets alone, which would keep the repair, stopped on DRT-1231 at SE pins of untouched flops three times in a row. The fix stage also buffered a tie-low net of 84 loads, whose output now reaches 620.1 ps of slew. Two port registers of a gated record buffer remain up to 74.3 ps from the mean.
 - Slice mutants: 24 of 30 (limit 26). Three survivors are equivalent at the ports, one changes only a contended latency, one only event rates in traffic where the design itself is under 0.5, and one was not reached (`doc/plan.rst`).
