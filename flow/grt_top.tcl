@@ -6,8 +6,14 @@ set block [ord::get_db_block]
 
 # LAYER ADJUSTMENTS
 # With every slice pin on M4, 0.25 left 97 gcell edges over in the west column after 30
-# extra iterations; 0.20 cleared them in 12.
+# extra iterations; 0.20 cleared them in 12. The vertical layers bind where the error record
+# narrows the column's logic to 19 um, beside slice 1. A slice whose west pins crowd into
+# the lower third of its edge left 1,291 edges over there at 0.20 (M5 640, M3 319, M7 266),
+# so the vertical layers keep less margin. M5 and M7 carry no cell pins at the top.
 set_global_routing_layer_adjustment M2-M7 0.20
+set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M5 0.05
+set_global_routing_layer_adjustment M7 0.05
 
 # GLOBAL ROUTE
 # Routing stops with an error on any overflow, and the report then lists every congested
