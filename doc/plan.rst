@@ -640,6 +640,29 @@ mutant  change                                             finding
 
 The figures for 1, 23 and 25 come from scratch runs of the mutated slice, or of the mutated netlist that ``signoff run`` builds, with the traffic described there. The short-list flushes for 1, the monitor for 23 and the backlog mixes for 25 are not part of the slice's list.
 
+We took up 1, 23 and 25 once more on the sixth draw, and no new traffic caught any of them, so the bench is unchanged. A new ``signoff run`` on these files gives the sixth column again (24 of 30, 18 of 20), with 735 of 735 lines and 348 of 348 branches.
+
+For 23 we used a scratch copy of the slice with the change applied by hand and a monitor that reports each early publish, the number of cycles between it and the landing of its link word, and every walker read or old-tail read of a record whose new link word is still buffered. The traffic ran in a scratch copy of the bench, in slice 1. A link word trails its wr_id word only while reads or older link writes hold its bank, and only the walker holds one bank for many cycles in a row, when it walks records that all sit in that bank. The traffic therefore builds such lists:
+
+- The pool is filled by posts to four pairs in turn (or to 32 pairs in turn), so that each pair's list sits in one bank. A few records of bank 1 are then freed.
+- The walker retires the pair of one bank, in most runs bank 0, 2 or 3 (256, 48 or 32 records), while posts go in bursts to three to five pairs whose old tails sit in that bank and to new pairs whose acknowledged PSN is already ahead, so that the walker takes their records at once. The position of the new pairs in the burst, the number of records freed in bank 1, the delay of the ACK and the number of posts before the fill (which decides the posts that take in-flight slot 0) were swept.
+
+=====================================================================  =====  =======================  ===========================
+traffic                                                                runs   longest link trail       earliest publish before its
+                                                                                                       link word
+=====================================================================  =====  =======================  ===========================
+six pairs, old-tail posts between posts to new pairs                   5      2 cycles                 0 cycles
+walker on 256 records of one bank, posts as above                      110    44 cycles                10 cycles (once), else 3
+walker on the 48 last records of one bank, one burst                   384    not recorded             0 cycles
+walker on 32-record lists of one bank, a burst before each             432    not recorded             0 cycles
+=====================================================================  =====  =======================  ===========================
+
+No read met a record before its link word in any of these runs. In the one publish that came 10 cycles early, the walker was still walking bank 0. The new record's word landed in the first cycle after the walker left that bank, and the walker came to the new record only after that. A further 384 runs of the second kind with other burst patterns and seeds showed no such read either. Some of them stopped on a full pool, which the traffic itself causes, and the one we repeated without the change stopped in the same way. All of this was run on the hand-made copy and not on the netlist that ``signoff run`` mutates. The reading of 23 in the table therefore stands, and it is still not a proof.
+
+For 1 we looked for a rule in the interface that a latency of 13 or 14 cycles could break. Records of one pair still complete in order, because a refused push leaves the pair in the pending bitmap. The 10-cycle bound covers only an uncontended ``ACK``, and the change acts only while a pick is in progress, which means that another pair is pending. The two stated flushes are unchanged (see the table). We found no such rule and ran no new traffic for 1.
+
+The interface states no bound that 25 breaks and the design meets, so its finding is unchanged.
+
 The backlog mixes also show the design under the interface's one event every two cycles as soon as a quarter of the walker's backlog sits in the bank that the events miss in, with write-backs. The design is not changed for this, and *Open items* keeps the question of whether the interface bounds such traffic.
 
 Control survivor 100 changes the same fill priority as 25 and ages the walker's fill in 3 cycles. It gives 0.8532 in ``rates_walker`` and 0.5313 with write-backs (design 0.8797 and 0.5318). Control survivor 101 makes a post that publishes in the cycle in which the walker retires its pair's last record also link that freed record. That corrupts a list only if the record is reused before the link write lands. The bench reaches the cycle itself, but no run shows a wrong completion, and neither did a scratch sweep of that race with the pool nearly full.
