@@ -356,7 +356,11 @@ foreach net [$block getNets] {
   }
 }
 global_connect
+# The vertical layers keep the route stage's smaller margins (flow/grt_top.tcl).
 set_global_routing_layer_adjustment M2-M7 0.20
+set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M5 0.05
+set_global_routing_layer_adjustment M7 0.05
 global_route -congestion_report_file $reports/8_eco_congestion.rpt -congestion_iterations 30
 eco_detailed_route $reports/8_eco_drc.rpt
 set violations [drt::detailed_route_num_drvs]
