@@ -16,6 +16,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 
+# INCREMENTAL GLOBAL ROUTE
+# The routed database keeps its guides. Only the nets of new, resized or moved cells get
+# new ones, so that the other nets are drawn again along the same paths. With a new
+# global route of every net, the route took setup from +16.3 to +8.6 ps and FF hold from
+# +6.0 to -10.2 ps. With the guides kept, both stayed where the repair left them.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.25
+set_global_routing_layer_adjustment M6 0.10
+global_route -start_incremental
+
 # SETUP
 # The ECO's full route moves setup by some picoseconds against its own estimate, and this
 # stage's route moves it again. Cells on paths under 15 ps move to their LVT twin, which
@@ -186,9 +197,9 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTING
-# Every signal net loses its wires and is routed again, as in the ECO. A route of the new
-# cells' nets alone (31 nets) stopped on DRT-1231 at the SE pins of untouched flops three
-# times in a row, each retry meeting the next one.
+# Every signal net loses its wires and is routed again along its guides. A route of the
+# new cells' nets alone (31 nets) stopped on DRT-1231 at the SE pins of untouched flops
+# three times in a row, each retry meeting the next one.
 set changed {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} {
@@ -211,11 +222,7 @@ foreach net [$block getNets] {
   }
 }
 global_connect
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4 0.10
-set_global_routing_layer_adjustment M5 0.25
-set_global_routing_layer_adjustment M6 0.10
-global_route -congestion_report_file $reports/8_fix_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/8_fix_congestion.rpt
 eco_detailed_route $reports/8_fix_drc.rpt
 set violations [drt::detailed_route_num_drvs]
 puts "fix: [dict size $changed] nets of new cells, every signal net routed again, $violations violations left"
