@@ -39,6 +39,11 @@ top-eco-7    8a2a02c    top    ECO, trial    +14.4     0           +6.5    -    
 slice-rt-5   a19f4d0    slice  fix           -13.5     -14         -1.2    0         0    54.3% util, 38,994 cells   slice_rt5.rst
 top-rt-7     a19f4d0    top    global route  -         -           -       1,498     -    stopped, overflow          slice_rt5.rst
 slice-grt-6  8000fbc    slice  global route  -8.3      -37         +10.0   0         -    38,812 cells, 442.75 um    slice_rt5.rst
+top-grt-8    work tree  top    global route  +22.7     0           -23.1   0         -    M3 0.10, M5 and M7 0.05    slice_rt6_top_rt8.rst
+slice-rt-6   cfbf475    slice  fix           +8.6      0           -10.2   0         0    54.5% util, 39,134 cells   slice_rt6_top_rt8.rst
+slice-fix-7  work tree  slice  fix, trial    +16.3     0           +6.0    -         0    guides kept                slice_rt6_top_rt8.rst
+slice-eco-7  work tree  slice  ECO, trial    -8.5      -26         +6.8    -         0    guides kept                slice_rt6_top_rt8.rst
+top-rt-8     c23a3e0    top    fix           +29.1     0           +4.9    0         0    12,215 cells, 86.2% RVT    slice_rt6_top_rt8.rst
 ===========  =========  =====  ============  ========  ==========  ======  ========  ===  =========================  =========================
 
 The slice of run slice-5 places 34,193 standard cells (33,746 RVT, 447 LVT), 3,699 taps and 10 macros. Its worst paths are the co  ntext cache entry loads from ``ev_apply_way`` (22 levels, +0.3 ps) and the pending map's picker (20 levels, +1.0 ps). The top of run top-4 places 7,849 standard cells of its own (6,986 RVT, 863 LVT), 4,446 taps, 3 SRAMs and the 4 slices, and its worst paths are the slice reset register to the four ``core_rst_n`` pins (+5.7 to +54.8 ps).
@@ -60,3 +65,5 @@ Run slice-rt-4 gives sign-off's figures on the slice that commit 6e23b28 builds 
 Run top-rt-6a is the top from synthesis over the views of slice-rt-4 with a reset register for each slice and no lead; it stopped at detailed routing on the slices' clock pins (DRT-0073), and its figures are those of its global route. Run top-rt-6 is the top of commit e90e3bd with the narrowed clock pin of c2a6565, through the route stage; its ECO did not converge, so the route stage's database was taken through the final stage by hand and signed off (``SIGNOFF FAIL``, 24 checks passing). Run slice-rt-4b signs off the layout of slice-rt-4 (built by 6e23b28) again at commit c184aee, with the bench of 0509641 and the narrowed abstract (``SIGNOFF OPEN``).
 
 Run top-eco-7 is the ECO of 8a2a02c on top-rt-6's route database in scratch, stopped before its route; its figures are its own estimate. Run slice-rt-5 is the slice of a19f4d0 from synthesis, with the fill arbiter change and the fix stage (``SIGNOFF OPEN``, 23 checks passing). Run top-rt-7 is the top on slice-rt-5; global route kept overflow at layer adjustments of 0.20 and 0.15 and was stopped, and its overflow figure is that of a scratch global route at 0.15 with two extra iterations. Run slice-grt-6 is the slice of 8000fbc, at the frozen core width, from synthesis to global route in a build folder of its own.
+
+Run top-grt-8 is a trial top from floorplan to global route on slice-grt-6's abstract and slice-rt-5's timing views (4 to 5 threads), with the layer adjustments that the top's stages now use. Run slice-rt-6 routes slice-grt-6 through the ECO and fix stages and signs it off (``SIGNOFF OPEN``, 25 checks passing); its hold figure is the worst of all modes and corners (FF). Runs slice-fix-7 and slice-eco-7 repeat its fix stage and its ECO in scratch with the untouched nets' guides kept, on the same input databases. Run top-rt-8 is the top of c23a3e0 over the views of slice-rt-6, built by the same ``make top-handoff`` and signed off (``SIGNOFF OPEN``, 27 checks passing); its hold figure is the worst of all modes and corners (SS).

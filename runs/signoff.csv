@@ -15,18 +15,18 @@ qpe_slice,bench_post_rate_one_pair,1
 qpe_slice,bench_post_rate_two_pairs_one_bank,0.9159
 qpe_slice,bench_power_from_ns,3665.5
 qpe_slice,bench_power_to_ns,18041.5
-qpe_slice,cell_area_um2,5735.92
-qpe_slice,core_area_um2,23704.6
-qpe_slice,die_area_um2,24778.3
+qpe_slice,cell_area_um2,5759.68
+qpe_slice,core_area_um2,23672.7
+qpe_slice,die_area_um2,24745.1
 qpe_slice,excepted_endpoints,0
 qpe_slice,exceptions,2
-qpe_slice,hold_slack_ns,-0.001169
+qpe_slice,hold_slack_ns,-0.010241
 qpe_slice,period_ns,1.1976
-qpe_slice,power_mw,47.2417
-qpe_slice,setup_slack_ns,-0.013454
+qpe_slice,power_mw,47.2782
+qpe_slice,setup_slack_ns,0.008568
 qpe_slice,synth_cells,32255
-qpe_slice,timed_endpoints,28882
-qpe_slice,wire_length_um,368021
+qpe_slice,timed_endpoints,28916
+qpe_slice,wire_length_um,368365
 qpe_top,bench_ack_latency_cold_cycles,10
 qpe_top,bench_ack_latency_cycles,10
 qpe_top,bench_event_rate,1
@@ -41,16 +41,16 @@ qpe_top,bench_post_rate_one_pair,1
 qpe_top,bench_post_rate_two_pairs_one_bank,0.9159
 qpe_top,bench_power_from_ns,3665.5
 qpe_top,bench_power_to_ns,18041.5
-qpe_top,cell_area_um2,1800.69
+qpe_top,cell_area_um2,1809.9
 qpe_top,core_area_um2,124049
 qpe_top,die_area_um2,125789
 qpe_top,excepted_endpoints,76
 qpe_top,exceptions,14
-qpe_top,hold_slack_ns,0.000397
+qpe_top,hold_slack_ns,0.004937
 qpe_top,max_delays_ns,1.1976
 qpe_top,period_ns,1.1976
-qpe_top,power_mw,208.214
-qpe_top,setup_slack_ns,-0.119124
+qpe_top,power_mw,207.741
+qpe_top,setup_slack_ns,0.02906
 qpe_top,synth_cells,6468
 qpe_top,timed_endpoints,12704
-qpe_top,wire_length_um,253761
+qpe_top,wire_length_um,252288
