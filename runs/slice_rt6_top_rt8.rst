@@ -143,7 +143,18 @@ mutants, all and control         28 of 30, 17 of 20        28 of 30, 17 of 20
 
 The credit inputs, which missed by 119.1 ps on top-rt-6, now pass, because the ECO reads the port budgets after the column balance. DRC gives no marker beyond the stock blocks' 19 rules on 266 of 1,326 windows, now that the slice draws its clock pin 24 nm wide. Coverage is 961 of 961 lines and 424 of 424 branches.
 
-The 43 slew pins are mostly QN outputs of scan flops and SI pins on long scan and response-queue wires (``rsp_data[66]`` 437.4 ps, ``u_doorbell.u_read.g_skid[0].data[42]/SI`` 392.1 ps). The fix stage buffers a net whose slew is over 300 ps by its own extraction, and that extraction reads these pins under the limit. None is over at TT or FF.
+The 43 slew pins are mostly QN outputs of scan flops and SI pins on long scan and response-queue wires. None is over at TT or FF. The fix stage gave a BUFx12f to the 37 nets that were over 318 ps on the ECO's wires, and its new global route of every net then moved other wires over the limit:
+
+===============================================  ==========  ==========
+pin, slew at SS                                  ECO wires   final
+===============================================  ==========  ==========
+``wire2271/A``                                   232.3 ps    442.2 ps
+``_5312_/A``                                     231.4 ps    439.5 ps
+``rsp_data[66]`` (QN)                            231.1 ps    437.4 ps
+``u_doorbell.u_read.g_skid[0].data[42]`` (SI)    277.3 ps    392.1 ps
+===============================================  ==========  ==========
+
+Both columns come from the flow's own extraction (``8_eco.spef`` and ``9_final.spef``), and the final one equals sign-off's figures.
 
 Own checks
 ----------

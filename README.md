@@ -55,7 +55,7 @@ Closed:
 Open:
 
 - Slice hold: the fix stage left +6.0 ps at FF before its route, and its route, which ran a new global route of every net first, left -10.2 ps at FF on 17 endpoints and -0.4 ps at TT on one, all at the completion formatter's input register. The ECO lost 21.5 ps of setup the same way. Both stages now keep the untouched nets' guides through an incremental global route (`67247a8`, `c8f0ca0`). On the same databases in scratch, the fix stage then kept +16.3 ps of setup and +6.0 ps of FF hold through its route, and the ECO's route left -8.5 ps instead of -19.0 ps. A slice built with them has not been run yet.
-- Top data slew: 43 pins over 320 ps at SS (worst 442.2 ps), mostly scan-flop QN outputs and SI pins on long scan and response-queue wires. The fix stage buffers nets over 300 ps by its own extraction, which reads these under the limit.
+- Top data slew: 43 pins over 320 ps at SS (worst 442.2 ps), mostly scan-flop QN outputs and SI pins on long scan and response-queue wires. On the ECO's wires these pins read 231 to 277 ps, and the fix stage buffered the 37 nets that were over 318 ps. Its new global route of every net then moved other wires, and the final stage's extraction reads the same 442.2 ps as sign-off. The top's stages can't keep their guides yet, since `global_route -start_incremental` stops with GRT-0703 on the top's route databases.
 - Slice mutants: 24 of 30 (limit 26). Three survivors are equivalent at the ports, one changes only a contended latency, one only event rates in traffic where the design itself is under 0.5, and one was not reached (`doc/plan.rst`). A further round of directed traffic against 1, 23 and 25 caught none of them.
 - Event rate in the walker's own bank: with the misses and a written-back context in the bank that the walker's backlog uses, the design accepts 0.4365 to 0.4480 events per cycle, with the bank busy in 99.5% of cycles. Whether the interface bounds that traffic is open.
 - Top routing margin: the slice's west pins follow its placement, and on this slice 190 of 359 sit in the south 20 um of its edge (slice-rt-4 had 130 there). The top's global route then overflowed in the west column beside the error record SRAM at the layer adjustment of 0.20, and passes with M3 at 0.10 and M5 and M7 at 0.05. Spreading the pins evenly cost the slice 87 ps at placement.
