@@ -10,6 +10,19 @@ foreach corner {SS FF} {
 }
 report_stage 8_fix_before
 
+# INCREMENTAL GLOBAL ROUTE
+# The routed database keeps its guides, with the route stage's layer adjustments
+# (flow/grt_top.tcl). Only the nets of new cells get new ones, so that the other nets are
+# drawn again along the same paths. A new global route of every net took 43 pins that
+# read 231 to 277 ps on the ECO's wires to 320 to 442 ps (top-rt-8), and the driver of
+# wire2271 went from 58.8 to 138.7 um of wire. With the guides kept, a trial on the same
+# ECO database left 10 pins over 320 ps (worst 334.4 ps).
+set_global_routing_layer_adjustment M2-M7 0.20
+set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M5 0.05
+set_global_routing_layer_adjustment M7 0.05
+global_route -start_incremental
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
@@ -102,10 +115,11 @@ dict for {net pins} $far {
 }
 
 # DATA SLEW
-# A driver whose net reaches 318 ps at SS (limit 320) gets a BUFx12f beside it. The ECO
-# stage left many nets just under 320 ps by its own timer, and sign-off read two of them
-# just over. Slice pins are left out: this session reads about 140 slice input nets over
-# 318 ps where sign-off finds none over 320.
+# A driver whose net reaches 318 ps at SS (limit 320) gets a BUFx12f beside it. Slice
+# pins are left out: this session reads about 140 slice input nets over 318 ps where
+# sign-off finds none over 320. The route along the kept guides still moves such pins by
+# up to 31 ps, but a lower bar of 285 ps took 117 buffers, and the route then held 1,724
+# violations after four passes.
 set slew_buffers 0
 set slew_nets {}
 foreach pin [get_pins -hierarchical *] {
@@ -190,9 +204,9 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTING
-# Every signal net loses its wires and is routed again from a full global route, as in
-# the ECO stage. A route of the new cells' nets alone, in a trial on the ECO database of
-# top-rt-6, still held 2,062 violations after its first pass.
+# Every signal net loses its wires and is routed again along its guides. A route of the
+# new cells' nets alone, in a trial on the ECO database of top-rt-6, still held 2,062
+# violations after its first pass.
 set changed {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} {
@@ -215,12 +229,7 @@ foreach net [$block getNets] {
   }
 }
 global_connect
-# The vertical layers keep the route stage's smaller margins (flow/grt_top.tcl).
-set_global_routing_layer_adjustment M2-M7 0.20
-set_global_routing_layer_adjustment M3 0.10
-set_global_routing_layer_adjustment M5 0.05
-set_global_routing_layer_adjustment M7 0.05
-global_route -congestion_report_file $reports/8_fix_congestion.rpt -congestion_iterations 30
+global_route -end_incremental -congestion_report_file $reports/8_fix_congestion.rpt
 eco_detailed_route $reports/8_fix_drc.rpt
 set violations [drt::detailed_route_num_drvs]
 puts "fix: [dict size $changed] nets of new cells, every signal net routed again, $violations violations left"

@@ -17,9 +17,11 @@ set_global_routing_layer_adjustment M7 0.05
 
 # GLOBAL ROUTE
 # Routing stops with an error on any overflow, and the report then lists every congested
-# gcell.
+# gcell. On the views of slice-rt-7 one repeater chain from the channel under slice 1 to
+# the one above it still crossed the west column over capacity after 30 extra iterations
+# (98 gcells on M3), and cleared after 35.
 file delete $reports/7_grt_congestion.rpt
-global_route -congestion_report_file $reports/7_grt_congestion.rpt -congestion_iterations 30 -verbose
+global_route -congestion_report_file $reports/7_grt_congestion.rpt -congestion_iterations 60 -verbose
 estimate_parasitics -global_routing
 report_stage 7_grt_routed
 
