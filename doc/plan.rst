@@ -452,7 +452,7 @@ run               content
 ``races_order``   post racing a NAK, flush while posts stream in, two ACKs in consecutive cycles, posts after a failure or below the acknowledged PSN, NAK behind an ACK, NAK below the acknowledged PSN, failure status across walker turns, ACK to a pair in ERROR, walker pick against an ACK, a pending pair behind two flushed pairs, every pair of a slice pending at once
 ``races_events``  retry limits 0, 2 and 7, limit stamping, second failure in every slice, PSN wrap, forced errors, error reads after each failure, response backlog and mix on lane 0, unknown types
 ``races_flow``    the four model counterexamples C1 to C4, pool exhaustion, withheld lane credits, a slow completion writer
-``pool``          every record of every slice in use, twice
+``pool``          every record of every slice in use, twice, then posts behind the walk of a full bank
 ``counters``      the unknown-type counter driven to saturation
 ``reset_core``    core reset in mid-traffic with credit pulses during the reset, reset swept over a post's crossing, reset with posts inside the slices
 ``reset_db``      doorbell reset in mid-traffic and swept over a post's crossing
@@ -561,12 +561,12 @@ A second round re-examined the eight survivors against the ports and added two c
 - ``rates`` builds a backlog of 65 one-record pairs for the walker and then sends events to 64 pairs of the other bank that miss the cache. Every record must complete within 30 cycles a record while the events go on. Mutant 16, whose walker fill never takes the aged priority, leaves 24 of the 65 records open after 1,950 cycles (the design clears them in 612).
 - ``races_order`` flushes two failed pairs of group 2 of slice 3 in turns of 64 records while posts keep refilling them, and makes a pair of group 3 pending with a post below its acknowledged PSN. Mutant 2, whose round-robin group pointer has bit 1 stuck at 0, returns to group 2 after every pick there, so the two flushed pairs take turns and the third pair waits until both lists run dry. It is still open after 1,000 cycles with 139 and 194 records left in the flushed pairs. The design completes it after 103 cycles.
 
-=============  ================  ================  ================  ================  ================  ================  ================
-draw           first             second            third             fourth, before    fourth, after     fifth             sixth
-=============  ================  ================  ================  ================  ================  ================  ================
-all modules    20 of 30 (66.7%)  22 of 30 (73.3%)  24 of 30 (80%)    22 of 30 (73.3%)  23 of 30 (76.7%)  24 of 30 (80%)    24 of 30 (80%)
-control logic  16 of 20 (80%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)    18 of 20 (90%)
-=============  ================  ================  ================  ================  ================  ================  ================
+=============  ================  ================  ================  ================  ================  ================  ================  ================
+draw           first             second            third             fourth, before    fourth, after     fifth             sixth             sixth, after
+=============  ================  ================  ================  ================  ================  ================  ================  ================
+all modules    20 of 30 (66.7%)  22 of 30 (73.3%)  24 of 30 (80%)    22 of 30 (73.3%)  23 of 30 (76.7%)  24 of 30 (80%)    24 of 30 (80%)    25 of 30 (83.3%)
+control logic  16 of 20 (80%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)    18 of 20 (90%)    18 of 20 (90%)
+=============  ================  ================  ================  ================  ================  ================  ================  ================
 
 The third column comes from ``signoff run`` with the slice's list less ``rates_walker``. The fourth draw follows c2a9b9a, which changed the text of the context cache and so moved the draw. Since that change every run of the slice's list passes, so the fourth draw uses all twelve runs. Mutants 1, 13, 14, 15, 16, 22 and 24 name the same changes as in the third draw, and 27 is new. We added one check for 27:
 
@@ -621,21 +621,10 @@ mutant  change                                             finding
                                                            bank, the arbiter passes over the bank that is writing back, so the walker's fills no longer wait for
                                                            the events' and 25 gives the design's figures within noise (0.5366 to 0.5400 against 0.5366 to
                                                            0.5414 over seeds 1 to 3). Without write-backs ``rates_walker`` reads 0.8300 against 0.8797.
-23      a write report of a new link word in bank 1        Not reached. Slot 0 can then publish before its own link word is in the SRAM, as the former 22 did
-        also marks the link word of in-flight slot 0 as    after every wr_id write. An early publish does harm only if a reader meets the record before the word
-        written                                            lands. The publish needs the record's wr_id report, and a reader comes at the earliest one edge
-                                                           after the publish, so the link write must trail the wr_id write by two cycles or more, with a bank 1
-                                                           report in between. Walker reads hold off both words of a bank alike, so the link word trails only
-                                                           behind old-tail reads and old-tail updates in its own bank. A scratch copy of the slice with the
-                                                           change and a monitor of every walker read and old-tail read against the link words still buffered
-                                                           counted up to 50 early publishes a run. The traffic was ``workload``, ``rates``, ``flush`` and
-                                                           ``races_flow``, posts with ACKs to 2 to 6 pairs of one slice with and without a flush of a long list
-                                                           of one of them, and a pool held full but for 4 to 32 records while posts to 2 to 4 pairs with their
-                                                           acknowledged PSN far ahead recycle them (one to three seeds each). Each early publish came exactly one
-                                                           cycle ahead of its own write report, at the edge at which its link word was written, and no read met
-                                                           a record before its link word. A link word trailed its wr_id word by 3 to 6 cycles for at most 10
-                                                           posts a run, and none of those was published early. This is our reading of the RTL and of the
-                                                           monitor, not a proof.
+23      a write report of a new link word in bank 1        Caught by ``pool`` since the walked-bank posts were added (see below). A record whose wr_id word lands
+        also marks the link word of in-flight slot 0 as    while the walker holds its link bank, and whose link word waits behind an old-tail update, is
+        written                                            published early from slot 0 on a bank 1 report. The next post to its pair reads the stale link word as
+                                                           the old tail, and the record completes with the opcode and PSN of its previous use.
 ======  =================================================  ======================================================================================================
 
 The figures for 1, 23 and 25 come from scratch runs of the mutated slice, or of the mutated netlist that ``signoff run`` builds, with the traffic described there. The short-list flushes for 1, the monitor for 23 and the backlog mixes for 25 are not part of the slice's list.
@@ -662,6 +651,50 @@ No read met a record before its link word in any of these runs. In the one publi
 For 1 we looked for a rule in the interface that a latency of 13 or 14 cycles could break. Records of one pair still complete in order, because a refused push leaves the pair in the pending bitmap. The 10-cycle bound covers only an uncontended ``ACK``, and the change acts only while a pick is in progress, which means that another pair is pending. The two stated flushes are unchanged (see the table). We found no such rule and ran no new traffic for 1.
 
 The interface states no bound that 25 breaks and the design meets, so its finding is unchanged.
+
+We took up 1, 23 and 25 a third time with a differential random search instead of directed traffic. A scratch harness, which is not part of the repository, drove five copies of the slice from one stimulus at the slice ports: the design, a hand-made copy for each of the three changes, and the mutated netlist of the sixth draw with 23 selected. A transfer was offered only in a cycle in which every copy was ready, so all copies saw the same events, posts, responses, lane credits and ``err_ready`` in the same cycles. The harness compared what left the ports. A content difference is a change in any completion word (wr_id, status, pair, opcode, PSN) or in its place in its pair's order, in the responses on the lane, in the error words of a pair or in the dropped-event counter. Any other difference at the ports counts as timing only. Each seed drew its own knobs:
+
+- 800 to 4,000 cycles of traffic on 1 to 512 pairs, spread or in one context bank, with post and event rates from 0.1 to 1 per cycle
+- the event mix (ACK, NAK, RETRY, ``CFG_FORCE_ERROR``, ``CFG_READ_ERROR``, stale ACKs, unknown types), ACKs behind, at or ahead of the posts, PSNs near the wrap and changing retry limits
+- lane credits from 0.1 to 1 per cycle with holds of 50 to 450 cycles, ``err_ready`` stalls and responses on ``rsp_``
+- bursts of stale ACKs and error reads to the pairs of one bank in every second 200-cycle window, and a first third of the run with posts only, which fills the pool
+
+Two further kinds of seed began with a preamble. In the first, four pairs fill the pool in turn, part of one list is acknowledged and another list is retired while new pairs post, before the random traffic starts. In the second, one whole list of one bank is retired while 3 to 8 new pairs post in turn. Every run ended with a ``CFG_FORCE_ERROR`` to every pair it used, so that every record completed. Verilator ran two seeds at a time.
+
+The hand-made copy of 23 gave the same port trace as the mutated netlist in every seed. The copies of 1 and 25 matched the netlist with those mutants selected in the six seeds we compared. Mutants 3, 12, 18 and 19 of the draw, which the bench catches, showed content differences in 20, 19, 8 and 14 of 20 random seeds.
+
+=============================================  =====  ==================  ==================  ==================
+traffic                                        seeds  1                   23                  25
+                                                      (content / timing)  (content / timing)  (content / timing)
+=============================================  =====  ==================  ==================  ==================
+random knobs                                   4,000  0 / 2,459           0 / 661             0 / 1,327
+random knobs, stale ACK bursts in every seed   500    0 / 300             0 / 75              0 / 166
+pool preamble, then random knobs               2,377  0 / 826             2 / 535             0 / 2,259
+one list retired while new pairs post          487    0 / 159             0 / 180             0 / 454
+=============================================  =====  ==================  ==================  ==================
+
+One seed of the third kind stopped on an assertion inside the copy of 23. It was run again with that copy's assertions off, and its figures for 1 and 25 are not counted.
+
+For 23 the two content differences are real. Both show up in the mutated netlist too. A monitor on the copy counted early publishes in 473 of 4,364 seeds, and in two of them a read of a record whose new link word was still in the write buffer. The same monitor on the design counted neither. In both, the walker reads a long list in one link bank in almost every cycle. A new record in that bank gets its wr_id word written in a cycle in which the walker is held off, while its link word stays in the buffer. A link report from bank 1 then publishes it early from in-flight slot 0. The next post to its pair comes after posts to two other pairs, so it reads the record as the old tail, and that read takes the bank ahead of the buffered word. The old-tail update is built from the record's previous contents, and the record completes with the PSN and opcode of an earlier request. In the cut-down sequence described next, the stale PSN also turned a due FLUSH into SUCCESS. This breaks the rule of the interface that a completion returns the PSN and opcode of its post, and the scoreboard of every bench run would report it. We cut the second seed down to 1,243 posts and 45 events over 3,400 cycles, but the difference depends on exact cycles. Shifting every event by -10, -3, -2, -1, 1, 2, 3 or 10 cycles kept it only for 2 and 10, and dropping 5% of the later posts at random lost it in 6 of 6 trials. The bench reaches the slice only through the doorbell FIFO and the top's steering, which give no cycle control at the post port, and the search found it in only two of 2,377 seeds even with the preamble. With the changed post ingress in all four slices, the top's bench also passed ``pool``, ``workload`` and ``races_flow`` for each of seeds 1 to 300. A directed sequence at the top's ports then built the same state (below), and 23 is now caught.
+
+We added one check for 23, at the end of ``pool``. It builds the mechanism rather than the seed, and it steps its own timing, because the window is a few cycles wide:
+
+- Each of 24 repetitions starts with a core reset and posts 256 records to each of four new pairs of one slice in turn. From reset the free list then places each list in one record bank, and the pool is full. The list of bank 1 is acknowledged and retired.
+- The list of bank 2 is acknowledged, so the walker reads link bank 2 in almost every cycle, and a post to that pair links behind its tail there. Two posts to a third pair follow, then two back-to-back posts to new pairs Q and P, one post each to two more new pairs, and a second post to P.
+- The first post to P takes in-flight slot 0. In the repetitions that reach the race, its record is allocated in bank 2 in the cycle after Q's record in bank 1, and its link word waits behind the old-tail update while its wr_id word is written. The burst's PSNs lie 2,048 above those of the fill, so that a record's previous use differs from the new post in PSN as well as in opcode.
+- The repetitions rotate over the four slices and step the gap after the post behind the walked tail from 4 to 27 doorbell cycles. Every pair is then acknowledged, and the scoreboard checks each completion against its post.
+
+The placement in banks and slots comes from a monitor on a scratch copy of the bench, not from the ports, so a change of the free list or the post ingress can move this traffic away from the race without any run failing. We did not measure the latency from ``db_data`` or ``evt_data`` to the slice ports, and the sweep over the gap stands in for it.
+
+With the mutant, the first post to P is published on the bank 1 report of Q's record, the second post to P reads it as the old tail ahead of its buffered link word, and the first record completes with the PSN and opcode of its previous use, with SUCCESS as due. The mutated netlist of the draw fails ``pool`` with 15 wrong completions in 24 repetitions, five on lane 0, five on lane 1, three on lane 2 and two on lane 3. A scratch copy with the change applied by hand gave 14 to 17 of 24 over seeds 1 to 5, with one stale old-tail read for each wrong completion. The same monitor on the design counted no early publish and no stale read over those seeds, and the design passes. ``pool`` now takes about 6 s (169 us simulated). ``signoff run signoff/qpe_slice.toml --only lock,design,bench,coverage,mutants`` then caught 25 of 30 (83.3%) over all modules and 18 of 20 in control logic, with 735 of 735 lines and 348 of 348 branches (the column "sixth, after"). The bar is 26 of 30, so the slice's mutant check stays open on 1, 13, 14, 15 and 25. The top's list also passes ``signoff run signoff/qpe_top.toml --only lock,design,bench,coverage`` with these changes, at 961 of 961 lines and 424 of 424 branches. Gate-level runs of the longer ``pool`` were not made.
+
+For 1 and 25 no seed gave a content difference. The largest distances from the design were these:
+
+- The last completion of a run came up to 201 cycles later or 187 earlier with 1, and up to 129 later or 206 earlier with 25.
+- One completion moved by up to 4,330 cycles (1) and 4,384 cycles (25), because completions of different pairs traded places on a lane short of credits. The interface leaves that order free.
+- ``evt_ready`` was high in up to 1,031 (1) and 1,691 (25) fewer cycles of a run (the latter in a run of 4,646 cycles). In the bursts of stale ACKs and reads to one bank its share of cycles fell by up to 0.41 (1) and 0.25 (25) against the design, but in none of the 500 seeds under 0.5 while the design's stayed at or above 0.5.
+
+None of these meets a bound of the interface. The 10-cycle latency holds only for an uncontended ``ACK``, the 1,040-cycle flushes are two stated cases that random traffic does not build, and per-pair order and exactly-once completion did not change. The findings for 1 and 25 therefore stand.
 
 The backlog mixes also show the design under the interface's one event every two cycles as soon as a quarter of the walker's backlog sits in the bank that the events miss in, with write-backs. The design is not changed for this, and *Open items* keeps the question of whether the interface bounds such traffic.
 

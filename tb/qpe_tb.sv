@@ -1718,7 +1718,7 @@ module qpe_tb;
   // POOL
   // In every slice one pair takes 1,023 records and a second pair the last one. The second pair's record must be
   // in the pool, so it completes on its ACK while the first pair keeps all the others. The second round runs after
-  // every record has been freed once.
+  // every record has been freed once. Posts behind a walk of a full bank follow.
   task automatic run_pool();
     logic [10:0] holders [4];
     logic [10:0] lasts [4];
@@ -1755,6 +1755,59 @@ module qpe_tb;
       foreach (holders[slice]) evt_queue.push_back(ack_of(holders[slice], psn + 24'(RECORDS)));
       foreach (holders[slice]) wait_pair_done(holders[slice], 3000);
     end
+
+    for (int repetition = 0; repetition < 24; repetition++) walked_bank_posts(repetition % 4, 4 + repetition);
+  endtask
+
+  // A record written while the walker holds its link bank must still return its own PSN and opcode after the next
+  // post to its pair links behind it. Each repetition starts from a core reset, so that each list of the fill sits
+  // in one record bank and the first post to pairs[0] takes in-flight slot 0. The race is a few cycles wide, so the
+  // caller steps the gap after the post behind the walked tail by one doorbell cycle per repetition.
+  task automatic walked_bank_posts(int slice, int gap);
+    logic [10:0] fill [4];
+    logic [10:0] pad;
+    logic [10:0] pairs [4];
+    logic [23:0] psn;
+    logic [23:0] later;
+
+    apply_resets(1, 0);
+    wait_clear_done();
+    psn = 24'($urandom);
+    later = psn + 24'(2 * RECORDS);
+    foreach (fill[index]) fill[index] = new_pair(slice);
+    pad = new_pair(slice);
+    foreach (pairs[index]) pairs[index] = new_pair(slice);
+
+    // four lists of 256 records in turn, then one list freed
+    for (int index = 0; index < RECORDS / 4; index++)
+      foreach (fill[list]) post_queue.push_back(post_of(fill[list], psn + 24'(index)));
+    wait_posts_landed();
+    evt_queue.push_back(ack_of(fill[1], psn + 24'(RECORDS / 4 - 1)));
+    wait_pair_done(fill[1], 1000);
+
+    // walk of one list, then a post behind its tail and the burst
+    evt_queue.push_back(ack_of(fill[2], psn + 24'(RECORDS / 4 - 1)));
+    post_queue.push_back(post_of(fill[2], psn + 24'(RECORDS)));
+    db_cycles(gap);
+    for (int index = 0; index < 2; index++) begin
+      post_queue.push_back(post_of(pad, psn + 24'(index)));
+      db_cycles(2);
+    end
+    post_queue.push_back(post_of(pairs[1], later));
+    post_queue.push_back(post_of(pairs[0], later));
+    for (int index = 2; index < 4; index++) begin
+      db_cycles(2);
+      post_queue.push_back(post_of(pairs[index], later));
+    end
+    db_cycles(2);
+    post_queue.push_back(post_of(pairs[0], later + 24'd1));
+    wait_posts_landed();
+
+    foreach (fill[list]) if (list != 1) evt_queue.push_back(ack_of(fill[list], u_scoreboard.last_psn(fill[list])));
+    evt_queue.push_back(ack_of(pad, psn + 24'd1));
+    foreach (pairs[index]) evt_queue.push_back(ack_of(pairs[index], later + 24'd1));
+    foreach (fill[list]) wait_pair_done(fill[list], 2000);
+    foreach (pairs[index]) wait_pair_done(pairs[index], 200);
   endtask
 
   // COUNTER SATURATION
@@ -1942,7 +1995,7 @@ module qpe_tb;
       "races_order": run_races_order();  // order and status races, walker pick against ACK
       "races_events": run_races_events(); // limits, error records, response queue backlog
       "races_flow": run_races_flow();    // model cases, credits, slow writer
-      "pool": run_pool();                // every record of every slice in use, twice
+      "pool": run_pool();                // every record of every slice in use, twice, then posts behind a walk
       "counters": run_counters();        // unknown-type counter saturation
       "reset_core": run_reset_core();    // core reset in traffic and in post ingress
       "reset_db": run_reset_db();        // doorbell reset over the crossing
