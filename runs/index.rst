@@ -44,6 +44,12 @@ slice-rt-6   cfbf475    slice  fix           +8.6      0           -10.2   0    
 slice-fix-7  work tree  slice  fix, trial    +16.3     0           +6.0    -         0    guides kept                slice_rt6_top_rt8.rst
 slice-eco-7  work tree  slice  ECO, trial    -8.5      -26         +6.8    -         0    guides kept                slice_rt6_top_rt8.rst
 top-rt-8     c23a3e0    top    fix           +29.1     0           +4.9    0         0    12,215 cells, 86.2% RVT    slice_rt6_top_rt8.rst
+slice-rt-7   c8f0ca0    slice  fix           +8.7      0           +8.2    0         0    54.5% util, 39,133 cells   slice_rt7_top_rt9.rst
+top-grt-9    work tree  top    global route  -         -           -       0         -    60 iterations              slice_rt7_top_rt9.rst
+top-fix-9a   work tree  top    fix, trial    +22.7     0           +7.7    -         0    guides kept, 37 buffers    slice_rt7_top_rt9.rst
+top-fix-9b   work tree  top    fix, trial    -         -           -       -         -    stopped, 1,724 violations  slice_rt7_top_rt9.rst
+top-fix-9c   work tree  top    fix, trial    -         -           -       -         -    stopped, 2,941 violations  slice_rt7_top_rt9.rst
+top-rt-9     e401ca3    top    fix           +11.7     0           +7.3    0         0    11,958 cells, 86.9% RVT    slice_rt7_top_rt9.rst
 ===========  =========  =====  ============  ========  ==========  ======  ========  ===  =========================  =========================
 
 The slice of run slice-5 places 34,193 standard cells (33,746 RVT, 447 LVT), 3,699 taps and 10 macros. Its worst paths are the co  ntext cache entry loads from ``ev_apply_way`` (22 levels, +0.3 ps) and the pending map's picker (20 levels, +1.0 ps). The top of run top-4 places 7,849 standard cells of its own (6,986 RVT, 863 LVT), 4,446 taps, 3 SRAMs and the 4 slices, and its worst paths are the slice reset register to the four ``core_rst_n`` pins (+5.7 to +54.8 ps).
@@ -67,3 +73,5 @@ Run top-rt-6a is the top from synthesis over the views of slice-rt-4 with a rese
 Run top-eco-7 is the ECO of 8a2a02c on top-rt-6's route database in scratch, stopped before its route; its figures are its own estimate. Run slice-rt-5 is the slice of a19f4d0 from synthesis, with the fill arbiter change and the fix stage (``SIGNOFF OPEN``, 23 checks passing). Run top-rt-7 is the top on slice-rt-5; global route kept overflow at layer adjustments of 0.20 and 0.15 and was stopped, and its overflow figure is that of a scratch global route at 0.15 with two extra iterations. Run slice-grt-6 is the slice of 8000fbc, at the frozen core width, from synthesis to global route in a build folder of its own.
 
 Run top-grt-8 is a trial top from floorplan to global route on slice-grt-6's abstract and slice-rt-5's timing views (4 to 5 threads), with the layer adjustments that the top's stages now use. Run slice-rt-6 routes slice-grt-6 through the ECO and fix stages and signs it off (``SIGNOFF OPEN``, 25 checks passing); its hold figure is the worst of all modes and corners (FF). Runs slice-fix-7 and slice-eco-7 repeat its fix stage and its ECO in scratch with the untouched nets' guides kept, on the same input databases. Run top-rt-8 is the top of c23a3e0 over the views of slice-rt-6, built by the same ``make top-handoff`` and signed off (``SIGNOFF OPEN``, 27 checks passing); its hold figure is the worst of all modes and corners (SS).
+
+Run slice-rt-7 is the slice of c8f0ca0, whose ECO and fix stages keep the untouched nets' guides, built from the route database of slice-rt-6 and signed off with the bench of 0f471e7 (``SIGNOFF OPEN``, 26 checks passing, mutants open). Run top-grt-9 is a scratch global route of the top's tree on its views with 60 extra iterations, which cleared the overflow that stopped the first route. Runs top-fix-9a to top-fix-9c repeat the top's fix stage on the ECO database of top-rt-8 in scratch (4 to 6 threads): with the guides kept, with the slew bar at 285 ps, and with only the new cells' nets routed. Run top-rt-9 is the top of e401ca3 over the views of slice-rt-7, built by the same ``make top-handoff`` and signed off (``SIGNOFF OPEN``, 27 checks passing); its hold figure is the worst of all modes and corners (FF).

@@ -15,18 +15,18 @@ qpe_slice,bench_post_rate_one_pair,1
 qpe_slice,bench_post_rate_two_pairs_one_bank,0.9159
 qpe_slice,bench_power_from_ns,3665.5
 qpe_slice,bench_power_to_ns,18041.5
-qpe_slice,cell_area_um2,5759.68
+qpe_slice,cell_area_um2,5759.83
 qpe_slice,core_area_um2,23672.7
 qpe_slice,die_area_um2,24745.1
 qpe_slice,excepted_endpoints,0
 qpe_slice,exceptions,2
-qpe_slice,hold_slack_ns,-0.010241
+qpe_slice,hold_slack_ns,0.008222
 qpe_slice,period_ns,1.1976
-qpe_slice,power_mw,47.2782
-qpe_slice,setup_slack_ns,0.008568
+qpe_slice,power_mw,47.2824
+qpe_slice,setup_slack_ns,0.008722
 qpe_slice,synth_cells,32255
 qpe_slice,timed_endpoints,28916
-qpe_slice,wire_length_um,368365
+qpe_slice,wire_length_um,368727
 qpe_top,bench_ack_latency_cold_cycles,10
 qpe_top,bench_ack_latency_cycles,10
 qpe_top,bench_event_rate,1
@@ -41,16 +41,16 @@ qpe_top,bench_post_rate_one_pair,1
 qpe_top,bench_post_rate_two_pairs_one_bank,0.9159
 qpe_top,bench_power_from_ns,3665.5
 qpe_top,bench_power_to_ns,18041.5
-qpe_top,cell_area_um2,1809.9
+qpe_top,cell_area_um2,1790.04
 qpe_top,core_area_um2,124049
 qpe_top,die_area_um2,125789
 qpe_top,excepted_endpoints,76
 qpe_top,exceptions,14
-qpe_top,hold_slack_ns,0.004937
+qpe_top,hold_slack_ns,0.007284
 qpe_top,max_delays_ns,1.1976
 qpe_top,period_ns,1.1976
-qpe_top,power_mw,207.741
-qpe_top,setup_slack_ns,0.02906
+qpe_top,power_mw,207.762
+qpe_top,setup_slack_ns,0.011711
 qpe_top,synth_cells,6468
 qpe_top,timed_endpoints,12704
-qpe_top,wire_length_um,252288
+qpe_top,wire_length_um,246841
