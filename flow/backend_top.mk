@@ -57,14 +57,24 @@ $(TOP)/8_fix.odb: $(TOP)/8_fix.key $(TOP)/8_eco.odb
 	INPUT_DB=$(TOP)/8_eco.odb SPEF=$(TOP)/8_eco.spef $(TOP_RUN) -log $(TOP)/8_fix.log flow/fix_top.tcl
 	mv $@.tmp $@
 
+# The second pass of the same script takes what the first pass's route moved over the
+# bars, with wider hold margins (flow/fix_top.tcl).
+$(TOP)/8_fix2.key: FORCE $(TOP)/8_fix.odb
+	@$(STAMP) $@ $(TOP)/8_fix.odb $(TOP)/8_fix.spef flow/fix_top.tcl flow/eco_route.tcl flow/fix_clock_slew.tcl $(TOP_BACKEND) --text "$(TOP_TOOLS)"
+
+$(TOP)/8_fix2.odb: $(TOP)/8_fix2.key $(TOP)/8_fix.odb
+	STAGE=8_fix2 INPUT_DB=$(TOP)/8_fix.odb SPEF=$(TOP)/8_fix.spef $(TOP_RUN) -log $(TOP)/8_fix2_clock.log flow/fix_clock_slew.tcl
+	STAGE=8_fix2 INPUT_DB=$(TOP)/8_fix.odb SPEF=$(TOP)/8_fix.spef $(TOP_RUN) -log $(TOP)/8_fix2.log flow/fix_top.tcl
+	mv $@.tmp $@
+
 # FILL AND GDS
 # The slice's own GDS is merged as a cell. The kit ships no layout for the SRAMs, so the
 # merge is told to leave them empty, the slice's fakeram_256x64 among them.
-$(TOP)/9_final.key: FORCE $(TOP)/8_fix.odb
-	@$(STAMP) $@ $(TOP)/8_fix.odb flow/final_top.tcl $(TOP_BACKEND) --text "$(TOP_TOOLS)"
+$(TOP)/9_final.key: FORCE $(TOP)/8_fix2.odb
+	@$(STAMP) $@ $(TOP)/8_fix2.odb flow/final_top.tcl $(TOP_BACKEND) --text "$(TOP_TOOLS)"
 
-$(TOP)/9_final.odb: $(TOP)/9_final.key $(TOP)/8_fix.odb
-	INPUT_DB=$(TOP)/8_fix.odb $(TOP_RUN) -log $(TOP)/9_final.log flow/final_top.tcl
+$(TOP)/9_final.odb: $(TOP)/9_final.key $(TOP)/8_fix2.odb
+	INPUT_DB=$(TOP)/8_fix2.odb $(TOP_RUN) -log $(TOP)/9_final.log flow/final_top.tcl
 	mv $@.tmp $@
 
 $(TOP)/klayout.lyt: $(PLATFORM)/.done $(SLICE)/views/.done
@@ -91,7 +101,7 @@ top-cts: $(TOP)/6_cts.odb
 top-grt: $(TOP)/7_grt.odb
 top-route: $(TOP)/8_route.odb
 top-eco: $(TOP)/8_eco.odb
-top-fix: $(TOP)/8_fix.odb
+top-fix: $(TOP)/8_fix2.odb
 top-final: $(TOP)/9_final.gds
 top-image: $(TOP)/9_final.png
 	cp $< doc/images/qpe_top_route.png

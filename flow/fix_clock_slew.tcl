@@ -22,7 +22,7 @@ read_spef $::env(SPEF)
 
 # CLOCK PINS OVER
 set clock_slew_limit 57.0
-set file [open $out_dir/reports/8_fix_clock_pins.txt w]
+set file [open $out_dir/reports/[expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "8_fix"}]_clock_pins.txt w]
 set over 0
 foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]

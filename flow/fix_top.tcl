@@ -1,5 +1,16 @@
 source $::env(FLOW_DIR)/corners_top.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
+
+# PASSES
+# The stage runs twice: 8_fix on the ECO's database and 8_fix2 on the first pass's. The
+# first pass's route moves pins that it did not touch (slew by up to 31 ps on top-rt-9),
+# so the second pass takes the pins that the first one left over the bar. Each pass has
+# its own cell names and hold margins (see HOLD).
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "8_fix"}]
+if {$stage ni {8_fix 8_fix2}} {
+  error "fix: unknown stage $stage"
+}
+set prefix [dict get {8_fix fix 8_fix2 fix2} $stage]
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 
@@ -8,7 +19,7 @@ set dbu [$block getDbUnitsPerMicron]
 foreach corner {SS FF} {
   read_spef -corner $corner $::env(SPEF)
 }
-report_stage 8_fix_before
+report_stage ${stage}_before
 
 # INCREMENTAL GLOBAL ROUTE
 # The routed database keeps its guides, with the route stage's layer adjustments
@@ -100,7 +111,7 @@ for {set round 1} {$round <= 10} {incr round} {
 # their own between them.
 set clock_buffers 0
 set far {}
-set file [open $out_dir/reports/8_fix_clock_pins.txt]
+set file [open $out_dir/reports/${stage}_clock_pins.txt]
 while {[gets $file line] >= 0} {
   set pin [get_pins [lindex $line 0]]
   dict lappend far [[sta::sta_to_db_pin $pin] getNet] $pin
@@ -109,17 +120,23 @@ close $file
 dict for {net pins} $far {
   incr clock_buffers
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -location [centre $pins] \
-    -buffer_name fix_clock_$clock_buffers -net_name fix_clock_net_$clock_buffers
+    -buffer_name ${prefix}_clock_$clock_buffers -net_name ${prefix}_clock_net_$clock_buffers
   [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
   puts "fix: clock buffer for [llength $pins] pins of [$net getName]"
 }
 
 # DATA SLEW
-# A driver whose net reaches 318 ps at SS (limit 320) gets a BUFx12f beside it. Slice
-# pins are left out: this session reads about 140 slice input nets over 318 ps where
-# sign-off finds none over 320. The route along the kept guides still moves such pins by
-# up to 31 ps, but a lower bar of 285 ps took 117 buffers, and the route then held 1,724
-# violations after four passes.
+# A driver whose net reaches the pass's bar at SS (limit 320 ps) gets a BUFx12f beside it.
+# Slice pins are left out: this session reads about 140 slice input nets over 318 ps where
+# sign-off finds none over 320. On driver pins it agrees with sign-off: on the second
+# pass's layout of top-rt-10a it read the same two pins over 320 ps, at the same slews.
+#
+# The first pass takes 318 ps. A lower bar of 285 ps took 117 buffers, and the route then
+# held 1,724 violations after four passes (top-fix-9b). The route along the kept guides
+# still moves pins that it did not touch: place925/Y went from 313.7 to 337.5 ps and
+# hold5255/A from 304.8 to 323.5 ps in the second pass of top-rt-10a. The second pass
+# therefore takes 295 ps, 38 nets on the first pass's layout.
+set slew_bar [dict get {8_fix 318.0 8_fix2 295.0} $stage]
 set slew_buffers 0
 set slew_nets {}
 foreach pin [get_pins -hierarchical *] {
@@ -128,7 +145,7 @@ foreach pin [get_pins -hierarchical *] {
       || [[[$db_pin getInst] getMaster] isBlock]} {
     continue
   }
-  if {[get_property $pin slew_max] > 318.0} {
+  if {[get_property $pin slew_max] > $slew_bar} {
     dict set slew_nets [[$db_pin getNet] getName] [$pin net]
   }
 }
@@ -142,25 +159,69 @@ dict for {name net} $slew_nets {
   incr slew_buffers
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $net \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name fix_slew_$slew_buffers -net_name fix_slew_net_$slew_buffers
+    -buffer_name ${prefix}_slew_$slew_buffers -net_name ${prefix}_slew_net_$slew_buffers
   puts "fix: slew buffer on $name"
 }
 
 # HOLD
-# Endpoints under 8 ps at FF or SS, with the shift enable free, get a delay cell beside
-# their pin. The cell is the slowest of three whose delay at SS still leaves 10 ps of
-# setup (an HB1xp67 takes about 70 ps there).
+# Endpoints under the pass's margin at FF or SS, with the shift enable free, get a delay
+# cell beside their pin. The cell is the slowest of three whose delay at SS still leaves
+# 10 ps of setup (an HB1xp67 takes about 70 ps there).
+#
+# The second pass takes 15 ps, and 40 ps on paths through one of its own slew buffers:
+# the route after a BUFx12f on u_error.request_wdata[20] took the SRAM input behind it
+# from over 15 ps to -1.5 ps at FF (top-rt-10a), since the buffer's nets carry no
+# parasitics in this session. Paths that leave a slice get 40 ps at SS. The
+# slice view's clock-to-output arc is one table, the latest path of each output, which
+# the top takes for its hold checks too: at SS it reads drop_count[5] 30 ps later than
+# flat timing of both netlists does (u_slice0, top-rt-9), and 46 counter_word endpoints
+# fail hold there by up to 15.3 ps while the top's own run passes them. Their setup
+# slack at SS is over 900 ps.
 set hold_cells {
   HB1xp67_ASAP7_75t_R 80.0
   BUFx2_ASAP7_75t_R   40.0
   BUFx2_ASAP7_75t_L   30.0
 }
+set hold_margin [dict get {8_fix 8.0 8_fix2 15.0} $stage]
+set slice_hold_margin [dict get {8_fix 8.0 8_fix2 40.0} $stage]
+set slew_hold_margin [dict get {8_fix 8.0 8_fix2 40.0} $stage]
+
+proc through_slew_buffer {path} {
+  foreach pin [$path pins] {
+    if {[string match ${::prefix}_slew_* [get_full_name [$pin instance]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc from_slice {path} {
+  foreach pin [$path pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq "qpe_slice"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set hold_buffers 0
 unset_case_analysis [get_ports scan_en]
 set ends {}
 foreach corner {FF SS} {
-  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max 8.0 -group_path_count 1000 -endpoint_path_count 1] {
-    dict set ends [get_full_name [[$path_end path] pin]] 1
+  set widest [expr {max($hold_margin, $slice_hold_margin, $slew_hold_margin)}]
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $widest -group_path_count 5000 -endpoint_path_count 1] {
+    set path [$path_end path]
+    set margin $hold_margin
+    if {[through_slew_buffer $path]} {
+      set margin [expr {max($margin, $slew_hold_margin)}]
+    }
+    if {$corner eq "SS" && [from_slice $path]} {
+      set margin [expr {max($margin, $slice_hold_margin)}]
+    }
+    if {[sta::time_sta_ui [$path_end slack]] <= $margin} {
+      dict set ends [get_full_name [[$path_end path] pin]] 1
+    }
   }
 }
 foreach name [dict keys $ends] {
@@ -183,7 +244,7 @@ foreach name [dict keys $ends] {
   }
   incr hold_buffers
   insert_buffer -buffer_cell $cell -load_pins $pin -location [centre $pin] \
-    -buffer_name fix_hold_$hold_buffers -net_name fix_hold_net_$hold_buffers
+    -buffer_name ${prefix}_hold_$hold_buffers -net_name ${prefix}_hold_net_$hold_buffers
   puts "fix: $cell at $name"
 }
 set_case_analysis 0 [get_ports scan_en]
@@ -229,11 +290,11 @@ foreach net [$block getNets] {
   }
 }
 global_connect
-global_route -end_incremental -congestion_report_file $reports/8_fix_congestion.rpt
-eco_detailed_route $reports/8_fix_drc.rpt
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+eco_detailed_route $reports/${stage}_drc.rpt
 set violations [drt::detailed_route_num_drvs]
 puts "fix: [dict size $changed] nets of new cells, every signal net routed again, $violations violations left"
-write_db $out_dir/8_fix.odb.tmp
+write_db $out_dir/$stage.odb.tmp
 
 # REPORTS
 foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
@@ -241,20 +302,20 @@ foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/8_fix.spef
+write_spef $out_dir/$stage.spef
 foreach corner {SS FF} {
-  read_spef -corner $corner $out_dir/8_fix.spef
+  read_spef -corner $corner $out_dir/$stage.spef
 }
-report_checks -path_delay min -corner FF -group_path_count 5 -format full -digits 1 > $reports/8_fix_paths.txt
-report_stage 8_fix
-set file [open $reports/8_fix.txt a]
+report_checks -path_delay min -corner FF -group_path_count 5 -format full -digits 1 > $reports/${stage}_paths.txt
+report_stage $stage
+set file [open $reports/$stage.txt a]
 puts $file [format "lvt_swaps  %d" $lvt_swaps]
 puts $file [format "clock_buffers %d" $clock_buffers]
 puts $file [format "slew_buffers %d" $slew_buffers]
 puts $file [format "hold_buffers %d" $hold_buffers]
 puts $file [format "violations %d" $violations]
 close $file
-puts [exec cat $reports/8_fix.txt]
+puts [exec cat $reports/$stage.txt]
 if {$violations > 0} {
   error "fix: $violations routing violations left"
 }
