@@ -126,29 +126,80 @@ dict for {net pins} $far {
 }
 
 # DATA SLEW
-# A driver whose net reaches the pass's bar at SS (limit 320 ps) gets a BUFx12f beside it.
-# Slice pins are left out: this session reads about 140 slice input nets over 318 ps where
+# A driver whose net reaches 318 ps at SS (limit 320) gets a BUFx12f beside it. Slice
+# pins are left out: this session reads about 140 slice input nets over 318 ps where
 # sign-off finds none over 320. On driver pins it agrees with sign-off: on the second
 # pass's layout of top-rt-10a it read the same two pins over 320 ps, at the same slews.
 #
-# The first pass takes 318 ps. A lower bar of 285 ps took 117 buffers, and the route then
-# held 1,724 violations after four passes (top-fix-9b). The route along the kept guides
-# still moves pins that it did not touch: place925/Y went from 313.7 to 337.5 ps and
-# hold5255/A from 304.8 to 323.5 ps in the second pass of top-rt-10a. The second pass
-# therefore takes 295 ps, 38 nets on the first pass's layout.
-set slew_bar [dict get {8_fix 318.0 8_fix2 295.0} $stage]
+# The route along the kept guides still moves pins that it did not touch: place925/Y went
+# from 313.7 to 337.5 ps and hold5255/A from 304.8 to 323.5 ps in the second pass of
+# top-rt-10a (8 slew buffers). More buffers move them further: a first pass at 285 ps
+# took 117 buffers and its route held 1,724 violations after four passes (top-fix-9b),
+# and a second pass at 295 ps took 38 and moved 13 pins up by 20 to 98 ps, to 382.9 ps
+# (top-rt-10b). The second pass therefore keeps the bar and, on nets from 290 to 318 ps,
+# moves the driver to its LVT twin, which keeps every pin shape and wire. Registers are
+# swapped too, since most such nets hang on a scan flop's QN. A driver whose outputs, or
+# as a register whose data inputs, keep less than 25 ps of hold stays RVT, and so does a
+# clock driver.
+set slew_bar 318.0
+set swap_bar [dict get {8_fix 318.0 8_fix2 290.0} $stage]
 set slew_buffers 0
+set slew_swaps 0
 set slew_nets {}
+set swap_nets {}
 foreach pin [get_pins -hierarchical *] {
   set db_pin [sta::sta_to_db_pin $pin]
   if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL" || [[$db_pin getNet] getSigType] ne "SIGNAL"
       || [[[$db_pin getInst] getMaster] isBlock]} {
     continue
   }
-  if {[get_property $pin slew_max] > $slew_bar} {
+  set slew [get_property $pin slew_max]
+  if {$slew > $slew_bar} {
     dict set slew_nets [[$db_pin getNet] getName] [$pin net]
+  } elseif {$slew > $swap_bar} {
+    dict set swap_nets [[$db_pin getNet] getName] [$pin net]
   }
 }
+unset_case_analysis [get_ports scan_en]
+dict for {name net} $swap_nets {
+  if {[dict exists $slew_nets $name]} {
+    continue
+  }
+  set driver [[sta::sta_to_db_net $net] getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set fast [$db findMaster [regsub {_ASAP7_75t_R$} [$master getName] {_ASAP7_75t_L}]]
+  if {$fast eq "NULL" || [$master isBlock] || ![string match *_ASAP7_75t_R [$master getName]]} {
+    continue
+  }
+  set hold 1e9
+  set drives_clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal] && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set drives_clock 1
+    }
+    if {[$iterm isOutputSignal] || ([$master isSequential] && [[$iterm getNet] getSigType] ne "CLOCK")} {
+      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
+      if {$slack ne "" && $slack ne "INF"} {
+        set hold [expr {min($hold, $slack)}]
+      }
+    }
+  }
+  if {$drives_clock || $hold < $swap_hold_floor} {
+    puts [format "fix: %s on %s stays RVT, hold %.1f ps" [$inst getName] $name $hold]
+    continue
+  }
+  $inst swapMaster $fast
+  incr slew_swaps
+  puts "fix: [$inst getName] to LVT for $name"
+}
+set_case_analysis 0 [get_ports scan_en]
 dict for {name net} $slew_nets {
   set driver [[sta::sta_to_db_net $net] getFirstOutput]
   if {$driver eq "NULL" || $driver eq ""} {
@@ -248,7 +299,7 @@ foreach name [dict keys $ends] {
   puts "fix: $cell at $name"
 }
 set_case_analysis 0 [get_ports scan_en]
-puts [format "fix: %d LVT swaps, %d clock, %d slew and %d hold buffers" $lvt_swaps $clock_buffers $slew_buffers $hold_buffers]
+puts [format "fix: %d LVT swaps, %d LVT swaps for slew, %d clock, %d slew and %d hold buffers" $lvt_swaps $slew_swaps $clock_buffers $slew_buffers $hold_buffers]
 
 # LEGALIZATION
 set locked {}
@@ -310,6 +361,7 @@ report_checks -path_delay min -corner FF -group_path_count 5 -format full -digit
 report_stage $stage
 set file [open $reports/$stage.txt a]
 puts $file [format "lvt_swaps  %d" $lvt_swaps]
+puts $file [format "slew_swaps %d" $slew_swaps]
 puts $file [format "clock_buffers %d" $clock_buffers]
 puts $file [format "slew_buffers %d" $slew_buffers]
 puts $file [format "hold_buffers %d" $hold_buffers]
