@@ -98,11 +98,11 @@ SDC            constraints for ``func`` and ``shift``
 Vt-mix report  LVT and RVT counts per level, no SLVT
 =============  =========================================================================
 
-Timing in the Liberty rests on SRAM views that are typical only, so its SRAM arcs remain estimates. The block's views, like the slice's inside it, are written without on-chip variation of the paths inside the block. Flat timing of the two levels reads up to 63.5 ps worse at SS than the top's sign-off on the slice views, so the chip should time the block flat or keep that margin until the views carry the derates.
+Timing in the Liberty rests on SRAM views that are typical only, so its SRAM arcs remain estimates. The block's views, like the slice's inside it, are written without on-chip variation of the paths inside the block. On the layout of run top-rt-10, flat timing of the two levels reads the slice reset 55.6 ps worse at SS than the top's sign-off on the slice views (-37.6 against +18.0 ps), so the chip should time the block flat or keep that margin until the views carry the derates. The slice views also give each clocked output its latest delay for hold; the top keeps 40 ps of hold at SS on paths that leave a slice, and flat timing's worst hold at SS is +10.1 ps.
 
 Not yet signed off
 ------------------
 
-- The slice misses the bank-miss event rate of the interface while its walker is busy (0.4831 events per cycle against 0.5).
+- With the misses and a written-back context in the bank that the walker's backlog uses, a slice accepts 0.4365 to 0.4480 events per cycle, where the interface gives one every two cycles for misses to one bank. Whether the interface bounds that traffic is open.
 - Flat timing of the block fails at SS on paths between the top and the slices.
 - The README and ``signoff/pending`` of the block list every open item.

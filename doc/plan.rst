@@ -156,6 +156,8 @@ Resets
 
 Internal resets are synchronous, because the ASAP7 scan flops have no asynchronous reset. Each reset pin enters a ``qpe_sync`` in every clock domain it clears, and the internal reset follows the pin two edges later. ``evt_ready`` falls at the same edge as the internal core reset. Each slice takes the core reset from a register of its own in the top, one edge after the top's own logic, because the register that resets the top cannot reach all four slices' west edges within the cycle. The four registers sit beside the slices' ``core_rst_n`` pins. With one register for all four, the hold buffers of the nearest slice sat on the shared trunk and delayed the farthest past its setup window (run top-rt-5b). ``evt_ready`` stays low until the slices' clear is done, so no event reaches a slice in that edge.
 
+The slice takes ``core_rst_n`` at the budget of every input, 150 ps after its mean clock arrival at SS, and that budget is too short for the reset. Its register hangs on the west column, whose clock arrives after the slice's registers at SS, and an SDFHx1 has only QN, so an inverter follows it. In flat timing at SS the reset misses setup into the four slices by 30.7 to 52.1 ps (top-rt-9), while hold at FF keeps only 17.4 to 29.5 ps, and the top's part of the path is cell delay, 2.3 times longer at SS than at FF, so no clock placement of the four registers closes both. A probe on the placed slice with a budget of 270 ps for ``core_rst_n`` alone closed it with 59 VT swaps, 7 upsizes, 3 buffers and 5 clones (scratch run slice-rst-p). The next slice build takes that budget (*Second fix pass of the top*, *The slice reset window*).
+
 - **Core reset alone.** Every slice, the lanes and their credits, the response queue, the retry limit and the counters are cleared. The context banks (256 cycles) and the error record (2,048 cycles) are then cleared, and ``evt_ready`` stays low and the FIFO read side stays stopped until both are done. Posts already in the FIFO wait and are delivered afterwards, so no doorbell credit is returned twice.
 - **Doorbell reset alone.** The FIFO pointers on both sides and the credit counter are cleared, which discards posts not yet read out. After the reset, 128 credits are returned. Posts already in the slices are unaffected.
 - **Both together.** Both effects take place and both clear sequences run. The 128 credits are returned on ``db_clk`` while the core side is still clearing, and up to 128 posts then wait in the FIFO until the clear is done.
@@ -392,6 +394,8 @@ The slice timing model from ``write_timing_model`` has three gaps, which flat ti
 The hand-off can write views that close the first two gaps (``make VIEW_SLEW=120 VIEW_DERATE=0.05``). Setup then comes from a model written at 120 ps of input slew and hold from one at ideal slew, and ``scripts/view_margins.py`` adds 5% of the input delay and of the insertion (midway between the model's earliest and latest, 306 ps at SS) to each check. ``rsp_valid`` then reads 637.9 ps of setup at SS, against 613.9 ps in flat timing and 538.8 ps in the plain view. A slew limit on the view's inputs would be more exact, but the top's timing-driven placement stops on it (RSZ-2008). A trial top on those views, from floorplan to global route, ended 112.6 ps short at SS on ``slice_reset_n`` into ``u_slice0/core_rst_n``. The reset's window at a slice pin is 272 ps at SS, and hold at FF on the nearest slice put buffers on the shared trunk ahead of all four branches. The release views stay plain. Since run top-rt-6 the reset reaches each slice through a register of its own, so a top on the margined views is worth another trial.
 
 For the third gap we tried 30 ps more hold uncertainty, in the top's flow only, on the 1,890 registers that capture slice outputs. The tree stage's hold repair then stopped at its buffer limit (RSZ-0060, 2,718 buffers), so the release flow does without it, and flat timing shows that gap too.
+
+Since run top-rt-10 the top's second fix pass takes the third gap where it binds: a top endpoint whose hold path leaves a slice gets a delay cell when its hold slack at SS, in the top's own timing, is under 40 ps. On top-rt-9 the top's run read ``u_slice0/drop_count[5]`` into ``counter_word[21]`` at +14.5 ps and flat timing at -15.3 ps, and all 46 endpoints that flat timing put under 10 ps at SS were ``counter_word`` bits, with over 900 ps of setup. On top-rt-10 the pass put an HB1xp67 at 50 of them, and flat timing's worst hold at SS went from -15.3 to +10.1 ps (*Second fix pass of the top*).
 
 ``db_clk`` stays in the west column. Clock gates come from the RTL as ``qpe_clock_gate`` (ICGx1), with the test enable on ``scan_en``.
 

@@ -50,6 +50,10 @@ top-fix-9a   work tree  top    fix, trial    +22.7     0           +7.7    -    
 top-fix-9b   work tree  top    fix, trial    -         -           -       -         -    stopped, 1,724 violations  slice_rt7_top_rt9.rst
 top-fix-9c   work tree  top    fix, trial    -         -           -       -         -    stopped, 2,941 violations  slice_rt7_top_rt9.rst
 top-rt-9     e401ca3    top    fix           +11.7     0           +7.3    0         0    11,958 cells, 86.9% RVT    slice_rt7_top_rt9.rst
+top-rt-10a   work tree  top    fix, trial    +16.9     0           -1.5    -         0    2 slew pins, 337.5 ps      top_rt10.rst
+top-rt-10b   f808da2    top    fix, trial    +14.0     0           +14.7   -         0    9 slew pins, 382.9 ps      top_rt10.rst
+slice-rst-p  work tree  slice  placement     +0.1      0           -       -         -    core_rst_n at 270 ps       top_rt10.rst
+top-rt-10    023b479    top    fix           +18.0     0           +13.1   0         0    12,042 cells, 86.6% RVT    top_rt10.rst
 ===========  =========  =====  ============  ========  ==========  ======  ========  ===  =========================  =========================
 
 The slice of run slice-5 places 34,193 standard cells (33,746 RVT, 447 LVT), 3,699 taps and 10 macros. Its worst paths are the co  ntext cache entry loads from ``ev_apply_way`` (22 levels, +0.3 ps) and the pending map's picker (20 levels, +1.0 ps). The top of run top-4 places 7,849 standard cells of its own (6,986 RVT, 863 LVT), 4,446 taps, 3 SRAMs and the 4 slices, and its worst paths are the slice reset register to the four ``core_rst_n`` pins (+5.7 to +54.8 ps).
