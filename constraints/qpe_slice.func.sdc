@@ -38,3 +38,11 @@ set_input_delay {*}$core_outside -max 150 $inputs
 set_input_delay {*}$core_outside -min 20 $inputs
 set_output_delay {*}$core_outside -max 120 [all_outputs]
 set_output_delay {*}$core_outside -min 0 [all_outputs]
+
+# The slice reset comes from a register of its own in the top's west column. That column
+# is clocked up to 70 ps after the slice's registers at SS, and an SDFHx1 has only QN, so
+# an inverter follows the register: flat timing of both levels put the reset at about
+# 230 ps after the slice's mean arrival at SS (top-rt-9, top-rt-10), and no clock
+# placement of the register meets 150 ps there while it keeps hold at FF. Its budget is
+# therefore 270 ps.
+set_input_delay {*}$core_outside -max 270 [get_ports core_rst_n]

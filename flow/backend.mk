@@ -56,15 +56,26 @@ $(SLICE)/8_fix.odb: $(SLICE)/8_fix.key $(SLICE)/8_eco.odb
 	  $(OPENROAD) -threads $(BACKEND_THREADS) -no_init -exit -log $(SLICE)/8_fix.log flow/fix.tcl
 	mv $@.tmp $@
 
+# SECOND FIX PASS
+# The first pass's route moves nets that it did not touch. The drivers of nets that read
+# over 290 ps at SS on its extracted layout move to their LVT twins; no wire changes.
+$(SLICE)/8_fix2.key: FORCE $(SLICE)/8_fix.odb
+	@$(STAMP) $@ $(SLICE)/8_fix.odb $(SLICE)/8_fix.spef flow/fix2.tcl $(BACKEND) --text "$(BACKEND_TOOLS)"
+
+$(SLICE)/8_fix2.odb: $(SLICE)/8_fix2.key $(SLICE)/8_fix.odb
+	INPUT_DB=$(SLICE)/8_fix.odb SPEF=$(SLICE)/8_fix.spef DESIGN=qpe_slice OUT_DIR=$(SLICE) \
+	  $(OPENROAD) -threads $(BACKEND_THREADS) -no_init -exit -log $(SLICE)/8_fix2.log flow/fix2.tcl
+	mv $@.tmp $@
+
 # FILL AND GDS
 # KLayout reads the LEF paths of its technology file relative to the DEF's folder, so the
 # file is generated beside the DEF. The kit ships no layout for fakeram_256x64, and the
 # merge is told to leave that cell empty.
-$(SLICE)/9_final.key: FORCE $(SLICE)/8_fix.odb
-	@$(STAMP) $@ $(SLICE)/8_fix.odb flow/final.tcl $(BACKEND) --text "$(BACKEND_TOOLS)"
+$(SLICE)/9_final.key: FORCE $(SLICE)/8_fix2.odb
+	@$(STAMP) $@ $(SLICE)/8_fix2.odb flow/final.tcl $(BACKEND) --text "$(BACKEND_TOOLS)"
 
-$(SLICE)/9_final.odb: $(SLICE)/9_final.key $(SLICE)/8_fix.odb
-	INPUT_DB=$(SLICE)/8_fix.odb DESIGN=qpe_slice OUT_DIR=$(SLICE) $(OPENROAD) -threads $(BACKEND_THREADS) -no_init -exit \
+$(SLICE)/9_final.odb: $(SLICE)/9_final.key $(SLICE)/8_fix2.odb
+	INPUT_DB=$(SLICE)/8_fix2.odb DESIGN=qpe_slice OUT_DIR=$(SLICE) $(OPENROAD) -threads $(BACKEND_THREADS) -no_init -exit \
 	  -log $(SLICE)/9_final.log flow/final.tcl
 	mv $@.tmp $@
 
@@ -92,7 +103,7 @@ slice-cts: $(SLICE)/6_cts.odb
 slice-grt: $(SLICE)/7_grt.odb
 slice-route: $(SLICE)/8_route.odb
 slice-eco: $(SLICE)/8_eco.odb
-slice-fix: $(SLICE)/8_fix.odb
+slice-fix: $(SLICE)/8_fix2.odb
 slice-final: $(SLICE)/9_final.gds
 
 # Supply feed points of the top for the IR check, from its M9 straps. The output is kept in

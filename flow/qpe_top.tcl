@@ -54,10 +54,14 @@ set trunk_inset 3.0
 set repeater_spacing 110.0
 set balance_tolerance 5.0
 
-# Each slice's reset register sits beside that slice's core_rst_n pin. The slice asks
-# for 566 ps of setup there at SS, so a column register reaches the pin with no margin,
-# while hold at FF leaves 20 to 60 ps. Each reset register leads its column by 40 ps at
-# SS, about 22 ps at FF. Database names keep the netlist's escapes before brackets.
+# Each slice's reset register sits beside that slice's core_rst_n pin. With a 150 ps
+# budget for that pin the slice asked for 566 ps of setup there at SS, so a column
+# register reached the pin with no margin, while hold at FF left 20 to 60 ps. Each reset
+# register leads its column by 40 ps at SS, about 22 ps at FF. The slice now budgets
+# 270 ps for core_rst_n and asks for 436 ps; the lead stays, since flat timing of both
+# levels, which the views do not replace, put the reset about 230 ps after the slice's
+# mean arrival at SS with it (top-rt-10). Database names keep the netlist's escapes
+# before brackets.
 #
 # The response queue's valid register feeds slice 0's rsp_valid, whose path inside the
 # slice takes about 870 ps at SS. With the variation that the slice views now carry, the

@@ -1,0 +1,109 @@
+source $::env(FLOW_DIR)/corners.tcl
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+
+# SECOND FIX PASS
+# The first pass (flow/fix.tcl) buffers every net over 300 ps as its session reads them
+# before the route, and then routes every signal net again. That route moves nets that
+# the pass did not touch: net5785 (input5786, a BUFx4 on an input port, into four
+# u_post_ingress.u_queue entries) read 323.4 ps at SS after it, in this session's
+# extraction and in sign-off's alike, against the limit of 320 ps (slice-rt-8a).
+# This pass changes no wire: the driver of every signal net with a pin over 290 ps at SS
+# moves to its LVT twin, which keeps every pin shape. A driver whose outputs, or as a
+# register whose data inputs, keep less than 25 ps of hold with the shift enable free
+# stays RVT, and so does a clock driver. The layout's wires and parasitics are the first
+# pass's.
+set block [ord::get_db_block]
+set db [ord::get_db]
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(SPEF)
+}
+report_stage 8_fix2_before
+
+set swap_bar 290.0
+set swap_hold_floor 25.0
+set swap_nets {}
+foreach pin [get_pins -hierarchical *] {
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL" || [[$db_pin getNet] getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[get_property $pin slew_max] > $swap_bar} {
+    dict set swap_nets [[$db_pin getNet] getName] [$pin net]
+  }
+}
+unset_case_analysis [get_ports scan_en]
+set slew_swaps 0
+set slew_kept 0
+dict for {name net} $swap_nets {
+  set driver [[sta::sta_to_db_net $net] getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    puts "fix2: $name, which a port drives, left"
+    incr slew_kept
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set fast [$db findMaster [regsub {_ASAP7_75t_R$} [$master getName] {_ASAP7_75t_L}]]
+  if {$fast eq "NULL" || [$master isBlock] || ![string match *_ASAP7_75t_R [$master getName]]} {
+    puts "fix2: $name, driven by [$master getName], left"
+    incr slew_kept
+    continue
+  }
+  set hold 1e9
+  set drives_clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal] && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set drives_clock 1
+    }
+    if {[$iterm isOutputSignal] || ([$master isSequential] && [[$iterm getNet] getSigType] ne "CLOCK")} {
+      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
+      if {$slack ne "" && $slack ne "INF"} {
+        set hold [expr {min($hold, $slack)}]
+      }
+    }
+  }
+  if {$drives_clock || $hold < $swap_hold_floor} {
+    puts [format "fix2: %s on %s stays RVT, hold %.1f ps" [$inst getName] $name $hold]
+    incr slew_kept
+    continue
+  }
+  $inst swapMaster $fast
+  incr slew_swaps
+  puts "fix2: [$inst getName] to LVT for $name"
+}
+set_case_analysis 0 [get_ports scan_en]
+
+set worst 0.0
+set over 0
+foreach pin [get_pins -hierarchical *] {
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL" || [[$db_pin getNet] getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  set worst [expr {max($worst, $slew)}]
+  if {$slew > 320.0} {
+    incr over
+  }
+}
+puts [format "fix2: %d drivers to LVT, %d left, worst data slew %.1f ps at SS, %d pins over 320 ps" \
+  $slew_swaps $slew_kept $worst $over]
+write_db $out_dir/8_fix2.odb.tmp
+
+# REPORTS
+report_checks -path_delay max -corner SS -group_path_count 5 -format full -digits 1 > $reports/8_fix2_paths.txt
+unset_case_analysis [get_ports scan_en]
+report_checks -path_delay min -corner FF -group_path_count 5 -format full -digits 1 >> $reports/8_fix2_paths.txt
+set_case_analysis 0 [get_ports scan_en]
+report_stage 8_fix2
+set file [open $reports/8_fix2.txt a]
+puts $file [format "slew_swaps %d" $slew_swaps]
+puts $file [format "slew_kept  %d" $slew_kept]
+puts $file [format "worst_slew %.1f" $worst]
+puts $file [format "slew_over  %d" $over]
+close $file
+puts [exec cat $reports/8_fix2.txt]
