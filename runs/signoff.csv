@@ -15,18 +15,18 @@ qpe_slice,bench_post_rate_one_pair,1
 qpe_slice,bench_post_rate_two_pairs_one_bank,0.9159
 qpe_slice,bench_power_from_ns,3665.5
 qpe_slice,bench_power_to_ns,18041.5
-qpe_slice,cell_area_um2,5759.83
+qpe_slice,cell_area_um2,5765.85
 qpe_slice,core_area_um2,23672.7
 qpe_slice,die_area_um2,24745.1
 qpe_slice,excepted_endpoints,0
 qpe_slice,exceptions,2
-qpe_slice,hold_slack_ns,0.008222
+qpe_slice,hold_slack_ns,0.008163
 qpe_slice,period_ns,1.1976
-qpe_slice,power_mw,47.2824
-qpe_slice,setup_slack_ns,0.008722
+qpe_slice,power_mw,47.2961
+qpe_slice,setup_slack_ns,0.009841
 qpe_slice,synth_cells,32255
-qpe_slice,timed_endpoints,28916
-qpe_slice,wire_length_um,368727
+qpe_slice,timed_endpoints,28926
+qpe_slice,wire_length_um,369225
 qpe_top,bench_ack_latency_cold_cycles,10
 qpe_top,bench_ack_latency_cycles,10
 qpe_top,bench_event_rate,1
