@@ -156,7 +156,7 @@ Resets
 
 Internal resets are synchronous, because the ASAP7 scan flops have no asynchronous reset. Each reset pin enters a ``qpe_sync`` in every clock domain it clears, and the internal reset follows the pin two edges later. ``evt_ready`` falls at the same edge as the internal core reset. Each slice takes the core reset from a register of its own in the top, one edge after the top's own logic, because the register that resets the top cannot reach all four slices' west edges within the cycle. The four registers sit beside the slices' ``core_rst_n`` pins. With one register for all four, the hold buffers of the nearest slice sat on the shared trunk and delayed the farthest past its setup window (run top-rt-5b). ``evt_ready`` stays low until the slices' clear is done, so no event reaches a slice in that edge.
 
-The slice takes ``core_rst_n`` at the budget of every input, 150 ps after its mean clock arrival at SS, and that budget is too short for the reset. Its register hangs on the west column, whose clock arrives after the slice's registers at SS, and an SDFHx1 has only QN, so an inverter follows it. In flat timing at SS the reset misses setup into the four slices by 30.7 to 52.1 ps (top-rt-9), while hold at FF keeps only 17.4 to 29.5 ps, and the top's part of the path is cell delay, 2.3 times longer at SS than at FF, so no clock placement of the four registers closes both. A probe on the placed slice with a budget of 270 ps for ``core_rst_n`` alone closed it with 59 VT swaps, 7 upsizes, 3 buffers and 5 clones (scratch run slice-rst-p). The slice has taken that budget since run slice-rt-8, whose setup at SS is +9.8 ps with it (*The slice reset budget*).
+The slice takes ``core_rst_n`` at the budget of every input, 150 ps after its mean clock arrival at SS, and that budget is too short for the reset. Its register hangs on the west column, whose clock arrives after the slice's registers at SS, and an SDFHx1 has only QN, so an inverter follows it. In flat timing at SS the reset misses setup into the four slices by 30.7 to 52.1 ps (top-rt-9), while hold at FF keeps only 17.4 to 29.5 ps, and the top's part of the path is cell delay, 2.3 times longer at SS than at FF, so no clock placement of the four registers closes both. A probe on the placed slice with a budget of 270 ps for ``core_rst_n`` alone closed it with 59 VT swaps, 7 upsizes, 3 buffers and 5 clones (scratch run slice-rst-p). The slice has taken that budget since run slice-rt-8, whose setup at SS is +9.8 ps with it (*The slice reset budget*). In flat timing with the top of run top-rt-11 the reset still misses setup into two slices, by 17.3 and 6.1 ps, and passes into the other two.
 
 - **Core reset alone.** Every slice, the lanes and their credits, the response queue, the retry limit and the counters are cleared. The context banks (256 cycles) and the error record (2,048 cycles) are then cleared, and ``evt_ready`` stays low and the FIFO read side stays stopped until both are done. Posts already in the FIFO wait and are delivered afterwards, so no doorbell credit is returned twice.
 - **Doorbell reset alone.** The FIFO pointers on both sides and the credit counter are cleared, which discards posts not yet read out. After the reset, 128 credits are returned. Posts already in the slices are unaffected.
