@@ -79,7 +79,7 @@ reset register         setup SS,        setup SS,        hold FF,
 ``g_slice_reset[3]``   -34.3 ps         +46.6 ps         +54.7 ps
 =====================  ===============  ===============  ===============
 
-Each setup end is ``u_free_list.free_bits[2][107]`` inside the slice. Why the gain is smaller than the budget's was not diagnosed. Setup at SS also fails from ``rsp_valid`` into the clock-gate enables of slice 0's formatter queue (-37.1 ps), where the top's own run reads +35.9 ps at the slice pin. The path takes about 870 ps inside the slice, and the slice view takes its check without the 5% derate on it. Hold at SS fails by up to 4.2 ps from ``u_slice2``'s error queue into the top's error queue, which the second pass's 40 ps margin on paths that leave a slice did not cover.
+Each setup end is ``u_free_list.free_bits[2][107]`` inside the slice. On both failing paths (own ``report_checks`` of the flat netlists at SS), four BUFx2 hold buffers of the top's own repair sit between the reset register and the slice pin, 157 ps of the path into slice 2 and 140 ps into slice 0. They answer the slice view's hold check on ``core_rst_n`` at FF, which the register's 40 ps lead at SS (about 22 ps at FF) makes harder, and each costs about 2.3 times as much at SS. A top without the lead, or with a hold target for these pins taken at SS as well, was not built. Setup at SS also fails from ``rsp_valid`` into the clock-gate enables of slice 0's formatter queue (-37.1 ps), where the top's own run reads +35.9 ps at the slice pin. The path takes about 870 ps inside the slice, and the slice view takes its check without the 5% derate on it. Hold at SS fails by up to 4.2 ps from ``u_slice2``'s error queue into the top's error queue, which the second pass's 40 ps margin on paths that leave a slice did not cover.
 
 Not run
 -------

@@ -56,7 +56,7 @@ Open:
 
 - Slice mutants: 25 of 30 (limit 26). Three survivors are equivalent at the ports, and 1 and 25 change only timing, by amounts that no bound of the interface covers. Directed traffic in two rounds and a differential random search of 7,364 seeds at the slice's ports separated neither from the design; the search found 23, which `pool` now catches (`doc/plan.rst`).
 - Top data slew (top-rt-11): three pins of net `_2067_` (the QN of `cpl2_data[55]`) read up to 340.1 ps at SS after the second fix pass's route moved a net that read under 290 ps before it. Moving its driver to LVT without touching a wire, as the slice's second pass does, is the next step (`runs/top_rt11.rst`).
-- Flat timing at SS: setup -37.1 ps from `rsp_valid` into slice 0's formatter clock-gate enables, where the top's own run reads +35.9 ps, since the slice view takes the check without on-chip variation over about 870 ps inside the slice; hold -4.2 ps from slice 2's error queue into the top's error queue. The slice reset, which missed by 26.4 to 37.6 ps on slice-rt-7 and top-rt-10, now misses into slices 2 and 0 by 17.3 and 6.1 ps and passes into slices 1 and 3, with the slice at a 270 ps budget for `core_rst_n`. Why the gain is smaller than the 120 ps that the budget added was not diagnosed.
+- Flat timing at SS: setup -37.1 ps from `rsp_valid` into slice 0's formatter clock-gate enables, where the top's own run reads +35.9 ps, since the slice view takes the check without on-chip variation over about 870 ps inside the slice; hold -4.2 ps from slice 2's error queue into the top's error queue. The slice reset, which missed by 26.4 to 37.6 ps on slice-rt-7 and top-rt-10, now misses into slices 2 and 0 by 17.3 and 6.1 ps and passes into slices 1 and 3, with the slice at a 270 ps budget for `core_rst_n`. On both failing paths the top's hold repair put four BUFx2 between the reset register and the slice pin (140 to 157 ps at SS), for the view's hold check at FF, which the register's 40 ps lead makes harder (`runs/top_rt11.rst`).
 - Event rate in the walker's own bank: with the misses and a written-back context in the bank that the walker's backlog uses, the design accepts 0.4365 to 0.4480 events per cycle, with the bank busy in 99.5% of cycles. Whether the interface bounds that traffic is open.
 - Top routing margin: the top's global route needs M3 at 0.10 and M5 and M7 at 0.05, and on slice-rt-7's views 35 extra iterations, to clear the west column beside the error record SRAM. Spreading the slice's west pins evenly cost the slice 87 ps at placement.
 - `signoff/pending` lists every open sign-off item with its figure and cause.
