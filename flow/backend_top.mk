@@ -67,14 +67,36 @@ $(TOP)/8_fix2.odb: $(TOP)/8_fix2.key $(TOP)/8_fix.odb
 	STAGE=8_fix2 INPUT_DB=$(TOP)/8_fix.odb SPEF=$(TOP)/8_fix.spef $(TOP_RUN) -log $(TOP)/8_fix2.log flow/fix_top.tcl
 	mv $@.tmp $@
 
+# THIRD FIX PASS
+# What flat timing sees and the views hide: hold through slice outputs, read here from
+# the views' min twins, and setup from the early registers into the slices behind hold
+# buffers that the top no longer needs (flow/fix3_top.tcl). Only the changed nets are
+# routed again.
+$(TOP)/8_fix3.key: FORCE $(TOP)/8_fix2.odb
+	@$(STAMP) $@ $(TOP)/8_fix2.odb $(TOP)/8_fix2.spef flow/fix3_top.tcl flow/eco_route.tcl $(TOP_BACKEND) --text "$(TOP_TOOLS)"
+
+$(TOP)/8_fix3.odb: $(TOP)/8_fix3.key $(TOP)/8_fix2.odb
+	SLICE_MIN_VIEWS=$(SLICE_VIEWS) INPUT_DB=$(TOP)/8_fix2.odb SPEF=$(TOP)/8_fix2.spef $(TOP_RUN) -log $(TOP)/8_fix3.log flow/fix3_top.tcl
+	mv $@.tmp $@
+
+# SLEW SWAPS
+# The slice's second fix pass on the top: drivers of nets over 290 ps at SS move to their
+# LVT twin, with no wire changed (flow/fix2.tcl).
+$(TOP)/8_fix4.key: FORCE $(TOP)/8_fix3.odb
+	@$(STAMP) $@ $(TOP)/8_fix3.odb $(TOP)/8_fix3.spef flow/fix2.tcl $(TOP_BACKEND) --text "$(TOP_TOOLS)"
+
+$(TOP)/8_fix4.odb: $(TOP)/8_fix4.key $(TOP)/8_fix3.odb
+	STAGE=8_fix4 SLICE_MIN_VIEWS=$(SLICE_VIEWS) INPUT_DB=$(TOP)/8_fix3.odb SPEF=$(TOP)/8_fix3.spef $(TOP_RUN) -log $(TOP)/8_fix4.log flow/fix2.tcl
+	mv $@.tmp $@
+
 # FILL AND GDS
 # The slice's own GDS is merged as a cell. The kit ships no layout for the SRAMs, so the
 # merge is told to leave them empty, the slice's fakeram_256x64 among them.
-$(TOP)/9_final.key: FORCE $(TOP)/8_fix2.odb
-	@$(STAMP) $@ $(TOP)/8_fix2.odb flow/final_top.tcl $(TOP_BACKEND) --text "$(TOP_TOOLS)"
+$(TOP)/9_final.key: FORCE $(TOP)/8_fix4.odb
+	@$(STAMP) $@ $(TOP)/8_fix4.odb flow/final_top.tcl $(TOP_BACKEND) --text "$(TOP_TOOLS)"
 
-$(TOP)/9_final.odb: $(TOP)/9_final.key $(TOP)/8_fix2.odb
-	INPUT_DB=$(TOP)/8_fix2.odb $(TOP_RUN) -log $(TOP)/9_final.log flow/final_top.tcl
+$(TOP)/9_final.odb: $(TOP)/9_final.key $(TOP)/8_fix4.odb
+	INPUT_DB=$(TOP)/8_fix4.odb $(TOP_RUN) -log $(TOP)/9_final.log flow/final_top.tcl
 	mv $@.tmp $@
 
 $(TOP)/klayout.lyt: $(PLATFORM)/.done $(SLICE)/views/.done
@@ -101,7 +123,7 @@ top-cts: $(TOP)/6_cts.odb
 top-grt: $(TOP)/7_grt.odb
 top-route: $(TOP)/8_route.odb
 top-eco: $(TOP)/8_eco.odb
-top-fix: $(TOP)/8_fix2.odb
+top-fix: $(TOP)/8_fix4.odb
 top-final: $(TOP)/9_final.gds
 top-image: $(TOP)/9_final.png
 	cp $< doc/images/qpe_top_route.png

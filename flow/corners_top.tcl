@@ -20,7 +20,15 @@ foreach corner {SS FF} {
   }
   read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
   read_liberty -corner $corner $lib_dir/fakeram7_2048x39.lib
-  read_liberty -corner $corner $slice_views/qpe_slice_${corner}.lib
+  # A stage that sets SLICE_MIN_VIEWS takes hold through the slice from the min twin of
+  # each view (scripts/min_view.py), whose clock-to-output arcs hold the earliest arrival.
+  # The view itself gives only the latest, which the top would otherwise take for hold.
+  if {[info exists ::env(SLICE_MIN_VIEWS)]} {
+    read_liberty -corner $corner -max $slice_views/qpe_slice_${corner}.lib
+    read_liberty -corner $corner -min $::env(SLICE_MIN_VIEWS)/qpe_slice_${corner}.min.lib
+  } else {
+    read_liberty -corner $corner $slice_views/qpe_slice_${corner}.lib
+  }
 }
 
 read_db $::env(INPUT_DB)

@@ -1,4 +1,5 @@
-source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/[expr {$::env(DESIGN) eq "qpe_top" ? "corners_top.tcl" : "corners.tcl"}]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "8_fix2"}]
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 
@@ -13,12 +14,16 @@ read_sdc constraints/$design.func.sdc
 # register whose data inputs, keep less than 25 ps of hold with the shift enable free
 # stays RVT, and so does a clock driver. The layout's wires and parasitics are the first
 # pass's.
+#
+# The top runs the same pass as its last stage before fill (8_fix4 on the third fix
+# pass's layout, flow/fix3_top.tcl): its second fix pass's route took _2067_ to 340.1 ps
+# on top-rt-11. There the slice is a macro and keeps its pins.
 set block [ord::get_db_block]
 set db [ord::get_db]
 foreach corner {SS FF} {
   read_spef -corner $corner $::env(SPEF)
 }
-report_stage 8_fix2_before
+report_stage ${stage}_before
 
 set swap_bar 290.0
 set swap_hold_floor 25.0
@@ -92,18 +97,18 @@ foreach pin [get_pins -hierarchical *] {
 }
 puts [format "fix2: %d drivers to LVT, %d left, worst data slew %.1f ps at SS, %d pins over 320 ps" \
   $slew_swaps $slew_kept $worst $over]
-write_db $out_dir/8_fix2.odb.tmp
+write_db $out_dir/$stage.odb.tmp
 
 # REPORTS
-report_checks -path_delay max -corner SS -group_path_count 5 -format full -digits 1 > $reports/8_fix2_paths.txt
+report_checks -path_delay max -corner SS -group_path_count 5 -format full -digits 1 > $reports/${stage}_paths.txt
 unset_case_analysis [get_ports scan_en]
-report_checks -path_delay min -corner FF -group_path_count 5 -format full -digits 1 >> $reports/8_fix2_paths.txt
+report_checks -path_delay min -corner FF -group_path_count 5 -format full -digits 1 >> $reports/${stage}_paths.txt
 set_case_analysis 0 [get_ports scan_en]
-report_stage 8_fix2
-set file [open $reports/8_fix2.txt a]
+report_stage $stage
+set file [open $reports/$stage.txt a]
 puts $file [format "slew_swaps %d" $slew_swaps]
 puts $file [format "slew_kept  %d" $slew_kept]
 puts $file [format "worst_slew %.1f" $worst]
 puts $file [format "slew_over  %d" $over]
 close $file
-puts [exec cat $reports/8_fix2.txt]
+puts [exec cat $reports/$stage.txt]

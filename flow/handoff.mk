@@ -31,7 +31,9 @@ define handoff
 	    $(OPENROAD) -threads $(HANDOFF_THREADS) -no_init -exit -log $(1)/handoff_$$corner.log flow/views.tcl || exit 1; \
 	  $(PYTHON) scripts/view_margins.py $(1)/handoff.tmp/$(2)_$$corner.zero.lib $(1)/handoff.tmp/$(2)_$$corner.slew.lib \
 	    $(1)/handoff.tmp/$(2)_$$corner.lib --derate $(VIEW_DERATE) || exit 1; \
-	  rm $(1)/handoff.tmp/$(2)_$$corner.zero.lib $(1)/handoff.tmp/$(2)_$$corner.slew.lib; \
+	  $(PYTHON) scripts/min_view.py $(1)/handoff.tmp/$(2)_$$corner.lib $(1)/handoff.tmp/$(2)_$$corner.arrivals \
+	    $(1)/handoff.tmp/$(2)_$$corner.min.lib || exit 1; \
+	  rm $(1)/handoff.tmp/$(2)_$$corner.zero.lib $(1)/handoff.tmp/$(2)_$$corner.slew.lib $(1)/handoff.tmp/$(2)_$$corner.arrivals; \
 	done
 	cp $(3).gds $(1)/handoff.tmp/$(2).gds
 	cp $(3).spef $(1)/handoff.tmp/$(2).spef
@@ -43,7 +45,7 @@ endef
 
 $(SLICE)/handoff.key: FORCE $(SLICE)/9_final.gds
 	@$(STAMP) $@ $(SLICE)/9_final.odb $(SLICE)/9_final.spef $(SLICE)/9_final.gds flow/views.tcl $(LOAD) flow/qpe_slice.tcl \
-	  constraints/qpe_slice.func.sdc constraints/qpe_slice.shift.sdc scripts/vt_mix.py scripts/view_margins.py \
+	  constraints/qpe_slice.func.sdc constraints/qpe_slice.shift.sdc scripts/vt_mix.py scripts/view_margins.py scripts/min_view.py \
 	  --text "$(TOOLS) slew $(VIEW_SLEW) derate $(VIEW_DERATE)"
 
 $(SLICE)/handoff/.done: $(SLICE)/handoff.key
@@ -51,7 +53,7 @@ $(SLICE)/handoff/.done: $(SLICE)/handoff.key
 
 $(TOP)/handoff.key: FORCE $(TOP_FINAL).gds $(SLICE_VIEWS)/.done
 	@$(STAMP) $@ $(TOP_FINAL).odb $(TOP_FINAL).spef $(TOP_FINAL).gds $(SLICE_VIEWS)/.done flow/views.tcl $(LOAD) \
-	  flow/qpe_top.tcl constraints/qpe_top.func.sdc constraints/qpe_top.shift.sdc scripts/vt_mix.py scripts/view_margins.py \
+	  flow/qpe_top.tcl constraints/qpe_top.func.sdc constraints/qpe_top.shift.sdc scripts/vt_mix.py scripts/view_margins.py scripts/min_view.py \
 	  --text "$(TOOLS) slew $(VIEW_SLEW) derate $(VIEW_DERATE)"
 
 $(TOP)/handoff/.done: $(TOP)/handoff.key

@@ -30,6 +30,33 @@ if {[info exists ::env(SPEF)]} {
 # ideal input slew for hold and at INPUT_SLEW for setup. write_timing_model leaves out
 # set_timing_derate, which the hand-off adds to the checks.
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.zero.lib
+
+# EARLIEST AND LATEST OUTPUT ARRIVALS
+# The model's clock-to-output arcs come from the latest arrival only, and a top reading
+# them takes that for hold too. The earliest and latest arrival of each output, rise and
+# fall, go to a table from which the hand-off writes the view's min twin
+# (scripts/min_view.py). An output that no register reaches is written as none. The
+# model leaves out set_timing_derate, so the arrivals are taken without it too: with the
+# SDC's 5% on both, the min twin of u_slice2's err_data[1] came out 64 ps earlier than
+# flat timing read it.
+unset_timing_derate
+set file [open $views/${design}_$corner.arrivals w]
+puts $file "# output edge earliest latest (ps), $design at $corner"
+foreach port [lsort [lmap output [all_outputs] {get_full_name $output}]] {
+  foreach rf {rise fall} {
+    set times {}
+    foreach delay {min max} {
+      set ends [find_timing_paths -${rf}_to [get_ports $port] -path_delay $delay -group_path_count 1]
+      if {[llength $ends]} {
+        lappend times [format %.3f [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]]
+      } else {
+        lappend times none
+      }
+    }
+    puts $file "$port $rf [join $times { }]"
+  }
+}
+close $file
 set_input_transition $::env(INPUT_SLEW) [all_inputs -no_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.slew.lib
 
