@@ -176,28 +176,36 @@ foreach name $early_cells {
 set_case_analysis 0 [get_ports scan_en]
 puts "fix3: $bypassed loads moved ahead of hold buffers, $bypass_removed buffers removed"
 
-# HOLD THROUGH SLICE OUTPUTS
+# HOLD
 # With the min twins read, endpoints whose worst hold path leaves a slice and keeps less
-# than the margin get a hold buffer beside their pin, with the shift enable free. The top
-# derates a twin's arc as one cell, so it carries most of the on-chip variation that flat
-# timing gives the slice's tree and output path: on the second fix pass's layout the
-# twins read 1.5 ps at SS where flat timing read -4.2 ps. The margin is 15 ps at SS (35
-# endpoints there) and 10 ps at FF. An endpoint whose setup keeps less than 60 ps gets
-# no buffer.
-set hold_margin {SS 15.0 FF 10.0}
-set hold_cell BUFx2_ASAP7_75t_R
+# than the slice margin get a hold buffer beside their pin, with the shift enable free.
+# The top derates a twin's arc as one cell, so it carries most of the on-chip variation
+# that flat timing gives the slice's tree and output path: on the second fix pass's
+# layout the twins read 1.5 ps of hold at SS where flat timing read -4.2 ps. The slice
+# margin is 15 ps at SS (35 endpoints there) and 10 ps at FF. Every other endpoint gets
+# 10 ps at both corners: this pass's route moves wires beside the ones it redraws, and a
+# first trial of the pass took record_pair[9] from +0.4 to -1.8 ps at FF. A BUFx2 takes
+# about 30 ps at SS, so an endpoint gets the RVT one where its setup keeps 60 ps, the
+# LVT one where it keeps 40 ps, and none below.
+set hold_margin {SS 10.0 FF 10.0}
+set slice_hold_margin {SS 15.0 FF 10.0}
+set hold_cells {BUFx2_ASAP7_75t_R 60.0 BUFx2_ASAP7_75t_L 40.0}
 set hold_buffers 0
 set hold_left {}
 unset_case_analysis [get_ports scan_en]
 for {set round 1} {$round <= 6} {incr round} {
   set ends {}
   foreach corner {SS FF} {
-    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max [dict get $hold_margin $corner] \
+    set widest [expr {max([dict get $hold_margin $corner], [dict get $slice_hold_margin $corner])}]
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $widest \
                         -group_path_count 5000 -endpoint_path_count 1] {
-      if {![from_slice [$path_end path]]} {
-        continue
+      set margin [dict get $hold_margin $corner]
+      if {[from_slice [$path_end path]]} {
+        set margin [dict get $slice_hold_margin $corner]
       }
-      dict set ends [get_full_name [[$path_end path] pin]] 1
+      if {[sta::time_sta_ui [$path_end slack]] < $margin} {
+        dict set ends [get_full_name [[$path_end path] pin]] 1
+      }
     }
   }
   set added 0
@@ -205,9 +213,21 @@ for {set round 1} {$round <= 6} {incr round} {
     if {[dict exists $hold_left $name]} {
       continue
     }
-    set pin [get_pins $name]
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      puts "fix3: no hold buffer at $name, a port or a macro pin"
+      dict set hold_left $name 1
+      continue
+    }
     set setup [get_property $pin slack_max]
-    if {$setup < 60.0} {
+    set cell ""
+    foreach {candidate needed} $hold_cells {
+      if {$setup >= $needed} {
+        set cell $candidate
+        break
+      }
+    }
+    if {$cell eq ""} {
       puts [format "fix3: no hold buffer at %s, its setup slack is %.1f ps" $name $setup]
       dict set hold_left $name 1
       continue
@@ -215,9 +235,10 @@ for {set round 1} {$round <= 6} {incr round} {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     incr hold_buffers
     incr added
-    insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+    insert_buffer -buffer_cell $cell -load_pins $pin \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name fix3_hold_$hold_buffers -net_name fix3_hold_net_$hold_buffers
+    puts "fix3: $cell at $name"
   }
   puts [format "fix3: round %d, %d hold buffers in all, worst hold %.1f ps at SS and %.1f ps at FF" \
     $round $hold_buffers [sta::worst_slack -corner SS -min] [sta::worst_slack -corner FF -min]]
