@@ -100,7 +100,8 @@ $(SLICE)/5_place.odb: $(SLICE)/5_place.key $(SLICE)/4_gpl.odb
 $(SLICE_VIEWS)/.done: $(SLICE)/handoff/.done
 	rm -rf $(SLICE_VIEWS) && mkdir -p $(SLICE_VIEWS)
 	cp $(SLICE)/handoff/qpe_slice.lef $(SLICE)/handoff/qpe_slice_SS.lib $(SLICE)/handoff/qpe_slice_TT.lib \
-	  $(SLICE)/handoff/qpe_slice_FF.lib $(SLICE)/handoff/qpe_slice_SS.min.lib $(SLICE)/handoff/qpe_slice_FF.min.lib $(SLICE_VIEWS)/
+	  $(SLICE)/handoff/qpe_slice_FF.lib $(SLICE)/handoff/qpe_slice_SS.min.lib $(SLICE)/handoff/qpe_slice_FF.min.lib \
+	  $(SLICE)/handoff/qpe_slice_SS.setup.lib $(SLICE)/handoff/qpe_slice_FF.setup.lib $(SLICE_VIEWS)/
 	sha256sum $(SLICE_VIEWS)/*.lib $(SLICE_VIEWS)/*.lef > $@
 
 slice-synth: $(SLICE)/1_synth.v

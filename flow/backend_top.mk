@@ -79,14 +79,15 @@ $(TOP)/8_fix3.odb: $(TOP)/8_fix3.key $(TOP)/8_fix2.odb
 	SLICE_MIN_VIEWS=$(SLICE_VIEWS) INPUT_DB=$(TOP)/8_fix2.odb SPEF=$(TOP)/8_fix2.spef $(TOP_RUN) -log $(TOP)/8_fix3.log flow/fix3_top.tcl
 	mv $@.tmp $@
 
-# SLEW SWAPS
-# The slice's second fix pass on the top: drivers of nets over 290 ps at SS move to their
+# LVT SWAPS
+# The slice's second fix pass on the top: drivers of nets over 290 ps at SS, and cells on
+# paths into the slices that the setup twins of the views put under 10 ps, move to their
 # LVT twin, with no wire changed (flow/fix2.tcl).
 $(TOP)/8_fix4.key: FORCE $(TOP)/8_fix3.odb
 	@$(STAMP) $@ $(TOP)/8_fix3.odb $(TOP)/8_fix3.spef flow/fix2.tcl $(TOP_BACKEND) --text "$(TOP_TOOLS)"
 
 $(TOP)/8_fix4.odb: $(TOP)/8_fix4.key $(TOP)/8_fix3.odb
-	STAGE=8_fix4 SLICE_MIN_VIEWS=$(SLICE_VIEWS) INPUT_DB=$(TOP)/8_fix3.odb SPEF=$(TOP)/8_fix3.spef $(TOP_RUN) -log $(TOP)/8_fix4.log flow/fix2.tcl
+	STAGE=8_fix4 SLICE_MIN_VIEWS=$(SLICE_VIEWS) SLICE_SETUP_VIEWS=$(SLICE_VIEWS) INPUT_DB=$(TOP)/8_fix3.odb SPEF=$(TOP)/8_fix3.spef $(TOP_RUN) -log $(TOP)/8_fix4.log flow/fix2.tcl
 	mv $@.tmp $@
 
 # FILL AND GDS

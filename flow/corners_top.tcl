@@ -23,8 +23,14 @@ foreach corner {SS FF} {
   # A stage that sets SLICE_MIN_VIEWS takes hold through the slice from the min twin of
   # each view (scripts/min_view.py), whose clock-to-output arcs hold the earliest arrival.
   # The view itself gives only the latest, which the top would otherwise take for hold.
+  # One that also sets SLICE_SETUP_VIEWS takes setup from the views whose checks carry the
+  # slice's derate (scripts/view_margins.py).
   if {[info exists ::env(SLICE_MIN_VIEWS)]} {
-    read_liberty -corner $corner -max $slice_views/qpe_slice_${corner}.lib
+    if {[info exists ::env(SLICE_SETUP_VIEWS)]} {
+      read_liberty -corner $corner -max $::env(SLICE_SETUP_VIEWS)/qpe_slice_${corner}.setup.lib
+    } else {
+      read_liberty -corner $corner -max $slice_views/qpe_slice_${corner}.lib
+    }
     read_liberty -corner $corner -min $::env(SLICE_MIN_VIEWS)/qpe_slice_${corner}.min.lib
   } else {
     read_liberty -corner $corner $slice_views/qpe_slice_${corner}.lib

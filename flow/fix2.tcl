@@ -46,23 +46,14 @@ foreach pin [get_pins -hierarchical *] {
     dict set swap_nets [[$db_pin getNet] getName] [$pin net]
   }
 }
-unset_case_analysis [get_ports scan_en]
-set slew_swaps 0
-set slew_kept 0
-dict for {name net} $swap_nets {
-  set driver [[sta::sta_to_db_net $net] getFirstOutput]
-  if {$driver eq "NULL" || $driver eq ""} {
-    puts "fix2: $name, which a port drives, left"
-    incr slew_kept
-    continue
-  }
-  set inst [$driver getInst]
+# A driver moves to its LVT twin unless it has none, drives a clock net, or keeps less
+# than the hold floor at its outputs or, as a register, at its data inputs.
+proc lvt_swap {inst why} {
   set master [$inst getMaster]
-  set fast [$db findMaster [regsub {_ASAP7_75t_R$} [$master getName] {_ASAP7_75t_L}]]
+  set fast [$::db findMaster [regsub {_ASAP7_75t_R$} [$master getName] {_ASAP7_75t_L}]]
   if {$fast eq "NULL" || [$master isBlock] || ![string match *_ASAP7_75t_R [$master getName]]} {
-    puts "fix2: $name, driven by [$master getName], left"
-    incr slew_kept
-    continue
+    puts "fix2: $why, driven by [$master getName], left"
+    return left
   }
   set hold 1e9
   set drives_clock 0
@@ -80,14 +71,95 @@ dict for {name net} $swap_nets {
       }
     }
   }
-  if {$drives_clock || $hold < $swap_hold_floor} {
-    puts [format "fix2: %s on %s stays RVT, hold %.1f ps" [$inst getName] $name $hold]
+  if {$drives_clock || $hold < $::swap_hold_floor} {
+    puts [format "fix2: %s on %s stays RVT, hold %.1f ps" [$inst getName] $why $hold]
+    return kept
+  }
+  $inst swapMaster $fast
+  puts "fix2: [$inst getName] to LVT for $why"
+  return swapped
+}
+
+unset_case_analysis [get_ports scan_en]
+set slew_swaps 0
+set slew_kept 0
+dict for {name net} $swap_nets {
+  set driver [[sta::sta_to_db_net $net] getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    puts "fix2: $name, which a port drives, left"
     incr slew_kept
     continue
   }
-  $inst swapMaster $fast
-  incr slew_swaps
-  puts "fix2: [$inst getName] to LVT for $name"
+  if {[lvt_swap [$driver getInst] $name] eq "swapped"} {
+    incr slew_swaps
+  } else {
+    incr slew_kept
+  }
+}
+
+# SETUP INTO THE SLICES
+# The slice views' setup checks leave out the slice's 5% derate on its own paths and
+# clock, so the top reads paths into long slice paths better than flat timing does: on
+# the first sign-off layout of top-rt-12 the top read rsp_valid into u_slice0 at +64.4 ps
+# at SS and flat timing at -8.8 ps. With SLICE_SETUP_VIEWS (the top only), this session
+# takes setup through the slice from views whose checks carry that derate
+# (scripts/view_margins.py --derate 0.05, 57 ps on rsp_valid), and each cell on a path
+# under 10 ps at SS in the functional mode moves to LVT. The swap is measured rather than
+# bounded: it stays where hold at the cell's outputs, or as a register at its data
+# inputs, keeps 10 ps at both corners with the shift enable free, and is undone where
+# not. The rsp_valid register keeps 24.6 ps before the swap, into the scan input of
+# u_response.entry[261], a path inside the top.
+set setup_swaps 0
+set setup_hold_floor 10.0
+if {[info exists ::env(SLICE_SETUP_VIEWS)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -corner SS -slack_max 10.0 -group_path_count 200 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set net [$pin net]
+      if {$inst ne "NULL" && $net ne "NULL" && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+        dict set names [$inst getName] [format "setup %.1f ps at %s" [sta::time_sta_ui [$path_end slack]] [get_full_name [[$path_end path] pin]]]
+      }
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  dict for {name why} $names {
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    set fast [$db findMaster [regsub {_ASAP7_75t_R$} [$master getName] {_ASAP7_75t_L}]]
+    if {$fast eq "NULL" || [$master isBlock] || ![string match *_ASAP7_75t_R [$master getName]]} {
+      puts "fix2: $name on $why, [$master getName], left"
+      continue
+    }
+    $inst swapMaster $fast
+    set hold 1e9
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND} || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      if {[$iterm isOutputSignal] || [$fast isSequential]} {
+        set slack [get_property [get_pins $name/[[$iterm getMTerm] getName]] slack_min]
+        if {$slack ne "" && $slack ne "INF"} {
+          set hold [expr {min($hold, $slack)}]
+        }
+      }
+    }
+    if {$hold < $setup_hold_floor} {
+      $inst swapMaster $master
+      puts [format "fix2: %s on %s stays RVT, hold would be %.1f ps" $name $why $hold]
+      continue
+    }
+    incr setup_swaps
+    puts [format "fix2: %s to LVT for %s, hold %.1f ps" $name $why $hold]
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  puts [format "fix2: %d cells to LVT for setup into the slices, WNS %.1f ps at SS with the derated checks" \
+    $setup_swaps [sta::worst_slack -corner SS -max]]
+  unset_case_analysis [get_ports scan_en]
 }
 set_case_analysis 0 [get_ports scan_en]
 
@@ -118,5 +190,6 @@ puts $file [format "slew_swaps %d" $slew_swaps]
 puts $file [format "slew_kept  %d" $slew_kept]
 puts $file [format "worst_slew %.1f" $worst]
 puts $file [format "slew_over  %d" $over]
+puts $file [format "setup_swaps %d" $setup_swaps]
 close $file
 puts [exec cat $reports/$stage.txt]

@@ -12,6 +12,11 @@ TOP_FINAL       ?= $(TOP)/9_final
 VIEW_SLEW       := 0
 VIEW_DERATE     := 0
 
+# Beside each view go its min twin (scripts/min_view.py), with the earliest clock-to-output
+# arcs, and its setup twin, whose checks carry the SDC's 5% derate, for the top's own
+# repairs. Neither replaces the view.
+SETUP_VIEW_DERATE := 0.05
+
 # The sign-off runs stay in the command's own output folder, where the top's run looks for
 # the slice's.
 SIGNOFF_RUNS    := build/signoff
@@ -33,6 +38,8 @@ define handoff
 	    $(1)/handoff.tmp/$(2)_$$corner.lib --derate $(VIEW_DERATE) || exit 1; \
 	  $(PYTHON) scripts/min_view.py $(1)/handoff.tmp/$(2)_$$corner.lib $(1)/handoff.tmp/$(2)_$$corner.arrivals \
 	    $(1)/handoff.tmp/$(2)_$$corner.min.lib || exit 1; \
+	  $(PYTHON) scripts/view_margins.py $(1)/handoff.tmp/$(2)_$$corner.lib $(1)/handoff.tmp/$(2)_$$corner.lib \
+	    $(1)/handoff.tmp/$(2)_$$corner.setup.lib --derate $(SETUP_VIEW_DERATE) || exit 1; \
 	  rm $(1)/handoff.tmp/$(2)_$$corner.zero.lib $(1)/handoff.tmp/$(2)_$$corner.slew.lib $(1)/handoff.tmp/$(2)_$$corner.arrivals; \
 	done
 	cp $(3).gds $(1)/handoff.tmp/$(2).gds
@@ -46,7 +53,7 @@ endef
 $(SLICE)/handoff.key: FORCE $(SLICE)/9_final.gds
 	@$(STAMP) $@ $(SLICE)/9_final.odb $(SLICE)/9_final.spef $(SLICE)/9_final.gds flow/views.tcl $(LOAD) flow/qpe_slice.tcl \
 	  constraints/qpe_slice.func.sdc constraints/qpe_slice.shift.sdc scripts/vt_mix.py scripts/view_margins.py scripts/min_view.py \
-	  --text "$(TOOLS) slew $(VIEW_SLEW) derate $(VIEW_DERATE)"
+	  --text "$(TOOLS) slew $(VIEW_SLEW) derate $(VIEW_DERATE) $(SETUP_VIEW_DERATE)"
 
 $(SLICE)/handoff/.done: $(SLICE)/handoff.key
 	$(call handoff,$(SLICE),qpe_slice,$(SLICE)/9_final)
@@ -54,7 +61,7 @@ $(SLICE)/handoff/.done: $(SLICE)/handoff.key
 $(TOP)/handoff.key: FORCE $(TOP_FINAL).gds $(SLICE_VIEWS)/.done
 	@$(STAMP) $@ $(TOP_FINAL).odb $(TOP_FINAL).spef $(TOP_FINAL).gds $(SLICE_VIEWS)/.done flow/views.tcl $(LOAD) \
 	  flow/qpe_top.tcl constraints/qpe_top.func.sdc constraints/qpe_top.shift.sdc scripts/vt_mix.py scripts/view_margins.py scripts/min_view.py \
-	  --text "$(TOOLS) slew $(VIEW_SLEW) derate $(VIEW_DERATE)"
+	  --text "$(TOOLS) slew $(VIEW_SLEW) derate $(VIEW_DERATE) $(SETUP_VIEW_DERATE)"
 
 $(TOP)/handoff/.done: $(TOP)/handoff.key
 	$(call handoff,$(TOP),qpe_top,$(TOP_FINAL))
