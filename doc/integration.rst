@@ -92,17 +92,12 @@ view           content
 GDS            routed layout of ``qpe_top`` with the slices
 LEF            abstract with pins, obstructions and supply pins
 Liberty        timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C)
+Liberty twins  per corner, a min twin (``*.min.lib``, earliest clock-to-output) for hold and
+               a setup twin (``*.setup.lib``, checks with the 5% derate) for setup
 netlist        gate-level Verilog of both levels
 SPEF           extracted parasitics
 SDC            constraints for ``func`` and ``shift``
 Vt-mix report  LVT and RVT counts per level, no SLVT
 =============  =========================================================================
 
-Timing in the Liberty rests on SRAM views that are typical only, so its SRAM arcs remain estimates. The block's views, like the slice's inside it, are written without on-chip variation of the paths inside the block. On the layout of run top-rt-10, flat timing of the two levels reads the slice reset 55.6 ps worse at SS than the top's sign-off on the slice views (-37.6 against +18.0 ps), so the chip should time the block flat or keep that margin until the views carry the derates. The slice views also give each clocked output its latest delay for hold; the top keeps 40 ps of hold at SS on paths that leave a slice, and flat timing's worst hold at SS is +10.1 ps.
-
-Not yet signed off
-------------------
-
-- With the misses and a written-back context in the bank that the walker's backlog uses, a slice accepts 0.4365 to 0.4480 events per cycle, where the interface gives one every two cycles for misses to one bank. Whether the interface bounds that traffic is open.
-- Flat timing of the block fails at SS on paths between the top and the slices.
-- The README and ``signoff/pending`` of the block list every open item.
+Timing in the Liberty rests on SRAM views that are typical only, so its SRAM arcs remain estimates. The block's views, like the slice's inside it, are written without on-chip variation of the paths inside the block, and each output has one clock-to-output arc, its latest. A chip that reads a view alone reads hold through the block's outputs as late as they can change, and setup into long paths without their derate. The twins close both: read the min twin with ``read_liberty -min`` and the setup twin with ``read_liberty -max`` of the same corner. Inside this block the top's last two repair stages read the slice's twins so, and flat timing of both levels on run top-rt-12 is in ``runs/top_rt12.rst``. Timing the block flat remains the closest reading.

@@ -156,7 +156,7 @@ Resets
 
 Internal resets are synchronous, because the ASAP7 scan flops have no asynchronous reset. Each reset pin enters a ``qpe_sync`` in every clock domain it clears, and the internal reset follows the pin two edges later. ``evt_ready`` falls at the same edge as the internal core reset. Each slice takes the core reset from a register of its own in the top, one edge after the top's own logic, because the register that resets the top cannot reach all four slices' west edges within the cycle. The four registers sit beside the slices' ``core_rst_n`` pins. With one register for all four, the hold buffers of the nearest slice sat on the shared trunk and delayed the farthest past its setup window (run top-rt-5b). ``evt_ready`` stays low until the slices' clear is done, so no event reaches a slice in that edge.
 
-The slice takes ``core_rst_n`` at the budget of every input, 150 ps after its mean clock arrival at SS, and that budget is too short for the reset. Its register hangs on the west column, whose clock arrives after the slice's registers at SS, and an SDFHx1 has only QN, so an inverter follows it. In flat timing at SS the reset misses setup into the four slices by 30.7 to 52.1 ps (top-rt-9), while hold at FF keeps only 17.4 to 29.5 ps, and the top's part of the path is cell delay, 2.3 times longer at SS than at FF, so no clock placement of the four registers closes both. A probe on the placed slice with a budget of 270 ps for ``core_rst_n`` alone closed it with 59 VT swaps, 7 upsizes, 3 buffers and 5 clones (scratch run slice-rst-p). The slice has taken that budget since run slice-rt-8, whose setup at SS is +9.8 ps with it (*The slice reset budget*). In flat timing with the top of run top-rt-11 the reset still misses setup into two slices, by 17.3 and 6.1 ps, and passes into the other two.
+The slice takes ``core_rst_n`` at the budget of every input, 150 ps after its mean clock arrival at SS, and that budget is too short for the reset. Its register hangs on the west column, whose clock arrives after the slice's registers at SS, and an SDFHx1 has only QN, so an inverter follows it. In flat timing at SS the reset misses setup into the four slices by 30.7 to 52.1 ps (top-rt-9), while hold at FF keeps only 17.4 to 29.5 ps, and the top's part of the path is cell delay, 2.3 times longer at SS than at FF, so no clock placement of the four registers closes both. A probe on the placed slice with a budget of 270 ps for ``core_rst_n`` alone closed it with 59 VT swaps, 7 upsizes, 3 buffers and 5 clones (scratch run slice-rst-p). The slice has taken that budget since run slice-rt-8, whose setup at SS is +9.8 ps with it (*The slice reset budget*). In flat timing with the top of run top-rt-11 the reset still missed setup into two slices, by 17.3 and 6.1 ps, behind hold buffers of the top's own repair that its hold at the slice pins no longer needed. The top's third fix pass took them off where hold keeps 45 ps, and on top-rt-12 the reset passes into all four slices, by 36.8 to 68.7 ps at SS (*Third fix pass of the top: what flat timing sees*).
 
 - **Core reset alone.** Every slice, the lanes and their credits, the response queue, the retry limit and the counters are cleared. The context banks (256 cycles) and the error record (2,048 cycles) are then cleared, and ``evt_ready`` stays low and the FIFO read side stays stopped until both are done. Posts already in the FIFO wait and are delivered afterwards, so no doorbell credit is returned twice.
 - **Doorbell reset alone.** The FIFO pointers on both sides and the credit counter are cleared, which discards posts not yet read out. After the reset, 128 credits are returned. Posts already in the slices are unaffected.
@@ -395,7 +395,14 @@ The hand-off can write views that close the first two gaps (``make VIEW_SLEW=120
 
 For the third gap we tried 30 ps more hold uncertainty, in the top's flow only, on the 1,890 registers that capture slice outputs. The tree stage's hold repair then stopped at its buffer limit (RSZ-0060, 2,718 buffers), so the release flow does without it, and flat timing shows that gap too.
 
-Since run top-rt-10 the top's second fix pass takes the third gap where it binds: a top endpoint whose hold path leaves a slice gets a delay cell when its hold slack at SS, in the top's own timing, is under 40 ps. On top-rt-9 the top's run read ``u_slice0/drop_count[5]`` into ``counter_word[21]`` at +14.5 ps and flat timing at -15.3 ps, and all 46 endpoints that flat timing put under 10 ps at SS were ``counter_word`` bits, with over 900 ps of setup. On top-rt-10 the pass put an HB1xp67 at 50 of them, and flat timing's worst hold at SS went from -15.3 to +10.1 ps (*Second fix pass of the top*).
+Since run top-rt-10 the top's second fix pass took the third gap where it binds: a top endpoint whose hold path leaves a slice got a delay cell when its hold slack at SS, in the top's own timing, was under 40 ps. On top-rt-9 the top's run read ``u_slice0/drop_count[5]`` into ``counter_word[21]`` at +14.5 ps and flat timing at -15.3 ps, and all 46 endpoints that flat timing put under 10 ps at SS were ``counter_word`` bits, with over 900 ps of setup. On top-rt-10 the pass put an HB1xp67 at 50 of them, and flat timing's worst hold at SS went from -15.3 to +10.1 ps (*Second fix pass of the top*). That margin was measured in the top's own timing, through the latest arrival, so it could not see how early an output really changes: on top-rt-11 the top read +378.5 ps into ``u_error.g_queue[2].u_queue.second_data[1]`` at SS and flat timing -4.2 ps.
+
+Since run top-rt-12 the hand-off writes two twins beside each view, and the top's third fix pass and swap pass read them (``runs/top_rt12.rst``):
+
+- the min twin (``scripts/min_view.py``), whose clock-to-output tables are shifted to each output's earliest arrival, which ``flow/views.tcl`` measures without derate in the same session. The top reads it with ``read_liberty -min``, so that its hold through slice outputs follows the slice's fastest path. On the second fix pass's layout of top-rt-11 it read +1.5 ps at SS where flat timing read -4.2 ps;
+- the setup twin (``scripts/view_margins.py --derate 0.05``), whose checks carry the slice's 5% derate. Read with ``read_liberty -max``, it put ``rsp_valid`` into ``u_slice0`` at +8.5 ps at SS where the plain view gave +64.4 ps and flat timing -8.8 ps.
+
+The views themselves stay plain, since the top's earlier stages and its sign-off read them. The third fix pass also takes the top's own hold buffers off the paths from the early registers into the slices where hold allows, which closed the slice reset in flat timing.
 
 ``db_clk`` stays in the west column. Clock gates come from the RTL as ``qpe_clock_gate`` (ICGx1), with the test enable on ``scan_en``.
 

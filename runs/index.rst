@@ -57,6 +57,9 @@ top-rt-10    023b479    top    fix           +18.0     0           +13.1   0    
 slice-rt-8a  work tree  slice  fix           +9.8      0           +8.2    0         0    4 slew pins, 323.4 ps      slice_rt8.rst
 slice-rt-8   23a9c6e    slice  fix           +9.8      0           +8.2    0         0    54.5% util, 39,213 cells   slice_rt8.rst
 top-rt-11    23a9c6e    top    fix           +35.9     0           +0.4    0         0    12,110 cells, 85.8% RVT    top_rt11.rst
+top-rt-12a   work tree  top    fix, trial    +38.3     0           -1.8    -         0    108 swaps for SRAM pins    top_rt12.rst
+top-rt-12b   fe2c084    top    fix           -         -           -       0         0    flat setup -8.8 ps         top_rt12.rst
+top-rt-12    d441775    top    fix           +38.3     0           +12.7   0         0    12,145 cells, 85.7% RVT    top_rt12.rst
 ===========  =========  =====  ============  ========  ==========  ======  ========  ===  =========================  =========================
 
 The slice of run slice-5 places 34,193 standard cells (33,746 RVT, 447 LVT), 3,699 taps and 10 macros. Its worst paths are the co  ntext cache entry loads from ``ev_apply_way`` (22 levels, +0.3 ps) and the pending map's picker (20 levels, +1.0 ps). The top of run top-4 places 7,849 standard cells of its own (6,986 RVT, 863 LVT), 4,446 taps, 3 SRAMs and the 4 slices, and its worst paths are the slice reset register to the four ``core_rst_n`` pins (+5.7 to +54.8 ps).
@@ -84,3 +87,5 @@ Run top-grt-8 is a trial top from floorplan to global route on slice-grt-6's abs
 Run slice-rt-7 is the slice of c8f0ca0, whose ECO and fix stages keep the untouched nets' guides, built from the route database of slice-rt-6 and signed off with the bench of 0f471e7 (``SIGNOFF OPEN``, 26 checks passing, mutants open). Run top-grt-9 is a scratch global route of the top's tree on its views with 60 extra iterations, which cleared the overflow that stopped the first route. Runs top-fix-9a to top-fix-9c repeat the top's fix stage on the ECO database of top-rt-8 in scratch (4 to 6 threads): with the guides kept, with the slew bar at 285 ps, and with only the new cells' nets routed. Run top-rt-9 is the top of e401ca3 over the views of slice-rt-7, built by the same ``make top-handoff`` and signed off (``SIGNOFF OPEN``, 27 checks passing); its hold figure is the worst of all modes and corners (FF).
 
 Run slice-rt-8a is the slice rebuilt from its global placement with a budget of 270 ps for ``core_rst_n``, through the first fix pass, and signed off without ``--record``; four loads of one net were over the slew limit. Its WNS and hold are the fix stage's own figures. Run slice-rt-8 is the same layout after the second fix pass of 23a9c6e, signed off with ``--record`` (``SIGNOFF OPEN``, 26 checks passing); its hold figure is the worst of all modes and corners (FF). Run top-rt-11 is the top of 23a9c6e on the views of slice-rt-8, built by ``make top-final`` and signed off with ``--record`` (``SIGNOFF FAIL`` on data slew, 27 checks passing); its hold figure is the worst of all modes and corners (FF).
+
+Run top-rt-12a is the first version of the top's third fix pass and swap pass on the second fix pass's database of top-rt-11; its figures are the stages' own, and it was not signed off. Run top-rt-12b is the same database through 8_fix3 and 8_fix4 of fe2c084 (slew swaps only), signed off with ``--record`` (``SIGNOFF FAIL`` only on the stale ``qpe_top:electrical`` row, 27 checks passing) and timed flat; its recorded figures were replaced by top-rt-12's and are not kept. Run top-rt-12 is top-rt-12b's 8_fix3 database through the 8_fix4 of d441775, which also swaps for setup into the slices on the views' setup twins, signed off with ``--record`` (``SIGNOFF OPEN``, 28 checks passing, levels open); its hold figure is the worst of all modes and corners (FF).

@@ -41,16 +41,16 @@ qpe_top,bench_post_rate_one_pair,1
 qpe_top,bench_post_rate_two_pairs_one_bank,0.9159
 qpe_top,bench_power_from_ns,3665.5
 qpe_top,bench_power_to_ns,18041.5
-qpe_top,cell_area_um2,1810.02
+qpe_top,cell_area_um2,1812.57
 qpe_top,core_area_um2,124049
 qpe_top,die_area_um2,125789
 qpe_top,excepted_endpoints,76
 qpe_top,exceptions,14
-qpe_top,hold_slack_ns,0.000385
+qpe_top,hold_slack_ns,0.012724
 qpe_top,max_delays_ns,1.1976
 qpe_top,period_ns,1.1976
-qpe_top,power_mw,207.822
-qpe_top,setup_slack_ns,0.035881
+qpe_top,power_mw,207.823
+qpe_top,setup_slack_ns,0.03832
 qpe_top,synth_cells,6468
 qpe_top,timed_endpoints,12704
-qpe_top,wire_length_um,254485
+qpe_top,wire_length_um,254573

@@ -6,11 +6,11 @@ pecan-qpe is the queue-pair error-state and flush unit of one 800G scale-up port
 
 The picture is the routed top (502 x 251 um, `make top-image`): the west and east columns hold the top's own logic and its SRAMs, and the four slices are stacked between them with 8.3 um channels. The routed slice is in `doc/images/qpe_slice_route.png` (`make slice-image`), and the unit maps of the placed levels are in `doc/images/qpe_*_place.png`.
 
-**The design is not signed off.** Both levels are built on the current RTL, the slice (run slice-rt-8) and the top on its views (run top-rt-11), and neither full `signoff run` passes. The slice now takes its reset input at a budget of 270 ps. It passes 26 checks, timing among them (setup +9.8 ps, hold +8.2 ps), and misses only its mutant bar: the draw catches 25 of 30 against 26. The top passes 27 checks, setup (+35.9 ps), hold (+0.4 ps), port skew (43.4 ps) and DRC among them. Its run is SIGNOFF FAIL on data slew, with three pins of one net over the limit (340.1 ps), and levels is open because the slice's run is OPEN. Flat timing of both levels (own check) fails at SS on `rsp_valid` into slice 0 (setup -37.1 ps), on the slice reset into slices 2 and 0 (-17.3 and -6.1 ps, against up to -37.6 ps before the slice's new budget) and on slice 2's error queue into the top (hold -4.2 ps). Every miss is listed in `signoff/pending`.
+**The design is not signed off.** Both levels are built on the current RTL, the slice (run slice-rt-8) and the top on its views (run top-rt-12), and neither full `signoff run` passes. The slice passes 26 checks, timing among them (setup +9.8 ps, hold +8.2 ps), and misses only its mutant bar: the draw catches 25 of 30 against 26. The top's run is SIGNOFF OPEN: it passes 28 checks, setup (+38.3 ps), hold (+12.7 ps), data slew (worst 313.9 ps), port skew (41.8 ps) and DRC among them, and only levels is open, because the slice's run is OPEN. Flat timing of both levels (own check) passes in both modes at SS and FF (func SS: setup +9.8 ps, hold +5.7 ps). Every open item is listed in `signoff/pending`.
 
 ## Targets and results
 
-Slice figures come from `signoff run signoff/qpe_slice.toml --record` on the layout that commit `23a9c6e` builds (run slice-rt-8, record `runs/slice_rt8.rst`). Top figures come from `signoff run signoff/qpe_top.toml --record` on the layout that commit `23a9c6e` builds over the views of slice-rt-8 (run top-rt-11, record `runs/top_rt11.rst`). Both layouts were built in one build folder, the slice's stages up to its first fix pass with the same scripts just before `23a9c6e` and the rest by `make slice-final slice-views top-final` at `23a9c6e`. Both runs used the bench of `0f471e7`. The own checks ran on the same data.
+Slice figures come from `signoff run signoff/qpe_slice.toml --record` on the layout that commit `23a9c6e` builds (run slice-rt-8, record `runs/slice_rt8.rst`). Top figures come from `signoff run signoff/qpe_top.toml --record` on the layout that commit `d441775` builds over the views of slice-rt-8 (run top-rt-12, record `runs/top_rt12.rst`): the routed top of `23a9c6e` (run top-rt-11, `runs/top_rt11.rst`) through the third fix pass and the swap pass. Both layouts were built in one build folder, the slice's stages up to its first fix pass with the same scripts just before `23a9c6e`, the rest by `make slice-final slice-views top-final` at `23a9c6e`, and the top's last two stages, fill and hand-off at `fe2c084` and `d441775`. Both runs used the bench of `0f471e7`. The own checks ran on the same data.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -19,14 +19,14 @@ Slice figures come from `signoff run signoff/qpe_slice.toml --record` on the lay
 | clock slew at every tree pin, slice | <= 60 ps at TT | 56.3 ps | slice-rt-8 |
 | port registers within 5% of the period of their mean, slice | <= 59.9 ps | 50.1 ps at SS, 34.8 (TT), 26.9 (FF) | slice-rt-8 |
 | data slew, slice | <= 320 ps | no pin over; worst 304.5 ps at SS | slice-rt-8 |
-| setup at SS with OCV, top | WNS >= 0 | +35.9 ps (func); +985.1 ps (shift); TT +242.9, FF +337.0 ps | top-rt-11 |
-| hold, top, every mode and corner | >= 0 | +0.4 ps worst (FF); +16.5 (TT), +32.2 (SS) | top-rt-11 |
-| clock slew, top | <= 60 ps at TT | 42.7 ps | top-rt-11 |
-| port registers within 5% of the period of their mean, top | <= 59.9 ps | 43.4 ps at SS, 37.3 (TT), 37.1 (FF); db_clk 7.1 ps | top-rt-11 |
-| data slew, top | <= 320 ps | 3 pins of one net over, worst 340.1 ps at SS, not met | top-rt-11 |
-| flat timing of both levels (own check) | >= 0 | SS: func setup -37.1 ps (`rsp_valid` into slice 0), slice reset -17.3 ps, hold -4.2 ps, not met; shift +985.1 / +8.8 ps; FF: func +337.0 / +0.4 ps, shift +1,098.0 / +8.2 ps | `make flat-timing` on slice-rt-8 and top-rt-11 |
-| no SLVT cell or library | none | none | `scripts/check_slvt.py` on slice-rt-8 and top-rt-11 |
-| RVT share per level | >= 30% | slice 94.8% (slice-rt-8), top 85.8% (top-rt-11) | `scripts/vt_mix.py` |
+| setup at SS with OCV, top | WNS >= 0 | +38.3 ps (func); +985.1 ps (shift); TT +241.4, FF +335.6 ps | top-rt-12 |
+| hold, top, every mode and corner | >= 0 | +12.7 ps worst (FF); +26.9 (TT), +36.7 (SS) | top-rt-12 |
+| clock slew, top | <= 60 ps at TT | 42.6 ps | top-rt-12 |
+| port registers within 5% of the period of their mean, top | <= 59.9 ps | 41.8 ps at SS, 39.1 (TT), 38.8 (FF); db_clk 7.1 ps | top-rt-12 |
+| data slew, top | <= 320 ps | no pin over; worst 313.9 ps at SS | top-rt-12 |
+| flat timing of both levels (own check) | >= 0 | SS: func +9.8 / +5.7 ps (setup / hold; slice reset +36.8 ps worst, `rsp_valid` +25.3 ps), shift +985.1 / +9.9 ps; FF: func +335.6 / +8.2 ps, shift +1,098.0 / +8.2 ps | `make flat-timing` on slice-rt-8 and top-rt-12 |
+| no SLVT cell or library | none | none | `scripts/check_slvt.py` on slice-rt-8 and top-rt-12 |
+| RVT share per level | >= 30% | slice 94.8% (slice-rt-8), top 85.7% (top-rt-12) | `scripts/vt_mix.py` |
 | ACK west to east | <= 10 cycles | 10 (context cached and context read from its bank) | bench run `latency` |
 | events accepted per cycle | 1.0 | 1.0 (spread, one pair, two pairs of one bank) | bench runs `workload`, `rates` |
 | events to one bank that miss the cache | >= 0.5 | 0.99 with the walker idle, 0.8797 with the walker busy, 0.5318 with the walker busy and a write-back for every miss; 0.4365 to 0.4480 with the misses in the walker's own bank (second backlog of `rates`, completion checked only), not met there | bench runs `rates`, `rates_walker` (slice-rt-7), `rates_writeback` |
@@ -34,11 +34,11 @@ Slice figures come from `signoff run signoff/qpe_slice.toml --record` on the lay
 | flush of 1,024 records | <= 1,040 cycles | 1,032 (one pair, also with posts waiting), 1,033 (512 pairs of two) | bench run `flush` |
 | slice utilization | 53% | 54.5% routed | slice-rt-8 |
 | outline | 2:1, east-west | 501.58 x 250.79 um, slice 442.75 x 55.89 um | `doc/plan.rst`, slice-rt-8 |
-| static IR drop per rail | <= 3% (1% slice, 2% top) | slice 0.52% (VDD), 0.59% (VSS); top 1.20% (VDD), 1.62% (VSS); sums 1.72% and 2.21% | slice-rt-8, top-rt-11, `scripts/ir_budget.py` |
-| power at TT, workload run | - | slice 47.3 mW (37.9 mW of it in the SRAMs); top 207.8 mW with its four slices | slice-rt-8, top-rt-11 |
-| DRC and LVS | clean | slice 0 beyond the stock markers on 54 of 270 windows, top 0 on 266 of 1,326 windows; LVS clean at both levels | slice-rt-8, top-rt-11 |
-| coverage | >= 90% | slice 735 of 735 lines and 348 of 348 branches; top 961 of 961 lines and 424 of 424 branches | slice-rt-8, top-rt-11 |
-| mutants caught | 85% of 30, 70% of 20 | slice 25 of 30 (not met) and 18 of 20; top 28 of 30 and 17 of 20 | slice-rt-8, top-rt-11 |
+| static IR drop per rail | <= 3% (1% slice, 2% top) | slice 0.52% (VDD), 0.59% (VSS); top 1.20% (VDD), 1.62% (VSS); sums 1.72% and 2.21% | slice-rt-8, top-rt-12, `scripts/ir_budget.py` |
+| power at TT, workload run | - | slice 47.3 mW (37.9 mW of it in the SRAMs); top 207.8 mW with its four slices | slice-rt-8, top-rt-12 |
+| DRC and LVS | clean | slice 0 beyond the stock markers on 54 of 270 windows, top 0 on 266 of 1,326 windows; LVS clean at both levels | slice-rt-8, top-rt-12 |
+| coverage | >= 90% | slice 735 of 735 lines and 348 of 348 branches; top 961 of 961 lines and 424 of 424 branches | slice-rt-8, top-rt-12 |
+| mutants caught | 85% of 30, 70% of 20 | slice 25 of 30 (not met) and 18 of 20; top 28 of 30 and 17 of 20 | slice-rt-8, top-rt-12 |
 | cells per slice | about 22,000 | 32,255 synthesized (+47%), 39,213 placed with buffers and clock gates | slice-rt-8 |
 
 ## Closed and open
@@ -49,14 +49,16 @@ Closed:
 - Murphi models of the pair protocol and of the slice pipeline (`make model`, outside CI), Python reference model with its tests.
 - RTL of both levels, frozen at `b036375` and changed since in three places, each for a report: the context cache's victim proposal leaves out the way it proposed in the cycle before (`c2a9b9a`, for the failing `rates_walker`), each slice takes its reset from a register of its own (`83deaf8`, for the slice reset's 108.7 ps miss in top-rt-5b), and the fill arbiter passes over a client whose bank is writing back (`50f327e`, for the failing `rates_writeback`). A self-checking testbench of fifteen runs, twelve of them in each sign-off list; `rates_walker` now also checks the event rate with a write-back for every miss.
 - The slice from RTL to GDS at its frozen width (slice-rt-8): signal pins on M4 only, the clock pin drawn as the 24 nm M5 wire, a budget of 270 ps for `core_rst_n`, an ECO stage and a fix stage that keep the untouched nets' guides and route every signal net again along them, a second fix pass that moves the drivers of nets over 290 ps to LVT without touching a wire, and hand-off views written one session a corner. Every check of its sign-off run but mutants passes, timing included.
-- The top from RTL to GDS on the views of slice-rt-8 (top-rt-11): trunk and column branches balanced against the slice's insertion, a lead of 40 ps for each slice reset register, the M7 to M9 mesh, every slice pin on the top's tracks, an ECO that reads the port budgets again after the column balance, and a fix stage of two passes that keeps its guides. The second pass buffers nets over 318 ps, moves the drivers of nets from 290 to 318 ps to LVT, and gives 40 ps of hold margin at SS to paths that leave a slice. Every check of its sign-off run passes except data slew (three pins of one net) and levels.
-- Scan shift simulation of both levels, the X check, the SLVT and Vt-mix checks, the floorplan checks of both levels and the drop budget split pass on slice-rt-8 and top-rt-11.
+- The top from RTL to GDS on the views of slice-rt-8 (top-rt-12): trunk and column branches balanced against the slice's insertion, a lead of 40 ps for each slice reset register, the M7 to M9 mesh, every slice pin on the top's tracks, an ECO that reads the port budgets again after the column balance, a fix stage of two passes that keeps its guides, a third fix pass and a swap pass. The third pass reads the slice views' min twins for hold, takes the top's own hold buffers off the paths from the early registers into the slices where hold keeps 45 ps, adds hold buffers and routes only the changed nets; the swap pass moves drivers of nets over 290 ps, and cells on paths into the slices that the views' setup twins put under 10 ps, to LVT without touching a wire. Every check of its sign-off run passes; only levels is open.
+- Hand-off views with two twins each: a min twin with the earliest clock-to-output arcs, and a setup twin whose checks carry the 5% derate (`doc/integration.rst`).
+- Flat timing of both levels passes in both modes at SS and FF on slice-rt-8 and top-rt-12, the slice reset and `rsp_valid` among them.
+- Scan shift simulation of both levels, the X check, the SLVT and Vt-mix checks, the floorplan checks of both levels and the drop budget split pass on slice-rt-8 and top-rt-12.
 
 Open:
 
 - Slice mutants: 25 of 30 (limit 26). Three survivors are equivalent at the ports, and 1 and 25 change only timing, by amounts that no bound of the interface covers. Directed traffic in two rounds and a differential random search of 7,364 seeds at the slice's ports separated neither from the design; the search found 23, which `pool` now catches (`doc/plan.rst`).
-- Top data slew (top-rt-11): three pins of net `_2067_` (the QN of `cpl2_data[55]`) read up to 340.1 ps at SS after the second fix pass's route moved a net that read under 290 ps before it. Moving its driver to LVT without touching a wire, as the slice's second pass does, is the next step (`runs/top_rt11.rst`).
-- Flat timing at SS: setup -37.1 ps from `rsp_valid` into slice 0's formatter clock-gate enables, where the top's own run reads +35.9 ps, since the slice view takes the check without on-chip variation over about 870 ps inside the slice; hold -4.2 ps from slice 2's error queue into the top's error queue. The slice reset, which missed by 26.4 to 37.6 ps on slice-rt-7 and top-rt-10, now misses into slices 2 and 0 by 17.3 and 6.1 ps and passes into slices 1 and 3, with the slice at a 270 ps budget for `core_rst_n`. On both failing paths the top's hold repair put four BUFx2 between the reset register and the slice pin (140 to 157 ps at SS), for the view's hold check at FF, which the register's 40 ps lead makes harder (`runs/top_rt11.rst`).
+- The top's sign-off reads the plain slice views, as its stages before the third fix pass do. Its own figures for hold through slice outputs and setup into long slice paths are therefore looser than flat timing's, which is the reading that closes them (`runs/top_rt12.rst`). A top built from its tree with the twins read throughout was not tried.
+- Flat timing's margins are thin at SS: hold +5.7 ps from slice 3's error queue into the top's, setup +9.8 ps inside the slices.
 - Event rate in the walker's own bank: with the misses and a written-back context in the bank that the walker's backlog uses, the design accepts 0.4365 to 0.4480 events per cycle, with the bank busy in 99.5% of cycles. Whether the interface bounds that traffic is open.
 - Top routing margin: the top's global route needs M3 at 0.10 and M5 and M7 at 0.05, and on slice-rt-7's views 35 extra iterations, to clear the west column beside the error record SRAM. Spreading the slice's west pins evenly cost the slice 87 ps at placement.
 - `signoff/pending` lists every open sign-off item with its figure and cause.
@@ -76,7 +78,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make slice-place`, `make top-place` | synthesis, floorplan, power grid and placement of a level |
-| `make slice-final`, `make top-final` | back end of a level to GDS: clock tree, global route, detailed route, ECO, fix stage in two passes, fill |
+| `make slice-final`, `make top-final` | back end of a level to GDS: clock tree, global route, detailed route, ECO, fix stage in two passes (the top: four), fill |
 | `make slice-views` | abstract and timing views of the routed slice, one session per corner |
 | `make slice-image`, `make top-image` | pictures of the routed levels |
 | `make signoff` | both levels to GDS, hand-off views, both sign-off runs and the own checks |
