@@ -472,7 +472,7 @@ run               content
 
 Every reset is held for the minimum length. The first event and the first post after each reset are sent at the earliest cycle the interface allows.
 
-All twelve runs of the top's list pass under ``signoff run signoff/qpe_top.toml --only lock,design,bench``. In the slice's list every run passes except ``rates_walker``, which fails on the design (see below). Each run also fails on the figures that the interface states, so that CI catches a slow design and not only a wrong one. The ``workload`` run fails below one event and one post per offered cycle, the ``rates`` run when one pair falls below that or fills the doorbell FIFO, or when the cache misses fall below one event every two cycles, the ``rates_walker`` run when they fall below it with the walker busy, the ``latency`` run above 10 cycles and the ``flush`` run when any of its three flushes takes more than 1,040 cycles. Each of the checks on rates and latency was seen to fail on mutants of the design that slow it.
+All twelve runs of the top's list pass under ``signoff run signoff/qpe_top.toml --only lock,design,bench``. In the slice's list every run passes except ``rates_walker``, which fails on the design (see below). Each run also fails on the figures that the interface states, so that CI catches a slow design and not only a wrong one. The ``workload`` run fails below one event and one post per offered cycle, the ``rates`` run when one pair falls below that or fills the doorbell FIFO, or when the cache misses fall below one event every two cycles, and with the walker's backlog in the events' bank when the walker clears it faster than its aged fills allow or the events fall below 7 in 18 cycles, the ``rates_walker`` run when they fall below it with the walker busy, the ``latency`` run above 10 cycles and the ``flush`` run when any of its three flushes takes more than 1,040 cycles. Each of the checks on rates and latency was seen to fail on mutants of the design that slow it.
 
 Two checks bound a wait that the interface leaves open. The interface only says that such records complete, and a bench must stop waiting somewhere, so the bounds are the bench's own and sit several times above the design's figure:
 
@@ -587,7 +587,7 @@ After slice-rt-4 we took up the four survivors that are not equivalent once more
 
 - ``rates`` builds a second backlog, in slice 2. 192 pairs of context bank 1 are acknowledged, the lane is held, and each pair gets one post at its acknowledged PSN, so 129 records are left for the walker. Events then go to the other 64 pairs of bank 1 (local pairs 385 to 511), and every ACK advances its pair's acknowledged PSN, so that every miss evicts a context that must be written back. The event fills then hold the fill port in almost every cycle, and the walker gets a fill only once its request has aged. The 129 records must complete within 30 cycles a record (3,870 cycles). The design clears them in 1,333 to 1,364 cycles over three seeds. Mutant 16, whose walker fill never takes the aged priority, leaves 42 to 65 of them open.
 
-In that traffic the design accepts 0.4365 to 0.4480 events per cycle over three seeds, under the one every two cycles of the interface. ``rates`` checks only completion there, for the reason given for ``rates_writeback`` below. Counters on the fill port in a scratch build of the RTL found bank 1 busy with fills and write-backs in 99.5% of cycles, so this traffic is bound by the bank and not by the arbiter.
+In that traffic the design accepts 0.4365 to 0.4480 events per cycle over three seeds, under one every two cycles. Counters on the fill port in a scratch build of the RTL found bank 1 busy with fills and write-backs in 99.5% of cycles, so this traffic is bound by the bank and not by the arbiter. The interface then gave one event every two cycles for such misses with no condition, which the fill order of *Context cache* rules out when the walker's pairs share the events' bank, and ``rates`` checked only completion there. The interface now states the walker's share of such a bank and the event rate that follows from it (see *Shared context bank*).
 
 The fourth and fifth columns come from ``signoff run signoff/qpe_slice.toml --only lock,design,bench,coverage,mutants``, before and after the check for 16.
 
@@ -621,17 +621,13 @@ mutant  change                                             finding
                                                            13 at gaps of 3 to 5 there. The interface bounds only an uncontended ACK. Every flush figure is
                                                            unchanged, and so is a flush of 512 short lists with the NAKs offered every cycle or every second
                                                            cycle, in pair order or across the groups (1,033 and 1,034 cycles for design and mutant alike).
-25      the walker's context fill ages in 4 cycles         Timing only, and in the walker's favour. The stuck bit takes the age from 0 to 5 in the first cycle
-        instead of 8                                       of waiting, so the fill ages after 4 cycles. The walker gets fills sooner and the events fewer, so no
-                                                           bound on the walker's wait can catch it. Only an event rate under 0.5 could catch it. The walker's
-                                                           fills compete with the events' only in the bank that the events use. With ACKs that write back and a
-                                                           backlog of 129 records in slice 2, of which none, a quarter, a half or three quarters sit in that
-                                                           bank, 25 accepts 0.5323, 0.4809, 0.4572 and 0.4146 events per cycle, and the design 0.5323,
-                                                           0.4929, 0.4621 and 0.4572. With the whole backlog there (the second backlog of ``rates``) they read
-                                                           0.3966 and 0.4320. Wherever 25 falls under 0.5 the design does too. With the backlog in the other
-                                                           bank, the arbiter passes over the bank that is writing back, so the walker's fills no longer wait for
-                                                           the events' and 25 gives the design's figures within noise (0.5366 to 0.5400 against 0.5366 to
-                                                           0.5414 over seeds 1 to 3). Without write-backs ``rates_walker`` reads 0.8300 against 0.8797.
+25      the walker's context fill ages in 4 cycles         Caught by ``rates`` since the interface gives the walker's share of a bank that the events' misses
+        instead of 8                                       hold (see below). The stuck bit takes the age from 0 to 5 in the first cycle of waiting, so the fill
+                                                           ages after 4 cycles. The walker gets fills sooner and the events fewer. With ACKs that write back and
+                                                           a backlog of 129 records in slice 2, of which none, a quarter, a half or three quarters sit in the
+                                                           events' bank, 25 accepts 0.5323, 0.4809, 0.4572 and 0.4146 events per cycle, and the design 0.5323,
+                                                           0.4929, 0.4621 and 0.4572. With the whole backlog there (the second backlog of ``rates``) the walker
+                                                           takes 7.3 cycles a record against the design's 10.4, under the 9 that its aged fills allow.
 23      a write report of a new link word in bank 1        Caught by ``pool`` since the walked-bank posts were added (see below). A record whose wr_id word lands
         also marks the link word of in-flight slot 0 as    while the walker holds its link bank, and whose link word waits behind an old-tail update, is
         written                                            published early from slot 0 on a bank 1 report. The next post to its pair reads the stale link word as
@@ -707,11 +703,27 @@ For 1 and 25 no seed gave a content difference. The largest distances from the d
 
 None of these meets a bound of the interface. The 10-cycle latency holds only for an uncontended ``ACK``, the 1,040-cycle flushes are two stated cases that random traffic does not build, and per-pair order and exactly-once completion did not change. The findings for 1 and 25 therefore stand.
 
-The backlog mixes also show the design under the interface's one event every two cycles as soon as a quarter of the walker's backlog sits in the bank that the events miss in, with write-backs. The design is not changed for this, and *Open items* keeps the question of whether the interface bounds such traffic.
+The backlog mixes also show the design under the interface's one event every two cycles as soon as a quarter of the walker's backlog sits in the bank that the events miss in, with write-backs. The design is not changed for this. The interface now states the walker's share of such a bank and the event rate that follows (*Shared context bank*).
 
 Control survivor 100 changes the same fill priority as 25 and ages the walker's fill in 3 cycles. It gives 0.8532 in ``rates_walker`` and 0.5313 with write-backs (design 0.8797 and 0.5318). Control survivor 101 makes a post that publishes in the cycle in which the walker retires its pair's last record also link that freed record. That corrupts a list only if the record is reused before the link write lands. The bench reaches the cycle itself, but no run shows a wrong completion, and neither did a scratch sweep of that race with the pool nearly full.
 
 The write-back case of ``rates_walker`` first ran on its own, as ``rates_writeback``, and read 0.4887 to 0.5055 events per cycle with the walker busy, and failed. An event whose bank was taken by a write-back still held the fill port, so a walker fill for the other bank waited until it had aged, and it then took a cycle in which the event's bank would have been free. Since 50f327e the fill arbiter passes over any client whose bank is writing back. The events are now accepted at 0.5350 to 0.5520 per cycle with the walker idle and at 0.5320 to 0.5458 with it busy, over seeds 1 to 3, and the worse slice of each seed reads 0.5341, 0.5320 and 0.5395. The busy case is now part of ``rates_walker``. ``rates_writeback`` keeps the idle case, which is in neither sign-off list because both lists are full.
+
+Shared context bank
+^^^^^^^^^^^^^^^^^^^
+
+The walker's fills and the events' fills meet on one context bank, and the interface did not say what each side gets there. It now gives the outcome that the fill order implies. A walker fill waits behind the events' misses until it has waited 8 cycles and then goes first, so while an event miss waits in every cycle the walker takes at most one fill from that bank in 9 cycles. With one record for each pair, a walk over that bank then needs at least 9 cycles a record, apart from up to four pairs that the walker holds ready when the misses begin (its current pair, its two next slots and a fill in flight). With every miss written back, each event and each walker fill takes the bank for two cycles, so the events get at least 7 of every 9 cycles of the bank, or 7 events in 18 cycles (0.389).
+
+The second backlog of ``rates`` now checks both figures. It fails when the 129 records clear in fewer than 9 x 125 = 1,125 cycles, or when the events fall below 0.389 per cycle.
+
+=================================================  ====================  ================
+figure (``rates``, slice 2, seeds 1 to 6)          limit                 measured
+=================================================  ====================  ================
+``walker_cycles_per_record_shared_bank``           >= 9 after 4 pairs    10.37 to 10.62
+events accepted per cycle until the last record    >= 0.389              0.4365 to 0.4480
+=================================================  ====================  ================
+
+Mutant 25, whose walker fill ages after 4 cycles, takes 7.29 to 7.34 cycles a record over seeds 1 to 3 and fails the first check. Its event rate (0.3904 to 0.4101) stays above 0.389, because its walker then runs at its own pace rather than the age limit's. Control mutant 100 inverts bit 1 of a constant in the same age update. It takes 8.84 to 9.09 cycles a record (1,140 to 1,173 cycles) over seeds 1 to 3, against the limit of 1,125 cycles, and is not caught.
 
 The draw can be changed only by ``--seed`` or narrowed by ``[[mutants.keep]]``, which takes every mutant out of a named module. We use neither, because a new seed or a kept module would only move the survivors out of sight.
 
@@ -732,8 +744,7 @@ Beyond the ``signoff`` command the project has its own short scripts. These exis
 Open items
 ----------
 
-- In the second backlog of ``rates`` (misses in the walker's own bank, each written back) the design accepts 0.4365 to 0.4480 events per cycle over three seeds, below the interface's figure, with the bank busy in 99.5% of cycles. ``rates`` checks only completion there, so the miss does not stop the coverage and mutant steps. Whether the interface bounds this traffic is open.
 - Both levels are routed to GDS, and neither is signed off. README and ``signoff/pending`` give the open items of each.
 - Every SRAM timing figure rests on typical-only views and is an estimate.
 - The slice is 55% above the first cell estimate, and the outline follows from it. The outline was fixed at RTL freeze.
-- The slice floorplan sizes the slice from its synthesized area at every build. After 50f327e the slice is 443.34 um wide, 0.59 um over the 442.75 um of the freeze, and the top's columns, already within 0.1 um of their minimum, lose that width. The top's global route then kept overflow in the west column (``runs/slice_rt5.rst``). Since 8000fbc the slice floorplan keeps the frozen core width of 440.586 um and reports the width that the area alone would give (441.04 um for that RTL). No slice has been routed at that width yet.
+- The slice floorplan sizes the slice from its synthesized area at every build. After 50f327e the slice is 443.34 um wide, 0.59 um over the 442.75 um of the freeze, and the top's columns, already within 0.1 um of their minimum, lose that width. The top's global route then kept overflow in the west column (``runs/slice_rt5.rst``). Since 8000fbc the slice floorplan keeps the frozen core width of 440.586 um and reports the width that the area alone would give (441.04 um for that RTL). Slice-rt-7 and slice-rt-8 are routed at the frozen width.

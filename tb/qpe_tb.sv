@@ -667,7 +667,8 @@ module qpe_tb;
     walker_backlog(3, 128, 0, backlog_rate);
 
     // Misses in the walker's own bank, each ACK advancing, so that every eviction is written back. The event fills
-    // then hold the fill port in most cycles, and the backlog clears only if an aged walker fill goes first.
+    // then hold the fill port in most cycles, and the backlog clears only if an aged walker fill goes first. The
+    // walker's share of the bank and the events' rate are checked against the interface's figures for this case.
     advancing_acks = 1;
     walker_backlog(2, 192, 1, backlog_rate);
     advancing_acks = 0;
@@ -712,6 +713,18 @@ module qpe_tb;
     if (u_scoreboard.slice_records(slice) > 0)
       fail($sformatf("slice %0d: %0d of %0d records still open after %0d cycles of events to other pairs", slice,
                      u_scoreboard.slice_records(slice), open, waited));
+
+    // Shared bank
+    // A walker fill waits 8 cycles behind the events' misses, so each pair needs 9 cycles or more. The walker can
+    // hold four pairs ready before the events start (its current pair, two next slots and a fill in flight).
+    if (event_bank == 1) begin
+      $display("FIGURE walker_cycles_per_record_shared_bank %0.2f", real'(waited) / real'(open));
+      if (waited < 9 * (open - 4))
+        fail($sformatf("slice %0d: the walker cleared %0d records in %0d cycles in the events' bank, under 9 cycles for each after the first 4",
+                       slice, open, waited));
+      if (advancing_acks && rate < 7.0 / 18.0)
+        fail($sformatf("slice %0d: %0.4f events per cycle with the walker in their bank, under 7 in 18 cycles", slice, rate));
+    end
     traffic_events = 0;
     traffic_fixed.delete();
     wait_events_accepted();
