@@ -15,6 +15,7 @@ qpe_slice,bench_post_rate_one_pair,1
 qpe_slice,bench_post_rate_two_pairs_one_bank,0.9159
 qpe_slice,bench_power_from_ns,3665.5
 qpe_slice,bench_power_to_ns,18041.5
+qpe_slice,bench_walker_cycles_per_record_shared_bank,10.43
 qpe_slice,cell_area_um2,5765.85
 qpe_slice,core_area_um2,23672.7
 qpe_slice,die_area_um2,24745.1
