@@ -572,12 +572,12 @@ A second round re-examined the eight survivors against the ports and added two c
 - ``rates`` builds a backlog of 65 one-record pairs for the walker and then sends events to 64 pairs of the other bank that miss the cache. Every record must complete within 30 cycles a record while the events go on. Mutant 16, whose walker fill never takes the aged priority, leaves 24 of the 65 records open after 1,950 cycles (the design clears them in 612).
 - ``races_order`` flushes two failed pairs of group 2 of slice 3 in turns of 64 records while posts keep refilling them, and makes a pair of group 3 pending with a post below its acknowledged PSN. Mutant 2, whose round-robin group pointer has bit 1 stuck at 0, returns to group 2 after every pick there, so the two flushed pairs take turns and the third pair waits until both lists run dry. It is still open after 1,000 cycles with 139 and 194 records left in the flushed pairs. The design completes it after 103 cycles.
 
-=============  ================  ================  ================  ================  ================  ================  ================  ================
-draw           first             second            third             fourth, before    fourth, after     fifth             sixth             sixth, after
-=============  ================  ================  ================  ================  ================  ================  ================  ================
-all modules    20 of 30 (66.7%)  22 of 30 (73.3%)  24 of 30 (80%)    22 of 30 (73.3%)  23 of 30 (76.7%)  24 of 30 (80%)    24 of 30 (80%)    25 of 30 (83.3%)
-control logic  16 of 20 (80%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)    18 of 20 (90%)    18 of 20 (90%)
-=============  ================  ================  ================  ================  ================  ================  ================  ================
+=============  ================  ================  ================  ================  ================  ================  ================  ================  ================
+draw           first             second            third             fourth, before    fourth, after     fifth             sixth             sixth, after      shared bank
+=============  ================  ================  ================  ================  ================  ================  ================  ================  ================
+all modules    20 of 30 (66.7%)  22 of 30 (73.3%)  24 of 30 (80%)    22 of 30 (73.3%)  23 of 30 (76.7%)  24 of 30 (80%)    24 of 30 (80%)    25 of 30 (83.3%)  26 of 30 (86.7%)
+control logic  16 of 20 (80%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)    18 of 20 (90%)    18 of 20 (90%)    18 of 20 (90%)
+=============  ================  ================  ================  ================  ================  ================  ================  ================  ================
 
 The third column comes from ``signoff run`` with the slice's list less ``rates_walker``. The fourth draw follows c2a9b9a, which changed the text of the context cache and so moved the draw. Since that change every run of the slice's list passes, so the fourth draw uses all twelve runs. Mutants 1, 13, 14, 15, 16, 22 and 24 name the same changes as in the third draw, and 27 is new. We added one check for 27:
 
@@ -725,6 +725,8 @@ events accepted per cycle until the last record    >= 0.389              0.4365 
 
 Mutant 25, whose walker fill ages after 4 cycles, takes 7.29 to 7.34 cycles a record over seeds 1 to 3 and fails the first check. Its event rate (0.3904 to 0.4101) stays above 0.389, because its walker then runs at its own pace rather than the age limit's. Control mutant 100 inverts bit 1 of a constant in the same age update. It takes 8.84 to 9.09 cycles a record (1,140 to 1,173 cycles) over seeds 1 to 3, against the limit of 1,125 cycles, and is not caught.
 
+The draw is still the sixth one, since the RTL did not change. ``signoff run signoff/qpe_slice.toml --record`` on the layout of slice-rt-8 with this bench (run slice-rt-8b) caught 26 of 30 (86.7%) over all modules and 18 of 20 in control logic (the column "shared bank"), which meets both bars. Survivors 1, 13, 14 and 15 stand with the findings in the table above.
+
 The draw can be changed only by ``--seed`` or narrowed by ``[[mutants.keep]]``, which takes every mutant out of a named module. We use neither, because a new seed or a kept module would only move the survivors out of sight.
 
 Own checks
@@ -744,7 +746,7 @@ Beyond the ``signoff`` command the project has its own short scripts. These exis
 Open items
 ----------
 
-- Both levels are routed to GDS, and neither is signed off. README and ``signoff/pending`` give the open items of each.
+- Both levels are routed to GDS, and ``signoff run`` passes at both (slice-rt-8b, top-rt-12c). A full ``make signoff`` from an empty build folder has not been run at the commit of those runs.
 - Every SRAM timing figure rests on typical-only views and is an estimate.
 - The slice is 55% above the first cell estimate, and the outline follows from it. The outline was fixed at RTL freeze.
 - The slice floorplan sizes the slice from its synthesized area at every build. After 50f327e the slice is 443.34 um wide, 0.59 um over the 442.75 um of the freeze, and the top's columns, already within 0.1 um of their minimum, lose that width. The top's global route then kept overflow in the west column (``runs/slice_rt5.rst``). Since 8000fbc the slice floorplan keeps the frozen core width of 440.586 um and reports the width that the area alone would give (441.04 um for that RTL). Slice-rt-7 and slice-rt-8 are routed at the frozen width.

@@ -60,6 +60,8 @@ top-rt-11    23a9c6e    top    fix           +35.9     0           +0.4    0    
 top-rt-12a   work tree  top    fix, trial    +38.3     0           -1.8    -         0    108 swaps for SRAM pins    top_rt12.rst
 top-rt-12b   fe2c084    top    fix           -         -           -       0         0    flat setup -8.8 ps         top_rt12.rst
 top-rt-12    d441775    top    fix           +38.3     0           +12.7   0         0    12,145 cells, 85.7% RVT    top_rt12.rst
+slice-rt-8b  0c4c7b9    slice  sign-off      +9.8      0           +8.2    0         0    mutants 26 of 30           slice_rt8b_top_rt12c.rst
+top-rt-12c   0c4c7b9    top    sign-off      +38.3     0           +12.7   0         0    SIGNOFF PASS               slice_rt8b_top_rt12c.rst
 ===========  =========  =====  ============  ========  ==========  ======  ========  ===  =========================  =========================
 
 The slice of run slice-5 places 34,193 standard cells (33,746 RVT, 447 LVT), 3,699 taps and 10 macros. Its worst paths are the co  ntext cache entry loads from ``ev_apply_way`` (22 levels, +0.3 ps) and the pending map's picker (20 levels, +1.0 ps). The top of run top-4 places 7,849 standard cells of its own (6,986 RVT, 863 LVT), 4,446 taps, 3 SRAMs and the 4 slices, and its worst paths are the slice reset register to the four ``core_rst_n`` pins (+5.7 to +54.8 ps).
@@ -89,3 +91,5 @@ Run slice-rt-7 is the slice of c8f0ca0, whose ECO and fix stages keep the untouc
 Run slice-rt-8a is the slice rebuilt from its global placement with a budget of 270 ps for ``core_rst_n``, through the first fix pass, and signed off without ``--record``; four loads of one net were over the slew limit. Its WNS and hold are the fix stage's own figures. Run slice-rt-8 is the same layout after the second fix pass of 23a9c6e, signed off with ``--record`` (``SIGNOFF OPEN``, 26 checks passing); its hold figure is the worst of all modes and corners (FF). Run top-rt-11 is the top of 23a9c6e on the views of slice-rt-8, built by ``make top-final`` and signed off with ``--record`` (``SIGNOFF FAIL`` on data slew, 27 checks passing); its hold figure is the worst of all modes and corners (FF).
 
 Run top-rt-12a is the first version of the top's third fix pass and swap pass on the second fix pass's database of top-rt-11; its figures are the stages' own, and it was not signed off. Run top-rt-12b is the same database through 8_fix3 and 8_fix4 of fe2c084 (slew swaps only), signed off with ``--record`` (``SIGNOFF FAIL`` only on the stale ``qpe_top:electrical`` row, 27 checks passing) and timed flat; its recorded figures were replaced by top-rt-12's and are not kept. Run top-rt-12 is top-rt-12b's 8_fix3 database through the 8_fix4 of d441775, which also swaps for setup into the slices on the views' setup twins, signed off with ``--record`` (``SIGNOFF OPEN``, 28 checks passing, levels open); its hold figure is the worst of all modes and corners (FF).
+
+Runs slice-rt-8b and top-rt-12c sign off the layouts of slice-rt-8 and top-rt-12 again, unchanged, with the bench of 0c4c7b9, whose ``rates`` run checks the walker's share of a shared context bank (``SIGNOFF PASS`` at both levels, 27 and 29 checks passing). Their figures are those of the earlier runs, and the commit column names the bench.

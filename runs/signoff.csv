@@ -42,6 +42,7 @@ qpe_top,bench_post_rate_one_pair,1
 qpe_top,bench_post_rate_two_pairs_one_bank,0.9159
 qpe_top,bench_power_from_ns,3665.5
 qpe_top,bench_power_to_ns,18041.5
+qpe_top,bench_walker_cycles_per_record_shared_bank,10.43
 qpe_top,cell_area_um2,1812.57
 qpe_top,core_area_um2,124049
 qpe_top,die_area_um2,125789

@@ -6,11 +6,11 @@ pecan-qpe is the queue-pair error-state and flush unit of one 800G scale-up port
 
 The picture is the routed top (502 x 251 um, `make top-image`): the west and east columns hold the top's own logic and its SRAMs, and the four slices are stacked between them with 8.3 um channels. The routed slice is in `doc/images/qpe_slice_route.png` (`make slice-image`), and the unit maps of the placed levels are in `doc/images/qpe_*_place.png`.
 
-**The design is not signed off.** Both levels are built on the current RTL, the slice (run slice-rt-8) and the top on its views (run top-rt-12), and neither full `signoff run` passes. The slice passes 26 checks, timing among them (setup +9.8 ps, hold +8.2 ps), and misses only its mutant bar: the draw catches 25 of 30 against 26. The top's run is SIGNOFF OPEN: it passes 28 checks, setup (+38.3 ps), hold (+12.7 ps), data slew (worst 313.9 ps), port skew (41.8 ps) and DRC among them, and only levels is open, because the slice's run is OPEN. Flat timing of both levels (own check) passes in both modes at SS and FF (func SS: setup +9.8 ps, hold +5.7 ps). Every open item is listed in `signoff/pending`.
+**`signoff run` gives SIGNOFF PASS at both levels.** The slice passes all 27 of its checks (run slice-rt-8b, on the layout of slice-rt-8) and the top all 29 on its slice views (run top-rt-12c, on the layout of top-rt-12), levels and mutants among them, with the bench of `0c4c7b9`. Setup at SS is +9.8 ps in the slice and +38.3 ps at the top, hold +8.2 ps and +12.7 ps at worst. Flat timing of both levels (own check) passes in both modes at SS and FF (func SS: setup +9.8 ps, hold +5.7 ps), and so do the other own checks. The two layouts were built stage by stage in one build folder. The design counts as signed off only once one `make signoff` from an empty build folder gives that verdict, and that run has not been made at this commit. `signoff/pending` is empty.
 
 ## Targets and results
 
-Slice figures come from `signoff run signoff/qpe_slice.toml --record` on the layout that commit `23a9c6e` builds (run slice-rt-8, record `runs/slice_rt8.rst`). Top figures come from `signoff run signoff/qpe_top.toml --record` on the layout that commit `d441775` builds over the views of slice-rt-8 (run top-rt-12, record `runs/top_rt12.rst`): the routed top of `23a9c6e` (run top-rt-11, `runs/top_rt11.rst`) through the third fix pass and the swap pass. Both layouts were built in one build folder, the slice's stages up to its first fix pass with the same scripts just before `23a9c6e`, the rest by `make slice-final slice-views top-final` at `23a9c6e`, and the top's last two stages, fill and hand-off at `fe2c084` and `d441775`. Both runs used the bench of `0f471e7`. The own checks ran on the same data.
+Slice figures come from `signoff run signoff/qpe_slice.toml --record` on the layout that commit `23a9c6e` builds (run slice-rt-8, record `runs/slice_rt8.rst`). Top figures come from `signoff run signoff/qpe_top.toml --record` on the layout that commit `d441775` builds over the views of slice-rt-8 (run top-rt-12, record `runs/top_rt12.rst`): the routed top of `23a9c6e` (run top-rt-11, `runs/top_rt11.rst`) through the third fix pass and the swap pass. Both layouts were built in one build folder, the slice's stages up to its first fix pass with the same scripts just before `23a9c6e`, the rest by `make slice-final slice-views top-final` at `23a9c6e`, and the top's last two stages, fill and hand-off at `fe2c084` and `d441775`. Both runs used the bench of `0f471e7`. Runs slice-rt-8b and top-rt-12c signed the same two layouts off again with the bench of `0c4c7b9` and gave the same figures, with SIGNOFF PASS at both levels and the slice's mutant figure below (record `runs/slice_rt8b_top_rt12c.rst`). The own checks ran on the same data.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -29,7 +29,8 @@ Slice figures come from `signoff run signoff/qpe_slice.toml --record` on the lay
 | RVT share per level | >= 30% | slice 94.8% (slice-rt-8), top 85.7% (top-rt-12) | `scripts/vt_mix.py` |
 | ACK west to east | <= 10 cycles | 10 (context cached and context read from its bank) | bench run `latency` |
 | events accepted per cycle | 1.0 | 1.0 (spread, one pair, two pairs of one bank) | bench runs `workload`, `rates` |
-| events to one bank that miss the cache | >= 0.5 | 0.99 with the walker idle, 0.8797 with the walker busy, 0.5318 with the walker busy and a write-back for every miss; 0.4365 to 0.4480 with the misses in the walker's own bank (second backlog of `rates`, completion checked only), not met there | bench runs `rates`, `rates_walker` (slice-rt-7), `rates_writeback` |
+| events to one bank that miss the cache, walker in the other bank | >= 0.5 | 0.99 with the walker idle, 0.8797 with the walker busy, 0.5318 with the walker busy and a write-back for every miss | bench runs `rates`, `rates_walker` (slice-rt-8b) |
+| walker and events in one bank, every miss written back | walker >= 9 cycles a record after 4 pairs, events >= 0.389 | 10.37 to 10.62 cycles a record, 0.4365 to 0.4480 events per cycle (seeds 1 to 6) | bench run `rates` (second backlog) |
 | posts accepted per db_clk cycle | 1.0 | 1.0 (spread, one pair); 0.92 credits per cycle for two pairs of one bank | bench runs `workload`, `rates` |
 | flush of 1,024 records | <= 1,040 cycles | 1,032 (one pair, also with posts waiting), 1,033 (512 pairs of two) | bench run `flush` |
 | slice utilization | 53% | 54.5% routed | slice-rt-8 |
@@ -38,7 +39,7 @@ Slice figures come from `signoff run signoff/qpe_slice.toml --record` on the lay
 | power at TT, workload run | - | slice 47.3 mW (37.9 mW of it in the SRAMs); top 207.8 mW with its four slices | slice-rt-8, top-rt-12 |
 | DRC and LVS | clean | slice 0 beyond the stock markers on 54 of 270 windows, top 0 on 266 of 1,326 windows; LVS clean at both levels | slice-rt-8, top-rt-12 |
 | coverage | >= 90% | slice 735 of 735 lines and 348 of 348 branches; top 961 of 961 lines and 424 of 424 branches | slice-rt-8, top-rt-12 |
-| mutants caught | 85% of 30, 70% of 20 | slice 25 of 30 (not met) and 18 of 20; top 28 of 30 and 17 of 20 | slice-rt-8, top-rt-12 |
+| mutants caught | 85% of 30, 70% of 20 | slice 26 of 30 and 18 of 20; top 28 of 30 and 17 of 20 | slice-rt-8b, top-rt-12c |
 | cells per slice | about 22,000 | 32,255 synthesized (+47%), 39,213 placed with buffers and clock gates | slice-rt-8 |
 
 ## Closed and open
@@ -47,21 +48,21 @@ Closed:
 
 - Specification (`doc/interface.rst`, `doc/plan.rst`), review table (`doc/design_review.rst`), integration notes.
 - Murphi models of the pair protocol and of the slice pipeline (`make model`, outside CI), Python reference model with its tests.
-- RTL of both levels, frozen at `b036375` and changed since in three places, each for a report: the context cache's victim proposal leaves out the way it proposed in the cycle before (`c2a9b9a`, for the failing `rates_walker`), each slice takes its reset from a register of its own (`83deaf8`, for the slice reset's 108.7 ps miss in top-rt-5b), and the fill arbiter passes over a client whose bank is writing back (`50f327e`, for the failing `rates_writeback`). A self-checking testbench of fifteen runs, twelve of them in each sign-off list; `rates_walker` now also checks the event rate with a write-back for every miss.
-- The slice from RTL to GDS at its frozen width (slice-rt-8): signal pins on M4 only, the clock pin drawn as the 24 nm M5 wire, a budget of 270 ps for `core_rst_n`, an ECO stage and a fix stage that keep the untouched nets' guides and route every signal net again along them, a second fix pass that moves the drivers of nets over 290 ps to LVT without touching a wire, and hand-off views written one session a corner. Every check of its sign-off run but mutants passes, timing included.
-- The top from RTL to GDS on the views of slice-rt-8 (top-rt-12): trunk and column branches balanced against the slice's insertion, a lead of 40 ps for each slice reset register, the M7 to M9 mesh, every slice pin on the top's tracks, an ECO that reads the port budgets again after the column balance, a fix stage of two passes that keeps its guides, a third fix pass and a swap pass. The third pass reads the slice views' min twins for hold, takes the top's own hold buffers off the paths from the early registers into the slices where hold keeps 45 ps, adds hold buffers and routes only the changed nets; the swap pass moves drivers of nets over 290 ps, and cells on paths into the slices that the views' setup twins put under 10 ps, to LVT without touching a wire. Every check of its sign-off run passes; only levels is open.
+- RTL of both levels, frozen at `b036375` and changed since in three places, each for a report: the context cache's victim proposal leaves out the way it proposed in the cycle before (`c2a9b9a`, for the failing `rates_walker`), each slice takes its reset from a register of its own (`83deaf8`, for the slice reset's 108.7 ps miss in top-rt-5b), and the fill arbiter passes over a client whose bank is writing back (`50f327e`, for the failing `rates_writeback`). A self-checking testbench of fifteen runs, twelve of them in each sign-off list; `rates_walker` also checks the event rate with a write-back for every miss, and `rates` the walker's share of a context bank that the events' misses hold, as the interface states it.
+- The slice from RTL to GDS at its frozen width (slice-rt-8): signal pins on M4 only, the clock pin drawn as the 24 nm M5 wire, a budget of 270 ps for `core_rst_n`, an ECO stage and a fix stage that keep the untouched nets' guides and route every signal net again along them, a second fix pass that moves the drivers of nets over 290 ps to LVT without touching a wire, and hand-off views written one session a corner. Its sign-off run passes every check (slice-rt-8b), mutants at 26 of 30.
+- The top from RTL to GDS on the views of slice-rt-8 (top-rt-12): trunk and column branches balanced against the slice's insertion, a lead of 40 ps for each slice reset register, the M7 to M9 mesh, every slice pin on the top's tracks, an ECO that reads the port budgets again after the column balance, a fix stage of two passes that keeps its guides, a third fix pass and a swap pass. The third pass reads the slice views' min twins for hold, takes the top's own hold buffers off the paths from the early registers into the slices where hold keeps 45 ps, adds hold buffers and routes only the changed nets; the swap pass moves drivers of nets over 290 ps, and cells on paths into the slices that the views' setup twins put under 10 ps, to LVT without touching a wire. Its sign-off run passes every check, levels included (top-rt-12c).
 - Hand-off views with two twins each: a min twin with the earliest clock-to-output arcs, and a setup twin whose checks carry the 5% derate (`doc/integration.rst`).
 - Flat timing of both levels passes in both modes at SS and FF on slice-rt-8 and top-rt-12, the slice reset and `rsp_valid` among them.
 - Scan shift simulation of both levels, the X check, the SLVT and Vt-mix checks, the floorplan checks of both levels and the drop budget split pass on slice-rt-8 and top-rt-12.
 
 Open:
 
-- Slice mutants: 25 of 30 (limit 26). Three survivors are equivalent at the ports, and 1 and 25 change only timing, by amounts that no bound of the interface covers. Directed traffic in two rounds and a differential random search of 7,364 seeds at the slice's ports separated neither from the design; the search found 23, which `pool` now catches (`doc/plan.rst`).
+- A full `make signoff` from an empty build folder at this commit. The slice's layout of record was built with the scripts of `23a9c6e`, whose second fix pass (`flow/fix2.tcl`) has since been shared with the top and leaves macro pins out of its slew reading; on slice-rt-8 that pass moved one driver, which no macro pin decided. The top's last two stages were built at `fe2c084` and `d441775`.
+- Slice mutant survivors 1, 13, 14 and 15: three are equivalent at the ports, and 1 changes only the latency of a contended ACK, which the interface does not bound (`doc/plan.rst`). The bar is met with them.
 - The top's sign-off reads the plain slice views, as its stages before the third fix pass do. Its own figures for hold through slice outputs and setup into long slice paths are therefore looser than flat timing's, which is the reading that closes them (`runs/top_rt12.rst`). A top built from its tree with the twins read throughout was not tried.
 - Flat timing's margins are thin at SS: hold +5.7 ps from slice 3's error queue into the top's, setup +9.8 ps inside the slices.
-- Event rate in the walker's own bank: with the misses and a written-back context in the bank that the walker's backlog uses, the design accepts 0.4365 to 0.4480 events per cycle, with the bank busy in 99.5% of cycles. Whether the interface bounds that traffic is open.
 - Top routing margin: the top's global route needs M3 at 0.10 and M5 and M7 at 0.05, and on slice-rt-7's views 35 extra iterations, to clear the west column beside the error record SRAM. Spreading the slice's west pins evenly cost the slice 87 ps at placement.
-- `signoff/pending` lists every open sign-off item with its figure and cause.
+- `signoff/pending` is empty: no sign-off item is open on the layouts of record.
 
 ## Using it
 
