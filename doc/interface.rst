@@ -190,7 +190,7 @@ Throughput and latency
 
 - The block accepts one event per ``core_clk`` cycle and one post per ``db_clk`` cycle when the traffic is spread over the pairs, and also when all of it goes to one pair.
 - Events to different pairs of one context bank that all miss the context cache are accepted at one every two cycles, and ``evt_ready`` falls to hold them back. This holds while the flush walker takes its contexts from the other bank.
-- The walker's context fills share the bank with the events' fills. A walker fill waits behind the events' misses until it has waited 8 cycles, and then goes first. While an event miss waits in every cycle, the walker takes at most one fill from that bank in 9 cycles, so a walk over pairs of that bank with one record each completes at most one record every 9 cycles, apart from up to four pairs that the walker holds ready when the misses begin. When every miss also writes a context back to that bank, each event and each walker fill takes the bank for two cycles, and the events are accepted at 7 in 18 cycles (0.389) or more.
+- The walker's context fills share the bank with the events' fills. A walker fill waits behind the events' misses until it has waited 8 cycles, and then goes first. While an event miss waits in every cycle, the walker takes at most one fill from that bank in 9 cycles, so a walk over pairs of that bank with one record each completes at most one record every 9 cycles, apart from pairs whose contexts the cache holds when the misses begin (eight ways at most). When every miss also writes a context back to that bank, each event and each walker fill takes the bank for two cycles, and the events are accepted at 7 in 18 cycles (0.389) or more.
 - Each slice sends up to one completion per cycle. A flush of 1,024 records completes within 1,040 cycles of the NAK at the pins, both when one pair holds all the records and when 512 pairs hold two each.
 - An uncontended ``ACK`` that retires a record gives its completion at the east pins within 10 ``core_clk`` cycles, counted from the edge that accepts the ACK to the first edge at which ``cplN_valid`` is high.
 

@@ -712,18 +712,18 @@ The write-back case of ``rates_walker`` first ran on its own, as ``rates_writeba
 Shared context bank
 ^^^^^^^^^^^^^^^^^^^
 
-The walker's fills and the events' fills meet on one context bank, and the interface did not say what each side gets there. It now gives the outcome that the fill order implies. A walker fill waits behind the events' misses until it has waited 8 cycles and then goes first, so while an event miss waits in every cycle the walker takes at most one fill from that bank in 9 cycles. With one record for each pair, a walk over that bank then needs at least 9 cycles a record, apart from up to four pairs that the walker holds ready when the misses begin (its current pair, its two next slots and a fill in flight). With every miss written back, each event and each walker fill takes the bank for two cycles, so the events get at least 7 of every 9 cycles of the bank, or 7 events in 18 cycles (0.389).
+The walker's fills and the events' fills meet on one context bank, and the interface did not say what each side gets there. It now gives the outcome that the fill order implies. A walker fill waits behind the events' misses until it has waited 8 cycles and then goes first, so while an event miss waits in every cycle the walker takes at most one fill from that bank in 9 cycles. With one record for each pair, a walk over that bank then needs at least 9 cycles a record, apart from pairs whose contexts the cache holds when the misses begin, at most one for each of its eight ways. With every miss written back, each event and each walker fill takes the bank for two cycles, so the events get at least 7 of every 9 cycles of the bank, or 7 events in 18 cycles (0.389).
 
-The second backlog of ``rates`` now checks both figures. It fails when the 129 records clear in fewer than 9 x 125 = 1,125 cycles, or when the events fall below 0.389 per cycle.
+The second backlog of ``rates`` now checks both figures. It fails when the 129 records clear in fewer than 9 x 121 = 1,089 cycles, or when the events fall below 0.389 per cycle. Its first version (0c4c7b9) allowed only four such pairs, the walker's current pair, its two next slots and a fill in flight (1,125 cycles). A context that the cache still holds for a later pair of the walk also saves a fill, so the allowance is now the cache's eight ways.
 
 =================================================  ====================  ================
 figure (``rates``, slice 2, seeds 1 to 6)          limit                 measured
 =================================================  ====================  ================
-``walker_cycles_per_record_shared_bank``           >= 9 after 4 pairs    10.37 to 10.62
+``walker_cycles_per_record_shared_bank``           >= 9 after 8 pairs    10.37 to 10.62
 events accepted per cycle until the last record    >= 0.389              0.4365 to 0.4480
 =================================================  ====================  ================
 
-Mutant 25, whose walker fill ages after 4 cycles, takes 7.29 to 7.34 cycles a record over seeds 1 to 3 and fails the first check. Its event rate (0.3904 to 0.4101) stays above 0.389, because its walker then runs at its own pace rather than the age limit's. Control mutant 100 inverts bit 1 of a constant in the same age update. It takes 8.84 to 9.09 cycles a record (1,140 to 1,173 cycles) over seeds 1 to 3, against the limit of 1,125 cycles, and is not caught.
+Mutant 25, whose walker fill ages after 4 cycles, takes 7.29 to 7.34 cycles a record over seeds 1 to 3 and fails the first check. Its event rate (0.3904 to 0.4101) stays above 0.389, because its walker then runs at its own pace rather than the age limit's. Control mutant 100 inverts bit 1 of a constant in the same age update. It takes 8.84 to 9.09 cycles a record (1,140 to 1,173 cycles) over seeds 1 to 3, against the limit of 1,089 cycles (1,125 in 0c4c7b9), and is not caught.
 
 The draw is still the sixth one, since the RTL did not change. ``signoff run signoff/qpe_slice.toml --record`` on the layout of slice-rt-8 with this bench (run slice-rt-8b) caught 26 of 30 (86.7%) over all modules and 18 of 20 in control logic (the column "shared bank"), which meets both bars. Survivors 1, 13, 14 and 15 stand with the findings in the table above.
 

@@ -18,8 +18,8 @@ The bench saw the change only as a lower event rate in the second backlog of ``r
 What changed
 ------------
 
-- ``doc/interface.rst`` now gives the outcome where the walker's fills and the events' misses meet on one bank. The one event every two cycles holds while the walker takes its contexts from the other bank. In a shared bank the walker takes at most one fill in 9 cycles while an event miss waits in every cycle, so a walk over pairs of that bank with one record each completes at most one record every 9 cycles, apart from up to four pairs that the walker holds ready. With every miss written back, each event and each walker fill takes the bank for two cycles, and the events are accepted at 7 in 18 cycles (0.389) or more.
-- The second backlog of ``rates`` checks both figures. It fails when its 129 records clear in fewer than 9 x (129 - 4) = 1,125 cycles, or when the events fall below 0.389 per cycle. The run prints ``walker_cycles_per_record_shared_bank``.
+- ``doc/interface.rst`` now gives the outcome where the walker's fills and the events' misses meet on one bank. The one event every two cycles holds while the walker takes its contexts from the other bank. In a shared bank the walker takes at most one fill in 9 cycles while an event miss waits in every cycle, so a walk over pairs of that bank with one record each completes at most one record every 9 cycles, apart from pairs whose contexts the cache holds when the misses begin. With every miss written back, each event and each walker fill takes the bank for two cycles, and the events are accepted at 7 in 18 cycles (0.389) or more.
+- The second backlog of ``rates`` checks both figures. It fails when its 129 records clear in fewer than 9 x (129 - 4) = 1,125 cycles, or when the events fall below 0.389 per cycle. The four pairs that 0c4c7b9 allows are the walker's current pair, its two next slots and a fill in flight. A later commit widens the allowance to the cache's eight ways (1,089 cycles), since a context still cached for a later pair of the walk also saves a fill (see the end of this record). The run prints ``walker_cycles_per_record_shared_bank``.
 
 Scratch runs of the mutated netlist of the slice's draw, ``rates`` alone:
 

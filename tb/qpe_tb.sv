@@ -715,12 +715,12 @@ module qpe_tb;
                      u_scoreboard.slice_records(slice), open, waited));
 
     // Shared bank
-    // A walker fill waits 8 cycles behind the events' misses, so each pair needs 9 cycles or more. The walker can
-    // hold four pairs ready before the events start (its current pair, two next slots and a fill in flight).
+    // A walker fill waits 8 cycles behind the events' misses, so each pair whose context must be filled needs 9
+    // cycles or more. Up to eight pairs can have their contexts in the cache's ways when the events start.
     if (event_bank == 1) begin
       $display("FIGURE walker_cycles_per_record_shared_bank %0.2f", real'(waited) / real'(open));
-      if (waited < 9 * (open - 4))
-        fail($sformatf("slice %0d: the walker cleared %0d records in %0d cycles in the events' bank, under 9 cycles for each after the first 4",
+      if (waited < 9 * (open - 8))
+        fail($sformatf("slice %0d: the walker cleared %0d records in %0d cycles in the events' bank, under 9 cycles for each after the first 8",
                        slice, open, waited));
       if (advancing_acks && rate < 7.0 / 18.0)
         fail($sformatf("slice %0d: %0.4f events per cycle with the walker in their bank, under 7 in 18 cycles", slice, rate));

@@ -30,7 +30,7 @@ Slice figures come from `signoff run signoff/qpe_slice.toml --record` on the lay
 | ACK west to east | <= 10 cycles | 10 (context cached and context read from its bank) | bench run `latency` |
 | events accepted per cycle | 1.0 | 1.0 (spread, one pair, two pairs of one bank) | bench runs `workload`, `rates` |
 | events to one bank that miss the cache, walker in the other bank | >= 0.5 | 0.99 with the walker idle, 0.8797 with the walker busy, 0.5318 with the walker busy and a write-back for every miss | bench runs `rates`, `rates_walker` (slice-rt-8b) |
-| walker and events in one bank, every miss written back | walker >= 9 cycles a record after 4 pairs, events >= 0.389 | 10.37 to 10.62 cycles a record, 0.4365 to 0.4480 events per cycle (seeds 1 to 6) | bench run `rates` (second backlog) |
+| walker and events in one bank, every miss written back | walker >= 9 cycles a record after 8 pairs, events >= 0.389 | 10.37 to 10.62 cycles a record, 0.4365 to 0.4480 events per cycle (seeds 1 to 6) | bench run `rates` (second backlog) |
 | posts accepted per db_clk cycle | 1.0 | 1.0 (spread, one pair); 0.92 credits per cycle for two pairs of one bank | bench runs `workload`, `rates` |
 | flush of 1,024 records | <= 1,040 cycles | 1,032 (one pair, also with posts waiting), 1,033 (512 pairs of two) | bench run `flush` |
 | slice utilization | 53% | 54.5% routed | slice-rt-8 |
