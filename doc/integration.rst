@@ -84,7 +84,7 @@ The block has 18 scan chains on ``scan_in`` and ``scan_out``. Chains 0 to 15 bel
 Hand-off views
 --------------
 
-``make top-handoff`` builds the views from the routed database. The views of record are those of slice-rt-8 and top-rt-12, whose layouts give SIGNOFF PASS at both levels (runs slice-rt-8b and top-rt-12c).
+``make top-handoff`` builds the views from the routed database. The views of record are those of slice-rt-8 and top-rt-12, whose layouts give SIGNOFF PASS at both levels (runs slice-rt-8c and top-rt-12d).
 
 =============  =========================================================================
 view           content

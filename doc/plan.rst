@@ -725,7 +725,7 @@ events accepted per cycle until the last record    >= 0.389              0.4365 
 
 Mutant 25, whose walker fill ages after 4 cycles, takes 7.29 to 7.34 cycles a record over seeds 1 to 3 and fails the first check. Its event rate (0.3904 to 0.4101) stays above 0.389, because its walker then runs at its own pace rather than the age limit's. Control mutant 100 inverts bit 1 of a constant in the same age update. It takes 8.84 to 9.09 cycles a record (1,140 to 1,173 cycles) over seeds 1 to 3, against the limit of 1,089 cycles (1,125 in 0c4c7b9), and is not caught.
 
-The draw is still the sixth one, since the RTL did not change. ``signoff run signoff/qpe_slice.toml --record`` on the layout of slice-rt-8 with this bench (run slice-rt-8b) caught 26 of 30 (86.7%) over all modules and 18 of 20 in control logic (the column "shared bank"), which meets both bars. Survivors 1, 13, 14 and 15 stand with the findings in the table above.
+The draw is still the sixth one, since the RTL did not change. ``signoff run signoff/qpe_slice.toml --record`` on the layout of slice-rt-8 with this bench (run slice-rt-8b) caught 26 of 30 (86.7%) over all modules and 18 of 20 in control logic (the column "shared bank"), which meets both bars. Run slice-rt-8c, with the eight-way allowance, gave the same counts. Survivors 1, 13, 14 and 15 stand with the findings in the table above.
 
 The draw can be changed only by ``--seed`` or narrowed by ``[[mutants.keep]]``, which takes every mutant out of a named module. We use neither, because a new seed or a kept module would only move the survivors out of sight.
 
@@ -746,7 +746,7 @@ Beyond the ``signoff`` command the project has its own short scripts. These exis
 Open items
 ----------
 
-- Both levels are routed to GDS, and ``signoff run`` passes at both (slice-rt-8b, top-rt-12c). A full ``make signoff`` from an empty build folder has not been run at the commit of those runs.
+- Both levels are routed to GDS, and ``signoff run`` passes at both (slice-rt-8c, top-rt-12d). A full ``make signoff`` from an empty build folder has not been run at the commit of those runs.
 - Every SRAM timing figure rests on typical-only views and is an estimate.
 - The slice is 55% above the first cell estimate, and the outline follows from it. The outline was fixed at RTL freeze.
 - The slice floorplan sizes the slice from its synthesized area at every build. After 50f327e the slice is 443.34 um wide, 0.59 um over the 442.75 um of the freeze, and the top's columns, already within 0.1 um of their minimum, lose that width. The top's global route then kept overflow in the west column (``runs/slice_rt5.rst``). Since 8000fbc the slice floorplan keeps the frozen core width of 440.586 um and reports the width that the area alone would give (441.04 um for that RTL). Slice-rt-7 and slice-rt-8 are routed at the frozen width.

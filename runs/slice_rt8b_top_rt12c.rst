@@ -1,7 +1,7 @@
 Sign-off with the walker's share of a shared context bank
 ==========================================================
 
-Runs slice-rt-8b and top-rt-12c sign off the layouts of slice-rt-8 (``runs/slice_rt8.rst``) and top-rt-12 (``runs/top_rt12.rst``) again, with the bench of 0c4c7b9 and an empty ``signoff/pending``. No stage of either level was run again, and the GDS, netlists and parasitics are those of the earlier runs. Both runs used ``signoff run ... --record`` in a clean clone of the repository whose build folder is the one that holds both layouts.
+Runs slice-rt-8b and top-rt-12c sign off the layouts of slice-rt-8 (``runs/slice_rt8.rst``) and top-rt-12 (``runs/top_rt12.rst``) again, with the bench of 0c4c7b9 and an empty ``signoff/pending``. Runs slice-rt-8c and top-rt-12d repeat both with the bench of f73cf31, whose allowance in the new check is wider (see *Second bench*). No stage of either level was run again, and the GDS, netlists and parasitics are those of the earlier runs. Both runs used ``signoff run ... --record`` in a clean clone of the repository whose build folder is the one that holds both layouts.
 
 Why
 ---
@@ -83,6 +83,24 @@ DRC                    0 on 266 of 1,326 windows    0 on 266 of 1,326 windows
 =====================  ===========================  ===========================
 
 Every other figure equals top-rt-12's: power 207.8 mW, IR drop 1.62% (VSS), port skew 41.8 ps at SS, clock slew 42.6 ps, 12,145 placed cells of the top's own and 135,482 cells over both levels (``all_levels_cells``).
+
+Second bench, runs slice-rt-8c and top-rt-12d
+---------------------------------------------
+
+The four pairs that the first version allows are those that the walker holds itself. A context that the cache still holds for a later pair of the walk also saves a fill, so that bound was not one the interface could state. f73cf31 allows the cache's eight ways instead, and the interface says so: the limit for 129 records is 9 x 121 = 1,089 cycles. The design takes 1,333 to 1,370 cycles over seeds 1 to 6, and mutant 25 still fails at 940 to 947. The check only widened, so nothing that passed could fail.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1099 s
+    SIGNOFF PASS qpe_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+::
+
+    PASS  mutants      2 of 2 items passed, 887 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS qpe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both runs give the figures of slice-rt-8b and top-rt-12c, mutants included (slice 26 of 30 and 18 of 20, top 28 of 30 and 17 of 20). They are the sign-off runs of record.
 
 What was not run
 ----------------

@@ -6,11 +6,11 @@ pecan-qpe is the queue-pair error-state and flush unit of one 800G scale-up port
 
 The picture is the routed top (502 x 251 um, `make top-image`): the west and east columns hold the top's own logic and its SRAMs, and the four slices are stacked between them with 8.3 um channels. The routed slice is in `doc/images/qpe_slice_route.png` (`make slice-image`), and the unit maps of the placed levels are in `doc/images/qpe_*_place.png`.
 
-**`signoff run` gives SIGNOFF PASS at both levels.** The slice passes all 27 of its checks (run slice-rt-8b, on the layout of slice-rt-8) and the top all 29 on its slice views (run top-rt-12c, on the layout of top-rt-12), levels and mutants among them, with the bench of `0c4c7b9`. Setup at SS is +9.8 ps in the slice and +38.3 ps at the top, hold +8.2 ps and +12.7 ps at worst. Flat timing of both levels (own check) passes in both modes at SS and FF (func SS: setup +9.8 ps, hold +5.7 ps), and so do the other own checks. The two layouts were built stage by stage in one build folder. The design counts as signed off only once one `make signoff` from an empty build folder gives that verdict, and that run has not been made at this commit. `signoff/pending` is empty.
+**`signoff run` gives SIGNOFF PASS at both levels.** The slice passes all 27 of its checks (run slice-rt-8c, on the layout of slice-rt-8) and the top all 29 on its slice views (run top-rt-12d, on the layout of top-rt-12), levels and mutants among them, with the bench of `f73cf31`. Setup at SS is +9.8 ps in the slice and +38.3 ps at the top, hold +8.2 ps and +12.7 ps at worst. Flat timing of both levels (own check) passes in both modes at SS and FF (func SS: setup +9.8 ps, hold +5.7 ps), and so do the other own checks. The two layouts were built stage by stage in one build folder. The design counts as signed off only once one `make signoff` from an empty build folder gives that verdict, and that run has not been made at this commit. `signoff/pending` is empty.
 
 ## Targets and results
 
-Slice figures come from `signoff run signoff/qpe_slice.toml --record` on the layout that commit `23a9c6e` builds (run slice-rt-8, record `runs/slice_rt8.rst`). Top figures come from `signoff run signoff/qpe_top.toml --record` on the layout that commit `d441775` builds over the views of slice-rt-8 (run top-rt-12, record `runs/top_rt12.rst`): the routed top of `23a9c6e` (run top-rt-11, `runs/top_rt11.rst`) through the third fix pass and the swap pass. Both layouts were built in one build folder, the slice's stages up to its first fix pass with the same scripts just before `23a9c6e`, the rest by `make slice-final slice-views top-final` at `23a9c6e`, and the top's last two stages, fill and hand-off at `fe2c084` and `d441775`. Both runs used the bench of `0f471e7`. Runs slice-rt-8b and top-rt-12c signed the same two layouts off again with the bench of `0c4c7b9` and gave the same figures, with SIGNOFF PASS at both levels and the slice's mutant figure below (record `runs/slice_rt8b_top_rt12c.rst`). The own checks ran on the same data.
+Slice figures come from `signoff run signoff/qpe_slice.toml --record` on the layout that commit `23a9c6e` builds (run slice-rt-8, record `runs/slice_rt8.rst`). Top figures come from `signoff run signoff/qpe_top.toml --record` on the layout that commit `d441775` builds over the views of slice-rt-8 (run top-rt-12, record `runs/top_rt12.rst`): the routed top of `23a9c6e` (run top-rt-11, `runs/top_rt11.rst`) through the third fix pass and the swap pass. Both layouts were built in one build folder, the slice's stages up to its first fix pass with the same scripts just before `23a9c6e`, the rest by `make slice-final slice-views top-final` at `23a9c6e`, and the top's last two stages, fill and hand-off at `fe2c084` and `d441775`. Both runs used the bench of `0f471e7`. Runs slice-rt-8b and top-rt-12c signed the same two layouts off again with the bench of `0c4c7b9`, and runs slice-rt-8c and top-rt-12d with that of `f73cf31`. Both pairs gave the same figures, with SIGNOFF PASS at both levels and the slice's mutant figure below (record `runs/slice_rt8b_top_rt12c.rst`). The own checks ran on the same data.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -29,7 +29,7 @@ Slice figures come from `signoff run signoff/qpe_slice.toml --record` on the lay
 | RVT share per level | >= 30% | slice 94.8% (slice-rt-8), top 85.7% (top-rt-12) | `scripts/vt_mix.py` |
 | ACK west to east | <= 10 cycles | 10 (context cached and context read from its bank) | bench run `latency` |
 | events accepted per cycle | 1.0 | 1.0 (spread, one pair, two pairs of one bank) | bench runs `workload`, `rates` |
-| events to one bank that miss the cache, walker in the other bank | >= 0.5 | 0.99 with the walker idle, 0.8797 with the walker busy, 0.5318 with the walker busy and a write-back for every miss | bench runs `rates`, `rates_walker` (slice-rt-8b) |
+| events to one bank that miss the cache, walker in the other bank | >= 0.5 | 0.99 with the walker idle, 0.8797 with the walker busy, 0.5318 with the walker busy and a write-back for every miss | bench runs `rates`, `rates_walker` (slice-rt-8c) |
 | walker and events in one bank, every miss written back | walker >= 9 cycles a record after 8 pairs, events >= 0.389 | 10.37 to 10.62 cycles a record, 0.4365 to 0.4480 events per cycle (seeds 1 to 6) | bench run `rates` (second backlog) |
 | posts accepted per db_clk cycle | 1.0 | 1.0 (spread, one pair); 0.92 credits per cycle for two pairs of one bank | bench runs `workload`, `rates` |
 | flush of 1,024 records | <= 1,040 cycles | 1,032 (one pair, also with posts waiting), 1,033 (512 pairs of two) | bench run `flush` |
@@ -39,7 +39,7 @@ Slice figures come from `signoff run signoff/qpe_slice.toml --record` on the lay
 | power at TT, workload run | - | slice 47.3 mW (37.9 mW of it in the SRAMs); top 207.8 mW with its four slices | slice-rt-8, top-rt-12 |
 | DRC and LVS | clean | slice 0 beyond the stock markers on 54 of 270 windows, top 0 on 266 of 1,326 windows; LVS clean at both levels | slice-rt-8, top-rt-12 |
 | coverage | >= 90% | slice 735 of 735 lines and 348 of 348 branches; top 961 of 961 lines and 424 of 424 branches | slice-rt-8, top-rt-12 |
-| mutants caught | 85% of 30, 70% of 20 | slice 26 of 30 and 18 of 20; top 28 of 30 and 17 of 20 | slice-rt-8b, top-rt-12c |
+| mutants caught | 85% of 30, 70% of 20 | slice 26 of 30 and 18 of 20; top 28 of 30 and 17 of 20 | slice-rt-8c, top-rt-12d |
 | cells per slice | about 22,000 | 32,255 synthesized (+47%), 39,213 placed with buffers and clock gates | slice-rt-8 |
 
 ## Closed and open
@@ -49,8 +49,8 @@ Closed:
 - Specification (`doc/interface.rst`, `doc/plan.rst`), review table (`doc/design_review.rst`), integration notes.
 - Murphi models of the pair protocol and of the slice pipeline (`make model`, outside CI), Python reference model with its tests.
 - RTL of both levels, frozen at `b036375` and changed since in three places, each for a report: the context cache's victim proposal leaves out the way it proposed in the cycle before (`c2a9b9a`, for the failing `rates_walker`), each slice takes its reset from a register of its own (`83deaf8`, for the slice reset's 108.7 ps miss in top-rt-5b), and the fill arbiter passes over a client whose bank is writing back (`50f327e`, for the failing `rates_writeback`). A self-checking testbench of fifteen runs, twelve of them in each sign-off list; `rates_walker` also checks the event rate with a write-back for every miss, and `rates` the walker's share of a context bank that the events' misses hold, as the interface states it.
-- The slice from RTL to GDS at its frozen width (slice-rt-8): signal pins on M4 only, the clock pin drawn as the 24 nm M5 wire, a budget of 270 ps for `core_rst_n`, an ECO stage and a fix stage that keep the untouched nets' guides and route every signal net again along them, a second fix pass that moves the drivers of nets over 290 ps to LVT without touching a wire, and hand-off views written one session a corner. Its sign-off run passes every check (slice-rt-8b), mutants at 26 of 30.
-- The top from RTL to GDS on the views of slice-rt-8 (top-rt-12): trunk and column branches balanced against the slice's insertion, a lead of 40 ps for each slice reset register, the M7 to M9 mesh, every slice pin on the top's tracks, an ECO that reads the port budgets again after the column balance, a fix stage of two passes that keeps its guides, a third fix pass and a swap pass. The third pass reads the slice views' min twins for hold, takes the top's own hold buffers off the paths from the early registers into the slices where hold keeps 45 ps, adds hold buffers and routes only the changed nets; the swap pass moves drivers of nets over 290 ps, and cells on paths into the slices that the views' setup twins put under 10 ps, to LVT without touching a wire. Its sign-off run passes every check, levels included (top-rt-12c).
+- The slice from RTL to GDS at its frozen width (slice-rt-8): signal pins on M4 only, the clock pin drawn as the 24 nm M5 wire, a budget of 270 ps for `core_rst_n`, an ECO stage and a fix stage that keep the untouched nets' guides and route every signal net again along them, a second fix pass that moves the drivers of nets over 290 ps to LVT without touching a wire, and hand-off views written one session a corner. Its sign-off run passes every check (slice-rt-8c), mutants at 26 of 30.
+- The top from RTL to GDS on the views of slice-rt-8 (top-rt-12): trunk and column branches balanced against the slice's insertion, a lead of 40 ps for each slice reset register, the M7 to M9 mesh, every slice pin on the top's tracks, an ECO that reads the port budgets again after the column balance, a fix stage of two passes that keeps its guides, a third fix pass and a swap pass. The third pass reads the slice views' min twins for hold, takes the top's own hold buffers off the paths from the early registers into the slices where hold keeps 45 ps, adds hold buffers and routes only the changed nets; the swap pass moves drivers of nets over 290 ps, and cells on paths into the slices that the views' setup twins put under 10 ps, to LVT without touching a wire. Its sign-off run passes every check, levels included (top-rt-12d).
 - Hand-off views with two twins each: a min twin with the earliest clock-to-output arcs, and a setup twin whose checks carry the 5% derate (`doc/integration.rst`).
 - Flat timing of both levels passes in both modes at SS and FF on slice-rt-8 and top-rt-12, the slice reset and `rsp_valid` among them.
 - Scan shift simulation of both levels, the X check, the SLVT and Vt-mix checks, the floorplan checks of both levels and the drop budget split pass on slice-rt-8 and top-rt-12.
