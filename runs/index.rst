@@ -64,6 +64,7 @@ slice-rt-8b  0c4c7b9    slice  sign-off      +9.8      0           +8.2    0    
 top-rt-12c   0c4c7b9    top    sign-off      +38.3     0           +12.7   0         0    SIGNOFF PASS               slice_rt8b_top_rt12c.rst
 slice-rt-8c  f73cf31    slice  sign-off      +9.8      0           +8.2    0         0    mutants 26 of 30           slice_rt8b_top_rt12c.rst
 top-rt-12d   f73cf31    top    sign-off      +38.3     0           +12.7   0         0    SIGNOFF PASS               slice_rt8b_top_rt12c.rst
+slice-rb-1   0c9bc82    slice  views         +9.8      0           +8.2    0         0    identical to slice-rt-8    slice_rb1.rst
 ===========  =========  =====  ============  ========  ==========  ======  ========  ===  =========================  =========================
 
 The slice of run slice-5 places 34,193 standard cells (33,746 RVT, 447 LVT), 3,699 taps and 10 macros. Its worst paths are the co  ntext cache entry loads from ``ev_apply_way`` (22 levels, +0.3 ps) and the pending map's picker (20 levels, +1.0 ps). The top of run top-4 places 7,849 standard cells of its own (6,986 RVT, 863 LVT), 4,446 taps, 3 SRAMs and the 4 slices, and its worst paths are the slice reset register to the four ``core_rst_n`` pins (+5.7 to +54.8 ps).
@@ -95,3 +96,5 @@ Run slice-rt-8a is the slice rebuilt from its global placement with a budget of 
 Run top-rt-12a is the first version of the top's third fix pass and swap pass on the second fix pass's database of top-rt-11; its figures are the stages' own, and it was not signed off. Run top-rt-12b is the same database through 8_fix3 and 8_fix4 of fe2c084 (slew swaps only), signed off with ``--record`` (``SIGNOFF FAIL`` only on the stale ``qpe_top:electrical`` row, 27 checks passing) and timed flat; its recorded figures were replaced by top-rt-12's and are not kept. Run top-rt-12 is top-rt-12b's 8_fix3 database through the 8_fix4 of d441775, which also swaps for setup into the slices on the views' setup twins, signed off with ``--record`` (``SIGNOFF OPEN``, 28 checks passing, levels open); its hold figure is the worst of all modes and corners (FF).
 
 Runs slice-rt-8b and top-rt-12c sign off the layouts of slice-rt-8 and top-rt-12 again, unchanged, with the bench of 0c4c7b9, whose ``rates`` run checks the walker's share of a shared context bank (``SIGNOFF PASS`` at both levels, 27 and 29 checks passing). Their figures are those of the earlier runs, and the commit column names the bench. Runs slice-rt-8c and top-rt-12d repeat them with the bench of f73cf31, whose shared-bank check allows the cache's eight ways (``SIGNOFF PASS`` at both levels, same figures); they are the sign-off runs of record.
+
+Run slice-rb-1 is ``make slice-views`` from an empty build folder on a fresh clone of 0c9bc82, whose flow equals that of the later commits. Its databases are byte-identical to slice-rt-8's, and its GDS and SPEF differ only in their dates, so its figures are slice-rt-8's.
