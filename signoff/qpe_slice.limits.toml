@@ -23,3 +23,7 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.036]
+
+[[goal]]
+figure = "die_area_um2"
+max = 24750

@@ -94,3 +94,7 @@ max = 10
 [[goal]]
 figure = "bench_flush_cycles"
 max = 1040
+
+[[goal]]
+figure = "die_area_um2"
+max = 125800
