@@ -66,9 +66,31 @@ $(TOP)/handoff.key: FORCE $(TOP_FINAL).gds $(SLICE_VIEWS)/.done
 $(TOP)/handoff/.done: $(TOP)/handoff.key
 	$(call handoff,$(TOP),qpe_top,$(TOP_FINAL))
 
+# MANIFEST
+# Each file of a hand-off folder with its size and checksum, the commit of this checkout
+# and the run's name (make handoff RUN_NAME=...). Written on every call, since the commit
+# may move while the views stay as they are; the hand-off key ties them to their inputs.
+RUN_NAME ?= unnamed
+
+define manifest
+	$(PYTHON) scripts/manifest.py $(1)/handoff --design $(2) --run $(RUN_NAME) --key $(1)/handoff.key
+endef
+
 slice-handoff: $(SLICE)/handoff/.done
+	$(call manifest,$(SLICE),qpe_slice)
 top-handoff: $(TOP)/handoff/.done
+	$(call manifest,$(TOP),qpe_top)
 handoff: slice-handoff top-handoff
+
+# READ-BACK
+# The top's abstract and Liberty read back as the chip reads them, in an OpenROAD session
+# of their own: a one-instance wrapper linked and timed at SS, TT and FF.
+VIEW_CLOCKS := core_clk 1197.6 db_clk 1600
+
+top-views: $(TOP)/handoff/.done
+	TECH_LEF=$(PLATFORM)/lef/asap7_tech_1x_201209.lef VIEWS_DIR=$(TOP)/handoff DESIGN=qpe_top \
+	  OUT_DIR=$(BUILD)/checks/top_views CLOCKS="$(VIEW_CLOCKS)" \
+	  $(OPENROAD) -threads 1 -no_init -exit -log $(BUILD)/checks/top_views.log flow/views_readback.tcl
 
 # FLAT TIMING
 # Both levels' final netlists and parasitics as the sign-off runs wrote them, one sta
@@ -89,50 +111,71 @@ flat-timing:
 
 # SIGN-OFF
 # Builds both levels to GDS and their hand-off views, then runs the sign-off command on
-# each level and the project's own checks. A check's output goes to its log and its exit
-# status to a file beside it, so every check runs whatever the others gave. A verdict of
-# SIGNOFF OPEN passes the command but counts as a failure here.
-SIGNOFF_CHECKS := signoff-slice signoff-top scan-slice scan-top xcheck flat-timing slvt vt-mix \
-                  floorplan-slice floorplan-top ir-budget
+# each level with the release bars, and the project's own checks. A check's output goes
+# to its log, its exit status and wall time to files beside it, so every check runs
+# whatever the others gave. A verdict of SIGNOFF OPEN counts as a failure here, and so
+# does a missing status. RECORD=1 writes the runs' figures to runs/signoff.csv.
+#
+# make signoff is the slice's half, the top's half and the summary, in that order. The
+# slice's half needs no top database, so it can run beside the top's back end; the top's
+# half reads the slice's run (levels, flat timing, the drop budget).
+SIGNOFF_ARGS := --release $(if $(RECORD),--record)
+
+SLICE_CHECKS := signoff-slice scan-slice floorplan-slice-place floorplan-slice
+TOP_CHECKS   := signoff-top top-views scan-top xcheck flat-timing slvt vt-mix floorplan-top ir-budget
+SIGNOFF_CHECKS := $(SLICE_CHECKS) $(TOP_CHECKS)
 
 define check
 	@echo "running $(1)"
-	@( $(2) ) > $(CHECKS)/$(1).log 2>&1; echo $$? > $(CHECKS)/$(1).status
+	@start=$$(date +%s); ( $(2) ) > $(CHECKS)/$(1).log 2>&1; echo $$? > $(CHECKS)/$(1).status; \
+	  echo $$(( $$(date +%s) - start )) > $(CHECKS)/$(1).seconds
 endef
 
-signoff:
+.PHONY: signoff signoff-slice signoff-top signoff-report top-views
+
+signoff-slice:
 	$(MAKE) slice-handoff
-	$(MAKE) top-handoff
-	rm -rf $(CHECKS) && mkdir -p $(CHECKS)
-
-	$(call check,signoff-slice,signoff run signoff/qpe_slice.toml -j $(SIGNOFF_CORES) && \
+	mkdir -p $(CHECKS) && rm -f $(foreach name,$(SLICE_CHECKS),$(CHECKS)/$(name).*)
+	$(call check,signoff-slice,signoff run signoff/qpe_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) && \
 	  grep -q '"verdict": "PASS"' $(SIGNOFF_RUNS)/qpe_slice/report.json)
-	$(call check,signoff-top,signoff run signoff/qpe_top.toml -j $(SIGNOFF_CORES) && \
-	  grep -q '"verdict": "PASS"' $(SIGNOFF_RUNS)/qpe_top/report.json)
-
 	$(call check,scan-slice,$(PYTHON) scripts/scan/scan_shift.py --top qpe_slice --netlist $(SLICE)/handoff/qpe_slice.v \
 	  --liberty $(SCAN_LIBERTY) --clocks core_clk --resets core_rst_n --jobs $(SCAN_THREADS) --out $(CHECKS)/scan_slice)
+	$(call check,floorplan-slice-place,$(PYTHON) scripts/check_floorplan.py $(SLICE)/5_place.odb --level slice \
+	  --settings flow/qpe_slice.tcl --halo 1.08 0.54 --require-stitched --tolerance 2)
+	$(call check,floorplan-slice,$(PYTHON) scripts/check_floorplan.py $(SLICE)/9_final.odb --level slice \
+	  --settings flow/qpe_slice.tcl --halo 1.08 0.54 --require-stitched)
+
+signoff-top:
+	$(MAKE) top-handoff
+	mkdir -p $(CHECKS) && rm -f $(foreach name,$(TOP_CHECKS),$(CHECKS)/$(name).*)
+	$(call check,signoff-top,signoff run signoff/qpe_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) && \
+	  grep -q '"verdict": "PASS"' $(SIGNOFF_RUNS)/qpe_top/report.json)
+	$(call check,top-views,$(MAKE) --no-print-directory top-views)
 	$(call check,scan-top,$(PYTHON) scripts/scan/scan_shift.py --top qpe_top \
 	  --netlist $(TOP)/handoff/qpe_top.v $(SLICE)/handoff/qpe_slice.v --liberty $(SCAN_LIBERTY) \
 	  --clocks core_clk db_clk --resets core_rst_n db_rst_n --async-inputs core_rst_n db_rst_n \
 	  --jobs $(SCAN_THREADS) --out $(CHECKS)/scan_top)
 	$(call check,xcheck,$(PYTHON) scripts/xcheck --out $(CHECKS)/xcheck)
 	$(call check,flat-timing,$(MAKE) --no-print-directory flat-timing)
-
 	$(call check,slvt,$(PYTHON) scripts/check_slvt.py $(SLICE)/9_final.odb $(TOP_FINAL).odb \
 	  $(SLICE)/handoff/qpe_slice.v $(TOP)/handoff/qpe_top.v --platform $(PLATFORM) $(LIBS) \
 	  --logs $(SLICE) $(TOP) flow Makefile)
 	$(call check,vt-mix,$(PYTHON) scripts/vt_mix.py $(SLICE)/9_final.odb $(TOP_FINAL).odb --out $(CHECKS)/vt_mix.txt)
-	$(call check,floorplan-slice,$(PYTHON) scripts/check_floorplan.py $(SLICE)/9_final.odb --level slice \
-	  --settings flow/qpe_slice.tcl --halo 1.08 0.54 --require-stitched)
 	$(call check,floorplan-top,$(PYTHON) scripts/check_floorplan.py $(TOP_FINAL).odb --level top \
 	  --settings flow/qpe_top.tcl --halo 1.08 0.54 --require-stitched)
 	$(call check,ir-budget,$(PYTHON) scripts/ir_budget.py --slice $(SIGNOFF_RUNS)/qpe_slice/report.json \
 	  --top $(SIGNOFF_RUNS)/qpe_top/report.json)
 
+signoff-report:
 	@failed=0; \
 	for name in $(SIGNOFF_CHECKS); do \
 	  if [ "$$(cat $(CHECKS)/$$name.status 2>/dev/null)" = 0 ]; then result=PASS; else result=FAIL; failed=1; fi; \
-	  printf '%-5s %-16s %s\n' $$result $$name "$$(tail -n 1 $(CHECKS)/$$name.log 2>/dev/null | cut -c1-160)"; \
+	  printf '%-5s %-22s %6ss  %s\n' $$result $$name "$$(cat $(CHECKS)/$$name.seconds 2>/dev/null || echo -)" \
+	    "$$(tail -n 1 $(CHECKS)/$$name.log 2>/dev/null | cut -c1-150)"; \
 	done; \
 	exit $$failed
+
+signoff:
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+	$(MAKE) --no-print-directory signoff-report
