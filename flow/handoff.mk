@@ -114,12 +114,14 @@ flat-timing:
 # each level with the release bars, and the project's own checks. A check's output goes
 # to its log, its exit status and wall time to files beside it, so every check runs
 # whatever the others gave. A verdict of SIGNOFF OPEN counts as a failure here, and so
-# does a missing status. RECORD=1 writes the runs' figures to runs/signoff.csv.
+# does a missing status. A release run compares its figures with runs/signoff.csv, and
+# the command writes that record only in a run without the release bars: RECORD=1 makes
+# the two sign-off runs record runs instead.
 #
 # make signoff is the slice's half, the top's half and the summary, in that order. The
 # slice's half needs no top database, so it can run beside the top's back end; the top's
 # half reads the slice's run (levels, flat timing, the drop budget).
-SIGNOFF_ARGS := --release $(if $(RECORD),--record)
+SIGNOFF_ARGS := $(if $(RECORD),--record,--release)
 
 SLICE_CHECKS := signoff-slice scan-slice floorplan-slice-place floorplan-slice
 TOP_CHECKS   := signoff-top top-views scan-top xcheck flat-timing slvt vt-mix floorplan-top ir-budget
