@@ -311,9 +311,9 @@ The outline is a 2:1 rectangle, long east-west. Data enters at the west and leav
 item                first estimate  measured at placement
 ==================  ==============  ===========================================
 slice cells         22,000          34,193 placed (32,014 after synthesis)
-slice core          375 x 52.92 um  440.80 x 53.73 um
-slice outline                       442.96 x 55.89 um
-slice utilization   53%             51.8%
+slice core          375 x 52.92 um  440.59 x 53.73 um
+slice outline                       442.75 x 55.89 um
+slice utilization   53%             52.2%
 top cells           10,000          7,849 placed (6,463 after synthesis)
 top outline         446 x 223 um    501.58 x 250.79 um
 channels            about 3.7 um    8.19 to 8.29 um
@@ -328,7 +328,9 @@ The first estimate took 10 macros of 16.72 x 42.0 um (7,022 um2) and about 3,500
 
 - Height: one macro (42.0 um), a band of 42 rows (11.34 um) along the south edge for logic and buses, and one row for the snap of the macros to the M4 tracks. That is 199 rows of 0.27 um, 53.73 um, and 55.89 um with the core margins of 1.08 um.
 - Area: 4,899 um2 of cells after the scan swap, taken 10% larger for repair buffers and upsizing in placement, plus the macros and about 136 um2 of taps, is 12,547 um2.
-- Length: 12,547 / (0.53 x 53.73) = 440.6 um, rounded to 440.80 um by the slots below. The placed slice fills 51.8% of its core.
+- Length: 12,547 / (0.53 x 53.73) = 440.6 um. The core is frozen at 440.586 um (see Open items), and the outline at 442.75 x 55.89 um.
+
+The slice's utilization is judged on the placed database (``5_place.odb``), after scan, repair and legalization and before the clock tree, because that is where the core size is chosen. ``scripts/check_floorplan.py`` holds it within 2 points of the 53% target, both in CI (at global placement) and in ``make signoff``. The 2 points cover the spread of the cell area that repair adds at placement: an earlier placement filled 51.8% (slice-5), the layout of record fills 52.2% and its global placement 51.9%. The clock tree, hold buffers and routing repairs then add about 2 points, so the routed slice (``9_final.odb``) fills 54.5%. That figure is reported beside the judged one and is not held to the target.
 
 The macros stand in one row at the north core edge, in facing pairs (MY and R0) around a pin channel. Each channel carries 2 x 139 macro pins onto vertical tracks at about 24 per um, which needs 11.6 um, or 13.8 um with a 1.08 um keep-out on each pin edge. We use 16.416 um, so that the rows left in the channel stay above the 14 um that the tap rule needs after the keep-outs and the site snap. Five channels and ten macros take 249.3 um, and four logic regions share the remaining 191.5 um by the flops expected in them. From west to east:
 
@@ -736,7 +738,7 @@ Beyond the ``signoff`` command the project has its own short scripts. These exis
 
 - a four-state simulation in Icarus in which no control output is unknown after reset (``scripts/xcheck``)
 - the Vt mix (at least 30% RVT per level) and the absence of SLVT (``scripts/vt_mix.py`` on the slice, ``scripts/check_slvt.py`` on both levels)
-- the floorplan targets (utilization, channel width, pin sides, macro orientation, routing layers), so far on the slice (``scripts/check_floorplan.py``)
+- the floorplan targets (utilization, channel width, pin sides, macro orientation, routing layers, scan chains), on both levels (``scripts/check_floorplan.py``)
 
 ``make signoff`` runs these on the final data as well, with two more:
 
