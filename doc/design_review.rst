@@ -1,7 +1,7 @@
 Design review of pecan-qpe
 ==========================
 
-The plan was reviewed twice before the slice RTL, each time by working concrete cases through it and recomputing its budgets. Only faults shown with a failing case were kept. Each row gives the case, its severity, the fix that went into the plan (or the reason for none) and what covers it. Run names are the bench runs of *Design plan of pecan-qpe*, and every run named here passes under ``signoff run signoff/qpe_top.toml --only lock,design,bench``. The two Murphi models pass with ``make -C model model``. Timing entries rest on placement at SS with ideal clocks. An entry stays planned where nothing covers it yet, which is the case for hold at FF, the clock trees, routing and flat timing.
+The plan was reviewed twice before the slice RTL, each time by working concrete cases through it and recomputing its budgets. Only faults shown with a failing case were kept. Each row gives the case, its severity, the fix that went into the plan (or the reason for none) and what covers it. Run names are the bench runs of *Design plan of pecan-qpe*, and every run named here passes under ``signoff run signoff/qpe_top.toml --only lock,design,bench``. The two Murphi models pass with ``make -C model model``. Entries marked as placed timing rest on placement at SS with ideal clocks. Hold at FF, the clock trees, routing and flat timing are checked on the routed layouts of record, by the sign-off runs slice-rt-8c and top-rt-12d with extracted parasitics at SS, TT and FF, and by flat timing of both levels on slice-rt-8 and top-rt-12. Every SRAM timing figure rests on typical-only views and is an estimate.
 
 First review
 ------------
@@ -28,8 +28,8 @@ First review
    * - R3
      - The walker read all four link banks every cycle with priority. A 1,024-record flush blocked the posts of its slice, and through the in-order FIFO those of every slice, for about 860 cycles.
      - serious
-     - The chip enable goes only to the next record's bank, decoded from ``next[1:0]``.
-     - ``flush`` (posts to other slices pass the FIFO during both flushes), placed timing (ideal clocks) of the walker loop. The post rate during a flush is not measured.
+     - The chip enable goes only to the next record's bank, decoded from bits [1:0] of its index (``issue_record`` in the walker).
+     - ``flush`` (posts to other slices pass the FIFO during both flushes), placed timing (ideal clocks) and routed timing in sign-off (slice-rt-8c) of the walker loop. The post rate during a flush is not measured.
    * - R4
      - One pair at full rate (0.75 posts and 0.75 ACKs per cycle) needs 2.25 context slots per cycle from a pipeline that issues one. Walker updates per record stretch a flush to 1,365 to 1,800 cycles. ACKs alternating between two pairs of one bank starve posts and walker updates.
      - serious
@@ -49,7 +49,7 @@ First review
      - Balancing the east lane registers to the slices' boundary registers would take 400 to 450 ps of insertion. The insertion cancels in the port budgets, but the port registers of both columns must lie within 5% of the period of their mean.
      - moderate
      - Separate clock branches to both columns, the west one padded to match. Each slice publishes its insertion in its timing model, and the hops between levels absorb the skew with hold buffers.
-     - flat timing across the hierarchy and port-register skew at the top, planned. No clock tree is built yet.
+     - port-register skew in sign-off, 50.1 ps at SS in the slice (slice-rt-8c) and 41.8 ps at the top (top-rt-12d) against 59.9 ps, and flat timing of both levels on slice-rt-8 and top-rt-12
    * - R8
      - A post appended after its pair's walk had ended (pair in ERROR, or PSN already acknowledged) was never scheduled.
      - moderate
@@ -93,8 +93,8 @@ First review
    * - R16
      - The SRAM budgets left out OCV, and the SRAM inputs need hold buffers at the fast corner (about 700 to 1,400 cells a slice).
      - minor
-     - Budgets restated with OCV and the SRAM derate (855 ps, 814 ps of logic and wire). Hold buffers are counted in the cell estimate.
-     - placed timing (ideal clocks) at SS. Hold at FF and routed timing are planned.
+     - Budgets restated with OCV and the 15% SRAM derate of the constraints (853.4 ps, 813 ps of logic and wire). Hold buffers are counted in the cell estimate.
+     - placed timing (ideal clocks) at SS, and setup and hold at SS, TT and FF in sign-off (slice-rt-8c, top-rt-12d)
    * - R17
      - "Banked by pair bit 0" read as the slice-select bit. 768 records did not fit the interleave. ``evt_ready`` stayed high for the two edges before the synchronized reset.
      - minor
@@ -172,12 +172,12 @@ These faults came up after the reviews, in the models, the bench and the first p
      - The first placement of the top missed setup by 107.3 ps from the core reset register through slice 0, out at its combinational ``rsp_ready`` (777 ps in the slice timing model) and back into the response queue, 19 levels.
      - serious
      - ``rsp_ready`` is a register in the completion formatter. It promises a credit for the next cycle and steps aside for one cycle after a response while completions wait.
-     - placed timing (ideal clocks) of the top, ``races_events`` (response backlog and response mix with lane 0 held)
+     - placed timing (ideal clocks) and routed sign-off timing (top-rt-12d) of the top, flat timing of ``rsp_valid`` into ``u_slice0`` (+25.3 ps at SS on top-rt-12), ``races_events`` (response backlog and response mix with lane 0 held)
    * - I4
      - With ``rsp_ready`` registered the top still missed by 47.2 ps, because one register reset the top's logic and all four slices, whose west edges span 250 um.
      - moderate
-     - The slices take the core reset from one register of their own, one edge after the top's logic. ``evt_ready`` stays low until the slices' clear is done, so no event reaches a slice in that edge.
-     - placed timing (ideal clocks) of the top, +5.7 ps. ``reset_core`` and ``reset_both`` (first access after the reset)
+     - The slices take the core reset from a register apart from the top's logic, one edge later, and since run top-rt-6 each slice from a register of its own. ``evt_ready`` stays low until the slices' clear is done, so no event reaches a slice in that edge.
+     - placed timing (ideal clocks) of the top, +5.7 ps (run top-4). Flat timing of the slice resets, +36.8 to +68.7 ps at SS on slice-rt-8 and top-rt-12. ``reset_core`` and ``reset_both`` (first access after the reset)
    * - I5
      - Posts to two pairs of one bank, counted as doorbell credits returned rather than posts accepted, reach 0.9159 per cycle in the worst slice. Over 8,000 cycles the accepted posts settle at 0.945 (slice 2) and 0.964 (slice 1). The earlier figure of 1.0 came from a 1,000-cycle window that the FIFO's 128 free entries absorbed.
      - minor

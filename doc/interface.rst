@@ -197,7 +197,7 @@ Throughput and latency
 Resets
 ------
 
-Both reset pins are asynchronous and active low. Each enters a two-flop synchronizer in each clock domain it resets. The synchronizer output falls at the second edge of that clock after the pin falls, and the registers behind it are reset at the third edge, from which ``evt_ready`` is low. The slices take the core reset one edge later, from one register in the top. Transfers at the pins between the fall of the pin and that third edge may be lost, and ``db_credit`` pulses up to the third ``db_clk`` edge after ``db_rst_n`` falls must be ignored by the host. The reset ends in the same way, two edges after the pin rises. Both clocks must run during a reset. Each reset must be held low for at least 8 ``core_clk`` cycles and 6 ``db_clk`` cycles (9.6 ns).
+Both reset pins are asynchronous and active low. Each enters a two-flop synchronizer in each clock domain it resets. The synchronizer output falls at the second edge of that clock after the pin falls, and the registers behind it are reset at the third edge, from which ``evt_ready`` is low. The slices take the core reset one edge later, each from a register of its own in the top. Transfers at the pins between the fall of the pin and that third edge may be lost, and ``db_credit`` pulses up to the third ``db_clk`` edge after ``db_rst_n`` falls must be ignored by the host. The reset ends in the same way, two edges after the pin rises. Both clocks must run during a reset. Each reset must be held low for at least 8 ``core_clk`` cycles and 6 ``db_clk`` cycles (9.6 ns).
 
 ==============  ============================================================================================================================
 reset           effect
@@ -218,7 +218,7 @@ Slice ports
 port             dir  width  use
 ===============  ===  =====  ==============================================================================
 ``core_clk``     in   1      clock
-``core_rst_n``   in   1      synchronous reset from one register in the top, active low
+``core_rst_n``   in   1      synchronous reset from a register of its own in the top, active low
 ``scan_en``      in   1      scan shift enable
 ``scan_in``      in   4      scan chain inputs
 ``scan_out``     out  4      scan chain outputs

@@ -126,7 +126,7 @@ The pipeline model follows the pipeline of the plan. The slice RTL departs from 
 - The free list never offers the bank of an old-tail write pushed in the same cycle.
 - The context cache keeps two ways free, keeps the ways of pending pairs unless a walker fill is waiting or a post fill has waited 8 cycles, and evicts ways that were not recently used. The model evicts any way the walker does not hold, at the choice of the environment.
 
-These points are covered only by the testbench. The runs that press on them most are ``races_order`` (two ACKs in consecutive cycles, the walker's pick swept against an ACK over 40 cycles, turns of 64 records), ``races_flow`` (the cases C1 to C4 with their timing swept over a few cycles), ``rates`` and ``flush``. No model or proof checks them, and a timing that no run produces is not covered.
+Only the testbench exercises these points. The runs that press on them most are ``races_order`` (two ACKs in consecutive cycles, the walker's pick swept against an ACK over 40 cycles, turns of 64 records), ``races_flow`` (the cases C1 to C4 with their timing swept over a few cycles), ``rates`` and ``flush``. No model or proof checks them, and a timing that no run produces is not checked.
 
 Results
 -------

@@ -10,7 +10,7 @@ Ports, word formats and the outcome of every request are specified in *Interface
 Units and memories
 ------------------
 
-The design contains 43 SRAM macros, all behind the wrappers in ``rtl/lib``. The first estimate was about 22,000 cells per slice and 10,000 in the top. Synthesis gives 32,014 cells per slice and 6,463 of the top's own, and placement 34,193 and 7,849 standard cells. ``RECORDS``, the number of records per slice, stays at 1,024. At 512 the slice comes nearer the estimate, but posts to one pair fall to 0.78 per cycle on two link banks. The run record *Sizing parameter RECORDS* gives the figures.
+The design contains 43 SRAM macros, all behind the wrappers in ``rtl/lib``. The first estimate was about 22,000 cells per slice and 10,000 in the top. Synthesis gives 32,255 cells per slice and 6,468 of the top's own, and placement 34,992 and 8,630 standard cells (runs slice-rt-8 and top-rt-12). ``RECORDS``, the number of records per slice, stays at 1,024. At 512 the slice comes nearer the estimate, but posts to one pair fall to 0.78 per cycle on two link banks. The run record *Sizing parameter RECORDS* gives the figures.
 
 =============  ======================  =========  =================================================================
 memory         macro                   count      content
@@ -118,7 +118,7 @@ Walker
 
 One walker serves both retirement and flush. A pending bitmap (512 flops) and a round-robin pick choose the next pair. An idle walker starts directly on any event to a pair with records, before the PSN compare, and an event can also put its pair straight into the walker's next slot. The walker starts from the head in the cache and counts as busy until its last update is in the cache.
 
-The next-record fetch is a one-cycle loop. It selects the link of the bank just read, compares the current record with the tail and drives the next address. The chip enable goes only to the bank of the next record (decoded from ``next[1:0]``), so each record costs one link read and one wr_id read, and the other banks stay free for posts. A record that is not the tail and whose link valid is clear stalls the walker until its link write lands.
+The next-record fetch is a one-cycle loop. It selects the link of the bank just read, compares the current record with the tail and drives the next address. The chip enable goes only to the bank of the next record (decoded from bits [1:0] of ``issue_record`` in the walker), so each record costs one link read and one wr_id read, and the other banks stay free for posts. A record that is not the tail and whose link valid is clear stalls the walker until its link write lands.
 
 On a READY pair the walker retires from the head while the record's PSN is at or below the acknowledged PSN. The stop decision comes one cycle after the read, so one extra read is discarded per turn.
 
@@ -156,7 +156,7 @@ Resets
 
 Internal resets are synchronous, because the ASAP7 scan flops have no asynchronous reset. Each reset pin enters a ``qpe_sync`` in every clock domain it clears, and the internal reset follows the pin two edges later. ``evt_ready`` falls at the same edge as the internal core reset. Each slice takes the core reset from a register of its own in the top, one edge after the top's own logic, because the register that resets the top cannot reach all four slices' west edges within the cycle. The four registers sit beside the slices' ``core_rst_n`` pins. With one register for all four, the hold buffers of the nearest slice sat on the shared trunk and delayed the farthest past its setup window (run top-rt-5b). ``evt_ready`` stays low until the slices' clear is done, so no event reaches a slice in that edge.
 
-The slice takes ``core_rst_n`` at the budget of every input, 150 ps after its mean clock arrival at SS, and that budget is too short for the reset. Its register hangs on the west column, whose clock arrives after the slice's registers at SS, and an SDFHx1 has only QN, so an inverter follows it. In flat timing at SS the reset misses setup into the four slices by 30.7 to 52.1 ps (top-rt-9), while hold at FF keeps only 17.4 to 29.5 ps, and the top's part of the path is cell delay, 2.3 times longer at SS than at FF, so no clock placement of the four registers closes both. A probe on the placed slice with a budget of 270 ps for ``core_rst_n`` alone closed it with 59 VT swaps, 7 upsizes, 3 buffers and 5 clones (scratch run slice-rst-p). The slice has taken that budget since run slice-rt-8, whose setup at SS is +9.8 ps with it (*The slice reset budget*). In flat timing with the top of run top-rt-11 the reset still missed setup into two slices, by 17.3 and 6.1 ps, behind hold buffers of the top's own repair that its hold at the slice pins no longer needed. The top's third fix pass took them off where hold keeps 45 ps, and on top-rt-12 the reset passes into all four slices, by 36.8 to 68.7 ps at SS (*Third fix pass of the top: what flat timing sees*).
+Until run slice-rt-8 the slice took ``core_rst_n`` at the budget of every input, 150 ps after its mean clock arrival at SS, and that budget was too short for the reset. Its register hangs on the west column, whose clock arrives after the slice's registers at SS, and an SDFHx1 has only QN, so an inverter follows it. In flat timing at SS the reset missed setup into the four slices by 30.7 to 52.1 ps (top-rt-9), while hold at FF kept only 17.4 to 29.5 ps, and the top's part of the path is cell delay, 2.3 times longer at SS than at FF, so no clock placement of the four registers closes both. A probe on the placed slice with a budget of 270 ps for ``core_rst_n`` alone closed it with 59 VT swaps, 7 upsizes, 3 buffers and 5 clones (scratch run slice-rst-p). The slice has taken that budget since run slice-rt-8, whose setup at SS is +9.8 ps with it (*The slice reset budget*). In flat timing with the top of run top-rt-11 the reset still missed setup into two slices, by 17.3 and 6.1 ps, behind hold buffers of the top's own repair that its hold at the slice pins no longer needed. The top's third fix pass took them off where hold keeps 45 ps, and on top-rt-12 the reset passes into all four slices, by 36.8 to 68.7 ps at SS (*Third fix pass of the top: what flat timing sees*).
 
 - **Core reset alone.** Every slice, the lanes and their credits, the response queue, the retry limit and the counters are cleared. The context banks (256 cycles) and the error record (2,048 cycles) are then cleared, and ``evt_ready`` stays low and the FIFO read side stays stopped until both are done. Posts already in the FIFO wait and are delivered afterwards, so no doorbell credit is returned twice.
 - **Doorbell reset alone.** The FIFO pointers on both sides and the credit counter are cleared, which discards posts not yet read out. After the reset, 128 credits are returned. Posts already in the slices are unaffected.
@@ -217,7 +217,7 @@ cycle  register
 8      first edge at which ``cplN_valid`` is high
 =====  ============================================================
 
-The count is 8 cycles against the limit of 10. The ``latency`` run measures 9 cycles, one more than this count, which leaves one cycle for a repeater stage should the crossing of the 441 um slice need one after routing. The context store is at the west end and the formatter at the east end, so each stage moves the data east.
+The count is 8 cycles against the limit of 10. The ``latency`` run measures 9 cycles when the pair's context is in the cache and 10 when it is read from its bank (run slice-rt-8c), so the cold case takes two cycles more than this count and sits on the limit. No cycle is left for a repeater stage on the ACK path (*Design review of pecan-qpe*, row I6). The context store is at the west end and the formatter at the east end, so each stage moves the data east.
 
 Flush time
 ----------
@@ -237,27 +237,27 @@ The ``flush`` run measures ``flush_cycles_short_lists`` at 1,033 cycles, within 
 Timing budgets
 --------------
 
-The slow corner is SS, 0.63 V, 100 C, and the fast corner FF, 0.77 V, 0 C. Sign-off applies 5% OCV. The SRAM views of the kit are typical only, so every SRAM arc carries a further 10% derate and every figure that depends on it is an estimate.
+The slow corner is SS, 0.63 V, 100 C, and the fast corner FF, 0.77 V, 0 C. Sign-off applies 5% OCV. The SRAM views of the kit are typical only, so the constraints derate every SRAM arc by 15% in place of the 5% (0.85 early, 1.15 late, the late figure also on the setup check), and every figure that depends on it is an estimate.
 
 Setup at SS
 ~~~~~~~~~~~
 
-The SRAMs have a clock-to-Q of 218 ps and a setup of 50 ps in their views. Launch delays take both derates (218 x 1.1 x 1.05 = 251.8 ps). The SRAM setup takes only the 10%, since OCV derates delays and not checks (50 x 1.1 = 55 ps). The kit's SDFHx1 (RVT, SS) has 91 to 112 ps of clock-to-Q at 3 to 6 fF and about 32 to 37 ps of setup. We take 110 ps (115.5 ps with OCV) and 40 ps. What is left is then divided by 1.05 for the OCV on the logic and wire itself.
+The SRAMs have a clock-to-Q of 218 ps and a setup of 50 ps in their views. With the SRAM derate of the constraints, a launch takes 218 x 1.15 = 250.7 ps and the setup check 50 x 1.15 = 57.5 ps, as the placement report of slice-rt-8 shows. The kit's SDFHx1 (RVT, SS) has 91 to 112 ps of clock-to-Q at 3 to 6 fF and about 32 to 37 ps of setup. We take 110 ps (115.5 ps with OCV) and 40 ps. What is left is then divided by 1.05 for the OCV on the logic and wire itself.
 
 ==============================  =======================================  =========  ================
 path                            arithmetic (ps)                          remainder  logic and wire
 ==============================  =======================================  =========  ================
-SRAM to SRAM (walker loop)      1,197.6 - 36 - 251.8 - 55                854.8      814
-SRAM to flop (cache fill)       1,197.6 - 36 - 251.8 - 40                869.8      828
-flop to SRAM (address, data)    1,197.6 - 36 - 115.5 - 55                991.1      944
+SRAM to SRAM (walker loop)      1,197.6 - 36 - 250.7 - 57.5              853.4      813
+SRAM to flop (cache fill)       1,197.6 - 36 - 250.7 - 40                870.9      829
+flop to SRAM (address, data)    1,197.6 - 36 - 115.5 - 57.5              988.6      942
 ==============================  =======================================  =========  ================
 
-The walker loop gets its 814 ps for the bank select, the tail compare and the address fan-out to four banks. The link banks stand around the walker to keep those wires short. The cache update path (PSN serial compare, count update, merge) has the 828 ps of the second row. Skew between the SRAM and flop clock pins comes out of these figures at sign-off.
+The walker loop gets its 813 ps for the bank select, the tail compare and the address fan-out to four banks. The link banks stand around the walker to keep those wires short. The cache update path (PSN serial compare, count update, merge) has the 829 ps of the second row. Skew between the SRAM and flop clock pins comes out of these figures at sign-off.
 
 Hold at FF
 ~~~~~~~~~~
 
-An SRAM input needs 50 x 1.1 = 55 ps of hold plus 8 ps of uncertainty, 63 ps in all. The SDFHx1 clock-to-Q at FF is 33 to 43 ps at 0.7 to 2.9 fF, and 31 to 41 ps after the early derate of 0.95. An input driven straight from a flop is therefore 22 to 32 ps short and needs one or two hold buffers. A slice has 10 x 74 = 740 SRAM inputs besides the clocks, so we count 700 to 1,400 hold cells in the slice estimate. The SRAM outputs launch at least 218 x 0.9 x 0.95 = 186 ps after the clock and need no hold fixing.
+An SRAM input needs 50 ps of hold, which the constraints do not derate, plus 8 ps of uncertainty, 58 ps in all. The SDFHx1 clock-to-Q at FF is 33 to 43 ps at 0.7 to 2.9 fF, and 31 to 41 ps after the early derate of 0.95. An input driven straight from a flop is therefore 17 to 27 ps short and needs one or two hold buffers. A slice has 10 x 74 = 740 SRAM inputs besides the clocks, so we count 700 to 1,400 hold cells in the slice estimate. The SRAM outputs launch at least 218 x 0.85 = 185.3 ps after the clock and need no hold fixing.
 
 Ports
 ~~~~~
@@ -282,43 +282,45 @@ Placed timing
 
 Both levels are placed at SS with the 5% derates and the setup uncertainty, with ideal clocks. The top reads the slice through its timing model. Every path through an SRAM uses the typical-only views with the extra derate, so these figures are estimates.
 
-=====  ========  ========
-level  WNS (ps)  TNS (ps)
-=====  ========  ========
-slice  +0.26     0
-top    +5.7      0
-=====  ========  ========
+=====  ===========================  ========  ========
+level  run                          WNS (ps)  TNS (ps)
+=====  ===========================  ========  ========
+slice  slice-5 (first placement)    +0.26     0
+slice  slice-rt-8                   +1.7      0
+top    top-4 (first placement)      +5.7      0
+top    top-rt-11 and top-rt-12      +26.3     0
+=====  ===========================  ========  ========
 
-No clock tree is built and nothing is routed, so hold at FF, clock skew, the SRAM hold buffers and routed setup are still open. The run records *Slice, first placements* and *Top, first placements* give the way there.
+These figures come before the clock tree and routing. The routed layouts of record are signed off with extracted parasitics at SS, TT and FF (runs slice-rt-8c and top-rt-12d). Setup at SS is +9.8 ps in the slice and +38.3 ps at the top, and hold is +8.2 and +12.7 ps at worst, both at FF. Flat timing of both levels reads +9.8 ps of setup and +5.7 ps of hold at SS in ``func``. The run records *Slice, first placements* and *Top, first placements* give the way to the first placements.
 
 Vt plan
 -------
 
 Only LVT and RVT cells are used. The flow copies the platform at build time without any SLVT file, and a check fails on any SLVT library read or SLVT cell in a netlist.
 
-- Flops, clock buffers, clock gates and hold buffers are RVT.
+- Flops, clock buffers and clock gates enter the layout as RVT. The repair stages after the clock tree move cells on failing paths to LVT, and clock cells are among them. The routed slice of slice-rt-8 has 113 LVT flops, 62 LVT clock gates and 60 LVT clock-tree buffers of 485, and the top of top-rt-12 has 30 LVT flops (counted in their ``9_final.def``). Hold repair takes an LVT ``BUFx2`` where an RVT delay cell would leave too little setup.
 - Logic is LVT where timing needs it, the walker loop first.
-- After placement the flow recovers cells with slack to RVT. The same step is planned after routing.
+- Placement starts every logic cell from RVT, and timing repair moves a cell to LVT only where its path needs it (``flow/place.tcl``). No script of a later stage moves a cell back to RVT.
 
-At least 30% of the standard cells at each level must be RVT, for the port's idle power budget. Our Vt-mix report counts this per level. After placement the slice has 33,746 RVT and 447 LVT cells (98.7% RVT) and the top 6,986 RVT and 863 LVT (89.0%).
+At least 30% of the standard cells at each level must be RVT, for the port's idle power budget. Our Vt-mix report counts this per level. After placement the slice of slice-rt-8 has 34,431 RVT and 561 LVT cells (98.4% RVT) and the top of top-rt-12 7,563 RVT and 1,067 LVT (87.6%). The routed slice has 94.8% RVT of 39,213 cells and the routed top 85.7% of 12,145 (``scripts/vt_mix.py``).
 
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, long east-west. Data enters at the west and leaves at the east, so the slices are east-west strips stacked north to south, and the top's own logic sits in a west and an east column. We first sized the strip from the macro sizes and the cell estimate. The floorplan scripts now derive every size below from the synthesized netlist, and the outline is fixed at RTL freeze.
+The outline is a 2:1 rectangle, long east-west. Data enters at the west and leaves at the east, so the slices are east-west strips stacked north to south, and the top's own logic sits in a west and an east column. We first sized the strip from the macro sizes and the cell estimate. The floorplan scripts now derive every size below from the synthesized netlist, and the outline is fixed at RTL freeze. The measured column gives the placed layouts of record (slice-rt-8 and top-rt-12).
 
 ==================  ==============  ===========================================
 item                first estimate  measured at placement
 ==================  ==============  ===========================================
-slice cells         22,000          34,193 placed (32,014 after synthesis)
+slice cells         22,000          34,992 placed (32,255 after synthesis)
 slice core          375 x 52.92 um  440.59 x 53.73 um
 slice outline                       442.75 x 55.89 um
 slice utilization   53%             52.2%
-top cells           10,000          7,849 placed (6,463 after synthesis)
+top cells           10,000          8,630 placed (6,468 after synthesis)
 top outline         446 x 223 um    501.58 x 250.79 um
-channels            about 3.7 um    8.19 to 8.29 um
-west column         about 35 um     38.99 um
-east column         about 35 um     17.44 um
+channels            about 3.7 um    8.20 to 8.28 um
+west column         about 35 um     39.10 um
+east column         about 35 um     17.55 um
 ==================  ==============  ===========================================
 
 Slice strip
@@ -327,12 +329,12 @@ Slice strip
 The first estimate took 10 macros of 16.72 x 42.0 um (7,022 um2) and about 3,500 um2 of cells, which at 53% utilization gives 19,850 um2, or 375 um at one macro height of 52.92 um. The cells came out larger, and the strip is now derived as follows.
 
 - Height: one macro (42.0 um), a band of 42 rows (11.34 um) along the south edge for logic and buses, and one row for the snap of the macros to the M4 tracks. That is 199 rows of 0.27 um, 53.73 um, and 55.89 um with the core margins of 1.08 um.
-- Area: 4,899 um2 of cells after the scan swap, taken 10% larger for repair buffers and upsizing in placement, plus the macros and about 136 um2 of taps, is 12,547 um2.
-- Length: 12,547 / (0.53 x 53.73) = 440.6 um. The core is frozen at 440.586 um (see Open items), and the outline at 442.75 x 55.89 um.
+- Area: 4,910 um2 of cells after the scan swap, taken 10% larger for repair buffers and upsizing in placement, plus the macros and about 136 um2 of taps, is 12,559 um2 (floorplan log of slice-rt-8).
+- Length: 12,559 / (0.53 x 53.73) = 441.0 um. The core is frozen at 440.586 um, the length that the cell area at the RTL freeze (4,899 um2) gave (see Open items), and the outline at 442.75 x 55.89 um.
 
 The slice's utilization is judged on the placed database (``5_place.odb``), after scan, repair and legalization and before the clock tree, because that is where the core size is chosen. ``scripts/check_floorplan.py`` holds it within 2 points of the 53% target, both in CI (at global placement) and in ``make signoff``. The 2 points cover the spread of the cell area that repair adds at placement: an earlier placement filled 51.8% (slice-5), the layout of record fills 52.2% and its global placement 51.9%. The clock tree, hold buffers and routing repairs then add about 2 points, so the routed slice (``9_final.odb``) fills 54.5%. That figure is reported beside the judged one and is not held to the target.
 
-The macros stand in one row at the north core edge, in facing pairs (MY and R0) around a pin channel. Each channel carries 2 x 139 macro pins onto vertical tracks at about 24 per um, which needs 11.6 um, or 13.8 um with a 1.08 um keep-out on each pin edge. We use 16.416 um, so that the rows left in the channel stay above the 14 um that the tap rule needs after the keep-outs and the site snap. Five channels and ten macros take 249.3 um, and four logic regions share the remaining 191.5 um by the flops expected in them. From west to east:
+The macros stand in one row at the north core edge, in facing pairs (MY and R0) around a pin channel. Each channel carries 2 x 139 macro pins onto vertical tracks at about 24 per um, which needs 11.6 um, or 13.8 um with a 1.08 um keep-out on each pin edge. We use 16.416 um, so that the rows left in the channel stay above the 14 um that the tap rule needs after the keep-outs and the site snap. Five channels and ten macros take 249.3 um, and four logic regions share the remaining 191.3 um by the flops expected in them. From west to east:
 
 - west region (event queue and acknowledge tracker, 21%)
 - context pair
@@ -344,7 +346,7 @@ The macros stand in one row at the north core edge, in facing pairs (MY and R0) 
 
 The link banks stand on both sides of the walker, to keep the one-cycle loop short.
 
-Slice signal pins sit on the west and east edges, on M4. The west edge carries 359 of them (``evt_``, ``post_``, ``err_``, ``rsp_``, ``drop_count``, reset, ``scan_en``, ``scan_in``) in 55.89 um, one every 0.156 um (3.2 M4 tracks). The east edge carries 134 (``cpl_``, ``scan_out``). The clock pin sits on M5 at mid-length on the channel side. The floorplan draws it 48 nm wide, which is not a width of M5's width table (24, 120 and 216 nm), and the top's router found no access point on it (DRT-0073 in run top-rt-6a). The abstract therefore gives the pin as the 24 nm wire on its track, centred in the drawn metal. The next slice floorplan should draw the pin at 24 nm.
+Slice signal pins sit on the west and east edges, on M4. The west edge carries 359 of them (``evt_``, ``post_``, ``err_``, ``rsp_``, ``drop_count``, reset, ``scan_en``, ``scan_in``) in 55.89 um, one every 0.156 um (3.2 M4 tracks). The east edge carries 134 (``cpl_``, ``scan_out``). The clock pin sits on M5 at mid-length on the channel side. The floorplan draws it 24 nm wide, the width of an M5 wire (``flow/floorplan_slice.tcl``). Drawn at 48 nm, which is not a width of M5's width table (24, 120 and 216 nm), it gave the top's router no access point (DRT-0073 in run top-rt-6a).
 
 .. image:: images/qpe_slice_place.png
    :width: 100%
@@ -357,9 +359,9 @@ From the south the slices are placed MX, R0, MX and R0, so that slices 0 and 1, 
 - West column minimum: the error-record macro (20.33 x 166.6 um) upright against the west core edge, a 1.08 um keep-out on both sides, and a 16.2 um logic strip, which is 38.69 um. The two FIFO macros (8.36 x 33.6 um) stand below the error record at the south end.
 - East column minimum: a keep-out and one 16.2 um strip for the 512 lane flops and their credit logic, which is 17.28 um.
 - Height: 4 x 55.89 um of slices, 3 x 0.256 um for the track alignment of each slice after the first, 2.16 um of margins and three channels ``c``.
-- Width: twice the height, and at least the slice plus both column minimums and the margins (501.09 um).
+- Width: twice the height, and at least the slice plus both column minimums and the margins (500.88 um).
 
-The width condition gives ``c`` of at least 8.02 um, rounded up to whole rows as 8.10 um. The outline is then 501.58 x 250.79 um. The 0.48 um left over goes 70% to the west column. Placing the slices exactly on the M4 track grid moves them by up to 0.24 um, and their x origins onto 0.432 um.
+The width condition gives ``c`` of at least 7.98 um, rounded up to whole rows as 8.10 um. The outline is then 501.58 x 250.79 um. The 0.70 um left over goes 70% to the west column, which gives columns of 39.18 and 17.49 um (floorplan log of top-rt-11). Placing the slices exactly on the M4 track grid moves them by up to 0.24 um, and their x origins onto 0.432 um.
 
 The top's own cells take little area, so the columns are sized by the macros, the pins and the port registers.
 
@@ -383,7 +385,7 @@ The 538 east pins on 250.79 um are one per 0.47 um, which fits on M4 and M6 with
 Clock plan
 ----------
 
-``core_clk`` enters at the west and runs along these two channels to each slice's mid-length clock pin, with separate branches to the west and the east column. Port budgets count from the mean arrival at the top's port registers, so the absolute insertion cancels. The port registers of both columns must lie within 5% of the period (60 ps) of that mean. The east branch is the longer one, so the west branch is padded to match.
+``core_clk`` enters at the west and runs along these two channels to each slice's mid-length clock pin, with separate branches to the west and the east column. Port budgets count from the mean arrival at the top's port registers, so the absolute insertion cancels. The port registers of both columns must lie within 5% of the period (59.9 ps) of that mean. The east branch is the longer one, so the west branch is padded to match.
 
 Each slice's tree publishes its insertion delay in the slice timing model, and the trunk reaches the slice pins that much earlier than the columns. The registers at the two ends of each hop between the levels absorb the remaining skew, with hold buffers where needed. Flat timing across the hierarchy checks the result, because the sign-off of the top alone times each slice by its timing model.
 
@@ -393,7 +395,7 @@ The slice timing model from ``write_timing_model`` has three gaps, which flat ti
 - Its checks are scalars at one input slew, here an ideal one. The top drove timed slice inputs at up to 114 ps, which adds about 36 ps of setup.
 - It gives each output one clock-to-output delay, its latest, and hold at the top is read from it too. In flat timing at SS an output changed up to 30 ps earlier.
 
-The hand-off can write views that close the first two gaps (``make VIEW_SLEW=120 VIEW_DERATE=0.05``). Setup then comes from a model written at 120 ps of input slew and hold from one at ideal slew, and ``scripts/view_margins.py`` adds 5% of the input delay and of the insertion (midway between the model's earliest and latest, 306 ps at SS) to each check. ``rsp_valid`` then reads 637.9 ps of setup at SS, against 613.9 ps in flat timing and 538.8 ps in the plain view. A slew limit on the view's inputs would be more exact, but the top's timing-driven placement stops on it (RSZ-2008). A trial top on those views, from floorplan to global route, ended 112.6 ps short at SS on ``slice_reset_n`` into ``u_slice0/core_rst_n``. The reset's window at a slice pin is 272 ps at SS, and hold at FF on the nearest slice put buffers on the shared trunk ahead of all four branches. The release views stay plain. Since run top-rt-6 the reset reaches each slice through a register of its own, so a top on the margined views is worth another trial.
+The hand-off can write views that close the first two gaps (``make VIEW_SLEW=120 VIEW_DERATE=0.05``). Setup then comes from a model written at 120 ps of input slew and hold from one at ideal slew, and ``scripts/view_margins.py`` adds 5% of the input delay and of the insertion (midway between the model's earliest and latest, 306 ps at SS) to each check. On the views of slice-rt-3, ``rsp_valid`` then read 637.9 ps of setup at SS, against 613.9 ps in flat timing and 538.8 ps in the plain view. A slew limit on the view's inputs would be more exact, but the top's timing-driven placement stops on it (RSZ-2008). A trial top on those views, from floorplan to global route (run top-x), ended 112.6 ps short at SS on ``slice_reset_n`` into ``u_slice0/core_rst_n``. The reset's window at a slice pin is 272 ps at SS, and hold at FF on the nearest slice put buffers on the shared trunk ahead of all four branches. The release views stay plain. Since run top-rt-6 the reset reaches each slice through a register of its own, so a top on the margined views is worth another trial.
 
 For the third gap we tried 30 ps more hold uncertainty, in the top's flow only, on the 1,890 registers that capture slice outputs. The tree stage's hold repair then stopped at its buffer limit (RSZ-0060, 2,718 buffers), so the release flow does without it, and flat timing shows that gap too.
 
@@ -408,7 +410,7 @@ The views themselves stay plain, since the top's earlier stages and its sign-off
 
 ``db_clk`` stays in the west column. Clock gates come from the RTL as ``qpe_clock_gate`` (ICGx1), with the test enable on ``scan_en``.
 
-Inside the slice, each clock gate is split at the tree stage into clones (``ICGx2``) that drive at most 16 registers each, with no buffer below them. Only the root net gets a tree, and the clones are plain sinks of it, so the gated registers come one gate delay (about 60 ps at SS) after the free ones. The longest enable paths (post allocation into the record write buffers, about 1,100 ps of logic at SS) need that time, since a gate clocked ahead of its launching registers takes the difference from its enable. The SRAM clock pins leave the net before the tree is built and get a ``BUFx16f`` each, fed from the input of a nearby register leaf. *Slice, clock tree with cloned gates* gives the runs that decided it. The clone split bounds the number of registers but not their spread, which broke the clock slew limit on the routed slice (*Slice, detailed route and first ECO*).
+Inside the slice, each clock gate is split at the tree stage into clones (``ICGx5``) that drive at most 16 registers each, spread over at most 20 um either way, with no buffer below them. Only the root net gets a tree, and the clones are plain sinks of it, so the gated registers come one gate delay (about 60 ps at SS) after the free ones. The longest enable paths (post allocation into the record write buffers, about 1,100 ps of logic at SS) need that time, since a gate clocked ahead of its launching registers takes the difference from its enable. The SRAM clock pins leave the net before the tree is built and get a ``BUFx16f`` each, fed from the input of a nearby register leaf. *Slice, clock tree with cloned gates* gives the runs that decided it. The first split, into ``ICGx2`` clones, bounded the number of registers but not their spread, which broke the clock slew limit on the routed slice (*Slice, detailed route and first ECO*). The spread bound and the stronger clone came with run slice-rt-2 (*Slice, second route: clone spread, port buffers and shift-mode hold*).
 
 Power grid
 ----------
@@ -418,7 +420,7 @@ Power grid
 
 The static drop budget is 3% of the supply per rail. The drops of the two levels add, so it is split as 1% inside the slice and 2% in the top grid down to the slice pins. For the analysis the macros are taken at 1.4 mW per 256x64, 1.1 mW per 128x64 and 2.6 mW for the 2048x39, which is 60.8 mW for the 43 macros. These are estimates. Cell power comes from the activity of the workload run.
 
-The top's drop is computed with the supply fed at bump sites, 50 um apart in both directions for each rail. The VDD and VSS arrays are offset by half a pitch in x and centred on the die, so that each column has a bump of each rail within 25 um of its edge. Each site feeds the nearest M9 strap of its rail at four points under a 16 um pad (``scripts/bump_sources.tcl``). The analysis draws a hardened block's current at the centre of each of its supply pin shapes, so the slice's abstract gives its M6 straps as 10.8 um pieces that end halfway between the top's M7 straps. With whole straps as pins, each slice's 50 mW was drawn at its centre and the top read 8 to 12% of drop. The rows between the two FIFO memories are removed, because the memories' grid keeps its vias out of their halos and cells placed there were fed only through their rails.
+The top's drop is computed with the supply fed at bump sites, 50 um apart in both directions for each rail. The VDD and VSS arrays are offset by half a pitch in x and centred on the die, so that each column has a bump of each rail within 25 um of its edge. Each site feeds the nearest M9 strap of its rail at four points under a 16 um pad (``scripts/bump_sources.tcl``). The analysis draws a hardened block's current at the centre of each of its supply pin shapes, so the slice's abstract gives its M6 straps as 10.8 um pieces that end halfway between the top's M7 straps. With whole straps as pins, each slice's 50 mW was drawn at its centre and the top read 8 to 12% of drop (run top-rt-2). The rows between the two FIFO memories are removed, because the memories' grid keeps its vias out of their halos and cells placed there were fed only through their rails.
 
 Scan
 ----
@@ -452,33 +454,34 @@ A Python reference model follows the interface specification, and the self-check
 Bench runs
 ~~~~~~~~~~
 
-The testbench has thirteen runs, selected by ``+test``. Each run ends by closing every open pair, and the scoreboard checks every completion and response against its own model of the specification. A sign-off bench list holds at most twelve runs. The top's list has every run but ``rates_walker``. The slice's list adds ``rates_walker`` and takes ``reset_db`` and ``reset_both`` in one simulation, ``reset_db_both``.
+The testbench has fourteen runs, selected by ``+test``, and ``reset_db_both``, which runs ``reset_db`` and ``reset_both`` in one simulation. Each run ends by closing every open pair, and the scoreboard checks every completion and response against its own model of the specification. A sign-off bench list holds at most twelve runs. The top's list has every run but ``rates_walker`` and ``rates_writeback``. The slice's list adds ``rates_walker`` and takes ``reset_db_both`` in place of ``reset_db`` and ``reset_both``.
 
-================  ==================================================================================================
-run               content
-================  ==================================================================================================
-``workload``      sustained mixed traffic over all pairs, rates and the activity window for power
-``rates``         one event and one post offered per cycle to one pair and to two pairs of one bank, and events to 64 pairs of one bank that miss the cache, each in every slice, then the same misses in slice 3 while the walker clears a backlog of 65 pairs
-``rates_walker``  events to 64 pairs of bank 0 that miss the cache while the walker clears a backlog of 129 pairs of bank 1, in slices 1 and 2
-``latency``       uncontended ACK retiring one record, three times in every slice, the third after its pair's context has left the cache
-``flush``         NAK on one pair holding all 1,024 records of a slice, again while posts to other pairs of that slice wait for its records, then NAKs to 512 pairs of two records sent across the 32-pair groups in turn, with background traffic in the other slices
-``races_order``   post racing a NAK, flush while posts stream in, two ACKs in consecutive cycles, posts after a failure or below the acknowledged PSN, NAK behind an ACK, NAK below the acknowledged PSN, failure status across walker turns, ACK to a pair in ERROR, walker pick against an ACK, a pending pair behind two flushed pairs, every pair of a slice pending at once
-``races_events``  retry limits 0, 2 and 7, limit stamping, second failure in every slice, PSN wrap, forced errors, error reads after each failure, response backlog and mix on lane 0, unknown types
-``races_flow``    the four model counterexamples C1 to C4, pool exhaustion, withheld lane credits, a slow completion writer
-``pool``          every record of every slice in use, twice, then posts behind the walk of a full bank
-``counters``      the unknown-type counter driven to saturation
-``reset_core``    core reset in mid-traffic with credit pulses during the reset, reset swept over a post's crossing, reset with posts inside the slices
-``reset_db``      doorbell reset in mid-traffic and swept over a post's crossing
-``reset_both``    both resets together, swept over a post's crossing
-================  ==================================================================================================
+===================  ==================================================================================================
+run                  content
+===================  ==================================================================================================
+``workload``         sustained mixed traffic over all pairs, rates and the activity window for power
+``rates``            one event and one post offered per cycle to one pair and to two pairs of one bank, and events to 64 pairs of one bank that miss the cache, each in every slice, then the same misses in slice 3 while the walker clears a backlog of 65 pairs, then misses in the walker's own bank in slice 2, each ACK advancing, while it clears 129 records
+``rates_walker``     events to 64 pairs of bank 0 that miss the cache while the walker clears a backlog of 129 pairs of bank 1, in slices 1 and 2, then the same with each ACK advancing
+``rates_writeback``  events to 64 pairs of bank 0 that miss the cache, each ACK advancing so that every miss writes a context back, with the walker idle, in slices 1 and 2
+``latency``          uncontended ACK retiring one record, three times in every slice, the third after its pair's context has left the cache
+``flush``            NAK on one pair holding all 1,024 records of a slice, again while posts to other pairs of that slice wait for its records, then NAKs to 512 pairs of two records sent across the 32-pair groups in turn, with background traffic in the other slices
+``races_order``      post racing a NAK, flush while posts stream in, two ACKs in consecutive cycles, posts after a failure or below the acknowledged PSN, NAK behind an ACK, NAK below the acknowledged PSN, failure status across walker turns, ACK to a pair in ERROR, walker pick against an ACK, a pending pair behind two flushed pairs, every pair of a slice pending at once
+``races_events``     retry limits 0, 2 and 7, limit stamping, second failure in every slice, PSN wrap, forced errors, error reads after each failure, response backlog and mix on lane 0, unknown types
+``races_flow``       the four model counterexamples C1 to C4, pool exhaustion, withheld lane credits, a slow completion writer
+``pool``             every record of every slice in use, twice, then posts behind the walk of a full bank
+``counters``         the unknown-type counter driven to saturation
+``reset_core``       core reset in mid-traffic with credit pulses during the reset, reset swept over a post's crossing, reset with posts inside the slices
+``reset_db``         doorbell reset in mid-traffic and swept over a post's crossing
+``reset_both``       both resets together, swept over a post's crossing
+===================  ==================================================================================================
 
 Every reset is held for the minimum length. The first event and the first post after each reset are sent at the earliest cycle the interface allows.
 
-All twelve runs of the top's list pass under ``signoff run signoff/qpe_top.toml --only lock,design,bench``. In the slice's list every run passes except ``rates_walker``, which fails on the design (see below). Each run also fails on the figures that the interface states, so that CI catches a slow design and not only a wrong one. The ``workload`` run fails below one event and one post per offered cycle, the ``rates`` run when one pair falls below that or fills the doorbell FIFO, or when the cache misses fall below one event every two cycles, and with the walker's backlog in the events' bank when the walker clears it faster than its aged fills allow or the events fall below 7 in 18 cycles, the ``rates_walker`` run when they fall below it with the walker busy, the ``latency`` run above 10 cycles and the ``flush`` run when any of its three flushes takes more than 1,040 cycles. Each of the checks on rates and latency was seen to fail on mutants of the design that slow it.
+Every run of both lists passes in the sign-off runs of record (slice-rt-8c and top-rt-12d). Each run also fails on the figures that the interface states, so that CI catches a slow design and not only a wrong one. The ``workload`` run fails below one event and one post per offered cycle, the ``rates`` run when one pair falls below that or fills the doorbell FIFO, or when the cache misses fall below one event every two cycles, and with the walker's backlog in the events' bank when the walker clears it faster than its aged fills allow or the events fall below 7 in 18 cycles, the ``rates_walker`` run when they fall below it with the walker busy, the ``latency`` run above 10 cycles and the ``flush`` run when any of its three flushes takes more than 1,040 cycles. Each of the checks on rates and latency was seen to fail on mutants of the design that slow it.
 
 Two checks bound a wait that the interface leaves open. The interface only says that such records complete, and a bench must stop waiting somewhere, so the bounds are the bench's own and sit several times above the design's figure:
 
-- In ``rates`` the walker's backlog must clear within 30 cycles a record while the misses go on (1,950 cycles for 65 records, against 612 to 649 on the design).
+- In ``rates`` the walker's backlog must clear within 30 cycles a record while the misses go on (1,950 cycles for 65 records, against 432 on the design in run slice-rt-8c).
 - In ``races_order`` a pair made pending behind two failed pairs of its slice, which posts keep refilling, must complete within 1,000 cycles (103 on the design), while the two lists still hold records.
 
 ============================  ======================================================================================  ========  ========
@@ -494,7 +497,7 @@ figure                        definition                                        
 
 The first four figures are goals in the sign-off limits. ``flush_cycles_with_posts`` and ``flush_cycles_short_lists`` are not, so the ``flush`` run itself fails when one of them is over 1,040. The latency is 9 cycles when the pair's context is in the cache and 10 when it has to be read from its bank (``ack_latency_cold_cycles``), so the cold case sits exactly on the limit.
 
-The ``rates`` run also reports the worst slice of each case: ``event_rate_one_pair`` and ``post_rate_one_pair`` at 1.0, ``event_rate_two_pairs_one_bank`` at 1.0, ``post_rate_two_pairs_one_bank`` at 0.9159 and ``event_rate_one_bank_misses`` at 0.566, above the one event per two cycles of Throughput. The two-pair post rate is counted as credits returned per offered cycle. Counted as posts accepted, it reads 1.0, because the FIFO's 128 free entries absorb the shortfall within a 1,000-cycle window (in slice 2 the host's credits fall to 83 of 128 by its end). Over 8,000 cycles the posts accepted also settle, at 0.945 in slice 2 and 0.964 in slice 1. The interface gives no rate for two pairs, but *Design review of pecan-qpe* (rows R4 and I2) counts on 1.0 there.
+The ``rates`` run also reports the worst slice of each case: ``event_rate_one_pair`` and ``post_rate_one_pair`` at 1.0, ``event_rate_two_pairs_one_bank`` at 1.0, ``post_rate_two_pairs_one_bank`` at 0.9159 and ``event_rate_one_bank_misses`` at 0.99 (run slice-rt-8c), above the one event per two cycles of Throughput. The two-pair post rate is counted as credits returned per offered cycle. Counted as posts accepted, it reads 1.0, because the FIFO's 128 free entries absorb the shortfall within a 1,000-cycle window (in slice 2 the host's credits fall to 83 of 128 by its end). Over 8,000 cycles the posts accepted also settle, at 0.945 in slice 2 and 0.964 in slice 1. The interface gives no rate for two pairs, but *Design review of pecan-qpe* (rows R4 and I2) counts on 1.0 there.
 
 Bank misses with the walker busy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -524,12 +527,12 @@ figure                                       slice             limit     before 
 ``event_rate_one_bank_misses``               worst of four     >= 0.5    0.5660               0.9900
 ===========================================  ================  ========  ===================  ===================
 
-Every other figure of the bench is unchanged. Over three more seeds ``rates_walker`` read 0.8698 to 0.8736.
+Every other figure of the bench is unchanged. Over three more seeds ``rates_walker`` read 0.8698 to 0.8736. On the RTL of record, after 50f327e, it reads 0.8797 in slice 1 (906 cycles) and 0.8869 in slice 2 (937 cycles), and 0.5318 with a write-back for every miss (run slice-rt-8c).
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-All runs together reach 961 of 961 lines and 424 of 424 branches. The coverage check holds hand-written RTL to lines and branches, so it reports no toggle figure. Every module is fully covered. The points reached least often are these:
+All runs of the top's list together reach 961 of 961 lines and 424 of 424 branches (run top-rt-12d), and those of the slice's list 735 of 735 lines and 348 of 348 branches (run slice-rt-8c). The coverage check holds hand-written RTL to lines and branches, so it reports no toggle figure. Every module is fully covered. The points reached least often are these:
 
 - the drop of a NAK and of a ``CFG_FORCE_ERROR`` on a pair already in ERROR (acknowledge tracker, 4 times each over all slices)
 - a walker that starts directly on a pair whose post publishes in the same cycle (walker, 5 times)
@@ -607,7 +610,7 @@ mutant  change                                             finding
 14      bit 60 of the write data of link bank 1 stuck      Equivalent. A link word holds link (10), link valid (1), PSN (24) and opcode (8) in bits 0 to 42. The
         at 1                                               walker selects bits 0 to 42 of the read word and the old-tail update rebuilds the word from them, so
                                                            bits 43 to 63 of a link bank never reach an output.
-15      bit 54 of entry 0 of the link write buffer of      Equivalent, as for 14. An entry is valid (1), tag (2), address (8) and data (64), so bit 54 is data bit
+15      bit 54 of entry 0 of the link write buffer of      Equivalent, as for 14. An entry is watch (1), tag (2), address (8) and data (64), so bit 54 is data bit
         bank 3 inverted                                    54 and ends up in bit 54 of a link word.
 1       an event's pair is not put straight into the       Timing only, and only under contention. The stuck bit turns a count of 0 held slots into 1 and a count
         walker's next slot while a pick is in progress     of 2 into 3. With both slots free and a pick in its second stage, the sum with the pick is then 2, so
@@ -738,12 +741,14 @@ Beyond the ``signoff`` command the project has its own short scripts. These exis
 
 - a four-state simulation in Icarus in which no control output is unknown after reset (``scripts/xcheck``)
 - the Vt mix (at least 30% RVT per level) and the absence of SLVT (``scripts/vt_mix.py`` on the slice, ``scripts/check_slvt.py`` on both levels)
-- the floorplan targets (utilization, channel width, pin sides, macro orientation, routing layers, scan chains), on both levels (``scripts/check_floorplan.py``)
+- the floorplan targets (utilization, channel width, pin sides, macro orientation, routing layers, scan chains), on the slice at global placement (``scripts/check_floorplan.py``)
 
-``make signoff`` runs these on the final data as well, with two more:
+``make signoff`` runs these on the final data of both levels as well, and the slice's floorplan check also on its placed database, with four more:
 
 - a scan shift simulation through all 18 chains of both levels' final netlists (``scripts/scan/scan_shift.py``)
 - flat timing across the hierarchy at SS and FF in both modes (``scripts/flat_timing.tcl``)
+- the split of the static drop budget between the levels, read from both sign-off reports (``scripts/ir_budget.py``)
+- the top's hand-off abstract and Liberty read back in an OpenROAD session of their own, linked and timed at SS, TT and FF (``flow/views_readback.tcl``)
 
 Open items
 ----------
