@@ -232,5 +232,8 @@ clean-flow:
 # Back end of the top
 -include flow/backend_top.mk
 
+# Clock insertion on the final layout
+-include flow/integration.mk
+
 # Hand-off views, flat timing and the full sign-off run
 -include flow/handoff.mk

@@ -124,7 +124,7 @@ flat-timing:
 SIGNOFF_ARGS := $(if $(RECORD),--record,--release)
 
 SLICE_CHECKS := signoff-slice scan-slice floorplan-slice-place floorplan-slice
-TOP_CHECKS   := signoff-top top-views scan-top xcheck flat-timing slvt vt-mix floorplan-top ir-budget
+TOP_CHECKS   := signoff-top top-views scan-top xcheck flat-timing clock-report slvt vt-mix floorplan-top ir-budget
 SIGNOFF_CHECKS := $(SLICE_CHECKS) $(TOP_CHECKS)
 
 define check
@@ -159,6 +159,7 @@ signoff-top:
 	  --jobs $(SCAN_THREADS) --out $(CHECKS)/scan_top)
 	$(call check,xcheck,$(PYTHON) scripts/xcheck --out $(CHECKS)/xcheck)
 	$(call check,flat-timing,$(MAKE) --no-print-directory flat-timing)
+	$(call check,clock-report,$(MAKE) --no-print-directory clock-report)
 	$(call check,slvt,$(PYTHON) scripts/check_slvt.py $(SLICE)/9_final.odb $(TOP_FINAL).odb \
 	  $(SLICE)/handoff/qpe_slice.v $(TOP)/handoff/qpe_top.v --platform $(PLATFORM) $(LIBS) \
 	  --logs $(SLICE) $(TOP) flow Makefile)
