@@ -6,7 +6,7 @@ pecan-qpe is the queue-pair error-state and flush unit of one 800G scale-up port
 
 The picture is the routed top (502 x 251 um, `make top-image`): the west and east columns hold the top's own logic and its SRAMs, and the four slices are stacked between them with 8.3 um channels. The routed slice is in `doc/images/qpe_slice_route.png` (`make slice-image`), and the unit maps of the placed levels are in `doc/images/qpe_*_place.png`.
 
-**`signoff run` gives SIGNOFF PASS at both levels.** The slice passes all 27 of its checks (run slice-rt-8c, on the layout of slice-rt-8) and the top all 29 on its slice views (run top-rt-12d, on the layout of top-rt-12), levels and mutants among them, with the bench of `f73cf31`. Setup at SS is +9.8 ps in the slice and +38.3 ps at the top, hold +8.2 ps and +12.7 ps at worst. Flat timing of both levels (own check) passes in both modes at SS and FF (func SS: setup +9.8 ps, hold +5.7 ps), and so do the other own checks. The two layouts were built stage by stage in one build folder. The design counts as signed off only once one `make signoff` from an empty build folder gives that verdict, and that run has not been completed at this commit. Its slice part gave a layout byte-identical to slice-rt-8's (run slice-rb-1). `signoff/pending` is empty.
+**`signoff run` gives SIGNOFF PASS at both levels.** The slice passes with the release bars in run slice-rb-2, part of one `make signoff` from an empty build folder (run rb-2, `runs/rb2.rst`): its layout is byte-identical to slice-rt-8's, all 29 checks pass and every figure equals slice-rt-8c's. The top passes all 29 of its checks in run top-rt-12d on the layout of top-rt-12. In run rb-2 the top's databases up to the second fix pass are byte-identical to top-rt-12's; its last stages and its sign-off in that run are not yet recorded here. `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -57,7 +57,7 @@ Closed:
 
 Open:
 
-- A full `make signoff` from an empty build folder at this commit. Its slice part has run (slice-rb-1, `runs/slice_rb1.rst`): every database is byte-identical to slice-rt-8's, and the GDS and SPEF differ only in their dates, so the committed scripts give the slice of record. The top's stages up to global route, built over those views in the same folder, are byte-identical to top-rt-12's; its detailed route and later stages, and the sign-off runs on that folder, have not run. The top's last two stages of record were built at `fe2c084` and `d441775`.
+- The top's half of run rb-2 (its third fix pass, swap pass, GDS, `signoff run --release` and the own checks) is not recorded yet. The top's figures below are those of top-rt-12d.
 - Slice mutant survivors 1, 13, 14 and 15: three are equivalent at the ports, and 1 changes only the latency of a contended ACK, which the interface does not bound (`doc/plan.rst`). The bar is met with them.
 - The top's sign-off reads the plain slice views, as its stages before the third fix pass do. Its own figures for hold through slice outputs and setup into long slice paths are therefore looser than flat timing's, which is the reading that closes them (`runs/top_rt12.rst`). A top built from its tree with the twins read throughout was not tried.
 - Flat timing's margins are thin at SS: hold +5.7 ps from slice 3's error queue into the top's, setup +9.8 ps inside the slices.
