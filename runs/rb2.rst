@@ -25,14 +25,14 @@ Identity with the layouts of record
 
 Compared file by file with the build folder of slice-rt-8 and top-rt-12 (a scratch script, not kept). GDS files are compared with the dates of their library and structure headers zeroed, and SPEF files without their ``*DATE`` line.
 
-===============================================  ===========================================
-files                                            against slice-rt-8 and top-rt-12
-===============================================  ===========================================
-slice, ``1_synth.v`` to ``9_final.odb``, views   identical (run slice-rb-1)
-top, ``1_synth.v`` to ``7_grt.odb``              identical
-top, ``8_route.odb`` and its SPEF files          identical
+==============================================  ================================
+files                                           against slice-rt-8 and top-rt-12
+==============================================  ================================
+slice, ``1_synth.v`` to ``9_final.odb``, views  identical (run slice-rb-1)
+top, ``1_synth.v`` to ``7_grt.odb``             identical
+top, ``8_route.odb`` and its SPEF files         identical
 top, ECO, fix and second fix pass               identical, with their SPEF files
-===============================================  ===========================================
+==============================================  ================================
 
 What was not run
 ----------------
