@@ -3,7 +3,7 @@ Integration notes for pecan-qpe
 
 pecan-qpe is delivered as one hard block, ``qpe_top``, with four hardened ``qpe_slice`` instances inside. The NIC places one block per 800G scale-up port. Events from the receive transport and doorbell posts from the host enter at the west edge, and the four completion lanes leave at the east edge toward the completion writer. The block has one supply pair and two asynchronous clocks.
 
-Ports, word formats, credit rules and the outcome of every request are specified in *Interface of pecan-qpe*. These notes give what the block needs from the chip and what the chip can take from it. Unless a figure names another source, it comes from the layouts of record (slice-rt-8 and top-rt-12), from their sign-off runs slice-rt-8c and top-rt-12d, or from the hand-off views that ``make top-handoff`` wrote from those layouts.
+Ports, word formats, credit rules and the outcome of every request are specified in *Interface of pecan-qpe*. These notes give what the block needs from the chip and what the chip can take from it. Unless a figure names another source, it comes from the layouts of record (slice-rt-8 and top-rt-12), from their sign-off runs slice-rt-8c and top-rt-12d, or from the hand-off views that ``make top-handoff`` wrote from those layouts. Run rb-2 (``runs/rb2.rst``), the release build, made the same layouts and views byte for byte, its sign-off runs gave the same figures, and its ``make clock-report`` gave the same insertion tables.
 
 Clocks
 ------
@@ -250,7 +250,7 @@ The top's shift constraints (``constraints/qpe_top.shift.sdc``) set both clocks 
 Hand-off views
 --------------
 
-``make top-handoff`` builds the views from the routed database, one corner at a time. The views of record are those of slice-rt-8 and top-rt-12, whose layouts give SIGNOFF PASS at both levels (runs slice-rt-8c and top-rt-12d).
+``make top-handoff`` builds the views from the routed database, one corner at a time. The views of record are those of release 1.0 (run rb-2), byte-identical to those of slice-rt-8 and top-rt-12. Each hand-off folder carries a ``MANIFEST`` with the size and SHA-256 of each file, the commit and the run.
 
 ==============  ==========================================================================================
 view            content

@@ -753,7 +753,7 @@ Beyond the ``signoff`` command the project has its own short scripts. These exis
 Open items
 ----------
 
-- Both levels are routed to GDS, and ``signoff run`` passes at both (slice-rt-8c, top-rt-12d). A full ``make signoff`` from an empty build folder has not been run at the commit of those runs.
+- Both levels are routed to GDS and signed off. One ``make signoff`` from an empty build folder (run rb-2, ``runs/rb2.rst``) gave SIGNOFF PASS with the release bars at both levels, on layouts byte-identical to slice-rt-8 and top-rt-12, and every own check passed.
 - Every SRAM timing figure rests on typical-only views and is an estimate.
 - The slice is 55% above the first cell estimate, and the outline follows from it. The outline was fixed at RTL freeze.
 - The slice floorplan sizes the slice from its synthesized area at every build. After 50f327e the slice is 443.34 um wide, 0.59 um over the 442.75 um of the freeze, and the top's columns, already within 0.1 um of their minimum, lose that width. The top's global route then kept overflow in the west column (``runs/slice_rt5.rst``). Since 8000fbc the slice floorplan keeps the frozen core width of 440.586 um and reports the width that the area alone would give (441.04 um for that RTL). Slice-rt-7 and slice-rt-8 are routed at the frozen width.

@@ -65,6 +65,8 @@ top-rt-12c   0c4c7b9    top    sign-off      +38.3     0           +12.7   0    
 slice-rt-8c  f73cf31    slice  sign-off      +9.8      0           +8.2    0         0    mutants 26 of 30           slice_rt8b_top_rt12c.rst
 top-rt-12d   f73cf31    top    sign-off      +38.3     0           +12.7   0         0    SIGNOFF PASS               slice_rt8b_top_rt12c.rst
 slice-rb-1   0c9bc82    slice  views         +9.8      0           +8.2    0         0    identical to slice-rt-8    slice_rb1.rst
+slice-rb-2   316709c    slice  sign-off      +9.8      0           +8.2    0         0    release, SIGNOFF PASS      rb2.rst
+top-rb-2     4c7eea2    top    sign-off      +38.3     0           +12.7   0         0    release, SIGNOFF PASS      rb2.rst
 ===========  =========  =====  ============  ========  ==========  ======  ========  ===  =========================  =========================
 
 The slice of run slice-5 places 34,193 standard cells (33,746 RVT, 447 LVT), 3,699 taps and 10 macros. Its worst paths are the co  ntext cache entry loads from ``ev_apply_way`` (22 levels, +0.3 ps) and the pending map's picker (20 levels, +1.0 ps). The top of run top-4 places 7,849 standard cells of its own (6,986 RVT, 863 LVT), 4,446 taps, 3 SRAMs and the 4 slices, and its worst paths are the slice reset register to the four ``core_rst_n`` pins (+5.7 to +54.8 ps).
