@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of pecan-qpe is ``qpe_top`` with its four ``qpe_slice`` instances, routed to GDS on ASAP7 with LVT and RVT cells at 835 MHz, and the hand-off views of both levels. It is the commit that adds this document. Its figures come from run rb-2 (slice-rb-2 and top-rb-2, record ``runs/rb2.rst``): one ``make signoff`` on a fresh clone with an empty build folder, in which ``signoff run --release`` gave SIGNOFF PASS at both levels and every own check passed. The slice's half of that ``make signoff`` ran at 316709c and the top's at 4c7eea2. The stage scripts, constraints and RTL are the same at both, and the release commit differs from 4c7eea2 only in documents.
+Release 1.0 of pecan-qpe is ``qpe_top`` with its four ``qpe_slice`` instances, routed to GDS on ASAP7 with LVT and RVT cells at 835 MHz, and the hand-off views of both levels. It is commit e321a3d. Its figures come from run rb-2 (slice-rb-2 and top-rb-2, record ``runs/rb2.rst``): one ``make signoff`` on a fresh clone with an empty build folder, in which ``signoff run --release`` gave SIGNOFF PASS at both levels and every own check passed. The slice's half of that ``make signoff`` ran at 316709c and the top's at 4c7eea2. The stage scripts, constraints and RTL are the same at both, and the release commit differs from 4c7eea2 only in documents.
 
 Targets
 -------

@@ -6,7 +6,7 @@ pecan-qpe is the queue-pair error-state and flush unit of one 800G scale-up port
 
 The routed top is 501.58 x 250.79 um (`make top-image`). Its west and east columns hold the top's own logic and SRAMs, and the four slices are stacked between them with 8.3 um channels. The routed slice is in `doc/images/qpe_slice_route.png`.
 
-**Release 1.0** is the commit that adds `doc/release.rst`. Both levels are signed off: one `make signoff` on a fresh clone with an empty build folder (run rb-2, `runs/rb2.rst`) gave SIGNOFF PASS with the release bars at `qpe_slice` and `qpe_top`, and every own check passed. `signoff/pending` is empty.
+**Release 1.0** is commit e321a3d. Both levels are signed off: one `make signoff` on a fresh clone with an empty build folder (run rb-2, `runs/rb2.rst`) gave SIGNOFF PASS with the release bars at `qpe_slice` and `qpe_top`, and every own check passed. `signoff/pending` is empty.
 
 ## Targets and results
 
