@@ -116,12 +116,12 @@ own checks, top half                 1 to 2    22.5     nothing
 
 The slice's times are those of run slice-rb-1, whose first ECO attempt was killed for memory after about 50 minutes, beside a top route and two sign-off runs, and is left out. The top's detailed route, ECO and second fix pass took 24, 18 and 17 minutes longer than in top-rt-11 and top-rt-12, with other runs beside them for part of each. In all, the slice took 2.4 hours, the top's back end 5.8 hours and the sign-off runs with the own checks 2.1 hours. Run as one ``make signoff`` on an idle machine, with the slice's sign-off beside the top's back end, the run would take about 8 hours.
 
-The top's detailed route and its ECO, three fix passes and their routes take about 5.8 hours of the run, the slice's back end about 2.2 hours, and the two sign-off runs about 2.1 hours. What would shorten each, without moving a layout in this run:
+The top's detailed route and its ECO, three fix passes and their routes take about 5.8 hours of the run, the slice about 2.4 hours, and the two sign-off runs with the own checks about 2.1 hours. What would shorten each, without moving a layout in this run:
 
-- The top's ECO and first two fix passes each destroy every signal wire, keep the guides and route all signal nets again (about 40 to 60 minutes each). Routing only the nets whose pins changed, as the third fix pass does, took 43 minutes there for 87 nets and would take less for the smaller passes. Merging the passes into one repair before one route would remove two routes.
+- The top's ECO and first two fix passes each destroy every signal wire, keep the guides and route all signal nets again (50 to 80 minutes each in this run). Routing only the nets whose pins changed, as the third fix pass does, took 43 minutes there for 87 nets and would take less for the smaller passes. Merging the passes into one repair before one route would remove two routes.
 - The top's first detailed route leaves 9,423 violations after its first pass and 92 after its sixth, and needs four more passes to reach none, with the same counts as top-rt-11. Its time follows that count, which the global route's layer adjustments and the crowding of the west column set, so a wider west column at the next outline change is the first thing to try.
 - The slice's ECO and fix stage route every signal net again too (about 30 minutes each). The same change applies.
-- The slice's sign-off run is led by the bench (the ``rtl`` check, about 40 minutes at 8 to 12 cores) and the mutants. With more cores the bench runs side by side. The top's is led by DRC (about 28 minutes).
+- The slice's sign-off run is led by the bench (the ``rtl`` check, about 40 minutes at 8 to 12 cores) and the mutants. With more cores the bench runs side by side. The top's is led by DRC.
 
 Read-back of the top's views
 ----------------------------
