@@ -12,7 +12,7 @@ set clock_net [[$block findBTerm $core_clock] getNet]
 # their registers. The clones then sit on the register tree as plain sinks.
 # A group is also split while its registers spread over more than 20 um either way: with
 # ICGx2 clones of 16 registers over up to 125 um, 1,459 of 6,569 clock pins missed the
-# 60 ps slew limit at TT (runs/slice_cts_spread.rst). ICGx5 has the clock pin load of
+# 60 ps slew limit at TT (runs/slice_route_2.rst). ICGx5 has the clock pin load of
 # ICGx2 (2.19 fF) and drives 23 fF in 46 ps at TT where ICGx2 takes 104 ps.
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
 set gate_fanout 16

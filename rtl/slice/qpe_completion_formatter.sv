@@ -56,19 +56,24 @@ module qpe_completion_formatter (
 
   // rsp_ready is a register, because the response queue sits in the top's west column
   // and a combinational ready would cross the slice twice in one cycle. It promises a
-  // credit for the next cycle and steps aside for one cycle after a response while
-  // completions wait, so that neither side starves.
+  // credit for the next cycle. After a response it stays low while completions wait,
+  // until one of them has been sent, so that the two alternate at any credit count.
   logic [5:0] credit_next;
+  logic       rsp_wait;
+  logic       rsp_wait_next;
   logic       rsp_ready_next;
 
   assign credit_next    = credit + 6'(cpl_credit) - 6'(send);
-  assign rsp_ready_next = (credit_next != 6'd0) && !(send_response && have_completion);
+  assign rsp_wait_next  = have_completion && (send_response || (rsp_wait && !send_completion));
+  assign rsp_ready_next = (credit_next != 6'd0) && !rsp_wait_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_ready <= 1'b0;
+      rsp_wait  <= 1'b0;
     end else begin
       rsp_ready <= rsp_ready_next;
+      rsp_wait  <= rsp_wait_next;
     end
   end
 

@@ -18,7 +18,7 @@ module qpe_pending_map (
   logic [2:0]   set_valid_q;
   logic [2:0][8:0] set_pair_q;
   logic [3:0]   pointer_group;
-  logic [31:0]  pointer_mask;  // pairs of the pointer group still ahead in this round
+  logic [31:0]  pointer_mask;  // pairs of the pointer group above the last pick
   logic         last_valid;
   logic [3:0]   last_group;
   logic [31:0]  last_chosen;
@@ -49,8 +49,8 @@ module qpe_pending_map (
     assign group_any[g] = (pending[g*32 +: 32] != '0);
   end
 
-  // Groups after the pointer's come first. The pointer's own group comes back after the
-  // wrap, and then its pairs above the pointer go first.
+  // After the pointer's own pairs, the groups above it go first and the rest follow on
+  // the wrap.
   assign group_ahead = group_any & (16'hfffe << pointer_group);
 
   qpe_first_one #(.WIDTH(16)) u_ahead (
@@ -64,6 +64,21 @@ module qpe_pending_map (
     .found (any_found),
     .index (any_index)
   );
+
+  // Pairs of the pointer group above the pointer come before the groups after it.
+  logic [31:0] pointer_bits;
+  logic        pointer_found;
+
+  always_comb begin
+    pointer_bits = pending[pointer_group*32 +: 32] & pointer_mask;
+    for (int h = 0; h < 4; h++) begin
+      if (hold_valid[h] && hold_pair[h][8:5] == pointer_group) begin
+        pointer_bits[hold_pair[h][4:0]] = 1'b0;
+      end
+    end
+  end
+
+  assign pointer_found = (pointer_bits != '0);
 
   // Candidate groups without held pairs
   logic [31:0] ahead_bits;
@@ -91,7 +106,6 @@ module qpe_pending_map (
   logic        stage2_valid;
   logic [3:0]  stage2_group;
   logic [31:0] stage2_bits;
-  logic [31:0] stage2_ahead;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -102,9 +116,13 @@ module qpe_pending_map (
   end
 
   always_ff @(posedge clk) begin
-    stage2_group <= ahead_found ? ahead_index : any_index;
-    stage2_bits  <= ahead_found ? ahead_bits : any_bits;
-    stage2_ahead <= ahead_found ? '0 : ((any_index == pointer_group) ? (any_bits & pointer_mask) : '0);
+    if (pointer_found) begin
+      stage2_group <= pointer_group;
+      stage2_bits  <= pointer_bits;
+    end else begin
+      stage2_group <= ahead_found ? ahead_index : any_index;
+      stage2_bits  <= ahead_found ? ahead_bits : any_bits;
+    end
   end
 
   // STAGE 2: PAIR CHOICE
@@ -112,8 +130,6 @@ module qpe_pending_map (
   // pair is found as a one-hot vector, which clears the bitmap directly.
   logic [31:0] last_mask;
   logic [31:0] candidates;
-  logic [31:0] candidates_ahead;
-  logic [31:0] chosen_set;
   logic [31:0] below;
   logic [31:0] chosen;
   logic [31:0] prefix [6];
@@ -133,23 +149,21 @@ module qpe_pending_map (
     end
   end
 
-  assign last_mask        = ((last_valid && last_group == stage2_group) ? last_chosen : '0) | start_mask;
-  assign candidates       = stage2_bits & ~last_mask;
-  assign candidates_ahead = stage2_ahead & ~last_mask;
-  assign chosen_set       = (candidates_ahead != '0) ? candidates_ahead : candidates;
+  assign last_mask  = ((last_valid && last_group == stage2_group) ? last_chosen : '0) | start_mask;
+  assign candidates = stage2_bits & ~last_mask;
 
   // Prefix OR of lower bits
-  assign prefix[0] = {chosen_set[30:0], 1'b0};
+  assign prefix[0] = {candidates[30:0], 1'b0};
 
   for (genvar level = 0; level < 5; level++) begin : g_prefix
     assign prefix[level+1] = prefix[level] | (prefix[level] << (1 << level));
   end
 
   assign below  = prefix[5];
-  assign chosen = chosen_set & ~below;
+  assign chosen = candidates & ~below;
 
   qpe_first_one #(.WIDTH(32)) u_bit (
-    .bits  (chosen_set),
+    .bits  (candidates),
     .found (unused_index_found),
     .index (bit_index)
   );
@@ -192,7 +206,7 @@ module qpe_pending_map (
       end
       if (pick_valid) begin
         pointer_group <= stage2_group;
-        pointer_mask  <= ~(below | chosen);
+        pointer_mask  <= below;
       end
       for (int s = 0; s < 3; s++) begin
         if (set_valid_q[s]) begin
