@@ -223,13 +223,16 @@ module qpe_post_ingress #(
   assign pend_pair    = pa_pair;
 
   // STEP 4: LINK THE OLD TAIL
-  // The link words of the last two published posts are kept, so linking behind one of
-  // them needs no read. Two pairs posting in turn are covered by that.
-  logic [1:0]          last_valid;
-  logic [REC_BITS-1:0] last_record [2];
-  logic [23:0]         last_psn    [2];
-  logic [7:0]          last_opcode [2];
-  logic [1:0]          last_match;
+  // The link words of the last eight published posts are kept, so linking behind one of
+  // them needs no read. Posts to up to a few pairs in any order are covered by that. A
+  // record can be published again after it is freed, so the latest match wins.
+  localparam int KEPT = 8;
+
+  logic [KEPT-1:0]     last_valid;
+  logic [REC_BITS-1:0] last_record [KEPT];
+  logic [23:0]         last_psn    [KEPT];
+  logic [7:0]          last_opcode [KEPT];
+  logic [KEPT-1:0]     last_match;
   logic                tail_forward;
   logic [23:0]         forward_psn;
   logic [7:0]          forward_opcode;
@@ -240,31 +243,42 @@ module qpe_post_ingress #(
 
   assign unused_high = ctx_old_tail[9];
 
-  for (genvar k = 0; k < 2; k++) begin : g_last
+  for (genvar k = 0; k < KEPT; k++) begin : g_last
     assign last_match[k] = last_valid[k] && (REC_BITS'(ctx_old_tail) == last_record[k]);
   end
 
-  assign tail_forward    = (last_match != 2'b00);
-  assign forward_psn     = last_match[0] ? last_psn[0] : last_psn[1];
-  assign forward_opcode  = last_match[0] ? last_opcode[0] : last_opcode[1];
+  always_comb begin
+    forward_psn    = last_psn[KEPT-1];
+    forward_opcode = last_opcode[KEPT-1];
+    for (int k = KEPT - 2; k >= 0; k--) begin
+      if (last_match[k]) begin
+        forward_psn    = last_psn[k];
+        forward_opcode = last_opcode[k];
+      end
+    end
+  end
+
+  assign tail_forward    = (last_match != '0);
   assign tail_queue_push = pa_valid && !ctx_list_empty;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_valid <= '0;
     end else if (pa_valid) begin
-      last_valid <= {last_valid[0], 1'b1};
+      last_valid <= {last_valid[KEPT-2:0], 1'b1};
     end
   end
 
   always_ff @(posedge clk) begin
     if (pa_valid) begin
       last_record[0] <= pa_record;
-      last_record[1] <= last_record[0];
       last_psn[0]    <= pa_psn;
-      last_psn[1]    <= last_psn[0];
       last_opcode[0] <= pa_opcode;
-      last_opcode[1] <= last_opcode[0];
+      for (int k = 1; k < KEPT; k++) begin
+        last_record[k] <= last_record[k-1];
+        last_psn[k]    <= last_psn[k-1];
+        last_opcode[k] <= last_opcode[k-1];
+      end
     end
   end
 
