@@ -171,7 +171,7 @@ These faults came up after the reviews, in the models, the bench and the first p
    * - I3
      - The first placement of the top missed setup by 107.3 ps from the core reset register through slice 0, out at its combinational ``rsp_ready`` (777 ps in the slice timing model) and back into the response queue, 19 levels.
      - serious
-     - ``rsp_ready`` is a register in the completion formatter. It promises a credit for the next cycle and steps aside for one cycle after a response while completions wait.
+     - ``rsp_ready`` is a register in the completion formatter. It promises a credit for the next cycle, and after a response it stays low while completions wait, until one has been sent.
      - placed timing (ideal clocks) and routed sign-off timing (top-rt-12d) of the top, flat timing of ``rsp_valid`` into ``u_slice0`` (+25.3 ps at SS on top-rt-12), ``races_events`` (response backlog and response mix with lane 0 held)
    * - I4
      - With ``rsp_ready`` registered the top still missed by 47.2 ps, because one register reset the top's logic and all four slices, whose west edges span 250 um.

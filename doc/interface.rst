@@ -8,7 +8,7 @@ Terms
 
 - A pair is a queue pair, numbered 0 to 2,047. Slice ``s`` serves the pairs whose bits [1:0] equal ``s``. Its local pair number is bits [10:2].
 - A record is one posted work request held by a slice until it completes.
-- PSNs are 24-bit serial numbers. ``a`` is after ``b`` when ``(a - b) mod 2^24`` lies between 1 and 2^23 - 1. ``a`` is at or below ``b`` when ``a`` is not after ``b``.
+- PSNs are 24-bit serial numbers. ``a`` is after ``b`` when ``(a - b) mod 2^24`` lies between 1 and 2^23 - 1. ``a`` is at or below ``b`` when ``a`` is not after ``b``. An ``ACK`` or ``NAK`` never moves ``ack`` 2^23 or more past the PSN of a record still in the pair's list; such events are forbidden.
 - An edge is a rising edge of the named clock. A transfer happens at an edge where its valid (and ready, where there is one) is high.
 
 Top ports
@@ -152,7 +152,7 @@ Events on a READY pair:
 - ``NAK``: if ``ack`` is not valid, or ``psn - 1`` is after ``ack``, then ``ack`` becomes ``psn - 1`` (valid). Otherwise ``ack`` stays, so a record once at or below ``ack`` always completes with SUCCESS. The pair goes to ERROR with cause REMOTE_NAK, and the error record gets ``synd``, ``psn`` and the retry count.
 - ``RETRY``: the retry count rises by one. If it is now above the retry limit that the event carries, the pair goes to ERROR with cause RETRY_EXCEEDED, and the error record gets syndrome 0, the event's ``psn`` and the new count.
 - ``CFG_FORCE_ERROR``: the pair goes to ERROR with cause forced, and the error record gets syndrome 0, PSN ``ack + 1`` (0 if ``ack`` is not valid) and the retry count.
-- ``CFG_READ_ERROR``: the record is read after every earlier event of the pair has taken effect.
+- ``CFG_READ_ERROR``: the record is read after every earlier event of the pair has taken effect, and before any later one.
 
 On an ERROR pair, ``ACK``, ``NAK``, ``RETRY`` and ``CFG_FORCE_ERROR`` change nothing and are counted in the slice's dropped-event counter. The first failure stands, and the acknowledged PSN stays where the failing event left it. ``CFG_READ_ERROR`` is answered as on a READY pair.
 
@@ -190,8 +190,9 @@ Throughput and latency
 
 - The block accepts one event per ``core_clk`` cycle and one post per ``db_clk`` cycle when the traffic is spread over the pairs, and also when all of it goes to one pair.
 - Events to different pairs of one context bank that all miss the context cache are accepted at one every two cycles, and ``evt_ready`` falls to hold them back. This holds while the flush walker takes its contexts from the other bank.
-- The walker's context fills share the bank with the events' fills. A walker fill waits behind the events' misses until it has waited 8 cycles, and then goes first. While an event miss waits in every cycle, the walker takes at most one fill from that bank in 9 cycles, so a walk over pairs of that bank with one record each completes at most one record every 9 cycles, apart from pairs whose contexts the cache holds when the misses begin (eight ways at most). When every miss also writes a context back to that bank, each event and each walker fill takes the bank for two cycles, and the events are accepted at 7 in 18 cycles (0.389) or more.
-- Each slice sends up to one completion per cycle. A flush of 1,024 records completes within 1,040 cycles of the NAK at the pins, both when one pair holds all the records and when 512 pairs hold two each.
+- The walker's context fills share the bank with the events' fills. A walker fill waits behind the events' misses for at most 8 cycles, and then goes first. When every miss also writes a context back to that bank, each event and each walker fill takes the bank for two cycles, and the events are accepted at 7 in 18 cycles (0.389) or more.
+- The walker serves the pending pairs of a slice in turn, so a due record waits at most one turn, of at most 64 records, of each other pending pair.
+- Each slice sends up to one completion per cycle. A flush of 1,024 records completes within 1,040 cycles of the NAK at the pins, both when one pair holds all the records and when 512 pairs hold two each. For slice 0 the figure holds with no responses on lane 0, since each response takes one lane cycle from the flush.
 - An uncontended ``ACK`` that retires a record gives its completion at the east pins within 10 ``core_clk`` cycles, counted from the edge that accepts the ACK to the first edge at which ``cplN_valid`` is high.
 
 Resets
@@ -202,12 +203,12 @@ Both reset pins are asynchronous and active low. Each enters a two-flop synchron
 ==============  ============================================================================================================================
 reset           effect
 ==============  ============================================================================================================================
-core reset      Clears every slice (records, lists, pending work), the lanes and their credits, the response queue, the retry limit (to 7) and the counters. After it ends, the context banks (256 cycles) and the error record (2,048 cycles) are cleared. ``evt_ready`` stays low and no post leaves the FIFO until both clears are done. Posts already in the FIFO stay there and are delivered afterwards, so no credit is returned for them twice. Completions that were not yet sent are lost.
+core reset      Clears every slice (records, lists, pending work), the lanes and their credits, the response queue, the retry limit (to 7) and the counters. After it ends, the context banks (256 cycles) and the error record (2,048 cycles) are cleared. The two clears run side by side, and ``evt_ready`` rises at the 2,051st ``core_clk`` edge after ``core_rst_n`` rises. No post leaves the FIFO until both clears are done. Posts already in the FIFO stay there and are delivered afterwards, so no credit is returned for them twice. Completions that were not yet sent are lost.
 doorbell reset  Clears the FIFO pointers and the credit counter on both sides. Posts still in the FIFO are discarded. After it ends, 128 credits are returned. The host drops its own credit count at the same time. Posts already in the slices are unaffected.
 both            Both effects. Both clear sequences run.
 ==============  ============================================================================================================================
 
-No port accepts a transfer while the logic behind it is in reset: ``evt_valid`` is ignored while ``evt_ready`` is low, ``db_valid`` is ignored during the doorbell reset, and ``cplN_credit`` pulses are ignored during the core reset. The first event after a core reset is accepted at the first edge at which ``evt_ready`` is high. The first post after a doorbell reset may be sent in the cycle after the first credit pulse.
+No port accepts a transfer while the logic behind it is in reset: ``evt_valid`` is ignored while ``evt_ready`` is low, ``db_valid`` is ignored from the third ``db_clk`` edge after ``db_rst_n`` falls to the first edge after it rises, and ``cplN_credit`` pulses are ignored during the core reset. The first event after a core reset is accepted at the first edge at which ``evt_ready`` is high. The first post after a doorbell reset may be sent in the cycle after the first credit pulse.
 
 Slice ports
 -----------
@@ -240,7 +241,7 @@ port             dir  width  use
 ``drop_count``   out  16     dropped-event counter
 ===============  ===  =====  ==============================================================================
 
-``evt_ready``, ``post_ready`` and ``rsp_ready`` are register outputs. The top stops sending events within 6 cycles after ``evt_ready`` falls and sends at most one post after ``post_ready`` falls. ``err`` and ``rsp`` transfer at an edge where valid and ready are both high. ``rsp_ready`` is high in a cycle in which the slice holds a lane credit, except for one cycle after a response while completions are waiting, so that neither side starves. A slice knows only its local pair, so the top's east column writes the lane number into word bits [114:113] of every completion.
+``evt_ready``, ``post_ready`` and ``rsp_ready`` are register outputs. The top stops sending events within 6 cycles after ``evt_ready`` falls and sends at most one post after ``post_ready`` falls. ``err`` and ``rsp`` transfer at an edge where valid and ready are both high. ``rsp_ready`` is high in a cycle in which the slice holds a lane credit, except after a response while completions are waiting. It then stays low until a completion has been sent, so that responses and completions alternate at any credit count. A slice knows only its local pair, so the top's east column writes the lane number into word bits [114:113] of every completion.
 
 Slice event word:
 
@@ -272,4 +273,4 @@ bits       name     use
 [23:0]     psn      failing PSN
 =========  =======  ===================================================
 
-A read request carries only its pair. The top writes a report into the error record at address ``{pair, s}`` with the valid bit set, and answers a read request from the same address. The arbiter serves the four slices round robin, so the report of a pair is written before any later read request of that pair is answered.
+Error words leave the slice in the order of their events. A read request carries only its pair. The top writes a report into the error record at address ``{pair, s}`` with the valid bit set, and answers a read request from the same address. The arbiter serves the four slices round robin, so the report of a pair is written before any later read request of that pair is answered.

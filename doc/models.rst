@@ -122,7 +122,7 @@ The pipeline model follows the pipeline of the plan. The slice RTL departs from 
 - The walker decides between completing and stalling at the record read, not at its update.
 - A turn of 64 records ends only when the next pair is already pinned in the cache.
 - Post ingress prefetches the context of the next post through the post fill request.
-- Step 4 forwards the link words of the last two published posts, not only the last one. Otherwise it reads the old tail, at most once every two cycles.
+- Step 4 forwards the link words of the last eight published posts, not only the last one. Otherwise it reads the old tail, at most once every two cycles.
 - The free list never offers the bank of an old-tail write pushed in the same cycle.
 - The context cache keeps two ways free, keeps the ways of pending pairs unless a walker fill is waiting or a post fill has waited 8 cycles, and evicts ways that were not recently used. The model evicts any way the walker does not hold, at the choice of the environment.
 

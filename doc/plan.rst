@@ -100,7 +100,7 @@ Each post goes through four steps:
 3. Once both writes are in the SRAM, the context is updated in one step: tail N, count plus one, head N if the list was empty, and the pending bit if the pair is in ERROR or N's PSN is already acknowledged.
 4. If the list held an old tail T, T's link word is read, and written back with link N and link valid set.
 
-The link words of the last two published posts are kept, and step 4 takes T's word from them when T is one of those posts. Otherwise T is read, at most once every two cycles. The SRAM has no write mask, which is why step 4 reads T before writing it.
+The link words of the last eight published posts are kept, and step 4 takes T's word from them when T is one of those posts, the latest if a freed record was published twice. Otherwise T is read, at most once every two cycles. The SRAM has no write mask, which is why step 4 reads T before writing it.
 
 Spread posts almost always miss the cache, and one fill after another would cost about three cycles a post. Post ingress therefore asks for a post's context while its words are written, and for the context of the post behind it once the first is in the cache. Both use the one post fill request, so the fill order sees no new client.
 
@@ -116,7 +116,7 @@ A record is freed only after its link has been read valid, or when the cache sho
 Walker
 ~~~~~~
 
-One walker serves both retirement and flush. A pending bitmap (512 flops) and a round-robin pick choose the next pair. An idle walker starts directly on any event to a pair with records, before the PSN compare, and an event can also put its pair straight into the walker's next slot. The walker starts from the head in the cache and counts as busy until its last update is in the cache.
+One walker serves both retirement and flush. A pending bitmap (512 flops) and a round-robin pick choose the next pair. The pick takes the pairs of the pointer's 32-pair group above the pointer first, then the groups above it, and wraps to the lowest group, so every pending pair gets its turn of at most 64 records in each round. An idle walker starts directly on any event to a pair with records, before the PSN compare, and an event can also put its pair straight into the walker's next slot. The walker starts from the head in the cache and counts as busy until its last update is in the cache.
 
 The next-record fetch is a one-cycle loop. It selects the link of the bank just read, compares the current record with the tail and drives the next address. The chip enable goes only to the bank of the next record (decoded from bits [1:0] of ``issue_record`` in the walker), so each record costs one link read and one wr_id read, and the other banks stay free for posts. A record that is not the tail and whose link valid is clear stalls the walker until its link write lands.
 
