@@ -1179,6 +1179,54 @@ module qpe_tb;
     wait_pair_done(busy[1], 4000);
   endtask
 
+  // Four failed pairs of slice 0 take a post in every doorbell cycle, and one of them (local 390) sits in the
+  // 32-pair group of the READY pair (local 411) below it. The walker serves the pending pairs in turn, so once
+  // the ACK is accepted the READY pair waits at most one turn of 64 records for each of the four others. With
+  // the ACK latency of 10 cycles and one word per cycle on the lane for its own 20 records, its last completion
+  // is due 10 + 4 * 64 + 20 = 286 cycles after the ACK.
+  task automatic race_turn_behind_failed();
+    logic [10:0] failed [4];
+    logic [10:0] waiting;
+    logic [23:0] psn;
+    longint      accepted_edge;
+    longint      waited;
+    int          bound;
+
+    failed = '{{9'd274, 2'd0}, {9'd322, 2'd0}, {9'd390, 2'd0}, {9'd473, 2'd0}};
+    waiting = {9'd411, 2'd0};
+    u_scoreboard.status_trace[waiting] = "";
+    bound = 10 + 4 * 64 + 20;
+    for (int lane = 0; lane < 4; lane++) u_writer.release_delay[lane] = 0;
+    foreach (failed[index]) evt_queue.push_back(force_of(failed[index]));
+    wait_events_accepted();
+
+    psn = 24'($urandom);
+    post_list(waiting, psn + 24'd1, 20);
+    traffic_fixed = '{int'(failed[0]), int'(failed[1]), int'(failed[2]), int'(failed[3])};
+    traffic_posts = 1;
+    core_cycles(400);
+    send_timed(ack_of(waiting, psn + 24'd20), accepted_edge);
+
+    waited = 0;
+    while ((queued_posts(waiting) > 0 || u_scoreboard.outstanding(waiting) > 0) && waited < 20000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (u_scoreboard.outstanding(waiting) == 0) waited = u_scoreboard.pair_last_edge[waiting] - accepted_edge;
+    $display("pair %0d behind four failed pairs of its slice: last of %0d completions %0d cycles after the ACK, %0d records open",
+             waiting, u_scoreboard.status_trace[waiting].len(), waited, u_scoreboard.outstanding(waiting));
+    if (u_scoreboard.outstanding(waiting) > 0 || waited > bound)
+      fail($sformatf("pair %0d: %0d of 20 records open, last completion %0d cycles after its ACK, over the %0d of one turn for each failed pair",
+                     waiting, u_scoreboard.outstanding(waiting), waited, bound));
+
+    traffic_posts = 0;
+    traffic_fixed.delete();
+    foreach (failed[index]) wait_pair_done(failed[index], 4000);
+    wait_pair_done(waiting, 4000);
+    expect_statuses(waiting, letters("S", 20), "READY pair behind failed pairs of its slice");
+    for (int lane = 0; lane < 4; lane++) u_writer.release_delay[lane] = 3;
+  endtask
+
   // Every pair of slice 1 is made pending at once. Each gets one record at its acknowledged PSN while lane 1 has no
   // credits, so the walker must take all 512 pairs from the pending bitmap, and every record completes without a
   // further event. The case touches every pair of slice 1, so it runs last.
@@ -1228,6 +1276,7 @@ module qpe_tb;
     race_ack_after_error();
     race_pick_and_ack();
     race_pending_behind_flushes();
+    race_turn_behind_failed();
     race_every_pair_pending();
     read_counters();
   endtask
