@@ -293,9 +293,12 @@ module qpe_tb;
     return post_of(pair, traffic_psn[pair]);
   endfunction
 
+  bit counter_stream = 0;
+
   always @(posedge core_clk) begin
     #(DRIVE_DELAY / 2.0);
     while (traffic_events && evt_queue.size() < 4) evt_queue.push_back(traffic_event());
+    while (counter_stream && evt_queue.size() < 4) evt_queue.push_back(read_counters_of());
   end
 
   always @(posedge db_clk) begin
@@ -1613,6 +1616,67 @@ module qpe_tb;
     wait_drained(3000);
   endtask
 
+  // Lane 0 announces one slot and returns it 0 to 3 cycles after each word, while CFG_READ_COUNTERS is offered in
+  // every cycle from the ACK on, so completions and responses must take turns at that one credit. The writer
+  // frees the slot within 3 cycles and pulses at the next edge. A returned credit crosses less of the block than
+  // an ACK, so it is given the ACK's 10 cycles to the next word, 14 cycles a word in all. Each of the 20
+  // completions may follow one response, so the last is due 10 + 2 * 20 * 14 = 570 cycles after the ACK, and
+  // the responses alone must keep to one every 14 cycles.
+  task automatic response_one_credit();
+    logic [10:0] pair;
+    logic [23:0] psn;
+    longint      responses_before;
+    longint      responses_during;
+    int          waited;
+    int          bound;
+
+    pair = new_pair(0);
+    bound = 10 + 2 * 20 * 14;
+    wait_drained(2000);
+    u_writer.capacity[0] = 1;
+    apply_resets(1, 0);
+    wait_clear_done();
+
+    psn = 24'($urandom);
+    post_list(pair, psn + 24'd1, 20);
+    wait_posts_landed();
+    responses_before = u_scoreboard.responses;
+    watched_event = ack_of(pair, psn + 24'd20);
+    watching_event = 1;
+    evt_queue.push_back(watched_event);
+    counter_stream = 1;
+    while (watching_event) core_cycles(1);
+
+    waited = 0;
+    while (u_scoreboard.outstanding(pair) > 0 && waited < 5000) begin
+      core_cycles(1);
+      waited++;
+    end
+    responses_during = u_scoreboard.responses - responses_before;
+    if (u_scoreboard.outstanding(pair) == 0) waited = int'(u_scoreboard.pair_last_edge[pair] - watched_edge);
+    core_cycles(200);
+    $display("one credit on lane 0: %0d of 20 completions, the last %0d cycles after the ACK, %0d responses meanwhile and %0d in the 200 cycles after",
+             20 - u_scoreboard.outstanding(pair), waited, responses_during,
+             u_scoreboard.responses - responses_before - responses_during);
+    if (u_scoreboard.outstanding(pair) > 0 || waited > bound)
+      fail($sformatf("one credit on lane 0: %0d of 20 completions open, the last %0d cycles after the ACK, over %0d, while counter reads keep coming",
+                     u_scoreboard.outstanding(pair), waited, bound));
+    if (responses_during < 10)
+      fail($sformatf("one credit on lane 0: only %0d responses while 20 completions went out, under one for every two",
+                     responses_during));
+    if (u_scoreboard.responses - responses_before - responses_during < 200 / 14)
+      fail($sformatf("one credit on lane 0: %0d responses in 200 cycles after the completions",
+                     u_scoreboard.responses - responses_before - responses_during));
+
+    counter_stream = 0;
+    wait_events_accepted();
+    wait_drained(5000);
+    expect_statuses(pair, letters("S", 20), "completions sharing one credit with responses");
+    u_writer.capacity[0] = LANE_CREDIT_MAX;
+    apply_resets(1, 0);
+    wait_clear_done();
+  endtask
+
   task automatic race_unknown_types();
     logic [15:0] unknown_before;
     read_counters();
@@ -1634,6 +1698,7 @@ module qpe_tb;
     race_read_after_error();
     response_backlog();
     response_mix();
+    response_one_credit();
     race_unknown_types();
   endtask
 
