@@ -675,6 +675,107 @@ module qpe_tb;
     advancing_acks = 1;
     walker_backlog(2, 192, 1, backlog_rate);
     advancing_acks = 0;
+
+    few_pairs_rates();
+  endtask
+
+  // FEW PAIRS OF ONE SLICE
+  // These rates are reported without a bar. The block stays under one post per doorbell cycle when the posts go
+  // to a few pairs of one slice. Each case starts from a core reset, so that every pair is new, and every lane
+  // gets its credits back in the cycle after each word.
+  int ack_turn = 0;
+
+  // An ACK every 8 cycles to the next of the fixed pairs, at its newest post that has left the doorbell FIFO
+  task automatic acks_every_8(int cycles);
+    logic [10:0] pair;
+    int          newest;
+    for (int step = 0; step < cycles / 8; step++) begin
+      core_cycles(8);
+      pair = 11'(traffic_fixed[ack_turn % traffic_fixed.size()]);
+      ack_turn++;
+      newest = u_scoreboard.newest_delivered(int'(pair));
+      if (newest >= 0) evt_queue.push_back(ack_of(pair, u_scoreboard.delivered_psn(int'(pair), newest)));
+    end
+  endtask
+
+  // Posts run until the host is out of doorbell credits, so that the FIFO no longer hides the rate, and are
+  // then counted over 3,000 cycles.
+  task automatic post_window(bit acks, output real rate);
+    int waited;
+    waited = 0;
+    while (u_scoreboard.db_credits > 4 && waited < 4000) begin
+      if (acks) acks_every_8(8);
+      else core_cycles(8);
+      waited += 8;
+    end
+    mark_rates();
+    if (acks) acks_every_8(3000);
+    else core_cycles(3000);
+    rate = post_rate();
+  endtask
+
+  task automatic fresh_pairs();
+    close_pairs();
+    apply_resets(1, 0);
+    wait_clear_done();
+  endtask
+
+  task automatic few_pairs_rates();
+    int  counts [4] = '{2, 4, 8, 64};
+    real rate;
+    real worst;
+
+    for (int lane = 0; lane < 4; lane++) u_writer.release_delay[lane] = 0;
+
+    // READY pairs of slice 0, spread over its groups and both banks
+    worst = 1.0;
+    foreach (counts[index]) begin
+      fresh_pairs();
+      traffic_fixed.delete();
+      for (int pair = 0; pair < counts[index]; pair++) traffic_fixed.push_back((8 * pair + pair % 2) * 4);
+      traffic_posts = 1;
+      post_window(1, rate);
+      traffic_posts = 0;
+      $display("slice 0, %0d READY pairs, an ACK every 8 cycles: %0.4f posts accepted and %0.4f leaving the FIFO per offered cycle, %0d records open",
+               counts[index], rate, drain_rate(), u_scoreboard.slice_records(0));
+      $display("FIGURE post_rate_pairs_one_slice_%0d %0.4f", counts[index], rate);
+      if (rate < worst) worst = rate;
+      wait_events_accepted();
+    end
+    $display("FIGURE post_rate_few_pairs_one_slice %0.4f", worst);
+
+    // failed pairs of slice 2, two in every group
+    fresh_pairs();
+    traffic_fixed.delete();
+    for (int pair = 0; pair < 32; pair++) traffic_fixed.push_back((16 * pair + 3 + pair % 2) * 4 + 2);
+    foreach (traffic_fixed[index]) evt_queue.push_back(force_of(11'(traffic_fixed[index])));
+    wait_events_accepted();
+    traffic_posts = 1;
+    post_window(0, rate);
+    traffic_posts = 0;
+    $display("slice 2, 32 failed pairs: %0.4f posts accepted and %0.4f leaving the FIFO per offered cycle", rate,
+             drain_rate());
+    $display("FIGURE post_rate_failed_pairs_one_slice %0.4f", rate);
+
+    // events to pairs of slice 1 in both banks, each ACK advancing
+    fresh_pairs();
+    advancing_acks = 1;
+    foreach (counts[index]) begin
+      if (counts[index] < 8) continue;
+      traffic_fixed.delete();
+      for (int pair = 0; pair < counts[index]; pair++) traffic_fixed.push_back((8 * pair + pair % 2) * 4 + 1);
+      traffic_events = 1;
+      core_cycles(200);
+      mark_rates();
+      core_cycles(3000);
+      traffic_events = 0;
+      $display("slice 1, %0d pairs in both banks, every ACK advancing: event rate %0.4f", counts[index], event_rate());
+      $display("FIGURE event_rate_pairs_one_slice_%0d %0.4f", counts[index], event_rate());
+      wait_events_accepted();
+    end
+    advancing_acks = 0;
+    traffic_fixed.delete();
+    for (int lane = 0; lane < 4; lane++) u_writer.release_delay[lane] = 3;
   endtask
 
   // Events to 64 pairs of one bank that miss the cache, while the walker works through a backlog of pairs of bank 1,

@@ -155,6 +155,19 @@ module qpe_tb_scoreboard
     return count;
   endfunction
 
+  // The pair's newest record that has left the doorbell FIFO, or -1
+  function automatic int newest_delivered(int pair);
+    int newest;
+    newest = -1;
+    foreach (lists[pair][index])
+      if (lists[pair][index].epoch == db_epoch && lists[pair][index].seq < db_credits_seen - FIFO_ENTRIES) newest = index;
+    return newest;
+  endfunction
+
+  function automatic logic [23:0] delivered_psn(int pair, int index);
+    return lists[pair][index].psn;
+  endfunction
+
   function automatic logic [23:0] last_psn(int pair);
     return lists[pair].size() == 0 ? 24'd0 : lists[pair][lists[pair].size() - 1].psn;
   endfunction
