@@ -460,13 +460,13 @@ The testbench has fourteen runs, selected by ``+test``, and ``reset_db_both``, w
 run                  content
 ===================  ==================================================================================================
 ``workload``         sustained mixed traffic over all pairs, rates and the activity window for power
-``rates``            one event and one post offered per cycle to one pair and to two pairs of one bank, and events to 64 pairs of one bank that miss the cache, each in every slice, then the same misses in slice 3 while the walker clears a backlog of 65 pairs, then misses in the walker's own bank in slice 2, each ACK advancing, while it clears 129 records
+``rates``            one event and one post offered per cycle to one pair and to two pairs of one bank, and events to 64 pairs of one bank that miss the cache, each in every slice, then the same misses in slice 3 while the walker clears a backlog of 65 pairs, then misses in the walker's own bank in slice 2, each ACK advancing, while it clears 129 records, then the rates of posts to 2, 4, 8 and 64 READY pairs and to 32 failed pairs of one slice and of events to 8 and 64 pairs of one slice, reported without a bar
 ``rates_walker``     events to 64 pairs of bank 0 that miss the cache while the walker clears a backlog of 129 pairs of bank 1, in slices 1 and 2, then the same with each ACK advancing
 ``rates_writeback``  events to 64 pairs of bank 0 that miss the cache, each ACK advancing so that every miss writes a context back, with the walker idle, in slices 1 and 2
 ``latency``          uncontended ACK retiring one record, three times in every slice, the third after its pair's context has left the cache
 ``flush``            NAK on one pair holding all 1,024 records of a slice, again while posts to other pairs of that slice wait for its records, then NAKs to 512 pairs of two records sent across the 32-pair groups in turn, with background traffic in the other slices
-``races_order``      post racing a NAK, flush while posts stream in, two ACKs in consecutive cycles, posts after a failure or below the acknowledged PSN, NAK behind an ACK, NAK below the acknowledged PSN, failure status across walker turns, ACK to a pair in ERROR, walker pick against an ACK, a pending pair behind two flushed pairs, every pair of a slice pending at once
-``races_events``     retry limits 0, 2 and 7, limit stamping, second failure in every slice, PSN wrap, forced errors, error reads after each failure, response backlog and mix on lane 0, unknown types
+``races_order``      post racing a NAK, flush while posts stream in, two ACKs in consecutive cycles, posts after a failure or below the acknowledged PSN, NAK behind an ACK, NAK below the acknowledged PSN, failure status across walker turns, ACK to a pair in ERROR, walker pick against an ACK, a pending pair behind two flushed pairs, a READY pair behind four failed pairs of its slice that keep taking posts, every pair of a slice pending at once
+``races_events``     retry limits 0, 2 and 7, limit stamping, second failure in every slice, PSN wrap, forced errors, error reads after each failure, response backlog and mix on lane 0, completions and counter reads sharing one credit of lane 0, unknown types
 ``races_flow``       the four model counterexamples C1 to C4, pool exhaustion, withheld lane credits, a slow completion writer
 ``pool``             every record of every slice in use, twice, then posts behind the walk of a full bank
 ``counters``         the unknown-type counter driven to saturation
@@ -477,12 +477,17 @@ run                  content
 
 Every reset is held for the minimum length. The first event and the first post after each reset are sent at the earliest cycle the interface allows.
 
-Every run of both lists passes in the sign-off runs of record (slice-rt-8c and top-rt-12d). Each run also fails on the figures that the interface states, so that CI catches a slow design and not only a wrong one. The ``workload`` run fails below one event and one post per offered cycle, the ``rates`` run when one pair falls below that or fills the doorbell FIFO, or when the cache misses fall below one event every two cycles, and with the walker's backlog in the events' bank when the walker clears it faster than its aged fills allow or the events fall below 7 in 18 cycles, the ``rates_walker`` run when they fall below it with the walker busy, the ``latency`` run above 10 cycles and the ``flush`` run when any of its three flushes takes more than 1,040 cycles. Each of the checks on rates and latency was seen to fail on mutants of the design that slow it.
+Every run of both lists passes in the sign-off runs of record (slice-rt-8c and top-rt-12d). Each run also fails on the figures that the interface states, so that CI catches a slow design and not only a wrong one. The ``workload`` run fails below one event and one post per offered cycle, the ``rates`` run when one pair falls below that or fills the doorbell FIFO, or when the cache misses fall below one event every two cycles, and with the walker's backlog in the events' bank when the events fall below 7 in 18 cycles, the ``rates_walker`` run when they fall below it with the walker busy, the ``latency`` run above 10 cycles and the ``flush`` run when any of its three flushes takes more than 1,040 cycles. Each of the checks on rates and latency was seen to fail on mutants of the design that slow it.
 
 Two checks bound a wait that the interface leaves open. The interface only says that such records complete, and a bench must stop waiting somewhere, so the bounds are the bench's own and sit several times above the design's figure:
 
 - In ``rates`` the walker's backlog must clear within 30 cycles a record while the misses go on (1,950 cycles for 65 records, against 432 on the design in run slice-rt-8c).
 - In ``races_order`` a pair made pending behind two failed pairs of its slice, which posts keep refilling, must complete within 1,000 cycles (103 on the design), while the two lists still hold records.
+
+Two more checks take their bound from the walker's turns and the lane credits:
+
+- In ``races_order`` four failed pairs of slice 0 take a post in every doorbell cycle, and one of them sits in the 32-pair group of a READY pair, below it. The READY pair's 20 records must complete within 286 cycles of their ACK. That is one turn of 64 records for each failed pair, the ACK's 10 cycles and one word a cycle for its own records. The design takes 88 cycles, and the RTL before 2d64990 took 7,759.
+- In ``races_events`` lane 0 holds one credit, which the writer returns 0 to 3 cycles after each word, while ``CFG_READ_COUNTERS`` arrives in every cycle. The 20 completions of one ACK must leave within 570 cycles, at 14 cycles a word with each completion behind at most one response, and at least 10 responses must go out meanwhile. The design takes 309 cycles with 21 responses. The RTL before 2d64990 sent none of the 20 in 5,000 cycles.
 
 ============================  ======================================================================================  ========  ========
 figure                        definition                                                                              limit     measured
@@ -498,6 +503,21 @@ figure                        definition                                        
 The first four figures are goals in the sign-off limits. ``flush_cycles_with_posts`` and ``flush_cycles_short_lists`` are not, so the ``flush`` run itself fails when one of them is over 1,040. The latency is 9 cycles when the pair's context is in the cache and 10 when it has to be read from its bank (``ack_latency_cold_cycles``), so the cold case sits exactly on the limit.
 
 The ``rates`` run also reports the worst slice of each case: ``event_rate_one_pair`` and ``post_rate_one_pair`` at 1.0, ``event_rate_two_pairs_one_bank`` at 1.0, ``post_rate_two_pairs_one_bank`` at 0.9159 and ``event_rate_one_bank_misses`` at 0.99 (run slice-rt-8c), above the one event per two cycles of Throughput. The two-pair post rate is counted as credits returned per offered cycle. Counted as posts accepted, it reads 1.0, because the FIFO's 128 free entries absorb the shortfall within a 1,000-cycle window (in slice 2 the host's credits fall to 83 of 128 by its end). Over 8,000 cycles the posts accepted also settle, at 0.945 in slice 2 and 0.964 in slice 1. The interface gives no rate for two pairs, but *Design review of pecan-qpe* (rows R4 and I2) counts on 1.0 there.
+
+At its end ``rates`` measures traffic to a few pairs of one slice. Each case starts from a core reset, and every lane gets its credit back in the cycle after each word. Posts are offered in every doorbell cycle. To READY pairs an ACK goes every 8 cycles, in turn, at the newest post of the next pair that has left the FIFO. Post rates are posts accepted per offered cycle over 3,000 core cycles, counted once the host is out of doorbell credits, so that the FIFO does not hide a shortfall. Events are offered in every cycle and each ACK advances its pair. Throughput asks for one post per cycle into the block, and posts to a few pairs of one slice stay below it. These figures have no bar and stand as a miss.
+
+==========================================  ==============================================  =========  =========
+figure                                      traffic                                         2d64990    896642f
+==========================================  ==============================================  =========  =========
+``post_rate_pairs_one_slice_2``             posts to 2 READY pairs of slice 0               0.9319     1.0
+``post_rate_pairs_one_slice_4``             posts to 4 READY pairs                          0.7213     1.0
+``post_rate_pairs_one_slice_8``             posts to 8 READY pairs                          0.6897     0.8504
+``post_rate_pairs_one_slice_64``            posts to 64 READY pairs                         0.6371     0.6496
+``post_rate_few_pairs_one_slice``           worst of the four above                         0.6371     0.6496
+``post_rate_failed_pairs_one_slice``        posts to 32 failed pairs of slice 2, no events  0.6149     0.6260
+``event_rate_pairs_one_slice_8``            events to 8 pairs of slice 1, both banks        0.9660     0.9720
+``event_rate_pairs_one_slice_64``           events to 64 pairs of slice 1, both banks       0.7190     0.7220
+==========================================  ==============================================  =========  =========
 
 Bank misses with the walker busy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
