@@ -659,6 +659,12 @@ mutant  change                                             finding
                                                            the old tail, and the record completes with the opcode and PSN of its previous use.
 ======  =================================================  ======================================================================================================
 
+We ran both draws again on 896642f with the bench that adds the walker-turn, one-credit and few-pair checks (``signoff run --only bench,mutants``). The top's draw catches 28 of 30 and 17 of 20 in control logic, with survivors 9, 17, 90, 100 and 108. The RTL changes of 2d64990 and 896642f moved the slice's draw, which now catches 22 of 30, under the bar of 26, and 18 of 20 in control logic with two more proved equivalent. Its survivors are 1, 2, 13, 14, 15, 24, 26 and 27 over all modules and 100 and 101 in control logic.
+
+- Mutants 27 and 100 make the walker's context fill age sooner, as 25 did before. ``rates`` no longer fails a walker that clears the shared-bank backlog in under 9 cycles a record, because a faster walk is no fault at the ports. Mutant 27 takes 7.35 cycles a record there and the events get 0.3892 per cycle, just above the 7 in 18 (0.3889) of the interface. Mutant 100 takes 8.83 cycles a record with 0.4284.
+- Mutant 1 inverts the completion formatter's wait after a response. At one lane credit it lets 26 responses through during the 20 completions instead of 21, and the last completion leaves after 344 cycles instead of 309, inside the bound of 570.
+- Mutant 26 marks a held pair of the pointer group as a candidate. No run changes with it, and we did not find the traffic that shows it. The others were not examined again.
+
 The figures for 1, 23 and 25 come from scratch runs of the mutated slice, or of the mutated netlist that ``signoff run`` builds, with the traffic described there. The short-list flushes for 1, the monitor for 23 and the backlog mixes for 25 are not part of the slice's list.
 
 We took up 1, 23 and 25 once more on the sixth draw, and no new traffic caught any of them, so the bench is unchanged. A new ``signoff run`` on these files gives the sixth column again (24 of 30, 18 of 20), with 735 of 735 lines and 348 of 348 branches.
