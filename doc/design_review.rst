@@ -34,7 +34,7 @@ First review
      - One pair at full rate (0.75 posts and 0.75 ACKs per cycle) needs 2.25 context slots per cycle from a pipeline that issues one. Walker updates per record stretch a flush to 1,365 to 1,800 cycles. ACKs alternating between two pairs of one bank starve posts and walker updates.
      - serious
      - An 8-entry write-back context cache applies one event, one post and one walker update per cycle. The banks see only fills and write-backs, and a waiting fill is served after 8 cycles.
-     - ``workload`` and ``rates`` (spread and one pair 1.0, two pairs of one bank 0.92 to 0.96, see I5), ``flush`` with background traffic
+     - ``workload`` and ``rates`` (spread and one pair 1.0, two pairs of one bank 0.9987, see I5), ``flush`` with background traffic
    * - R5
      - ``ACK(P,20)`` started the idle walker from a head that a waiting update had already passed, and a record completed twice.
      - serious
@@ -179,10 +179,10 @@ These faults came up after the reviews, in the models, the bench and the first p
      - The slices take the core reset from a register apart from the top's logic, one edge later, and since run top-rt-6 each slice from a register of its own. ``evt_ready`` stays low until the slices' clear is done, so no event reaches a slice in that edge.
      - placed timing (ideal clocks) of the top, +5.7 ps (run top-4). Flat timing of the slice resets, +36.8 to +68.7 ps at SS on slice-rt-8 and top-rt-12. ``reset_core`` and ``reset_both`` (first access after the reset)
    * - I5
-     - Posts to two pairs of one bank, counted as doorbell credits returned rather than posts accepted, reach 0.9159 per cycle in the worst slice. Over 8,000 cycles the accepted posts settle at 0.945 (slice 2) and 0.964 (slice 1). The earlier figure of 1.0 came from a 1,000-cycle window that the FIFO's 128 free entries absorbed.
-     - minor
-     - None. The interface states one post per cycle for spread traffic and for one pair, and both hold. No rate is stated for two pairs of one bank, and the case stays measured.
-     - ``rates`` (``post_rate_two_pairs_one_bank``, reported, no bar)
+     - Posts to a few pairs of one slice fall below one per ``db_clk`` cycle, because step 4 reads an old tail that it cannot forward in two cycles. With the last two published posts kept, two pairs of one bank reached 0.9159 (doorbell credits returned per offered cycle), and 2, 4, 8 and 64 READY pairs of one slice 0.9355, 0.7489, 0.6883 and 0.6331.
+     - serious
+     - Step 4 keeps the link words of the last eight published posts. Two and four pairs of one slice now reach 1.0, two pairs of one bank 0.9987. Eight and 64 pairs (0.8504 and 0.6496) and 32 failed pairs (0.6260) still fall short of Throughput and stand in ``signoff/pending``.
+     - ``rates`` (``post_rate_two_pairs_one_bank``, ``post_rate_pairs_one_slice_*``, ``post_rate_failed_pairs_one_slice``, reported without a bar)
    * - I6
      - An ACK whose pair's context has left the cache takes 10 cycles from west to east, exactly the limit. A warm context takes 9.
      - moderate

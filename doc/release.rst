@@ -19,7 +19,7 @@ port registers within 5% of the period of their mean  <= 59.9 ps                
 no SLVT cell or library                               none                                                                  none (``scripts/check_slvt.py``)
 RVT share per level                                   >= 30%                                                                slice 94.8% of 39,213 cells, top 85.7% of 12,145 (``scripts/vt_mix.py``)
 ACK west to east, uncontended                         <= 10 cycles                                                          10 at most, also with the context read from its bank (``ack_latency_cycles``, ``ack_latency_cold_cycles``) (bench run ``latency``)
-events and posts accepted per cycle                   1.0                                                                   1.0 and 1.0 (bench runs ``workload``, ``rates``)
+events and posts accepted per cycle                   1.0                                                                   1.0 and 1.0 for spread traffic and for one pair (bench runs ``workload``, ``rates``); missed for a few pairs of one slice, see Known limits
 flush of 1,024 records                                <= 1,040 cycles                                                       1,032; 1,033 for 512 pairs of two (bench run ``flush``)
 slice utilization                                     53%, judged at placement within 2 points                              52.2% placed; 54.5% routed (``scripts/check_floorplan.py``)
 outline                                               2:1, east-west; die area <= 125,800 um2 (top), <= 24,750 um2 (slice)  501.58 x 250.79 um (125,789 um2); slice 442.75 x 55.89 um (24,745 um2)
@@ -49,6 +49,9 @@ What was not run
 Known limits
 ------------
 
+- **The walker's pick starves pending pairs.** The pending map's pointer keeps the pairs below the last pick, and the pointer's own 32-pair group is searched again only on the wrap. A pair above a lower pending pair of its group waits while posts keep that pair pending: a READY pair behind four failed pairs of its slice that take posts completed 7,759 cycles after its ``ACK`` (bench on this RTL, ``races_order``). Repaired on main after this release, not in its layout.
+- **Responses starve completions at one lane credit.** ``rsp_ready`` stepped aside for only the cycle after a response, which has no credit when the lane holds one, so with ``CFG_READ_COUNTERS`` in every cycle none of 20 completions of slice 0 left in 5,000 cycles (``races_events``). Repaired on main after this release, not in its layout.
+- **Posts and events to a few pairs of one slice.** Throughput asks for one post per ``db_clk`` cycle and one event per ``core_clk`` cycle into the block. This release meets both for spread traffic and for one pair, but posts to 2, 4, 8 and 64 READY pairs of one slice are taken at 0.9355, 0.7489, 0.6883 and 0.6331 per ``db_clk`` cycle, posts to 32 failed pairs of one slice at 0.6082, and events to 8 and 64 pairs of one slice at 0.9693 and 0.7210 per cycle (``rates`` of the current bench on this release's RTL). Events to pairs of one context bank that miss the cache are taken at one every two cycles, as the interface states.
 - **Thin flat margins at SS.** Flat timing of both levels gives hold +5.7 ps at SS (``u_slice3``'s error queue into the top's error queue) and setup +9.8 ps (inside the slices, ``po_apply_record[3]``). Both pass, with little to spare for a change of parasitics.
 - **The top's sign-off reads the plain slice views.** Each view has one clock-to-output arc per output, its latest, and its checks carry no derate, so the top's own figures for hold through slice outputs and setup into long slice paths are looser than the layout's. Flat timing, an own check in ``make signoff``, closes that gap. The top's third fix pass and swap pass read the views' min and setup twins, but its earlier stages repair on the plain views.
 - **Slice mutant survivors.** The slice's draw catches 26 of 30 mutants (bar 26) and 18 of 20 in control logic (bar 14). Survivors 13, 14 and 15 are equivalent at the ports, and 1 changes only the latency of a contended ``ACK``, which the interface does not bound (``doc/plan.rst``, *Coverage and mutants*).
