@@ -1717,24 +1717,28 @@ module qpe_tb;
     wait_drained(3000);
   endtask
 
-  // Lane 0 announces one slot and returns it 0 to 3 cycles after each word, while CFG_READ_COUNTERS is offered in
-  // every cycle from the ACK on, so completions and responses must take turns at that one credit. The writer
-  // frees the slot within 3 cycles and pulses at the next edge. A returned credit crosses less of the block than
+  // Lane 0 announces a few slots and returns each 0 to 3 cycles after its word, while CFG_READ_COUNTERS is offered
+  // in every cycle from the ACK on, so completions and responses must take turns at those credits. The writer
+  // frees a slot within 3 cycles and pulses at the next edge. A returned credit crosses less of the block than
   // an ACK, so it is given the ACK's 10 cycles to the next word, 14 cycles a word in all. Each of the 20
   // completions may follow one response, so the last is due 10 + 2 * 20 * 14 = 570 cycles after the ACK, and
   // the responses alone must keep to one every 14 cycles.
-  task automatic response_one_credit();
+  // While the slice holds completions, a response must be followed by a completion before the next response.
+  // Between the first and the last of the 20 the lane always holds some, so two responses never leave back to back.
+  task automatic response_shared_credit(int credits);
     logic [10:0] pair;
     logic [23:0] psn;
     longint      responses_before;
     longint      responses_during;
+    longint      repeats_first;
+    longint      repeats_last;
     int          waited;
     int          bound;
 
     pair = new_pair(0);
     bound = 10 + 2 * 20 * 14;
     wait_drained(2000);
-    u_writer.capacity[0] = 1;
+    u_writer.capacity[0] = credits;
     apply_resets(1, 0);
     wait_clear_done();
 
@@ -1749,30 +1753,36 @@ module qpe_tb;
     while (watching_event) core_cycles(1);
 
     waited = 0;
+    repeats_first = -1;
     while (u_scoreboard.outstanding(pair) > 0 && waited < 5000) begin
       core_cycles(1);
       waited++;
+      if (repeats_first < 0 && u_scoreboard.outstanding(pair) < 20) repeats_first = u_scoreboard.lane0_response_repeats;
     end
+    repeats_last = u_scoreboard.lane0_response_repeats;
     responses_during = u_scoreboard.responses - responses_before;
     if (u_scoreboard.outstanding(pair) == 0) waited = int'(u_scoreboard.pair_last_edge[pair] - watched_edge);
     core_cycles(200);
-    $display("one credit on lane 0: %0d of 20 completions, the last %0d cycles after the ACK, %0d responses meanwhile and %0d in the 200 cycles after",
-             20 - u_scoreboard.outstanding(pair), waited, responses_during,
+    $display("lane 0 at %0d credits: %0d of 20 completions, the last %0d cycles after the ACK, %0d responses meanwhile (%0d right behind another) and %0d in the 200 cycles after",
+             credits, 20 - u_scoreboard.outstanding(pair), waited, responses_during, repeats_last - repeats_first,
              u_scoreboard.responses - responses_before - responses_during);
     if (u_scoreboard.outstanding(pair) > 0 || waited > bound)
-      fail($sformatf("one credit on lane 0: %0d of 20 completions open, the last %0d cycles after the ACK, over %0d, while counter reads keep coming",
-                     u_scoreboard.outstanding(pair), waited, bound));
+      fail($sformatf("lane 0 at %0d credits: %0d of 20 completions open, the last %0d cycles after the ACK, over %0d, while counter reads keep coming",
+                     credits, u_scoreboard.outstanding(pair), waited, bound));
+    if (repeats_first >= 0 && repeats_last != repeats_first)
+      fail($sformatf("lane 0 at %0d credits: %0d responses leave right behind another while completions wait",
+                     credits, repeats_last - repeats_first));
     if (responses_during < 10)
-      fail($sformatf("one credit on lane 0: only %0d responses while 20 completions went out, under one for every two",
-                     responses_during));
+      fail($sformatf("lane 0 at %0d credits: only %0d responses while 20 completions went out, under one for every two",
+                     credits, responses_during));
     if (u_scoreboard.responses - responses_before - responses_during < 200 / 14)
-      fail($sformatf("one credit on lane 0: %0d responses in 200 cycles after the completions",
-                     u_scoreboard.responses - responses_before - responses_during));
+      fail($sformatf("lane 0 at %0d credits: %0d responses in 200 cycles after the completions",
+                     credits, u_scoreboard.responses - responses_before - responses_during));
 
     counter_stream = 0;
     wait_events_accepted();
     wait_drained(5000);
-    expect_statuses(pair, letters("S", 20), "completions sharing one credit with responses");
+    expect_statuses(pair, letters("S", 20), "completions sharing lane credits with responses");
     u_writer.capacity[0] = LANE_CREDIT_MAX;
     apply_resets(1, 0);
     wait_clear_done();
@@ -1799,7 +1809,9 @@ module qpe_tb;
     race_read_after_error();
     response_backlog();
     response_mix();
-    response_one_credit();
+    response_shared_credit(1);
+    response_shared_credit(2);
+    response_shared_credit(4);
     race_unknown_types();
   endtask
 

@@ -85,6 +85,8 @@ module qpe_tb_scoreboard
   int     lane_credits [4];
   longint lane_words [4];
   longint lane_last_edge [4];
+  bit     lane0_last_response = 0;
+  longint lane0_response_repeats = 0;   // responses right behind another response
 
   // STATISTICS
   int     fail_count = 0;
@@ -521,6 +523,10 @@ module qpe_tb_scoreboard
             else lane_credits[lane]--;
             lane_words[lane]++;
             lane_last_edge[lane] = core_edge;
+            if (lane == 0) begin
+              if (lane0_last_response && cpl_data[0][127:126] != KIND_COMPLETION) lane0_response_repeats++;
+              lane0_last_response = cpl_data[0][127:126] != KIND_COMPLETION;
+            end
             check_word(lane, cpl_data[lane]);
           end
           if (cpl_credit[lane] && core_rst_n && core_high_edges >= 4) begin
