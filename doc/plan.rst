@@ -466,7 +466,7 @@ run                  content
 ``latency``          uncontended ACK retiring one record, three times in every slice, the third after its pair's context has left the cache
 ``flush``            NAK on one pair holding all 1,024 records of a slice, again while posts to other pairs of that slice wait for its records, then NAKs to 512 pairs of two records sent across the 32-pair groups in turn, with background traffic in the other slices
 ``races_order``      post racing a NAK, flush while posts stream in, two ACKs in consecutive cycles, posts after a failure or below the acknowledged PSN, NAK behind an ACK, NAK below the acknowledged PSN, failure status across walker turns, ACK to a pair in ERROR, walker pick against an ACK, a pending pair behind two flushed pairs, a READY pair behind four failed pairs of its slice that keep taking posts, every pair of a slice pending at once
-``races_events``     retry limits 0, 2 and 7, limit stamping, second failure in every slice, PSN wrap, forced errors, error reads after each failure, response backlog and mix on lane 0, completions and counter reads sharing one credit of lane 0, unknown types
+``races_events``     retry limits 0, 2 and 7, limit stamping, second failure in every slice, PSN wrap, forced errors, error reads after each failure, response backlog and mix on lane 0, completions and counter reads sharing 1, 2 and 4 credits of lane 0, unknown types
 ``races_flow``       the four model counterexamples C1 to C4, pool exhaustion, withheld lane credits, a slow completion writer
 ``pool``             every record of every slice in use, twice, then posts behind the walk of a full bank
 ``counters``         the unknown-type counter driven to saturation
@@ -487,7 +487,7 @@ Two checks bound a wait that the interface leaves open. The interface only says 
 Two more checks take their bound from the walker's turns and the lane credits:
 
 - In ``races_order`` four failed pairs of slice 0 take a post in every doorbell cycle, and one of them sits in the 32-pair group of a READY pair, below it. The READY pair's 20 records must complete within 286 cycles of their ACK. That is one turn of 64 records for each failed pair, the ACK's 10 cycles and one word a cycle for its own records. The design takes 88 cycles, and the RTL before 2d64990 took 7,759.
-- In ``races_events`` lane 0 holds one credit, which the writer returns 0 to 3 cycles after each word, while ``CFG_READ_COUNTERS`` arrives in every cycle. The 20 completions of one ACK must leave within 570 cycles, at 14 cycles a word with each completion behind at most one response, and at least 10 responses must go out meanwhile. The design takes 309 cycles with 21 responses. The RTL before 2d64990 sent none of the 20 in 5,000 cycles.
+- In ``races_events`` lane 0 holds one credit, which the writer returns 0 to 3 cycles after each word, while ``CFG_READ_COUNTERS`` arrives in every cycle. The 20 completions of one ACK must leave within 570 cycles, at 14 cycles a word with each completion behind at most one response, and at least 10 responses must go out meanwhile. The design takes 309 cycles with 21 responses. The RTL before 2d64990 sent none of the 20 in 5,000 cycles. The case is repeated with 2 and 4 credits. At every credit count no response may leave on lane 0 right behind another between the first and the last of the 20 completions, because the interface makes responses and completions alternate while completions wait. The design sends none that way at 1, 2 or 4 credits over seeds 1 to 5.
 
 ============================  ======================================================================================  ========  ========
 figure                        definition                                                                              limit     measured
@@ -659,11 +659,32 @@ mutant  change                                             finding
                                                            the old tail, and the record completes with the opcode and PSN of its previous use.
 ======  =================================================  ======================================================================================================
 
-We ran both draws again on 896642f with the bench that adds the walker-turn, one-credit and few-pair checks (``signoff run --only bench,mutants``). The top's draw catches 28 of 30 and 17 of 20 in control logic, with survivors 9, 17, 90, 100 and 108. The RTL changes of 2d64990 and 896642f moved the slice's draw, which now catches 22 of 30, under the bar of 26, and 18 of 20 in control logic with two more proved equivalent. Its survivors are 1, 2, 13, 14, 15, 24, 26 and 27 over all modules and 100 and 101 in control logic.
+The slice's draw on the current RTL and bench (``signoff run signoff/qpe_slice.toml --only bench,mutants``) catches 23 of 30 (76.7%), under the bar of 26, and 18 of 20 in control logic with two more proved equivalent. ``races_events`` catches mutant 1, which inverts the completion formatter's wait after a response, because two responses then leave on lane 0 back to back while completions wait (14 times at one credit, 7 at two and 2 at four). The top's draw with the same bench catches 28 of 30 and 17 of 20 in control logic, with survivors 9, 17, 90, 100 and 108 as in the table above. The slice's survivors are these:
 
-- Mutants 27 and 100 make the walker's context fill age sooner, as 25 did before. ``rates`` no longer fails a walker that clears the shared-bank backlog in under 9 cycles a record, because a faster walk is no fault at the ports. Mutant 27 takes 7.35 cycles a record there and the events get 0.3892 per cycle, just above the 7 in 18 (0.3889) of the interface. Mutant 100 takes 8.83 cycles a record with 0.4284.
-- Mutant 1 inverts the completion formatter's wait after a response. At one lane credit it lets 26 responses through during the 20 completions instead of 21, and the last completion leaves after 344 cycles instead of 309, inside the bound of 570.
-- Mutant 26 marks a held pair of the pointer group as a candidate. No run changes with it, and we did not find the traffic that shows it. The others were not examined again.
+======  ==============================================  ========================================================================================================
+mutant  change                                          finding
+======  ==============================================  ========================================================================================================
+13      clock of one wr_id write buffer entry inverted  Equivalent, as for 13 in the table above.
+14      bit 60 of the link bank 1 write data stuck      Equivalent, as for 14 above.
+15      bit 54 of a link write buffer entry inverted    Equivalent, as for 15 above.
+2       held-slot count for a direct push reads one     Timing only. This is the change of the former 1 in the table above. A direct push is refused while a
+        too many                                        pick is in its second stage with both slots free, and the pair is taken from the pending bitmap.
+26      the pair in the walker's first next slot is     Timing only, from the RTL. The second stage masks every held pair except the update stage's, so the pair is never
+        not masked in the pointer group's first stage   picked twice. When it is the pointer group's only pending pair, that pick comes up empty and the
+                                                        next slot is filled a turn later. No figure of the interface bounds that delay.
+27      the walker's context fill ages in 4 cycles      Timing only. A faster walk is no fault at the ports, and the interface bounds the walker's wait only
+                                                        from above.
+24      a link report of bank 1 also marks in-flight    Changes content, not reached. It is the change of the former 23. A record in slot 0 can then be
+        slot 0 as written                               published before its link word lands, and a read of that word returns its previous use. The
+                                                        walked-bank traffic of ``pool`` no longer meets the window since the RTL changes of 2d64990 and
+                                                        896642f. A scratch sweep of that traffic (gaps of 0 to 60 doorbell cycles, other spacings and burst
+                                                        orders, and streams of posts to 3 to 8 pairs during the walk) caught it in no case, and a monitor on
+                                                        the design saw every such link word land within 3 cycles of the bank 1 report in that traffic.
+100     control logic: the same fill ages in 3 cycles   Timing only, as for 27.
+101     control logic: a post publishing as the walker  Not examined beyond its change. The post also links the freed record, which corrupts a list only
+        retires its pair's last record also links that  if the record is reused before the link write lands, and no run shows a wrong completion.
+        record
+======  ==============================================  ========================================================================================================
 
 The figures for 1, 23 and 25 come from scratch runs of the mutated slice, or of the mutated netlist that ``signoff run`` builds, with the traffic described there. The short-list flushes for 1, the monitor for 23 and the backlog mixes for 25 are not part of the slice's list.
 
