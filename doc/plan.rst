@@ -196,6 +196,8 @@ The context figure assumes every event, post and walker turn misses the cache, a
 
 When all traffic goes to one pair, every access hits the cache and the context banks are idle. The link banks then carry 0.75 + 0.75 (walker), and at most 0.75 x 2 more for old tails that could not be forwarded, which is 3.0 of 4. One event and one post per cycle therefore hold for a single pair too.
 
+Step 4 of post ingress takes the old tail's link word from the last eight published posts, so posts to a few pairs rarely need an old-tail read. Beyond about four pairs of one slice the old tail is more often an older record, which is read and written back in two cycles, and the post rate falls. Events to many pairs of one slice are slowed in the same way by the cache's fills and write-backs. The ``rates`` run measures both (*Bench runs*), and the shortfall stands as a miss in ``signoff/pending``.
+
 The worst case for events is a run of consecutive events to different pairs of one context bank that all miss the cache. Each costs a fill and a write-back on that bank, so they are taken at one per two cycles, and ``evt_ready`` holds the stream back. A flush uses one link bank and one wr_id bank per cycle, so posts to other pairs keep linking during it.
 
 Latency
@@ -454,21 +456,21 @@ A Python reference model follows the interface specification, and the self-check
 Bench runs
 ~~~~~~~~~~
 
-The testbench has fourteen runs, selected by ``+test``, and ``reset_db_both``, which runs ``reset_db`` and ``reset_both`` in one simulation. Each run ends by closing every open pair, and the scoreboard checks every completion and response against its own model of the specification. A sign-off bench list holds at most twelve runs. The top's list has every run but ``rates_walker`` and ``rates_writeback``. The slice's list adds ``rates_walker`` and takes ``reset_db_both`` in place of ``reset_db`` and ``reset_both``.
+The testbench has fourteen runs, selected by ``+test``, and ``reset_db_both``, which runs ``reset_db`` and ``reset_both`` in one simulation. Each run ends by closing every open pair, and the scoreboard checks every completion and response against its own model of the specification. A sign-off bench list holds at most twelve runs. The top's list has every run but ``rates_walker`` and ``rates_writeback``. The slice's list adds ``rates_walker`` and takes ``reset_db_both`` in place of ``reset_db`` and ``reset_both``. ``rates_writeback`` is in neither list.
 
 ===================  ==================================================================================================
 run                  content
 ===================  ==================================================================================================
 ``workload``         sustained mixed traffic over all pairs, rates and the activity window for power
-``rates``            one event and one post offered per cycle to one pair and to two pairs of one bank, and events to 64 pairs of one bank that miss the cache, each in every slice, then the same misses in slice 3 while the walker clears a backlog of 65 pairs, then misses in the walker's own bank in slice 2, each ACK advancing, while it clears 129 records, then the rates of posts to 2, 4, 8 and 64 READY pairs and to 32 failed pairs of one slice and of events to 8 and 64 pairs of one slice, reported without a bar
-``rates_walker``     events to 64 pairs of bank 0 that miss the cache while the walker clears a backlog of 129 pairs of bank 1, in slices 1 and 2, then the same with each ACK advancing
+``rates``            one event and one post offered per cycle to one pair and to two pairs of one bank, and events to 64 pairs of one bank that miss the cache, each in every slice, then a walker backlog of 65 records beside those misses in slice 3, a backlog of 129 records in the events' own bank in slice 2, and posts and events to a few pairs of one slice
+``rates_walker``     events to 64 pairs of bank 0 that miss the cache while the walker clears a backlog of 129 records in bank 1, in slices 1 and 2, then the same with each ACK advancing
 ``rates_writeback``  events to 64 pairs of bank 0 that miss the cache, each ACK advancing so that every miss writes a context back, with the walker idle, in slices 1 and 2
 ``latency``          uncontended ACK retiring one record, three times in every slice, the third after its pair's context has left the cache
 ``flush``            NAK on one pair holding all 1,024 records of a slice, again while posts to other pairs of that slice wait for its records, then NAKs to 512 pairs of two records sent across the 32-pair groups in turn, with background traffic in the other slices
 ``races_order``      post racing a NAK, flush while posts stream in, two ACKs in consecutive cycles, posts after a failure or below the acknowledged PSN, NAK behind an ACK, NAK below the acknowledged PSN, failure status across walker turns, ACK to a pair in ERROR, walker pick against an ACK, a pending pair behind two flushed pairs, a READY pair behind four failed pairs of its slice that keep taking posts, every pair of a slice pending at once
-``races_events``     retry limits 0, 2 and 7, limit stamping, second failure in every slice, PSN wrap, forced errors, error reads after each failure, response backlog and mix on lane 0, completions and counter reads sharing 1, 2 and 4 credits of lane 0, unknown types
+``races_events``     retry limits 0, 2 and 7, limit stamping, second failure in every slice, PSN wrap, records on either side of a carry into each PSN bit, forced errors, error reads after each failure, response backlog and mix on lane 0, completions and counter reads sharing 1, 2 and 4 credits of lane 0, unknown types
 ``races_flow``       the four model counterexamples C1 to C4, pool exhaustion, withheld lane credits, a slow completion writer
-``pool``             every record of every slice in use, twice, then posts behind the walk of a full bank
+``pool``             every record of every slice in use, twice, then posts behind the walk of a full bank in 24 repetitions
 ``counters``         the unknown-type counter driven to saturation
 ``reset_core``       core reset in mid-traffic with credit pulses during the reset, reset swept over a post's crossing, reset with posts inside the slices
 ``reset_db``         doorbell reset in mid-traffic and swept over a post's crossing
@@ -477,88 +479,172 @@ run                  content
 
 Every reset is held for the minimum length. The first event and the first post after each reset are sent at the earliest cycle the interface allows.
 
-Every run of both lists passes in the sign-off runs of record (slice-rt-8c and top-rt-12d). Each run also fails on the figures that the interface states, so that CI catches a slow design and not only a wrong one. The ``workload`` run fails below one event and one post per offered cycle, the ``rates`` run when one pair falls below that or fills the doorbell FIFO, or when the cache misses fall below one event every two cycles, and with the walker's backlog in the events' bank when the events fall below 7 in 18 cycles, the ``rates_walker`` run when they fall below it with the walker busy, the ``latency`` run above 10 cycles and the ``flush`` run when any of its three flushes takes more than 1,040 cycles. Each of the checks on rates and latency was seen to fail on mutants of the design that slow it.
+Besides the scoreboard's checks, the runs fail on the figures that the interface states, so that CI catches a slow design and not only a wrong one. ``event_rate``, ``post_rate``, ``ack_latency_cycles`` and ``flush_cycles`` are also goals in the sign-off limits. The measured figures below come from seed 1, as the worst slice where a run measures several (bench at cd7f267, RTL of 896642f).
 
-Two checks bound a wait that the interface leaves open. The interface only says that such records complete, and a bench must stop waiting somewhere, so the bounds are the bench's own and sit several times above the design's figure:
+=============================================  ================  ========  ========
+figure or check                                run               limit     measured
+=============================================  ================  ========  ========
+``event_rate``                                 ``workload``      >= 1.0    1.0
+``post_rate``                                  ``workload``      >= 1.0    1.0
+``event_rate_one_pair``                        ``rates``         >= 1.0    1.0
+``post_rate_one_pair``                         ``rates``         >= 1.0    1.0
+``event_rate_one_bank_misses``                 ``rates``         >= 0.5    0.988
+events per cycle, backlog in the events' bank  ``rates``         >= 0.389  0.4360
+``ack_latency_cycles``                         ``latency``       <= 10     10
+``flush_cycles``                               ``flush``         <= 1,040  1,032
+``flush_cycles_with_posts``                    ``flush``         <= 1,040  1,032
+``flush_cycles_short_lists``                   ``flush``         <= 1,040  1,033
+READY pair behind four failed pairs (cycles)   ``races_order``   <= 286    88
+responses back to back on lane 0               ``races_events``  0         0
+=============================================  ================  ========  ========
 
-- In ``rates`` the walker's backlog must clear within 30 cycles a record while the misses go on (1,950 cycles for 65 records, against 432 on the design in run slice-rt-8c).
-- In ``races_order`` a pair made pending behind two failed pairs of its slice, which posts keep refilling, must complete within 1,000 cycles (103 on the design), while the two lists still hold records.
+Each limit comes from *Throughput and latency* of the interface, or from its ``rsp_ready`` rule:
 
-Two more checks take their bound from the walker's turns and the lane credits:
+- One event per ``core_clk`` cycle and one post per ``db_clk`` cycle, for spread traffic and for one pair. The one-pair case also fails when the host's doorbell credits fall by more than 16 in its window, because a FIFO that fills would hide a slow slice.
+- One event every two cycles for misses to different pairs of one context bank, with the walker idle or taking its contexts from the other bank. The figures of ``rates_walker`` and ``rates_writeback`` are given in *Bank misses with the walker busy*.
+- 7 events in 18 cycles when the walker's fills share the events' bank (*Shared context bank*).
+- 10 cycles for an uncontended ACK. The first two ACKs of each slice find their context in the cache and take 9 cycles, and the third reads it from its bank and takes 10 (``ack_latency_cold_cycles``), so the cold case sits on the limit.
+- 1,040 cycles for a flush of 1,024 records, whether one pair holds them or 512 pairs hold two each.
+- The walker's turns. The READY pair's 20 records wait at most one turn of 64 records for each of the four failed pairs, after the ACK's 10 cycles, and then leave at one word a cycle, so the last is due 10 + 4 x 64 + 20 = 286 cycles after the ACK.
+- ``rsp_ready`` (*Slice ports*). While completions wait, a response must be followed by a completion before the next response, at any credit count. ``races_events`` counts responses that leave right behind another between the first and the last of 20 completions, at 1, 2 and 4 credits of lane 0.
 
-- In ``races_order`` four failed pairs of slice 0 take a post in every doorbell cycle, and one of them sits in the 32-pair group of a READY pair, below it. The READY pair's 20 records must complete within 286 cycles of their ACK. That is one turn of 64 records for each failed pair, the ACK's 10 cycles and one word a cycle for its own records. The design takes 88 cycles, and the RTL before 2d64990 took 7,759.
-- In ``races_events`` lane 0 holds one credit, which the writer returns 0 to 3 cycles after each word, while ``CFG_READ_COUNTERS`` arrives in every cycle. The 20 completions of one ACK must leave within 570 cycles, at 14 cycles a word with each completion behind at most one response, and at least 10 responses must go out meanwhile. The design takes 309 cycles with 21 responses. The RTL before 2d64990 sent none of the 20 in 5,000 cycles. The case is repeated with 2 and 4 credits. At every credit count no response may leave on lane 0 right behind another between the first and the last of the 20 completions, because the interface makes responses and completions alternate while completions wait. The design sends none that way at 1, 2 or 4 credits over seeds 1 to 5.
+Where the interface says only that work completes, the bench still has to stop waiting, so it sets its own bound, either several times the design's figure or derived from a stated one:
 
-============================  ======================================================================================  ========  ========
-figure                        definition                                                                              limit     measured
-============================  ======================================================================================  ========  ========
-``event_rate``                events accepted per ``core_clk`` cycle while one is offered every cycle (``workload``)  >= 1.0    1.0
-``post_rate``                 posts accepted per ``db_clk`` cycle while one is offered every cycle (``workload``)     >= 1.0    1.0
-``ack_latency_cycles``        accepting edge of the ACK to the first edge with ``cplN_valid`` high                    <= 10     10
-``flush_cycles``              accepting edge of the NAK to the last flush completion, one pair with 1,024 records     <= 1,040  1,032
-``flush_cycles_with_posts``   the same, while posts to other pairs of the slice take each record as it is freed       <= 1,040  1,032
-``flush_cycles_short_lists``  accepting edge of the first NAK to the last completion, 512 pairs of two records        <= 1,040  1,033
-============================  ======================================================================================  ========  ========
+- A walker backlog must clear within 30 cycles a record while the misses go on, about three times the design's pace with the walker's fills in the events' bank.
+- A pair made pending behind two failed pairs of its slice, which posts keep refilling, must complete within 1,000 cycles, while both lists still hold records.
+- With every pair of slice 1 pending at once, one record each, all 512 records must complete within 3,000 cycles of the lane's credits returning.
+- On lane 0 with 1, 2 or 4 credits, returned 0 to 3 cycles after each word, and ``CFG_READ_COUNTERS`` in every cycle, a returned credit is given the ACK's 10 cycles to the next word, 14 cycles a word in all. With each completion behind at most one response, the 20 completions of one ACK are due within 10 + 2 x 20 x 14 = 570 cycles. The alternation gives at least one response for every two completions while they leave (10), and the responses alone must then keep to one every 14 cycles (14 in the next 200 cycles).
 
-The first four figures are goals in the sign-off limits. ``flush_cycles_with_posts`` and ``flush_cycles_short_lists`` are not, so the ``flush`` run itself fails when one of them is over 1,040. The latency is 9 cycles when the pair's context is in the cache and 10 when it has to be read from its bank (``ack_latency_cold_cycles``), so the cold case sits exactly on the limit.
+===============================================  ================  ============  ============
+check                                            run               bound         measured
+===============================================  ================  ============  ============
+backlog of 65 records, events to the other bank  ``rates``         1,950 cycles  411
+backlog of 129 records in the events' bank       ``rates``         3,870 cycles  1,374
+pending pair behind two refilled flushes         ``races_order``   1,000 cycles  103
+512 pending pairs of slice 1                     ``races_order``   3,000 cycles  passes
+20 completions at 1, 2 and 4 credits of lane 0   ``races_events``  570 cycles    309, 163, 87
+responses while the 20 leave                     ``races_events``  >= 10         21, 22, 24
+responses in the 200 cycles after                ``races_events``  >= 14         26, 51, 105
+===============================================  ================  ============  ============
 
-The ``rates`` run also reports the worst slice of each case: ``event_rate_one_pair`` and ``post_rate_one_pair`` at 1.0, ``event_rate_two_pairs_one_bank`` at 1.0, ``post_rate_two_pairs_one_bank`` at 0.9159 and ``event_rate_one_bank_misses`` at 0.99 (run slice-rt-8c), above the one event per two cycles of Throughput. The two-pair post rate is counted as credits returned per offered cycle. Counted as posts accepted, it reads 1.0, because the FIFO's 128 free entries absorb the shortfall within a 1,000-cycle window (in slice 2 the host's credits fall to 83 of 128 by its end). Over 8,000 cycles the posts accepted also settle, at 0.945 in slice 2 and 0.964 in slice 1. The interface gives no rate for two pairs, but *Design review of pecan-qpe* (rows R4 and I2) counts on 1.0 there.
+``rates`` also reports figures that have no bar (bench at cd7f267):
 
-At its end ``rates`` measures traffic to a few pairs of one slice. Each case starts from a core reset, and every lane gets its credit back in the cycle after each word. Posts are offered in every doorbell cycle. To READY pairs an ACK goes every 8 cycles, in turn, at the newest post of the next pair that has left the FIFO. Post rates are posts accepted per offered cycle over 3,000 core cycles, counted once the host is out of doorbell credits, so that the FIFO does not hide a shortfall. Events are offered in every cycle and each ACK advances its pair. Throughput asks for one post per cycle into the block, and posts to a few pairs of one slice stay below it. These figures have no bar and stand as a miss.
+==========================================  ==============================================  ========
+figure                                      traffic                                         measured
+==========================================  ==============================================  ========
+``event_rate_two_pairs_one_bank``           events to two pairs of one bank, every slice    1.0
+``post_rate_two_pairs_one_bank``            posts to the same pairs, leaving the FIFO       0.9987
+``walker_cycles_per_record_shared_bank``    the walker's pace in the events' bank, slice 2  10.65
+``post_rate_pairs_one_slice_2``             posts to 2 READY pairs of slice 0               1.0
+``post_rate_pairs_one_slice_4``             posts to 4 READY pairs                          1.0
+``post_rate_pairs_one_slice_8``             posts to 8 READY pairs                          0.8504
+``post_rate_pairs_one_slice_64``            posts to 64 READY pairs                         0.6496
+``post_rate_few_pairs_one_slice``           worst of the four above                         0.6496
+``post_rate_failed_pairs_one_slice``        posts to 32 failed pairs of slice 2, no events  0.6260
+``event_rate_pairs_one_slice_8``            events to 8 pairs of slice 1, both banks        0.9720
+``event_rate_pairs_one_slice_64``           events to 64 pairs of slice 1, both banks       0.7220
+==========================================  ==============================================  ========
 
-==========================================  ==============================================  =========  =========
-figure                                      traffic                                         2d64990    896642f
-==========================================  ==============================================  =========  =========
-``post_rate_pairs_one_slice_2``             posts to 2 READY pairs of slice 0               0.9319     1.0
-``post_rate_pairs_one_slice_4``             posts to 4 READY pairs                          0.7213     1.0
-``post_rate_pairs_one_slice_8``             posts to 8 READY pairs                          0.6897     0.8504
-``post_rate_pairs_one_slice_64``            posts to 64 READY pairs                         0.6371     0.6496
-``post_rate_few_pairs_one_slice``           worst of the four above                         0.6371     0.6496
-``post_rate_failed_pairs_one_slice``        posts to 32 failed pairs of slice 2, no events  0.6149     0.6260
-``event_rate_pairs_one_slice_8``            events to 8 pairs of slice 1, both banks        0.9660     0.9720
-``event_rate_pairs_one_slice_64``           events to 64 pairs of slice 1, both banks       0.7190     0.7220
-==========================================  ==============================================  =========  =========
+The two-pair post rate counts posts leaving the FIFO (credits returned) per offered cycle over 1,000 cycles, because the FIFO's free entries would hide a slice that falls behind. Posts accepted at the pins read 1.0 in the same window.
+
+Each few-pair case starts from a core reset, and every lane gets its credit back in the cycle after each word. Posts are offered in every doorbell cycle, each to one of the pairs at random. To READY pairs an ACK goes every 8 cycles, in turn, at the newest post of the next pair that has left the FIFO. Post rates are posts accepted per offered cycle over 3,000 core cycles, counted once the host is out of doorbell credits, so that the FIFO does not hide a shortfall. Events are offered in every cycle and each ACK advances its pair. The interface gives one post per ``db_clk`` cycle for up to four pairs of one slice, which the design meets at 2 and 4 pairs, although the bench holds neither figure to a bar. Beyond four pairs the interface gives no rate, and the shortfall against Throughput stands as a miss in ``signoff/pending``.
 
 Bank misses with the walker busy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The interface gives one event every two cycles for events to different pairs of one context bank that all miss the context cache, with no condition on the rest of the slice. The ``rates`` run measures this with the walker idle. ``rates_walker`` measures it with the walker at work:
+The interface gives one event every two cycles for events to different pairs of one context bank that all miss the cache, also while the walker takes its contexts from the other bank. ``rates`` measures this with the walker idle, and ``rates_walker`` with the walker at work:
 
 1. 192 pairs of context bank 1 (odd local pairs) are acknowledged, the slice's lane is held, and each pair gets one post at its acknowledged PSN. The lane takes 63 completions, and 129 records are left for the walker.
 2. Events to 64 pairs of bank 0 (local pairs 384 to 510) are offered every cycle, and the lane is released.
-3. Events accepted per offered cycle are counted until the last of the 129 records has completed.
+3. Events accepted per offered cycle are counted until the last of the 129 records has completed, which must happen within 30 cycles a record.
 
-The walker's pairs sit in the other bank, so that the events could have their bank to themselves. The run does this in slices 1 and 2 and fails below 0.5.
+This runs in slices 1 and 2, first with ACKs at the acknowledged PSN and then with every ACK advancing its pair, so that every miss also writes a context back to bank 0. Both cases fail below 0.5. ``rates_writeback`` runs the advancing misses with the walker idle. With write-backs each event holds its bank for two cycles, and the rate keeps above 0.5 because the fill arbiter passes over a client whose bank takes a write-back in that cycle, so that a fill for the other bank goes first.
 
-===========================================  ================  ========  ===================
-figure                                       slice             limit     measured
-===========================================  ================  ========  ===================
-``event_rate_one_bank_misses_walker``        1                 >= 0.5    0.4831 (1,393 cycles)
-``event_rate_one_bank_misses_walker``        2                 >= 0.5    0.4844 (1,406 cycles)
-===========================================  ================  ========  ===================
+=============================================  =====  ======  =====================
+figure (bench at cd7f267, seed 1)              slice  limit   measured
+=============================================  =====  ======  =====================
+``event_rate_one_bank_misses_walker``          1      >= 0.5  0.8771 (944 cycles)
+``event_rate_one_bank_misses_walker``          2      >= 0.5  0.8773 (978 cycles)
+``event_rate_one_bank_misses_writeback``       1      >= 0.5  0.5246 (509 cycles)
+``event_rate_one_bank_misses_writeback``       2      >= 0.5  0.5344 (509 cycles)
+``event_rate_one_bank_misses_writeback_idle``  1      >= 0.5  0.5470 (1,000 cycles)
+``event_rate_one_bank_misses_writeback_idle``  2      >= 0.5  0.5410 (1,000 cycles)
+=============================================  =====  ======  =====================
 
-The design first missed the figure, at 0.4831 in slice 1 and 0.4844 in slice 2. The cause was not the fill order but the eviction. The victim proposal was registered from the ways that were valid in the cycle before, so the proposal after an eviction named the way just evicted, and that cycle evicted nothing. Evictions, and with them fills, came only every second cycle, and in slice 1 no way was free in 579 of the 1,397 cycles. Since c2a9b9a the way proposed in one cycle is left out of the next proposal. The fill order is unchanged.
+The figure that sign-off reads is the worse of the two slices.
 
-===========================================  ================  ========  ===================  ===================
-figure                                       slice             limit     before c2a9b9a       since c2a9b9a
-===========================================  ================  ========  ===================  ===================
-``event_rate_one_bank_misses_walker``        1                 >= 0.5    0.4831 (1,393 cyc.)  0.8705 (1,108 cyc.)
-``event_rate_one_bank_misses_walker``        2                 >= 0.5    0.4844 (1,406 cyc.)  0.8752 (1,104 cyc.)
-``event_rate_one_bank_misses``               worst of four     >= 0.5    0.5660               0.9900
-===========================================  ================  ========  ===================  ===================
+Shared context bank
+^^^^^^^^^^^^^^^^^^^
 
-Every other figure of the bench is unchanged. Over three more seeds ``rates_walker`` read 0.8698 to 0.8736. On the RTL of record, after 50f327e, it reads 0.8797 in slice 1 (906 cycles) and 0.8869 in slice 2 (937 cycles), and 0.5318 with a write-back for every miss (run slice-rt-8c).
+When the walker's pairs sit in the bank that the events miss in, the fills of both meet on that bank. A walker fill waits behind the events' misses until it has waited 8 cycles, and then goes first. While an event miss waits in every cycle, the walker therefore takes at most one fill from that bank in 9 cycles. With every miss written back, each event and each walker fill holds the bank for two cycles, so in 18 cycles the walker takes at most 4 cycles and the events at least 14, which is 7 events in 18 cycles (0.389). The interface states both the wait of at most 8 cycles and this floor.
+
+With one record a pair, the same order makes the design's walk take at least 9 cycles a record, apart from up to eight pairs whose contexts the cache holds when the misses begin. This is the design's pace and not a rule of the interface, which bounds a walker fill's wait only from above. A faster walk is no fault, so the bench sets no lower bound on the walker's time and only reports it.
+
+The second backlog of ``rates`` builds this case in slice 2. The walker gets 129 records in bank 1 as in the steps above, the events go to the other 64 pairs of bank 1 (local pairs 385 to 511), and every ACK advances its pair. The run fails when the events fall below 0.389 per cycle until the last record completes, or when the records take more than 30 cycles each. The figures are in the tables of *Bench runs*.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-All runs of the top's list together reach 961 of 961 lines and 424 of 424 branches (run top-rt-12d), and those of the slice's list 735 of 735 lines and 348 of 348 branches (run slice-rt-8c). The coverage check holds hand-written RTL to lines and branches, so it reports no toggle figure. Every module is fully covered. The points reached least often are these:
+Sign-off's coverage check holds the hand-written RTL to 90% of its lines and of its branches and reports no toggle figure. Its mutant check draws 30 mutants over all modules and 20 more in control logic, and the benches must catch 26 and 14 of them. A hang counts as caught, and a mutant that the check proves equivalent is replaced. Both checks run in ``make signoff`` at both levels, and in CI for the top. The slice's draw comes from the slice alone and runs the slice's list through the top, where the slice is placed four times. The top's draw covers every module, the slices' included.
 
-- the drop of a NAK and of a ``CFG_FORCE_ERROR`` on a pair already in ERROR (acknowledge tracker, 4 times each over all slices)
-- a walker that starts directly on a pair whose post publishes in the same cycle (walker, 5 times)
-- an old-tail read held while its link buffer is full (post ingress, 6 times)
+The last full coverage figures reach every line and branch at both levels, 735 of 735 lines and 348 of 348 branches for the slice (run slice-rt-8c) and 961 of 961 lines and 424 of 424 branches for the top (run top-rt-12d). Both runs were made on the RTL before 2d64990 with an earlier bench. Coverage of the current RTL and bench has not been run yet.
 
-In the top's draw the mutant step catches 28 of 30 mutants over all modules and 17 of 20 in control logic. Two of the five survivors are equivalent at the ports. The other three change only when things happen, by amounts that no figure of the interface bounds, so they stay survivors.
+The mutant draws on the RTL of 896642f with the bench at cd7f267 (``signoff run signoff/qpe_slice.toml --only bench,mutants`` and the same for ``qpe_top``) give these results:
+
+=====  ==========================  ==========================  ============================================
+level  all modules (bar 26)        control logic (bar 14)      survivors
+=====  ==========================  ==========================  ============================================
+slice  23 of 30 (76.7%)            18 of 20 (90%)              2, 13, 14, 15, 24, 26, 27, control 100, 101
+top    28 of 30 (93.3%)            17 of 20 (85%)              9, 17, control 90, 100, 108
+=====  ==========================  ==========================  ============================================
+
+In the slice's control logic two more mutants were proved equivalent and replaced. The slice's mutant check is open and stands in ``signoff/pending``. Mutant numbers belong to their draw, so the slice's 100 and the top's 100 are different changes.
+
+Slice mutant 1 inverts the completion formatter's wait after a response (``rsp_wait``). ``races_events`` catches it, because two responses then leave lane 0 back to back while completions wait, 14 times at one credit, 7 at two and 2 at four.
+
+The draw can be changed only by ``--seed`` or narrowed by ``[[mutants.keep]]``, which takes every mutant out of a named module. We use neither, because a new seed or a kept module would only move the survivors out of sight.
+
+The slice's survivors are these:
+
+======  ==============================================  ========================================================================================================
+mutant  change                                          finding
+======  ==============================================  ========================================================================================================
+13      entry 0 of the wr_id write buffer of bank 2 is  Equivalent. Its enable and data come from registers of the rising edge, so at the falling edge the
+        clocked by the inverted clock                   entry takes the value it would take at the next rising edge. Only a read of the entry between those
+                                                        two edges can differ. A push needs a count below 2, so entry 0 is loaded either behind a head in
+                                                        entry 1 or into an empty buffer. In the empty buffer nothing is written, the bank does not sample
+                                                        its address and data pins without a chip enable, and the write report's tag, which samples the head
+                                                        in every cycle, is read only with the report's valid bit, which is low in that cycle.
+14      bit 60 of the write data of link bank 1 stuck   Equivalent. A link word holds link (10), link valid (1), PSN (24) and opcode (8) in bits 0 to 42. The
+        at 1                                            walker selects bits 0 to 42 of the read word, and the old-tail update rebuilds the word from bits 11
+                                                        to 42 of the read word or of a kept post, so bits 43 to 63 of a link bank never reach an output.
+15      bit 54 of entry 0 of the link write buffer of   Equivalent, as for 14. An entry is watch (1), tag (2), address (8) and data (64), so bit 54 is data bit
+        bank 3 inverted                                 54 and ends up in bit 54 of a link word.
+2       the held-slot count for a direct push reads     Timing only. A direct push is refused while a pick is in progress with both next slots free, and the
+        one too many                                    event's pair is then taken from the pending bitmap. With both slots held the count would wrap, but a
+                                                        pick starts only while the held slots, the pick in progress and a direct push add up to at most one,
+                                                        so that case does not occur. Records of the pair still complete in order, and only the latency of an
+                                                        ACK that meets a pick in progress changes. That ACK is contended, and the interface bounds only an
+                                                        uncontended one.
+26      the pair in the walker's first next slot is     Timing only, from the RTL. The second stage masks every held pair except the update stage's, so the
+        not masked in the pointer group's first stage   pair is never picked twice. When it is the pointer group's only pending pair, that pick comes up
+                                                        empty and the next slot is filled a turn later. No figure of the interface bounds that delay.
+27      the walker's context fill ages in 4 cycles      Timing only. The walker takes its fills from a shared bank sooner and walks faster, and the events
+        instead of 8                                    stay above 7 in 18 cycles in the bench's backlog. A faster walk is no fault at the ports, and the
+                                                        interface bounds the walker's wait only from above.
+100     control logic: the same fill ages in 3 cycles   Timing only, as for 27.
+24      a link report of bank 1 also marks in-flight    Changes content, not reached. A record in slot 0 can then be published before its link word lands,
+        slot 0 as written                               and a read of that word returns its previous use. With eight kept link words the walked-bank traffic
+                                                        of ``pool`` no longer meets that window (*Open items*). A scratch sweep of that traffic (gaps of 0 to
+                                                        60 doorbell cycles, other spacings and burst orders, and streams of posts to 3 to 8 pairs during the
+                                                        walk) caught it in no case, and a monitor on the design saw every such link word land within 3
+                                                        cycles of the bank 1 report in that traffic.
+101     control logic: a post publishing as the walker  Not examined beyond its change. The post also links the freed record, which corrupts a list only
+        retires its pair's last record also links that  if the record is reused before the link write lands. No bench run shows a wrong completion (*Open items*).
+        record
+======  ==============================================  ========================================================================================================
+
+The top's survivors are these:
 
 ======  =================================================  ======================================================================================================
 mutant  change                                             finding
@@ -571,215 +657,17 @@ mutant  change                                             finding
         cycle (response queue)                              cycles before the push, where the entries, the reads in flight, a pending counter push and
                                                             ``evt_ready`` itself add up to at most four. The record is one of those reads, so at most three
                                                             entries are kept when both arrive.
-9       link bank 1 never counts as quiet in the free      Timing only. Every record can still be allocated. Two pairs of one bank in slice 2 take 0.906 posts
-        list (slice 2)                                      per ``db_clk`` cycle instead of 0.933 (6,000 cycles, credits returned).
-90      the walker retries a stalled read at once          Timing only. Its retries can meet the old-tail read that the missing link waits for. With posts to
-        instead of waiting for the link write (slice 2)     three pairs of slice 2 in turn, the first of them in ERROR, posts are accepted at 0.62 per cycle
-                                                            instead of 1.0 over a burst of 300, and the flush takes 1,164 cycles instead of 648. Spread traffic,
-                                                            one pair and both stated flushes are unchanged. Posts to a few pairs of one slice have no stated
-                                                            rate, and the design itself takes about 0.88 per cycle for three such pairs.
-108     the event lookup is always valid (slice 0)          Timing only. A ``CFG_READ_ERROR`` and the stale head of an empty event queue then also fill the cache.
-                                                            Events to 64 pairs of one bank, half of them reads, are accepted at 0.68 per cycle instead of 0.91,
-                                                            above the one every two cycles that the interface sets. Latency, flushes and the rates of one pair
-                                                            and of spread traffic are unchanged.
+9       link bank 1 never counts as quiet in the free      Timing only. Every record can still be allocated, and only the choice of bank changes, which can
+        list (slice 2)                                      slow posts to a few pairs of one slice. It passes every rate check of the bench. The interface gives
+                                                            one post per ``db_clk`` cycle for up to four pairs of one slice, which the bench does not hold to a
+                                                            bar, and the mutant's rate there has not been measured on this RTL.
+90      the walker retries a stalled read at once          Timing only. Its retries can meet the old-tail read that the missing link waits for, which can slow
+        instead of waiting for the link write (slice 2)     posts to a few pairs of one slice while one of them is flushed. It passes every rate and flush check of
+                                                            the bench. The interface's rate for up to four pairs of one slice covers that traffic, but no bench
+                                                            run holds it to a bar.
+108     the event lookup is always valid (slice 0)          Timing only. A ``CFG_READ_ERROR`` and the stale head of an empty event queue then also fill the cache,
+                                                            which costs context bank cycles. It passes every rate, latency and flush check of the bench.
 ======  =================================================  ======================================================================================================
-
-The timing figures in the table come from runs of the mutated design with the traffic described there. That traffic is not part of the twelve bench runs.
-
-The slice's own sign-off draws its mutants from the slice alone and runs the same twelve runs through the top, where the slice is placed four times. In that draw the bench first caught 20 of 30 mutants over all modules (four of them by a hang, which counts as caught) and 16 of 20 in control logic. We added three checks for its survivors, each from a rule or a figure of the interface:
-
-- ``races_order`` makes every pair of slice 1 pending at once. Each pair gets one record at its acknowledged PSN while lane 1 has no credits, and all 512 records must complete without a further event. Mutant 19 clears local pair 234 from the pending bitmap whenever another pair of its group is picked, and that pair's record never completes.
-- ``flush`` flushes a full pool a second time while posts to other pairs of the slice wait for its records (``flush_cycles_with_posts``). Mutant 4 lets a buffered link write take its bank on a stale stall, which blocks the walker, and the flush takes 1,084 cycles.
-- ``flush`` sends the 512 short-list NAKs across the 32-pair groups in turn rather than in pair order. Control mutant 99, which never puts an event's pair straight into the walker's next slot, then takes 1,546 cycles, against 1,036 in pair order. The design takes 1,033 in both orders.
-
-A second round re-examined the eight survivors against the ports and added two checks:
-
-- ``rates`` builds a backlog of 65 one-record pairs for the walker and then sends events to 64 pairs of the other bank that miss the cache. Every record must complete within 30 cycles a record while the events go on. Mutant 16, whose walker fill never takes the aged priority, leaves 24 of the 65 records open after 1,950 cycles (the design clears them in 612).
-- ``races_order`` flushes two failed pairs of group 2 of slice 3 in turns of 64 records while posts keep refilling them, and makes a pair of group 3 pending with a post below its acknowledged PSN. Mutant 2, whose round-robin group pointer has bit 1 stuck at 0, returns to group 2 after every pick there, so the two flushed pairs take turns and the third pair waits until both lists run dry. It is still open after 1,000 cycles with 139 and 194 records left in the flushed pairs. The design completes it after 103 cycles.
-
-=============  ================  ================  ================  ================  ================  ================  ================  ================  ================
-draw           first             second            third             fourth, before    fourth, after     fifth             sixth             sixth, after      shared bank
-=============  ================  ================  ================  ================  ================  ================  ================  ================  ================
-all modules    20 of 30 (66.7%)  22 of 30 (73.3%)  24 of 30 (80%)    22 of 30 (73.3%)  23 of 30 (76.7%)  24 of 30 (80%)    24 of 30 (80%)    25 of 30 (83.3%)  26 of 30 (86.7%)
-control logic  16 of 20 (80%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)    18 of 20 (90%)    18 of 20 (90%)    18 of 20 (90%)
-=============  ================  ================  ================  ================  ================  ================  ================  ================  ================
-
-The third column comes from ``signoff run`` with the slice's list less ``rates_walker``. The fourth draw follows c2a9b9a, which changed the text of the context cache and so moved the draw. Since that change every run of the slice's list passes, so the fourth draw uses all twelve runs. Mutants 1, 13, 14, 15, 16, 22 and 24 name the same changes as in the third draw, and 27 is new. We added one check for 27:
-
-- ``races_events`` posts two records on either side of a carry into each PSN bit k from 0 to 22 (PSNs u - 1 and u, where u has bit k set and the bits below it clear) and acknowledges them in both orders, then repeats this with a NAK at u + 1 behind an ACK at u. Mutant 27 holds one node of the walker's serial compare at 0 (``same[101]``, which covers PSN bits 20 to 22). A record PSN whose bits 20 to 22 equal those of the acknowledged PSN and whose bits 16 to 19 are lower then reads as after it. At the carry into bit 16 the record below the ACK completes REMOTE_NAK and the next one FLUSH, where SUCCESS and REMOTE_NAK are due, so the run fails with 17 errors. The random PSNs of the other runs meet that pattern too rarely.
-
-After slice-rt-4 we took up the four survivors that are not equivalent once more. The draw of that run still gives mutants 1, 16, 22 and 24 the changes in the table below. We added one check:
-
-- ``rates`` builds a second backlog, in slice 2. 192 pairs of context bank 1 are acknowledged, the lane is held, and each pair gets one post at its acknowledged PSN, so 129 records are left for the walker. Events then go to the other 64 pairs of bank 1 (local pairs 385 to 511), and every ACK advances its pair's acknowledged PSN, so that every miss evicts a context that must be written back. The event fills then hold the fill port in almost every cycle, and the walker gets a fill only once its request has aged. The 129 records must complete within 30 cycles a record (3,870 cycles). The design clears them in 1,333 to 1,364 cycles over three seeds. Mutant 16, whose walker fill never takes the aged priority, leaves 42 to 65 of them open.
-
-In that traffic the design accepts 0.4365 to 0.4480 events per cycle over three seeds, under one every two cycles. Counters on the fill port in a scratch build of the RTL found bank 1 busy with fills and write-backs in 99.5% of cycles, so this traffic is bound by the bank and not by the arbiter. The interface then gave one event every two cycles for such misses with no condition, which the fill order of *Context cache* rules out when the walker's pairs share the events' bank, and ``rates`` checked only completion there. The interface now states the walker's share of such a bank and the event rate that follows from it (see *Shared context bank*).
-
-The fourth and fifth columns come from ``signoff run signoff/qpe_slice.toml --only lock,design,bench,coverage,mutants``, before and after the check for 16.
-
-The sixth draw follows 50f327e, which changed the text of the fill arbiter and so moved the draw again. Mutants 1, 13, 14 and 15 name the same changes as in the fifth draw, 25 is the former 24, and 23 is new. The former 22 is no longer drawn. Since that change ``rates_walker`` also runs its two backlogs with ACKs that advance, so that every event miss writes a context back to the bank that the events use, and it fails there too below one event every two cycles. The design reads 0.5318 (``event_rate_one_bank_misses_writeback``, worse of slices 1 and 2). The sixth column comes from the same ``signoff run`` with that check, which also reaches 735 of 735 lines and 348 of 348 branches. The bar for all modules is 85% (26 of 30), so the slice's mutant check stays open. Of the six survivors, three are equivalent at the ports, one changes only the latency of a contended ACK, one lets the walker's fills go ahead of the events' sooner, and one was not reached by any traffic we tried.
-
-======  =================================================  ======================================================================================================
-mutant  change                                             finding
-======  =================================================  ======================================================================================================
-13      entry 0 of the wr_id write buffer of bank 2 is     Equivalent. Its enable and data come from registers of the rising edge, so at the falling edge the
-        clocked by the inverted clock                      entry takes the value it would take at the next rising edge. Only a read of the entry between those
-                                                           two edges can differ. A push needs a count below 2, so entry 0 is loaded either behind a head in
-                                                           entry 1 or into an empty buffer. In the empty buffer nothing is written, the bank does not sample
-                                                           its address and data pins without a chip enable, and the write report's tag, which samples the head
-                                                           in every cycle, is read only with the report's valid bit, which is low in that cycle.
-14      bit 60 of the write data of link bank 1 stuck      Equivalent. A link word holds link (10), link valid (1), PSN (24) and opcode (8) in bits 0 to 42. The
-        at 1                                               walker selects bits 0 to 42 of the read word and the old-tail update rebuilds the word from them, so
-                                                           bits 43 to 63 of a link bank never reach an output.
-15      bit 54 of entry 0 of the link write buffer of      Equivalent, as for 14. An entry is watch (1), tag (2), address (8) and data (64), so bit 54 is data bit
-        bank 3 inverted                                    54 and ends up in bit 54 of a link word.
-1       an event's pair is not put straight into the       Timing only, and only under contention. The stuck bit turns a count of 0 held slots into 1 and a count
-        walker's next slot while a pick is in progress     of 2 into 3. With both slots free and a pick in its second stage, the sum with the pick is then 2, so
-        with both slots free                               the push is refused. With both slots held, 3 and the pick would wrap to 0 in two bits and push over a
-                                                           held slot, but a pick starts only while the slots, the pick in progress and a direct push add up to at
-                                                           most one, so both slots are never held during a second stage. A push beside a second stage also needs
-                                                           that pick to have found no pair. The change therefore acts only when a pick comes up empty, because
-                                                           its pair entered the walker directly or was picked a cycle before, and an event offers another pair in
-                                                           that same cycle. That pair then goes through the pending bitmap. We swept 0 to 15 idle cycles between
-                                                           two ACKs to a first pair (the second retiring nothing, or its last record) and an ACK to a second pair
-                                                           of slice 1. The mutant raises the second ACK's latency from 9 to 13 or 14 cycles only at gaps of 2 and
-                                                           3, where the first pair's completion leaves after the second ACK is accepted. The design itself gives
-                                                           13 at gaps of 3 to 5 there. The interface bounds only an uncontended ACK. Every flush figure is
-                                                           unchanged, and so is a flush of 512 short lists with the NAKs offered every cycle or every second
-                                                           cycle, in pair order or across the groups (1,033 and 1,034 cycles for design and mutant alike).
-25      the walker's context fill ages in 4 cycles         Caught by ``rates`` since the interface gives the walker's share of a bank that the events' misses
-        instead of 8                                       hold (see below). The stuck bit takes the age from 0 to 5 in the first cycle of waiting, so the fill
-                                                           ages after 4 cycles. The walker gets fills sooner and the events fewer. With ACKs that write back and
-                                                           a backlog of 129 records in slice 2, of which none, a quarter, a half or three quarters sit in the
-                                                           events' bank, 25 accepts 0.5323, 0.4809, 0.4572 and 0.4146 events per cycle, and the design 0.5323,
-                                                           0.4929, 0.4621 and 0.4572. With the whole backlog there (the second backlog of ``rates``) the walker
-                                                           takes 7.3 cycles a record against the design's 10.4, under the 9 that its aged fills allow.
-23      a write report of a new link word in bank 1        Caught by ``pool`` since the walked-bank posts were added (see below). A record whose wr_id word lands
-        also marks the link word of in-flight slot 0 as    while the walker holds its link bank, and whose link word waits behind an old-tail update, is
-        written                                            published early from slot 0 on a bank 1 report. The next post to its pair reads the stale link word as
-                                                           the old tail, and the record completes with the opcode and PSN of its previous use.
-======  =================================================  ======================================================================================================
-
-The slice's draw on the current RTL and bench (``signoff run signoff/qpe_slice.toml --only bench,mutants``) catches 23 of 30 (76.7%), under the bar of 26, and 18 of 20 in control logic with two more proved equivalent. ``races_events`` catches mutant 1, which inverts the completion formatter's wait after a response, because two responses then leave on lane 0 back to back while completions wait (14 times at one credit, 7 at two and 2 at four). The top's draw with the same bench catches 28 of 30 and 17 of 20 in control logic, with survivors 9, 17, 90, 100 and 108 as in the table above. The slice's survivors are these:
-
-======  ==============================================  ========================================================================================================
-mutant  change                                          finding
-======  ==============================================  ========================================================================================================
-13      clock of one wr_id write buffer entry inverted  Equivalent, as for 13 in the table above.
-14      bit 60 of the link bank 1 write data stuck      Equivalent, as for 14 above.
-15      bit 54 of a link write buffer entry inverted    Equivalent, as for 15 above.
-2       held-slot count for a direct push reads one     Timing only. This is the change of the former 1 in the table above. A direct push is refused while a
-        too many                                        pick is in its second stage with both slots free, and the pair is taken from the pending bitmap.
-26      the pair in the walker's first next slot is     Timing only, from the RTL. The second stage masks every held pair except the update stage's, so the pair is never
-        not masked in the pointer group's first stage   picked twice. When it is the pointer group's only pending pair, that pick comes up empty and the
-                                                        next slot is filled a turn later. No figure of the interface bounds that delay.
-27      the walker's context fill ages in 4 cycles      Timing only. A faster walk is no fault at the ports, and the interface bounds the walker's wait only
-                                                        from above.
-24      a link report of bank 1 also marks in-flight    Changes content, not reached. It is the change of the former 23. A record in slot 0 can then be
-        slot 0 as written                               published before its link word lands, and a read of that word returns its previous use. The
-                                                        walked-bank traffic of ``pool`` no longer meets the window since the RTL changes of 2d64990 and
-                                                        896642f. A scratch sweep of that traffic (gaps of 0 to 60 doorbell cycles, other spacings and burst
-                                                        orders, and streams of posts to 3 to 8 pairs during the walk) caught it in no case, and a monitor on
-                                                        the design saw every such link word land within 3 cycles of the bank 1 report in that traffic.
-100     control logic: the same fill ages in 3 cycles   Timing only, as for 27.
-101     control logic: a post publishing as the walker  Not examined beyond its change. The post also links the freed record, which corrupts a list only
-        retires its pair's last record also links that  if the record is reused before the link write lands, and no run shows a wrong completion.
-        record
-======  ==============================================  ========================================================================================================
-
-The figures for 1, 23 and 25 come from scratch runs of the mutated slice, or of the mutated netlist that ``signoff run`` builds, with the traffic described there. The short-list flushes for 1, the monitor for 23 and the backlog mixes for 25 are not part of the slice's list.
-
-We took up 1, 23 and 25 once more on the sixth draw, and no new traffic caught any of them, so the bench is unchanged. A new ``signoff run`` on these files gives the sixth column again (24 of 30, 18 of 20), with 735 of 735 lines and 348 of 348 branches.
-
-For 23 we used a scratch copy of the slice with the change applied by hand and a monitor that reports each early publish, the number of cycles between it and the landing of its link word, and every walker read or old-tail read of a record whose new link word is still buffered. The traffic ran in a scratch copy of the bench, in slice 1. A link word trails its wr_id word only while reads or older link writes hold its bank, and only the walker holds one bank for many cycles in a row, when it walks records that all sit in that bank. The traffic therefore builds such lists:
-
-- The pool is filled by posts to four pairs in turn (or to 32 pairs in turn), so that each pair's list sits in one bank. A few records of bank 1 are then freed.
-- The walker retires the pair of one bank, in most runs bank 0, 2 or 3 (256, 48 or 32 records), while posts go in bursts to three to five pairs whose old tails sit in that bank and to new pairs whose acknowledged PSN is already ahead, so that the walker takes their records at once. The position of the new pairs in the burst, the number of records freed in bank 1, the delay of the ACK and the number of posts before the fill (which decides the posts that take in-flight slot 0) were swept.
-
-=====================================================================  =====  =======================  ===========================
-traffic                                                                runs   longest link trail       earliest publish before its
-                                                                                                       link word
-=====================================================================  =====  =======================  ===========================
-six pairs, old-tail posts between posts to new pairs                   5      2 cycles                 0 cycles
-walker on 256 records of one bank, posts as above                      110    44 cycles                10 cycles (once), else 3
-walker on the 48 last records of one bank, one burst                   384    not recorded             0 cycles
-walker on 32-record lists of one bank, a burst before each             432    not recorded             0 cycles
-=====================================================================  =====  =======================  ===========================
-
-No read met a record before its link word in any of these runs. In the one publish that came 10 cycles early, the walker was still walking bank 0. The new record's word landed in the first cycle after the walker left that bank, and the walker came to the new record only after that. A further 384 runs of the second kind with other burst patterns and seeds showed no such read either. Some of them stopped on a full pool, which the traffic itself causes, and the one we repeated without the change stopped in the same way. All of this was run on the hand-made copy and not on the netlist that ``signoff run`` mutates. The reading of 23 in the table therefore stands, and it is still not a proof.
-
-For 1 we looked for a rule in the interface that a latency of 13 or 14 cycles could break. Records of one pair still complete in order, because a refused push leaves the pair in the pending bitmap. The 10-cycle bound covers only an uncontended ``ACK``, and the change acts only while a pick is in progress, which means that another pair is pending. The two stated flushes are unchanged (see the table). We found no such rule and ran no new traffic for 1.
-
-The interface states no bound that 25 breaks and the design meets, so its finding is unchanged.
-
-We took up 1, 23 and 25 a third time with a differential random search instead of directed traffic. A scratch harness, which is not part of the repository, drove five copies of the slice from one stimulus at the slice ports: the design, a hand-made copy for each of the three changes, and the mutated netlist of the sixth draw with 23 selected. A transfer was offered only in a cycle in which every copy was ready, so all copies saw the same events, posts, responses, lane credits and ``err_ready`` in the same cycles. The harness compared what left the ports. A content difference is a change in any completion word (wr_id, status, pair, opcode, PSN) or in its place in its pair's order, in the responses on the lane, in the error words of a pair or in the dropped-event counter. Any other difference at the ports counts as timing only. Each seed drew its own knobs:
-
-- 800 to 4,000 cycles of traffic on 1 to 512 pairs, spread or in one context bank, with post and event rates from 0.1 to 1 per cycle
-- the event mix (ACK, NAK, RETRY, ``CFG_FORCE_ERROR``, ``CFG_READ_ERROR``, stale ACKs, unknown types), ACKs behind, at or ahead of the posts, PSNs near the wrap and changing retry limits
-- lane credits from 0.1 to 1 per cycle with holds of 50 to 450 cycles, ``err_ready`` stalls and responses on ``rsp_``
-- bursts of stale ACKs and error reads to the pairs of one bank in every second 200-cycle window, and a first third of the run with posts only, which fills the pool
-
-Two further kinds of seed began with a preamble. In the first, four pairs fill the pool in turn, part of one list is acknowledged and another list is retired while new pairs post, before the random traffic starts. In the second, one whole list of one bank is retired while 3 to 8 new pairs post in turn. Every run ended with a ``CFG_FORCE_ERROR`` to every pair it used, so that every record completed. Verilator ran two seeds at a time.
-
-The hand-made copy of 23 gave the same port trace as the mutated netlist in every seed. The copies of 1 and 25 matched the netlist with those mutants selected in the six seeds we compared. Mutants 3, 12, 18 and 19 of the draw, which the bench catches, showed content differences in 20, 19, 8 and 14 of 20 random seeds.
-
-=============================================  =====  ==================  ==================  ==================
-traffic                                        seeds  1                   23                  25
-                                                      (content / timing)  (content / timing)  (content / timing)
-=============================================  =====  ==================  ==================  ==================
-random knobs                                   4,000  0 / 2,459           0 / 661             0 / 1,327
-random knobs, stale ACK bursts in every seed   500    0 / 300             0 / 75              0 / 166
-pool preamble, then random knobs               2,377  0 / 826             2 / 535             0 / 2,259
-one list retired while new pairs post          487    0 / 159             0 / 180             0 / 454
-=============================================  =====  ==================  ==================  ==================
-
-One seed of the third kind stopped on an assertion inside the copy of 23. It was run again with that copy's assertions off, and its figures for 1 and 25 are not counted.
-
-For 23 the two content differences are real. Both show up in the mutated netlist too. A monitor on the copy counted early publishes in 473 of 4,364 seeds, and in two of them a read of a record whose new link word was still in the write buffer. The same monitor on the design counted neither. In both, the walker reads a long list in one link bank in almost every cycle. A new record in that bank gets its wr_id word written in a cycle in which the walker is held off, while its link word stays in the buffer. A link report from bank 1 then publishes it early from in-flight slot 0. The next post to its pair comes after posts to two other pairs, so it reads the record as the old tail, and that read takes the bank ahead of the buffered word. The old-tail update is built from the record's previous contents, and the record completes with the PSN and opcode of an earlier request. In the cut-down sequence described next, the stale PSN also turned a due FLUSH into SUCCESS. This breaks the rule of the interface that a completion returns the PSN and opcode of its post, and the scoreboard of every bench run would report it. We cut the second seed down to 1,243 posts and 45 events over 3,400 cycles, but the difference depends on exact cycles. Shifting every event by -10, -3, -2, -1, 1, 2, 3 or 10 cycles kept it only for 2 and 10, and dropping 5% of the later posts at random lost it in 6 of 6 trials. The bench reaches the slice only through the doorbell FIFO and the top's steering, which give no cycle control at the post port, and the search found it in only two of 2,377 seeds even with the preamble. With the changed post ingress in all four slices, the top's bench also passed ``pool``, ``workload`` and ``races_flow`` for each of seeds 1 to 300. A directed sequence at the top's ports then built the same state (below), and 23 is now caught.
-
-We added one check for 23, at the end of ``pool``. It builds the mechanism rather than the seed, and it steps its own timing, because the window is a few cycles wide:
-
-- Each of 24 repetitions starts with a core reset and posts 256 records to each of four new pairs of one slice in turn. From reset the free list then places each list in one record bank, and the pool is full. The list of bank 1 is acknowledged and retired.
-- The list of bank 2 is acknowledged, so the walker reads link bank 2 in almost every cycle, and a post to that pair links behind its tail there. Two posts to a third pair follow, then two back-to-back posts to new pairs Q and P, one post each to two more new pairs, and a second post to P.
-- The first post to P takes in-flight slot 0. In the repetitions that reach the race, its record is allocated in bank 2 in the cycle after Q's record in bank 1, and its link word waits behind the old-tail update while its wr_id word is written. The burst's PSNs lie 2,048 above those of the fill, so that a record's previous use differs from the new post in PSN as well as in opcode.
-- The repetitions rotate over the four slices and step the gap after the post behind the walked tail from 4 to 27 doorbell cycles. Every pair is then acknowledged, and the scoreboard checks each completion against its post.
-
-The placement in banks and slots comes from a monitor on a scratch copy of the bench, not from the ports, so a change of the free list or the post ingress can move this traffic away from the race without any run failing. We did not measure the latency from ``db_data`` or ``evt_data`` to the slice ports, and the sweep over the gap stands in for it.
-
-With the mutant, the first post to P is published on the bank 1 report of Q's record, the second post to P reads it as the old tail ahead of its buffered link word, and the first record completes with the PSN and opcode of its previous use, with SUCCESS as due. The mutated netlist of the draw fails ``pool`` with 15 wrong completions in 24 repetitions, five on lane 0, five on lane 1, three on lane 2 and two on lane 3. A scratch copy with the change applied by hand gave 14 to 17 of 24 over seeds 1 to 5, with one stale old-tail read for each wrong completion. The same monitor on the design counted no early publish and no stale read over those seeds, and the design passes. ``pool`` now takes about 6 s (169 us simulated). ``signoff run signoff/qpe_slice.toml --only lock,design,bench,coverage,mutants`` then caught 25 of 30 (83.3%) over all modules and 18 of 20 in control logic, with 735 of 735 lines and 348 of 348 branches (the column "sixth, after"). The bar is 26 of 30, so the slice's mutant check stays open on 1, 13, 14, 15 and 25. The top's list also passes ``signoff run signoff/qpe_top.toml --only lock,design,bench,coverage`` with these changes, at 961 of 961 lines and 424 of 424 branches. Gate-level runs of the longer ``pool`` were not made.
-
-For 1 and 25 no seed gave a content difference. The largest distances from the design were these:
-
-- The last completion of a run came up to 201 cycles later or 187 earlier with 1, and up to 129 later or 206 earlier with 25.
-- One completion moved by up to 4,330 cycles (1) and 4,384 cycles (25), because completions of different pairs traded places on a lane short of credits. The interface leaves that order free.
-- ``evt_ready`` was high in up to 1,031 (1) and 1,691 (25) fewer cycles of a run (the latter in a run of 4,646 cycles). In the bursts of stale ACKs and reads to one bank its share of cycles fell by up to 0.41 (1) and 0.25 (25) against the design, but in none of the 500 seeds under 0.5 while the design's stayed at or above 0.5.
-
-None of these meets a bound of the interface. The 10-cycle latency holds only for an uncontended ``ACK``, the 1,040-cycle flushes are two stated cases that random traffic does not build, and per-pair order and exactly-once completion did not change. The findings for 1 and 25 therefore stand.
-
-The backlog mixes also show the design under the interface's one event every two cycles as soon as a quarter of the walker's backlog sits in the bank that the events miss in, with write-backs. The design is not changed for this. The interface now states the walker's share of such a bank and the event rate that follows (*Shared context bank*).
-
-Control survivor 100 changes the same fill priority as 25 and ages the walker's fill in 3 cycles. It gives 0.8532 in ``rates_walker`` and 0.5313 with write-backs (design 0.8797 and 0.5318). Control survivor 101 makes a post that publishes in the cycle in which the walker retires its pair's last record also link that freed record. That corrupts a list only if the record is reused before the link write lands. The bench reaches the cycle itself, but no run shows a wrong completion, and neither did a scratch sweep of that race with the pool nearly full.
-
-The write-back case of ``rates_walker`` first ran on its own, as ``rates_writeback``, and read 0.4887 to 0.5055 events per cycle with the walker busy, and failed. An event whose bank was taken by a write-back still held the fill port, so a walker fill for the other bank waited until it had aged, and it then took a cycle in which the event's bank would have been free. Since 50f327e the fill arbiter passes over any client whose bank is writing back. The events are now accepted at 0.5350 to 0.5520 per cycle with the walker idle and at 0.5320 to 0.5458 with it busy, over seeds 1 to 3, and the worse slice of each seed reads 0.5341, 0.5320 and 0.5395. The busy case is now part of ``rates_walker``. ``rates_writeback`` keeps the idle case, which is in neither sign-off list because both lists are full.
-
-Shared context bank
-^^^^^^^^^^^^^^^^^^^
-
-The walker's fills and the events' fills meet on one context bank, and the interface did not say what each side gets there. It now gives the outcome that the fill order implies. A walker fill waits behind the events' misses until it has waited 8 cycles and then goes first, so while an event miss waits in every cycle the walker takes at most one fill from that bank in 9 cycles. With one record for each pair, a walk over that bank then needs at least 9 cycles a record, apart from pairs whose contexts the cache holds when the misses begin, at most one for each of its eight ways. With every miss written back, each event and each walker fill takes the bank for two cycles, so the events get at least 7 of every 9 cycles of the bank, or 7 events in 18 cycles (0.389).
-
-The second backlog of ``rates`` now checks both figures. It fails when the 129 records clear in fewer than 9 x 121 = 1,089 cycles, or when the events fall below 0.389 per cycle. Its first version (0c4c7b9) allowed only four such pairs, the walker's current pair, its two next slots and a fill in flight (1,125 cycles). A context that the cache still holds for a later pair of the walk also saves a fill, so the allowance is now the cache's eight ways.
-
-=================================================  ====================  ================
-figure (``rates``, slice 2, seeds 1 to 6)          limit                 measured
-=================================================  ====================  ================
-``walker_cycles_per_record_shared_bank``           >= 9 after 8 pairs    10.37 to 10.62
-events accepted per cycle until the last record    >= 0.389              0.4365 to 0.4480
-=================================================  ====================  ================
-
-Mutant 25, whose walker fill ages after 4 cycles, takes 7.29 to 7.34 cycles a record over seeds 1 to 3 and fails the first check. Its event rate (0.3904 to 0.4101) stays above 0.389, because its walker then runs at its own pace rather than the age limit's. Control mutant 100 inverts bit 1 of a constant in the same age update. It takes 8.84 to 9.09 cycles a record (1,140 to 1,173 cycles) over seeds 1 to 3, against the limit of 1,089 cycles (1,125 in 0c4c7b9), and is not caught.
-
-The draw is still the sixth one, since the RTL did not change. ``signoff run signoff/qpe_slice.toml --record`` on the layout of slice-rt-8 with this bench (run slice-rt-8b) caught 26 of 30 (86.7%) over all modules and 18 of 20 in control logic (the column "shared bank"), which meets both bars. Run slice-rt-8c, with the eight-way allowance, gave the same counts. Survivors 1, 13, 14 and 15 stand with the findings in the table above.
-
-The draw can be changed only by ``--seed`` or narrowed by ``[[mutants.keep]]``, which takes every mutant out of a named module. We use neither, because a new seed or a kept module would only move the survivors out of sight.
 
 Own checks
 ~~~~~~~~~~
@@ -800,7 +688,12 @@ Beyond the ``signoff`` command the project has its own short scripts. These exis
 Open items
 ----------
 
-- Both levels are routed to GDS and signed off. One ``make signoff`` from an empty build folder (run rb-2, ``runs/rb2.rst``) gave SIGNOFF PASS with the release bars at both levels, on layouts byte-identical to slice-rt-8 and top-rt-12, and every own check passed.
+- Release 1.0 (e321a3d) was signed off on run rb-2 (``runs/rb2.rst``). One ``make signoff`` from an empty build folder gave SIGNOFF PASS with the release bars at both levels, on layouts byte-identical to slice-rt-8 and top-rt-12 of the RTL before 2d64990, and every own check passed. Main's RTL has three repairs since: the walker's round-robin pick, the response merge at one lane credit, and eight kept link words. The layout of both levels on that RTL (run rb-3) is in progress. Until it is signed off, the layout figures of this plan (placement, timing, Vt mix, floorplan and IR drop) describe rb-2's layout.
+- The slice's mutant check is open at 23 of 30 against 26 (``signoff/pending``). Survivors 24 and 101 can change content and need tests that reach them.
+- The walked-bank posts at the end of ``pool`` were written to reach the early publish of slice mutant 24. With eight kept link words they no longer reach that window, so that part of ``pool`` passes without testing what it was written for. Where its records fall in banks and in-flight slots depends on the free list and post ingress, and nothing in the run checks that the race's state is reached.
+- Posts to 8 and 64 READY pairs and to 32 failed pairs of one slice, and events to 8 and 64 pairs of one slice, fall short of Throughput and stand as a miss in ``signoff/pending``.
+- The bench reports the post rates of 2 and 4 pairs of one slice without a bar, although the interface gives one post per ``db_clk`` cycle there. Top survivors 9 and 90 act on that kind of traffic.
+- Coverage has not been run on the current RTL and bench.
 - Every SRAM timing figure rests on typical-only views and is an estimate.
-- The slice is 55% above the first cell estimate, and the outline follows from it. The outline was fixed at RTL freeze.
-- The slice floorplan sizes the slice from its synthesized area at every build. After 50f327e the slice is 443.34 um wide, 0.59 um over the 442.75 um of the freeze, and the top's columns, already within 0.1 um of their minimum, lose that width. The top's global route then kept overflow in the west column (``runs/slice_rt5.rst``). Since 8000fbc the slice floorplan keeps the frozen core width of 440.586 um and reports the width that the area alone would give (441.04 um for that RTL). Slice-rt-7 and slice-rt-8 are routed at the frozen width.
+- The slice has 34,992 placed cells in slice-rt-8, 59% above the first estimate of 22,000, and the outline follows from it. The outline was fixed at RTL freeze.
+- The slice's core width is frozen at 440.586 um. The slice floorplan keeps that width, reports the width that the cell area alone would give (441.0 um in slice-rt-8, *Slice strip*), and stops if its regions need more. A wider slice takes its width from the top's columns, and a slice 0.59 um wider left overflow in the top's west column at global route (``runs/slice_rt5.rst``).
