@@ -489,6 +489,8 @@ figure or check                                run               limit     measu
 ``event_rate_one_pair``                        ``rates``         >= 1.0    1.0
 ``post_rate_one_pair``                         ``rates``         >= 1.0    1.0
 ``event_rate_one_bank_misses``                 ``rates``         >= 0.5    0.988
+``post_rate_pairs_one_slice_2``                ``rates``         >= 1.0    1.0
+``post_rate_pairs_one_slice_4``                ``rates``         >= 1.0    1.0
 events per cycle, backlog in the events' bank  ``rates``         >= 0.389  0.4360
 ``ack_latency_cycles``                         ``latency``       <= 10     10
 ``flush_cycles``                               ``flush``         <= 1,040  1,032
@@ -501,6 +503,7 @@ responses back to back on lane 0               ``races_events``  0         0
 Each limit comes from *Throughput and latency* of the interface, or from its ``rsp_ready`` rule:
 
 - One event per ``core_clk`` cycle and one post per ``db_clk`` cycle, for spread traffic and for one pair. The one-pair case also fails when the host's doorbell credits fall by more than 16 in its window, because a FIFO that fills would hide a slow slice.
+- One post per ``db_clk`` cycle for posts to up to four pairs of one slice, each post to one of them at random, checked at 2 and 4 READY pairs of slice 0.
 - One event every two cycles for misses to different pairs of one context bank, with the walker idle or taking its contexts from the other bank. The figures of ``rates_walker`` and ``rates_writeback`` are given in *Bank misses with the walker busy*.
 - 7 events in 18 cycles when the walker's fills share the events' bank (*Shared context bank*).
 - 10 cycles for an uncontended ACK. The first two ACKs of each slice find their context in the cache and take 9 cycles, and the third reads it from its bank and takes 10 (``ack_latency_cold_cycles``), so the cold case sits on the limit.
@@ -535,11 +538,9 @@ figure                                      traffic                             
 ``event_rate_two_pairs_one_bank``           events to two pairs of one bank, every slice    1.0
 ``post_rate_two_pairs_one_bank``            posts to the same pairs, leaving the FIFO       0.9987
 ``walker_cycles_per_record_shared_bank``    the walker's pace in the events' bank, slice 2  10.65
-``post_rate_pairs_one_slice_2``             posts to 2 READY pairs of slice 0               1.0
-``post_rate_pairs_one_slice_4``             posts to 4 READY pairs                          1.0
-``post_rate_pairs_one_slice_8``             posts to 8 READY pairs                          0.8504
+``post_rate_pairs_one_slice_8``             posts to 8 READY pairs of slice 0               0.8504
 ``post_rate_pairs_one_slice_64``            posts to 64 READY pairs                         0.6496
-``post_rate_few_pairs_one_slice``           worst of the four above                         0.6496
+``post_rate_few_pairs_one_slice``           worst of 2, 4, 8 and 64 READY pairs             0.6496
 ``post_rate_failed_pairs_one_slice``        posts to 32 failed pairs of slice 2, no events  0.6260
 ``event_rate_pairs_one_slice_8``            events to 8 pairs of slice 1, both banks        0.9720
 ``event_rate_pairs_one_slice_64``           events to 64 pairs of slice 1, both banks       0.7220
@@ -547,7 +548,7 @@ figure                                      traffic                             
 
 The two-pair post rate counts posts leaving the FIFO (credits returned) per offered cycle over 1,000 cycles, because the FIFO's free entries would hide a slice that falls behind. Posts accepted at the pins read 1.0 in the same window.
 
-Each few-pair case starts from a core reset, and every lane gets its credit back in the cycle after each word. Posts are offered in every doorbell cycle, each to one of the pairs at random. To READY pairs an ACK goes every 8 cycles, in turn, at the newest post of the next pair that has left the FIFO. Post rates are posts accepted per offered cycle over 3,000 core cycles, counted once the host is out of doorbell credits, so that the FIFO does not hide a shortfall. Events are offered in every cycle and each ACK advances its pair. The interface gives one post per ``db_clk`` cycle for up to four pairs of one slice, which the design meets at 2 and 4 pairs, although the bench holds neither figure to a bar. Beyond four pairs the interface gives no rate, and the shortfall against Throughput stands as a miss in ``signoff/pending``.
+Each few-pair case starts from a core reset, and every lane gets its credit back in the cycle after each word. Posts are offered in every doorbell cycle, each to one of the pairs at random. To READY pairs an ACK goes every 8 cycles, in turn, at the newest post of the next pair that has left the FIFO. Post rates are posts accepted per offered cycle over 3,000 core cycles, counted once the host is out of doorbell credits, so that the FIFO does not hide a shortfall. Events are offered in every cycle and each ACK advances its pair. The interface gives one post per ``db_clk`` cycle for up to four pairs of one slice, and ``rates`` fails when 2 or 4 pairs fall below it. With the RTL of 3d253c6 the two rates read 0.9355 and 0.7489, and the run fails. Beyond four pairs the interface gives no rate, and the shortfall against Throughput stands as a miss in ``signoff/pending``.
 
 Bank misses with the walker busy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

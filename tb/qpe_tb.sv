@@ -680,9 +680,9 @@ module qpe_tb;
   endtask
 
   // FEW PAIRS OF ONE SLICE
-  // These rates are reported without a bar. The block stays under one post per doorbell cycle when the posts go
-  // to a few pairs of one slice. Each case starts from a core reset, so that every pair is new, and every lane
-  // gets its credits back in the cycle after each word.
+  // Posts to 2 and 4 READY pairs must be taken at one per doorbell cycle. The rates of 8 and 64 pairs and of failed
+  // pairs are reported without a bar, because the block stays under that rate there. Each case starts from a core
+  // reset, so that every pair is new, and every lane gets its credits back in the cycle after each word.
   int ack_turn = 0;
 
   // An ACK every 8 cycles to the next of the fixed pairs, at its newest post that has left the doorbell FIFO
@@ -739,6 +739,8 @@ module qpe_tb;
       $display("slice 0, %0d READY pairs, an ACK every 8 cycles: %0.4f posts accepted and %0.4f leaving the FIFO per offered cycle, %0d records open",
                counts[index], rate, drain_rate(), u_scoreboard.slice_records(0));
       $display("FIGURE post_rate_pairs_one_slice_%0d %0.4f", counts[index], rate);
+      if (counts[index] <= 4 && rate < 1.0)
+        fail($sformatf("%0d READY pairs of one slice: %0.4f posts accepted per offered cycle", counts[index], rate));
       if (rate < worst) worst = rate;
       wait_events_accepted();
     end
