@@ -658,14 +658,13 @@ mutant  change                                             finding
         cycle (response queue)                              cycles before the push, where the entries, the reads in flight, a pending counter push and
                                                             ``evt_ready`` itself add up to at most four. The record is one of those reads, so at most three
                                                             entries are kept when both arrive.
-9       link bank 1 never counts as quiet in the free      Timing only. Every record can still be allocated, and only the choice of bank changes, which can
-        list (slice 2)                                      slow posts to a few pairs of one slice. It passes every rate check of the bench. The interface gives
-                                                            one post per ``db_clk`` cycle for up to four pairs of one slice, which the bench does not hold to a
-                                                            bar, and the mutant's rate there has not been measured on this RTL.
-90      the walker retries a stalled read at once          Timing only. Its retries can meet the old-tail read that the missing link waits for, which can slow
-        instead of waiting for the link write (slice 2)     posts to a few pairs of one slice while one of them is flushed. It passes every rate and flush check of
-                                                            the bench. The interface's rate for up to four pairs of one slice covers that traffic, but no bench
-                                                            run holds it to a bar.
+9       link bank 1 never counts as quiet in the free      Timing only. Every record can still be allocated, and only the choice of bank changes. Applied to
+        list (slice 2)                                      every slice by hand in a scratch copy, it keeps 2 and 4 pairs of one slice at 1.0 and lowers only the
+                                                            rates that the interface does not bound (8 pairs 0.8370, 64 pairs 0.6264, failed pairs 0.6051).
+90      the walker retries a stalled read at once          Timing only. Its retries can meet the old-tail read that the missing link waits for. Applied to every
+        instead of waiting for the link write (slice 2)     slice by hand in a scratch copy, it keeps 2 and 4 pairs of one slice at 1.0 and lowers only the rates
+                                                            that the interface does not bound (8 pairs 0.8211, 64 pairs 0.6367, failed pairs 0.6006). It passes
+                                                            every flush check of the bench.
 108     the event lookup is always valid (slice 0)          Timing only. A ``CFG_READ_ERROR`` and the stale head of an empty event queue then also fill the cache,
                                                             which costs context bank cycles. It passes every rate, latency and flush check of the bench.
 ======  =================================================  ======================================================================================================
@@ -693,7 +692,6 @@ Open items
 - The slice's mutant check is open at 23 of 30 against 26 (``signoff/pending``). Survivors 24 and 101 can change content and need tests that reach them.
 - The walked-bank posts at the end of ``pool`` were written to reach the early publish of slice mutant 24. With eight kept link words they no longer reach that window, so that part of ``pool`` passes without testing what it was written for. Where its records fall in banks and in-flight slots depends on the free list and post ingress, and nothing in the run checks that the race's state is reached.
 - Posts to 8 and 64 READY pairs and to 32 failed pairs of one slice, and events to 8 and 64 pairs of one slice, fall short of Throughput and stand as a miss in ``signoff/pending``.
-- The bench reports the post rates of 2 and 4 pairs of one slice without a bar, although the interface gives one post per ``db_clk`` cycle there. Top survivors 9 and 90 act on that kind of traffic.
 - Coverage has not been run on the current RTL and bench.
 - Every SRAM timing figure rests on typical-only views and is an estimate.
 - The slice has 34,992 placed cells in slice-rt-8, 59% above the first estimate of 22,000, and the outline follows from it. The outline was fixed at RTL freeze.
