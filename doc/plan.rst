@@ -588,7 +588,7 @@ Coverage and mutants
 
 Sign-off's coverage check holds the hand-written RTL to 90% of its lines and of its branches and reports no toggle figure. Its mutant check draws 30 mutants over all modules and 20 more in control logic, and the benches must catch 26 and 14 of them. A hang counts as caught, and a mutant that the check proves equivalent is replaced. Both checks run in ``make signoff`` at both levels, and in CI for the top. The slice's draw comes from the slice alone and runs the slice's list through the top, where the slice is placed four times. The top's draw covers every module, the slices' included.
 
-The last full coverage figures reach every line and branch at both levels, 735 of 735 lines and 348 of 348 branches for the slice (run slice-rt-8c) and 961 of 961 lines and 424 of 424 branches for the top (run top-rt-12d). Both runs were made on the RTL before 2d64990 with an earlier bench. Coverage of the current RTL and bench has not been run yet.
+The top's list reaches 974 of 976 lines (99.8%) and 418 of 420 branches (99.5%) on the current RTL and bench (CI at 60713e3). The two lines and two branches not reached are the old-tail read held while its link buffer is full, in post ingress. With eight link words kept, an old-tail read is rare, and no run has one meet a full link buffer. The slice's list has not been run for coverage on the current RTL.
 
 The mutant draws on the RTL of 896642f with the bench at cd7f267 (``signoff run signoff/qpe_slice.toml --only bench,mutants`` and the same for ``qpe_top``) give these results:
 
@@ -692,7 +692,7 @@ Open items
 - The slice's mutant check is open at 23 of 30 against 26 (``signoff/pending``). Survivors 24 and 101 can change content and need tests that reach them.
 - The walked-bank posts at the end of ``pool`` were written to reach the early publish of slice mutant 24. With eight kept link words they no longer reach that window, so that part of ``pool`` passes without testing what it was written for. Where its records fall in banks and in-flight slots depends on the free list and post ingress, and nothing in the run checks that the race's state is reached.
 - Posts to 8 and 64 READY pairs and to 32 failed pairs of one slice, and events to 8 and 64 pairs of one slice, fall short of Throughput and stand as a miss in ``signoff/pending``.
-- Coverage has not been run on the current RTL and bench.
+- No bench run reaches the old-tail read held while its link buffer is full (post ingress), which the current RTL makes rare.
 - Every SRAM timing figure rests on typical-only views and is an estimate.
 - The slice has 34,992 placed cells in slice-rt-8, 59% above the first estimate of 22,000, and the outline follows from it. The outline was fixed at RTL freeze.
 - The slice's core width is frozen at 440.586 um. The slice floorplan keeps that width, reports the width that the cell area alone would give (441.0 um in slice-rt-8, *Slice strip*), and stops if its regions need more. A wider slice takes its width from the top's columns, and a slice 0.59 um wider left overflow in the top's west column at global route (``runs/slice_rt5.rst``).
