@@ -1996,6 +1996,7 @@ module qpe_tb;
     end
 
     for (int repetition = 0; repetition < 24; repetition++) walked_bank_posts(repetition % 4, 4 + repetition);
+    for (int slice = 0; slice < 4; slice++) one_bank_posts(slice);
   endtask
 
   // A record written while the walker holds its link bank must still return its own PSN and opcode after the next
@@ -2047,6 +2048,47 @@ module qpe_tb;
     foreach (pairs[index]) evt_queue.push_back(ack_of(pairs[index], later + 24'd1));
     foreach (fill[list]) wait_pair_done(fill[list], 2000);
     foreach (pairs[index]) wait_pair_done(pairs[index], 200);
+  endtask
+
+  // Posts to nine pairs of one slice in turn while only one record bank has free records. A pair's previous post is
+  // then never among the eight kept link words, so every post reads its old tail in the bank that takes every new
+  // record, and the old-tail reads meet a full link write buffer. The freed list is the one in bank N of slice N, so
+  // the four calls cover every bank.
+  task automatic one_bank_posts(int slice);
+    logic [10:0] fill [4];
+    logic [10:0] pairs [9];
+    logic [23:0] psn;
+
+    apply_resets(1, 0);
+    wait_clear_done();
+    psn = 24'($urandom);
+    foreach (fill[index]) fill[index] = new_pair(slice);
+    foreach (pairs[index]) pairs[index] = new_pair(slice);
+
+    // Four lists of 256 records in turn, then one list freed. The posts are spaced so that every bank is quiet at
+    // each allocation, which keeps each list in one bank.
+    for (int index = 0; index < RECORDS / 4; index++) begin
+      foreach (fill[list]) begin
+        post_queue.push_back(post_of(fill[list], psn + 24'(index)));
+        db_cycles(3);
+      end
+    end
+    wait_posts_landed();
+    evt_queue.push_back(ack_of(fill[slice], psn + 24'(RECORDS / 4 - 1)));
+    wait_pair_done(fill[slice], 1000);
+
+    // nine pairs in turn fill the freed bank
+    for (int index = 0; index < 24; index++)
+      foreach (pairs[turn]) post_queue.push_back(post_of(pairs[turn], psn + 24'(index)));
+    wait_posts_landed();
+
+    foreach (fill[list]) if (list != slice) evt_queue.push_back(ack_of(fill[list], psn + 24'(RECORDS / 4 - 1)));
+    foreach (pairs[turn]) evt_queue.push_back(ack_of(pairs[turn], psn + 24'd23));
+    foreach (fill[list]) wait_pair_done(fill[list], 2000);
+    foreach (pairs[turn]) begin
+      wait_pair_done(pairs[turn], 500);
+      expect_statuses(pairs[turn], letters("S", 24), "posts to nine pairs in one free bank");
+    end
   endtask
 
   // COUNTER SATURATION
