@@ -470,7 +470,7 @@ run                  content
 ``races_order``      post racing a NAK, flush while posts stream in, two ACKs in consecutive cycles, posts after a failure or below the acknowledged PSN, NAK behind an ACK, NAK below the acknowledged PSN, failure status across walker turns, ACK to a pair in ERROR, walker pick against an ACK, a pending pair behind two flushed pairs, a READY pair behind four failed pairs of its slice that keep taking posts, every pair of a slice pending at once
 ``races_events``     retry limits 0, 2 and 7, limit stamping, second failure in every slice, PSN wrap, records on either side of a carry into each PSN bit, forced errors, error reads after each failure, response backlog and mix on lane 0, completions and counter reads sharing 1, 2 and 4 credits of lane 0, unknown types
 ``races_flow``       the four model counterexamples C1 to C4, pool exhaustion, withheld lane credits, a slow completion writer
-``pool``             every record of every slice in use, twice, then posts behind the walk of a full bank in 24 repetitions
+``pool``             every record of every slice in use, twice, then posts behind the walk of a full bank in 24 repetitions, then in each slice posts to nine pairs in turn while one record bank holds every free record, so that old-tail reads wait behind a full link write buffer
 ``counters``         the unknown-type counter driven to saturation
 ``reset_core``       core reset in mid-traffic with credit pulses during the reset, reset swept over a post's crossing, reset with posts inside the slices
 ``reset_db``         doorbell reset in mid-traffic and swept over a post's crossing
@@ -588,9 +588,9 @@ Coverage and mutants
 
 Sign-off's coverage check holds the hand-written RTL to 90% of its lines and of its branches and reports no toggle figure. Its mutant check draws 30 mutants over all modules and 20 more in control logic, and the benches must catch 26 and 14 of them. A hang counts as caught, and a mutant that the check proves equivalent is replaced. Both checks run in ``make signoff`` at both levels, and in CI for the top. The slice's draw comes from the slice alone and runs the slice's list through the top, where the slice is placed four times. The top's draw covers every module, the slices' included.
 
-The top's list reaches 974 of 976 lines (99.8%) and 418 of 420 branches (99.5%) on the current RTL and bench (CI at 60713e3). The two lines and two branches not reached are the old-tail read held while its link buffer is full, in post ingress. With eight link words kept, an old-tail read is rare, and no run has one meet a full link buffer. The slice's list has not been run for coverage on the current RTL.
+The top's list reaches 976 of 976 lines and 420 of 420 branches, and the slice's list 750 of 750 lines and 344 of 344 branches, on the current RTL with the bench at 9e77085 (``signoff run signoff/qpe_top.toml --only bench,coverage`` and ``signoff run signoff/qpe_slice.toml --only bench,coverage,mutants``). Before 9e77085 the top's list missed two lines and two branches (974 of 976 and 418 of 420, CI at 60713e3), which were the old-tail read held while its link buffer is full, in post ingress. With eight link words kept, an old-tail read needs posts to nine or more pairs of one slice in turn, and the nine-pair posts of ``pool`` now reach it in every slice. A monitor bound to post ingress in a scratch build of that traffic counted 202 held reads among the 207 old-tail reads of each slice.
 
-The mutant draws on the RTL of 896642f with the bench at cd7f267 (``signoff run signoff/qpe_slice.toml --only bench,mutants`` and the same for ``qpe_top``) give these results:
+The mutant draws on the RTL of 896642f with the bench at cd7f267 (``signoff run signoff/qpe_slice.toml --only bench,mutants`` and the same for ``qpe_top``) give these results. The slice's draw with the bench at 9e77085 gives the same counts and survivors:
 
 =====  ==========================  ==========================  ============================================
 level  all modules (bar 26)        control logic (bar 14)      survivors
@@ -639,7 +639,9 @@ mutant  change                                          finding
                                                         of ``pool`` no longer meets that window (*Open items*). A scratch sweep of that traffic (gaps of 0 to
                                                         60 doorbell cycles, other spacings and burst orders, and streams of posts to 3 to 8 pairs during the
                                                         walk) caught it in no case, and a monitor on the design saw every such link word land within 3
-                                                        cycles of the bank 1 report in that traffic.
+                                                        cycles of the bank 1 report in that traffic. The nine-pair posts of ``pool`` do not catch it either, in the
+                                                        slice's draw with the bench at 9e77085 and in a scratch copy with the change applied by hand. Their
+                                                        old-tail reads come nine posts after the record was published, when its word has long landed.
 101     control logic: a post publishing as the walker  Not examined beyond its change. The post also links the freed record, which corrupts a list only
         retires its pair's last record also links that  if the record is reused before the link write lands. No bench run shows a wrong completion (*Open items*).
         record
@@ -690,9 +692,8 @@ Open items
 
 - Release 1.0 (e321a3d) was signed off on run rb-2 (``runs/rb2.rst``). One ``make signoff`` from an empty build folder gave SIGNOFF PASS with the release bars at both levels, on layouts byte-identical to slice-rt-8 and top-rt-12 of the RTL before 2d64990, and every own check passed. Main's RTL has three repairs since: the walker's round-robin pick, the response merge at one lane credit, and eight kept link words. The layout of both levels on that RTL (run rb-3) is in progress. Until it is signed off, the layout figures of this plan (placement, timing, Vt mix, floorplan and IR drop) describe rb-2's layout.
 - The slice's mutant check is open at 23 of 30 against 26 (``signoff/pending``). Survivors 24 and 101 can change content and need tests that reach them.
-- The walked-bank posts at the end of ``pool`` were written to reach the early publish of slice mutant 24. With eight kept link words they no longer reach that window, so that part of ``pool`` passes without testing what it was written for. Where its records fall in banks and in-flight slots depends on the free list and post ingress, and nothing in the run checks that the race's state is reached.
+- The walked-bank posts at the end of ``pool`` were written to reach the early publish of slice mutant 24. With eight kept link words they no longer reach that window, so that part of ``pool`` passes without testing what it was written for. Where its records fall in banks and in-flight slots depends on the free list and post ingress, and nothing in the run checks that the race's state is reached. The fill at one post per doorbell cycle does not keep each list in one bank, because allocation prefers a bank with no queued write. In a scratch run of the same fill in slice 0, the posts after one list was freed were allocated in all four banks. The nine-pair posts of ``pool`` therefore space their fill by three doorbell cycles.
 - Posts to 8 and 64 READY pairs and to 32 failed pairs of one slice, and events to 8 and 64 pairs of one slice, fall short of Throughput and stand as a miss in ``signoff/pending``.
-- No bench run reaches the old-tail read held while its link buffer is full (post ingress), which the current RTL makes rare.
 - Every SRAM timing figure rests on typical-only views and is an estimate.
 - The slice has 34,992 placed cells in slice-rt-8, 59% above the first estimate of 22,000, and the outline follows from it. The outline was fixed at RTL freeze.
 - The slice's core width is frozen at 440.586 um. The slice floorplan keeps that width, reports the width that the cell area alone would give (441.0 um in slice-rt-8, *Slice strip*), and stops if its regions need more. A wider slice takes its width from the top's columns, and a slice 0.59 um wider left overflow in the top's west column at global route (``runs/slice_rt5.rst``).
