@@ -54,7 +54,7 @@ Known limits
 - **Posts and events to a few pairs of one slice.** Throughput asks for one post per ``db_clk`` cycle and one event per ``core_clk`` cycle into the block. This release meets both for spread traffic and for one pair, but posts to 2, 4, 8 and 64 READY pairs of one slice are taken at 0.9355, 0.7489, 0.6883 and 0.6331 per ``db_clk`` cycle, posts to 32 failed pairs of one slice at 0.6082, and events to 8 and 64 pairs of one slice at 0.9693 and 0.7210 per cycle (``rates`` of the current bench on this release's RTL). Events to pairs of one context bank that miss the cache are taken at one every two cycles, as the interface states.
 - **Thin flat margins at SS.** Flat timing of both levels gives hold +5.7 ps at SS (``u_slice3``'s error queue into the top's error queue) and setup +9.8 ps (inside the slices, ``po_apply_record[3]``). Both pass, with little to spare for a change of parasitics.
 - **The top's sign-off reads the plain slice views.** Each view has one clock-to-output arc per output, its latest, and its checks carry no derate, so the top's own figures for hold through slice outputs and setup into long slice paths are looser than the layout's. Flat timing, an own check in ``make signoff``, closes that gap. The top's third fix pass and swap pass read the views' min and setup twins, but its earlier stages repair on the plain views.
-- **Slice mutant survivors.** The slice's draw catches 26 of 30 mutants (bar 26) and 18 of 20 in control logic (bar 14). Survivors 13, 14 and 15 are equivalent at the ports, and 1 changes only the latency of a contended ``ACK``, which the interface does not bound (``doc/plan.rst``, *Coverage and mutants*).
+- **Slice mutant survivors.** The slice's draw catches 26 of 30 mutants (bar 26) and 18 of 20 in control logic (bar 14). Survivors 13, 14 and 15 are equivalent at the ports, and 1 changes only the latency of a contended ``ACK``, which the interface does not bound (run slice-rb-2). The RTL repairs after this release moved the draw (see the README).
 - **Top routing margin in the west column.** The top's global route lowers M3 to 0.10 and M5 and M7 to 0.05 of their capacity beside the error record SRAM, and needs 60 congestion iterations to clear that column (``flow/grt_top.tcl``).
 - **Hand-off views.** The top's FF view gives ``core_clk`` a ``max_clock_tree_path`` of 231.3 ps, about 197 ps below the latest top register (427.8 ps without the driving cell), while its data arcs carry the full insertion. The setup twins add the 5% derate from one insertion figure for both clocks, so the FF twin adds at most 2.2 ps on ``core_clk`` inputs, and the min twins' hold checks at the block's inputs carry no derate. *Integration notes for pecan-qpe* gives the measured insertion to use instead (``make clock-report``).
 - **A stale reference.** A comment in ``flow/cts.tcl`` names a run record that does not exist; the record is ``runs/slice_route_2.rst``. Changing the comment changes the slice's clock tree stage key, so it waits for the next change of the slice layout.
