@@ -163,6 +163,92 @@ if {[info exists ::env(SLICE_SETUP_VIEWS)]} {
 }
 set_case_analysis 0 [get_ports scan_en]
 
+# LATE CLOCK BRANCHES
+# Sign-off holds the port registers' clock arrival at SS within 5% of the period of their
+# mean. A slow leaf can clock a group of gated registers late: on the RTL of 896642f,
+# clkbuf_leaf_228 (BUFx8, 88.6 ps at SS) and a gate clone of bank 3's wrid buffer clocked
+# two port registers 76.1 ps after their mean, against 59.9 ps. The clock cells up to
+# three levels above every register clocked more than 45 ps after the mean of all
+# registers at SS move to their LVT twins, which keeps every pin shape and wire. Hold is
+# read before and after with the shift enable free; the stage stops if the swaps take the
+# worst hold at SS or FF below 5 ps.
+set late_margin 45.0
+set late_levels 3
+set late_hold_floor 5.0
+proc clock_input {inst} {
+  foreach pin {CLK A} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc register_arrivals {} {
+  sta::worst_slack -max
+  set arrivals {}
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set path [sta::vertex_worst_arrival_path [lindex [[get_pins [$inst getName]/CLK] vertices] 0] max]
+    if {$path ne "NULL" && abs([sta::time_sta_ui [$path arrival]]) < 1e5} {
+      dict set arrivals [$inst getName] [list [sta::time_sta_ui [$path arrival]] $iterm]
+    }
+  }
+  return $arrivals
+}
+proc latest_after_mean {arrivals} {
+  set times [lmap {name item} $arrivals {lindex $item 0}]
+  if {![llength $times]} {
+    return {0.0 0.0}
+  }
+  set mean [expr {[tcl::mathop::+ 0.0 {*}$times] / [llength $times]}]
+  return [list $mean [expr {[tcl::mathfunc::max {*}$times] - $mean}]]
+}
+unset_case_analysis [get_ports scan_en]
+set hold_before [expr {min([sta::worst_slack -corner SS -min], [sta::worst_slack -corner FF -min])}]
+set_case_analysis 0 [get_ports scan_en]
+set arrivals [register_arrivals]
+lassign [latest_after_mean $arrivals] mean latest_before
+set late_cells {}
+dict for {name item} $arrivals {
+  lassign $item arrival iterm
+  if {$arrival - $mean <= $late_margin} {
+    continue
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  for {set level 0} {$level < $late_levels && $driver ne "NULL" && $driver ne ""} {incr level} {
+    set cell [$driver getInst]
+    dict set late_cells [$cell getName] $cell
+    set input [clock_input $cell]
+    set driver [expr {$input eq "NULL" ? "NULL" : [[$input getNet] getFirstOutput]}]
+  }
+}
+set clock_swaps 0
+dict for {name cell} $late_cells {
+  set master [$cell getMaster]
+  set fast [$db findMaster [regsub {_ASAP7_75t_R$} [$master getName] {_ASAP7_75t_L}]]
+  if {$fast ne "NULL" && [string match *_ASAP7_75t_R [$master getName]]} {
+    $cell swapMaster $fast
+    incr clock_swaps
+  }
+}
+lassign [latest_after_mean [register_arrivals]] mean_after latest_after
+unset_case_analysis [get_ports scan_en]
+set hold_after [expr {min([sta::worst_slack -corner SS -min], [sta::worst_slack -corner FF -min])}]
+set_case_analysis 0 [get_ports scan_en]
+puts [format "fix2: %d clock cells to LVT; latest register %.1f ps after the mean before, %.1f after; worst hold %.1f ps before, %.1f after" \
+  $clock_swaps $latest_before $latest_after $hold_before $hold_after]
+if {$hold_after < min($hold_before, $late_hold_floor)} {
+  error "fix2: the clock swaps take hold to $hold_after ps"
+}
+
 set worst 0.0
 set over 0
 foreach pin [get_pins -hierarchical *] {
@@ -191,5 +277,7 @@ puts $file [format "slew_kept  %d" $slew_kept]
 puts $file [format "worst_slew %.1f" $worst]
 puts $file [format "slew_over  %d" $over]
 puts $file [format "setup_swaps %d" $setup_swaps]
+puts $file [format "clock_swaps %d" $clock_swaps]
+puts $file [format "clock_late %.1f" $latest_after]
 close $file
 puts [exec cat $reports/$stage.txt]
