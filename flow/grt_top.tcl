@@ -15,6 +15,15 @@ set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M5 0.05
 set_global_routing_layer_adjustment M7 0.05
 
+# TOP LAYER OVER THE SLICES
+# The global router blocks its top layer over any macro that is obstructed on the layer
+# below, so with M7 on top every slice closed M7 as well as M1 to M6, and a net between
+# two channels could only go round through a column or overflow over the slice. The
+# router is given M8 with no capacity, which leaves M7 open over the slices and keeps
+# signals off M8. The detailed router keeps M2 to M7 (flow/corners_top.tcl).
+set_routing_layers -signal M2-M8 -clock $clock_routing_layers
+set_global_routing_layer_adjustment M8 1.0
+
 # GLOBAL ROUTE
 # Routing stops with an error on any overflow, and the report then lists every congested
 # gcell. On the views of slice-rt-7 one repeater chain from the channel under slice 1 to
@@ -84,4 +93,6 @@ set file [open $reports/7_grt.txt a]
 puts $file [format "overflow   %d" $overflow]
 close $file
 
+# The database hands on M2 to M7, which the detailed router reads.
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 write_db $out_dir/7_grt.odb.tmp
