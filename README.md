@@ -6,11 +6,34 @@ pecan-qpe is the queue-pair error-state and flush unit of one 800G scale-up port
 
 The routed top is 501.58 x 250.79 um (`make top-image`). Its west and east columns hold the top's own logic and SRAMs, and the four slices are stacked between them with 8.3 um channels. The routed slice is in `doc/images/qpe_slice_route.png`.
 
-**Release 1.0** is commit e321a3d. Both levels are signed off: one `make signoff` on a fresh clone with an empty build folder (run rb-2, `runs/rb2.rst`) gave SIGNOFF PASS with the release bars at `qpe_slice` and `qpe_top`, and every own check passed. `signoff/pending` is empty.
+**Release 1.0** is commit e321a3d. Both levels of that release are signed off: one `make signoff` on a fresh clone with an empty build folder (run rb-2, `runs/rb2.rst`) gave SIGNOFF PASS with the release bars at `qpe_slice` and `qpe_top`, and every own check passed.
+
+**Main is not signed off.** Its slice RTL repairs two faults of release 1.0 and widens post ingress's forwarding, so both levels are being laid out again (run rb-3, `runs/rb3.rst`). See *Since release 1.0* below. The table under *Targets and results* is release 1.0's.
+
+## Since release 1.0
+
+- The walker's round-robin pick kept the pairs below the last pick as its pointer mask and searched the pointer's own 32-pair group only on the wrap, so a pending pair above a lower pair of its group that posts kept pending waited without bound (7,759 cycles in the bench on 1.0's RTL). It now serves every pending pair in turn, and a due record waits at most one turn of 64 records of each other pending pair.
+- With one lane credit, `rsp_ready` stepped aside for a cycle that had no credit, so counter responses in every cycle starved slice 0's completions. After a response it now stays low while completions wait, until one has been sent.
+- Post ingress keeps the link words of the last eight published posts, not two, so posts to up to four pairs of one slice are taken at one per `db_clk` cycle.
+- The bench has a check for each (`races_order`, `races_events`, `rates`), each seen to fail on 1.0's RTL, and the interface states the repaired rules.
+
+| item (main) | limit | measured |
+|---|---|---|
+| posts accepted per `db_clk` cycle | 1.0 | 1.0 spread, one pair, 2 and 4 pairs of one slice; **missed**: 0.8504 (8 pairs of one slice), 0.6496 (64 pairs), 0.6260 (32 failed pairs) (bench run `rates`) |
+| events accepted per `core_clk` cycle | 1.0 | 1.0 spread and one pair; **missed**: 0.9720 (8 pairs of one slice), 0.7220 (64 pairs); one every two cycles for pairs of one context bank that miss the cache, as the interface states |
+| mutants caught, slice | 85% of 30, 70% of 20 | **missed**: 23 of 30 (survivors 2, 13, 14, 15, 24, 26, 27), 18 of 20 |
+| mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 |
+| coverage, lines and branches | >= 90% | top list 976 of 976 and 420 of 420 |
+| flush of 1,024 records | <= 1,040 cycles | 1,032; 1,033 for 512 pairs of two |
+| ACK west to east | <= 10 cycles | 10 |
+| slice layout (slice-rb-3) | sign-off | every check that had finished passes (timing at SS, TT and FF, clocks with port skew, DRC, LVS, IR, gate-level runs, equivalence) but the mutant draw, which is pending; the `rtl` check and the record had not finished when these figures were written, so the slice is not signed off |
+| top layout (top-rb-3) | sign-off | not built; its global route on the first slice views stopped with one scan net over capacity across `u_slice1`, since mended in the global route stage |
+
+The bench figures come from `signoff run --only bench,coverage,mutants` at 9e77085 (bench and RTL as on main). `signoff/pending` lists the slice's mutant draw and the few-pair rates.
 
 ## Targets and results
 
-Every figure comes from run rb-2, whose slice half ran at 316709c and top half at 4c7eea2: `signoff run --release` on the slice (slice-rb-2) and on the top (top-rb-2), and the own checks of `make signoff`. Its layouts are byte-identical to those of runs slice-rt-8 and top-rt-12, and its figures equal theirs.
+These are release 1.0's figures. Every figure comes from run rb-2, whose slice half ran at 316709c and top half at 4c7eea2: `signoff run --release` on the slice (slice-rb-2) and on the top (top-rb-2), and the own checks of `make signoff`. Its layouts are byte-identical to those of runs slice-rt-8 and top-rt-12, and its figures equal theirs.
 
 | target | limit | measured |
 |---|---|---|
@@ -24,7 +47,7 @@ Every figure comes from run rb-2, whose slice half ran at 316709c and top half a
 | no SLVT cell or library | none | none (`scripts/check_slvt.py`) |
 | RVT share per level | >= 30% | slice 94.8% of 39,213 cells, top 85.7% of 12,145 (`scripts/vt_mix.py`) |
 | ACK west to east, uncontended | <= 10 cycles | 10 at most, also with the context read from its bank (`ack_latency_cycles`, `ack_latency_cold_cycles`) (bench run `latency`) |
-| events and posts accepted per cycle | 1.0 | 1.0 and 1.0 (bench runs `workload`, `rates`) |
+| events and posts accepted per cycle | 1.0 | 1.0 and 1.0 for spread traffic and one pair (bench runs `workload`, `rates`); missed for a few pairs of one slice (0.9355 to 0.6331 posts per `db_clk` cycle for 2 to 64 pairs, `doc/release.rst`) |
 | flush of 1,024 records | <= 1,040 cycles | 1,032; 1,033 for 512 pairs of two (bench run `flush`) |
 | slice utilization | 53%, judged at placement within 2 points | 52.2% placed; 54.5% routed (`scripts/check_floorplan.py`) |
 | outline | 2:1, east-west; die area <= 125,800 um2 (top), <= 24,750 um2 (slice) | 501.58 x 250.79 um (125,789 um2); slice 442.75 x 55.89 um (24,745 um2) |
@@ -39,13 +62,11 @@ SRAM timing rests on typical-only views with a 10% derate, and SRAM power on the
 
 ## Open
 
-- Flat timing's margins are thin at SS: hold +5.7 ps from `u_slice3`'s error queue into the top's, setup +9.8 ps inside the slices.
-- The top's sign-off reads the plain slice views, whose outputs have one clock-to-output arc (the latest) and whose checks carry no derate. Flat timing (own check) closes hold through slice outputs and setup into long slice paths; the top's last two fix passes read the views' min and setup twins, its earlier stages do not.
-- Slice mutant survivors 1, 13, 14 and 15: three are equivalent at the ports, and 1 changes only the latency of a contended ACK, which the interface does not bound. The bar is met with them (`doc/plan.rst`, *Coverage and mutants*).
-- The top's global route needs M3 at 0.10 and M5 and M7 at 0.05 of their capacity, and 60 congestion iterations, to clear the west column beside the error record SRAM.
-- The top's FF view gives `core_clk` a `max_clock_tree_path` about 197 ps below the latest top register, and the setup twins take one insertion figure for both clocks (`doc/integration.rst`).
-- Neither level carries spare cells, so a logic change needs a placement ECO.
-- A comment in `flow/cts.tcl` names a run record that does not exist (the record is `runs/slice_route_2.rst`); changing it moves the slice's clock tree stage key, so it waits for the next slice layout change.
+- The top must be built and both levels signed off on the repaired RTL (run rb-3). The slice's port skew was mended by the second fix pass's clock swaps (4359aa0).
+- The global router closed M7 over the slices, so a net from one channel to another across a slice overflowed on M3. The top's global route stage now routes with an empty M8 above M7 (0c562c7); the ECO stage's full global route still needs the same setting (`runs/rb3.rst`).
+- Posts to more than four pairs of one slice and events to many pairs of one slice fall short of one per cycle (table above, `signoff/pending`).
+- The slice's mutant draw catches 23 of 30 against 26. Survivors 13, 14 and 15 are equivalent at the ports, 2, 26 and 27 change only timing that the interface does not bound, and 24 changes content that no bench run reaches (`doc/plan.rst`, *Coverage and mutants*).
+- Release 1.0's open items stand for its layout: thin flat margins at SS, the top's sign-off reading the plain slice views, the west column's routing margin, the view gaps of `doc/integration.rst` and no spare cells (`doc/release.rst`).
 - The full build takes about 9 hours (`runs/rb2.rst`).
 
 ## Using it
