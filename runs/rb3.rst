@@ -45,13 +45,16 @@ Making those registers' clocks earlier takes hold from the paths that they launc
 Sign-off
 ~~~~~~~~
 
-``make signoff-slice RECORD=1 SIGNOFF_CORES=10 RUN_NAME=rb-3`` at 4359aa0 on this layout. Every check that had finished when this record was written passed, the mutant draw aside:
+``make signoff-slice RECORD=1 SIGNOFF_CORES=10 RUN_NAME=rb-3`` at 4359aa0 on this layout gave::
 
-- lock, size, structure, placement, crossings, design, grid, equiv, parasitics, electrical, slack (36 items), corners, lvs, coverage, macros, bench, exceptions, constrained, clocks (10 of 10, port skew included), sdc, routing, power, drc, gatesim (24 runs) and ir
-- mutants OPEN: 23 of 30 and 18 of 20, survivors 2, 13, 14, 15, 24, 26 and 27, and 100 and 101 in control logic (``signoff/pending``)
-- not applicable: rebuilt, frozen, antenna
+    SIGNOFF OPEN qpe_slice (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The ``rtl`` check, the goals, the record and the verdict had not come out, so this layout is not signed off and ``runs/signoff.csv`` keeps release 1.0's figures. The own checks of the slice's half (scan shift, floorplan at placement and routed) had not run either.
+- setup +10.2 ps at SS, hold +7.1 ps (worst of all modes and corners), power 47.7 mW at TT, die area 24,745 um2
+- clocks 10 of 10, port skew included; DRC, LVS, IR, equivalence, 24 gate-level runs and the RTL runs pass
+- coverage 100% of lines and branches of the slice's list
+- mutants 23 of 30 and 18 of 20, survivors 2, 13, 14, 15, 24, 26 and 27, and 100 and 101 in control logic (``signoff/pending``)
+
+The record run rewrote the slice's rows of ``runs/signoff.csv``. The own checks of the slice's half of ``make signoff`` (scan shift and the floorplan at placement and routed) were started after it and did not finish before the run was stopped.
 
 Top
 ---
