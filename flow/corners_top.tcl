@@ -46,6 +46,20 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030e-1
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_wire_rc -clock -layer M7
 
+# GLOBAL ROUTE LAYERS
+# The global router blocks its top layer over any macro that is obstructed on the layer
+# below, so with M7 on top every slice closes M7 as well as M1 to M6, and a net between two
+# channels can only go round through a column or overflow over a slice. Each global route
+# of the top (route, ECO and fix stages) is given M8 at no capacity, which leaves M7 open
+# over the slices and keeps signals off M8; the detailed router then reads M2 to M7 again.
+proc top_global_route_layers {} {
+  set_routing_layers -signal M2-M8 -clock $::clock_routing_layers
+  set_global_routing_layer_adjustment M8 1.0
+}
+proc top_detailed_route_layers {} {
+  set_routing_layers -signal $::routing_layers -clock $::clock_routing_layers
+}
+
 # STAGE REPORT
 # WNS and TNS at SS, worst hold at FF, cells and area of the top's own cells.
 proc report_stage {stage} {

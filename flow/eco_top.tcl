@@ -361,7 +361,9 @@ set_global_routing_layer_adjustment M2-M7 0.20
 set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M5 0.05
 set_global_routing_layer_adjustment M7 0.05
+top_global_route_layers
 global_route -congestion_report_file $reports/8_eco_congestion.rpt -congestion_iterations 60
+top_detailed_route_layers
 eco_detailed_route $reports/8_eco_drc.rpt
 set violations [drt::detailed_route_num_drvs]
 puts "eco: $violations violations left by the detailed router"

@@ -32,6 +32,7 @@ set_global_routing_layer_adjustment M2-M7 0.20
 set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M5 0.05
 set_global_routing_layer_adjustment M7 0.05
+top_global_route_layers
 global_route -start_incremental
 
 set before {}
@@ -291,6 +292,7 @@ foreach name [dict keys $changed] {
 }
 global_connect
 global_route -end_incremental -congestion_report_file $reports/8_fix3_congestion.rpt
+top_detailed_route_layers
 eco_detailed_route $reports/8_fix3_drc.rpt
 set violations [drt::detailed_route_num_drvs]
 puts "fix3: $rerouted nets routed again, $violations violations left"

@@ -32,6 +32,7 @@ set_global_routing_layer_adjustment M2-M7 0.20
 set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M5 0.05
 set_global_routing_layer_adjustment M7 0.05
+top_global_route_layers
 global_route -start_incremental
 
 set before {}
@@ -342,6 +343,7 @@ foreach net [$block getNets] {
 }
 global_connect
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+top_detailed_route_layers
 eco_detailed_route $reports/${stage}_drc.rpt
 set violations [drt::detailed_route_num_drvs]
 puts "fix: [dict size $changed] nets of new cells, every signal net routed again, $violations violations left"
