@@ -1957,7 +1957,8 @@ module qpe_tb;
   // POOL
   // In every slice one pair takes 1,023 records and a second pair the last one. The second pair's record must be
   // in the pool, so it completes on its ACK while the first pair keeps all the others. The second round runs after
-  // every record has been freed once. Posts behind a walk of a full bank follow.
+  // every record has been freed once. Posts behind a walk of a full bank follow, then posts that meet a flush in a
+  // busy bank or a retire of their pair's last record.
   task automatic run_pool();
     logic [10:0] holders [4];
     logic [10:0] lasts [4];
@@ -1997,6 +1998,8 @@ module qpe_tb;
 
     for (int repetition = 0; repetition < 24; repetition++) walked_bank_posts(repetition % 4, 4 + repetition);
     for (int slice = 0; slice < 4; slice++) one_bank_posts(slice);
+    for (int gap = 4; gap < 7; gap++) link_pending_posts(gap % 4, gap);
+    for (int offset = 8; offset < 11; offset++) for (int slice = 0; slice < 4; slice++) retired_tail_posts(slice, offset);
   endtask
 
   // A record written while the walker holds its link bank must still return its own PSN and opcode after the next
@@ -2089,6 +2092,123 @@ module qpe_tb;
       wait_pair_done(pairs[turn], 500);
       expect_statuses(pairs[turn], letters("S", 24), "posts to nine pairs in one free bank");
     end
+  endtask
+
+  // A record allocated in a bank that the walker reads in every cycle can have its wr_id word written before its link
+  // word, when an old-tail update waits ahead of it in the link buffer and fills it. Link words of other slots that
+  // land in bank 1 meanwhile must not mark it as written, or it is published with its link word still queued, and
+  // a flush that reaches it first returns the PSN and opcode of the record's previous use. The post behind the
+  // flushed list of bank 2 queues that old-tail update, and the post to the failed pair follows it into bank 2 in
+  // in-flight slot 0. The caller steps the gap, since the bank 2 allocation needs two posts in adjacent cycles.
+  task automatic link_pending_posts(int slice, int gap);
+    logic [10:0] fill [4];
+    logic [10:0] pad;
+    logic [10:0] other;
+    logic [10:0] failed;
+    logic [23:0] psn;
+    logic [23:0] later;
+
+    apply_resets(1, 0);
+    wait_clear_done();
+    psn = 24'($urandom);
+    later = psn + 24'(2 * RECORDS);
+    foreach (fill[index]) fill[index] = new_pair(slice);
+    pad = new_pair(slice);
+    other = new_pair(slice);
+    failed = new_pair(slice);
+
+    // four lists of 256 records, one per bank, then bank 1 freed
+    for (int index = 0; index < RECORDS / 4; index++) begin
+      foreach (fill[list]) begin
+        post_queue.push_back(post_of(fill[list], psn + 24'(index)));
+        db_cycles(3);
+      end
+    end
+    wait_posts_landed();
+    evt_queue.push_back(ack_of(fill[1], psn + 24'(RECORDS / 4 - 1)));
+    wait_pair_done(fill[1], 1000);
+    evt_queue.push_back(force_of(failed));
+    post_queue.push_back(post_of(pad, later));
+    post_queue.push_back(post_of(pad, later + 24'd1));
+    wait_posts_landed();
+
+    // post behind the tail of bank 2's list, its flush, then three posts in a row
+    post_now(fill[2], psn + 24'(RECORDS));
+    post_pause = 0;
+    evt_queue.push_back(nak_of(fill[2], psn, 8'h11));
+    db_cycles(gap);
+    post_queue.push_back(post_of(other, later));
+    post_queue.push_back(post_of(failed, later));
+    post_queue.push_back(post_of(other, later + 24'd1));
+    wait_posts_landed();
+
+    foreach (fill[list]) if (list != 1 && list != 2) evt_queue.push_back(ack_of(fill[list], psn + 24'(RECORDS / 4 - 1)));
+    evt_queue.push_back(ack_of(pad, later + 24'd1));
+    evt_queue.push_back(ack_of(other, later + 24'd1));
+    foreach (fill[list]) wait_pair_done(fill[list], 2000);
+    wait_pair_done(pad, 200);
+    wait_pair_done(other, 200);
+    wait_pair_done(failed, 200);
+    expect_statuses(failed, "F", "post to a failed pair behind a pending link word");
+  endtask
+
+  // A post that publishes in the cycle in which the walker retires its pair's last record starts a new list, and
+  // the freed record must not be linked. Here the pool is full but for that record, so the next post takes it two
+  // cycles later, while three old-tail reads hold the tail queue. A link write to the freed record would then land
+  // after the new owner's own word and return the old PSN and opcode. Retire and publish meet in one cycle only, so
+  // the caller steps the ACK by one cycle at a time.
+  task automatic retired_tail_posts(int slice, int offset);
+    logic [10:0] holders [9];
+    logic [10:0] donor;
+    logic [10:0] pair;
+    logic [10:0] other;
+    logic [23:0] psn;
+    int          turn;
+
+    apply_resets(1, 0);
+    wait_clear_done();
+    psn = 24'($urandom);
+
+    // The pairs are numbered from 0 again, because their context banks and cache ways set the cycle of the race.
+    next_local[slice] = 0;
+    foreach (holders[index]) holders[index] = new_pair(slice);
+    donor = new_pair(slice);
+    pair = new_pair(slice);
+    other = new_pair(slice);
+
+    // nine holders in turn, one record of the pair and four of the donor fill the pool
+    turn = 0;
+    for (int index = 0; index < RECORDS - 5; index++) begin
+      post_queue.push_back(post_of(holders[turn], psn + 24'(index)));
+      turn = (turn + 1) % 9;
+    end
+    post_queue.push_back(post_of(pair, psn));
+    for (int index = 0; index < 4; index++) post_queue.push_back(post_of(donor, psn + 24'(index)));
+    wait_posts_landed();
+
+    // Three holder posts and the pair's second post wait for the donor's records. The holders' old tails are
+    // not among the last eight published, so each is read.
+    for (int index = 0; index < 3; index++) begin
+      post_queue.push_back(post_of(holders[turn], psn + 24'(RECORDS + index)));
+      turn = (turn + 1) % 9;
+    end
+    post_queue.push_back(post_of(pair, psn + 24'd1));
+    post_queue.push_back(post_of(other, psn));
+    db_cycles(12);
+    evt_queue.push_back(ack_of(donor, psn + 24'd3));
+    idle_cycles(offset);
+    evt_queue.push_back(ack_of(pair, psn));
+    wait_posts_landed();
+
+    foreach (holders[index]) evt_queue.push_back(ack_of(holders[index], psn + 24'(RECORDS + 2)));
+    evt_queue.push_back(ack_of(pair, psn + 24'd1));
+    evt_queue.push_back(ack_of(other, psn));
+    foreach (holders[index]) wait_pair_done(holders[index], 3000);
+    wait_pair_done(donor, 200);
+    wait_pair_done(pair, 200);
+    wait_pair_done(other, 200);
+    expect_statuses(pair, "SS", "post published as its pair's last record retires");
+    expect_statuses(other, "S", "post that reuses a record retired under a publish");
   endtask
 
   // COUNTER SATURATION
@@ -2276,7 +2396,7 @@ module qpe_tb;
       "races_order": run_races_order();  // order and status races, walker pick against ACK
       "races_events": run_races_events(); // limits, error records, response queue backlog
       "races_flow": run_races_flow();    // model cases, credits, slow writer
-      "pool": run_pool();                // every record of every slice in use, twice, then posts behind a walk
+      "pool": run_pool();                // every record of every slice in use, twice, then posts behind a walk and a retire
       "counters": run_counters();        // unknown-type counter saturation
       "reset_core": run_reset_core();    // core reset in traffic and in post ingress
       "reset_db": run_reset_db();        // doorbell reset over the crossing
