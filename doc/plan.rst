@@ -470,7 +470,7 @@ run                  content
 ``races_order``      post racing a NAK, flush while posts stream in, two ACKs in consecutive cycles, posts after a failure or below the acknowledged PSN, NAK behind an ACK, NAK below the acknowledged PSN, failure status across walker turns, ACK to a pair in ERROR, walker pick against an ACK, a pending pair behind two flushed pairs, a READY pair behind four failed pairs of its slice that keep taking posts, every pair of a slice pending at once
 ``races_events``     retry limits 0, 2 and 7, limit stamping, second failure in every slice, PSN wrap, records on either side of a carry into each PSN bit, forced errors, error reads after each failure, response backlog and mix on lane 0, completions and counter reads sharing 1, 2 and 4 credits of lane 0, unknown types
 ``races_flow``       the four model counterexamples C1 to C4, pool exhaustion, withheld lane credits, a slow completion writer
-``pool``             every record of every slice in use, twice, then posts behind the walk of a full bank in 24 repetitions, then in each slice posts to nine pairs in turn while one record bank holds every free record, so that old-tail reads wait behind a full link write buffer
+``pool``             every record of every slice in use, twice, then posts behind the walk of a full bank in 24 repetitions, then in each slice posts to nine pairs in turn while one record bank holds every free record, so that old-tail reads wait behind a full link write buffer, then posts into a bank under flush while link words land in bank 1 (3 repetitions), and posts published as their pair's last record retires in a full pool (12 repetitions)
 ``counters``         the unknown-type counter driven to saturation
 ``reset_core``       core reset in mid-traffic with credit pulses during the reset, reset swept over a post's crossing, reset with posts inside the slices
 ``reset_db``         doorbell reset in mid-traffic and swept over a post's crossing
@@ -590,12 +590,12 @@ Sign-off's coverage check holds the hand-written RTL to 90% of its lines and of 
 
 The top's list reaches 976 of 976 lines and 420 of 420 branches, and the slice's list 750 of 750 lines and 344 of 344 branches, on the current RTL with the bench at 9e77085 (``signoff run signoff/qpe_top.toml --only bench,coverage`` and ``signoff run signoff/qpe_slice.toml --only bench,coverage,mutants``). Before 9e77085 the top's list missed two lines and two branches (974 of 976 and 418 of 420, CI at 60713e3), which were the old-tail read held while its link buffer is full, in post ingress. With eight link words kept, an old-tail read needs posts to nine or more pairs of one slice in turn, and the nine-pair posts of ``pool`` now reach it in every slice. A monitor bound to post ingress in a scratch build of that traffic counted 202 held reads among the 207 old-tail reads of each slice.
 
-The mutant draws on the RTL of 896642f with the bench at cd7f267 (``signoff run signoff/qpe_slice.toml --only bench,mutants`` and the same for ``qpe_top``) give these results. The slice's draw with the bench at 9e77085 gives the same counts and survivors:
+The mutant draws on the RTL of 896642f with the bench at cd7f267 (``signoff run signoff/qpe_slice.toml --only bench,mutants`` and the same for ``qpe_top``) give these results. The slice's row is its draw with the bench at 0c7c819, which also catches 24 and 101 in ``pool``. The top's list passes its bench and reaches the same 976 lines and 420 branches at 0c7c819 (``signoff run signoff/qpe_top.toml --only bench,coverage``), with all runs at 40 s together:
 
 =====  ==========================  ==========================  ============================================
 level  all modules (bar 26)        control logic (bar 14)      survivors
 =====  ==========================  ==========================  ============================================
-slice  23 of 30 (76.7%)            18 of 20 (90%)              2, 13, 14, 15, 24, 26, 27, control 100, 101
+slice  24 of 30 (80%)              19 of 20 (95%)              2, 13, 14, 15, 26, 27, control 100
 top    28 of 30 (93.3%)            17 of 20 (85%)              9, 17, control 90, 100, 108
 =====  ==========================  ==========================  ============================================
 
@@ -634,17 +634,19 @@ mutant  change                                          finding
         instead of 8                                    stay above 7 in 18 cycles in the bench's backlog. A faster walk is no fault at the ports, and the
                                                         interface bounds the walker's wait only from above.
 100     control logic: the same fill ages in 3 cycles   Timing only, as for 27.
-24      a link report of bank 1 also marks in-flight    Changes content, not reached. A record in slot 0 can then be published before its link word lands,
-        slot 0 as written                               and a read of that word returns its previous use. With eight kept link words the walked-bank traffic
-                                                        of ``pool`` no longer meets that window (*Open items*). A scratch sweep of that traffic (gaps of 0 to
-                                                        60 doorbell cycles, other spacings and burst orders, and streams of posts to 3 to 8 pairs during the
-                                                        walk) caught it in no case, and a monitor on the design saw every such link word land within 3
-                                                        cycles of the bank 1 report in that traffic. The nine-pair posts of ``pool`` do not catch it either, in the
-                                                        slice's draw with the bench at 9e77085 and in a scratch copy with the change applied by hand. Their
-                                                        old-tail reads come nine posts after the record was published, when its word has long landed.
-101     control logic: a post publishing as the walker  Not examined beyond its change. The post also links the freed record, which corrupts a list only
-        retires its pair's last record also links that  if the record is reused before the link write lands. No bench run shows a wrong completion (*Open items*).
-        record
+24      a link report of bank 1 also marks in-flight    Caught by ``pool`` at 0c7c819 (``link_pending_posts``). While the walker flushes the list of bank 2,
+        slot 0 as written                               a post behind its tail queues an old-tail update there, and the next post, to a failed pair, is
+                                                        allocated in bank 2 behind it, in slot 0. The full buffer writes the update and the new wr_id word,
+                                                        and the link word waits behind the walker's reads. With the change a bank 1 report publishes the
+                                                        record, and the flush that reaches it returns its previous PSN and opcode and follows its old link.
+                                                        In ``pool`` the gap of 5 doorbell cycles catches it. In scratch runs of the task on a copy with the
+                                                        change applied by hand, gaps of 4, 5, 7 and 8 cycles caught it in every slice, 6 and 9 in none.
+101     control logic: a post publishing as the walker  Caught by ``pool`` at 0c7c819 (``retired_tail_posts``). The pool is full but for the retired
+        retires its pair's last record also links that  record, so the next post takes it two cycles after the retire, while three old-tail reads hold the
+        record                                          tail queue. The change's link write to the freed record then lands after the new owner's word,
+                                                        and the new owner completes with the old PSN and opcode. Retire and publish meet in one cycle,
+                                                        with the ACK 9 cycles behind the donor's, in all four slices. The new owner's write goes first only
+                                                        where no old-tail write takes its bank in that cycle, which in ``pool`` is slice 2.
 ======  ==============================================  ========================================================================================================
 
 The top's survivors are these:
@@ -691,7 +693,8 @@ Open items
 ----------
 
 - Release 1.0 (e321a3d) was signed off on run rb-2 (``runs/rb2.rst``). One ``make signoff`` from an empty build folder gave SIGNOFF PASS with the release bars at both levels, on layouts byte-identical to slice-rt-8 and top-rt-12 of the RTL before 2d64990, and every own check passed. Main's RTL has three repairs since: the walker's round-robin pick, the response merge at one lane credit, and eight kept link words. The layout of both levels on that RTL (run rb-3) is in progress. Until it is signed off, the layout figures of this plan (placement, timing, Vt mix, floorplan and IR drop) describe rb-2's layout.
-- The slice's mutant check is open at 23 of 30 against 26 (``signoff/pending``). Survivors 24 and 101 can change content and need tests that reach them.
+- The slice's mutant check is open at 24 of 30 against 26 (``signoff/pending``). The survivors left change no content at the ports, or only timing that the interface does not bound.
+- The two tasks at the end of ``pool`` that catch slice mutants 24 and 101 reach their races at cycles found in scratch runs, and nothing in the run checks that the race's state is reached. Scratch monitors on the same traffic saw the early publish in one of the three gaps and the retire meeting a publish in four of the twelve repetitions. A change of the free list, the bank arbitration or the walker's timing can move these windows, so the tasks must be checked again after such a change.
 - The walked-bank posts at the end of ``pool`` were written to reach the early publish of slice mutant 24. With eight kept link words they no longer reach that window, so that part of ``pool`` passes without testing what it was written for. Where its records fall in banks and in-flight slots depends on the free list and post ingress, and nothing in the run checks that the race's state is reached. The fill at one post per doorbell cycle does not keep each list in one bank, because allocation prefers a bank with no queued write. In a scratch run of the same fill in slice 0, the posts after one list was freed were allocated in all four banks. The nine-pair posts of ``pool`` therefore space their fill by three doorbell cycles.
 - Posts to 8 and 64 READY pairs and to 32 failed pairs of one slice, and events to 8 and 64 pairs of one slice, fall short of Throughput and stand as a miss in ``signoff/pending``.
 - Every SRAM timing figure rests on typical-only views and is an estimate.
