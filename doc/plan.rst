@@ -590,7 +590,7 @@ Sign-off's coverage check holds the hand-written RTL to 90% of its lines and of 
 
 The top's list reaches 976 of 976 lines and 420 of 420 branches, and the slice's list 750 of 750 lines and 344 of 344 branches, on the current RTL with the bench at 9e77085 (``signoff run signoff/qpe_top.toml --only bench,coverage`` and ``signoff run signoff/qpe_slice.toml --only bench,coverage,mutants``). Before 9e77085 the top's list missed two lines and two branches (974 of 976 and 418 of 420, CI at 60713e3), which were the old-tail read held while its link buffer is full, in post ingress. With eight link words kept, an old-tail read needs posts to nine or more pairs of one slice in turn, and the nine-pair posts of ``pool`` now reach it in every slice. A monitor bound to post ingress in a scratch build of that traffic counted 202 held reads among the 207 old-tail reads of each slice.
 
-The mutant draws on the RTL of 896642f with the bench at cd7f267 (``signoff run signoff/qpe_slice.toml --only bench,mutants`` and the same for ``qpe_top``) give these results. The slice's row is its draw with the bench at 0c7c819, which also catches 24 and 101 in ``pool``. The top's list passes its bench and reaches the same 976 lines and 420 branches at 0c7c819 (``signoff run signoff/qpe_top.toml --only bench,coverage``), with all runs at 40 s together:
+The mutant draws on the RTL of 896642f with the bench at cd7f267 (``signoff run signoff/qpe_slice.toml --only bench,mutants`` and the same for ``qpe_top``) give these results. The slice's row is its draw with the bench at 976e1ee, which also catches 24 and 101 in ``pool``. The top's list passes its bench and reaches the same 976 lines and 420 branches at 976e1ee (``signoff run signoff/qpe_top.toml --only bench,coverage``), with all runs at 40 s together:
 
 =====  ==========================  ==========================  ============================================
 level  all modules (bar 26)        control logic (bar 14)      survivors
@@ -634,14 +634,14 @@ mutant  change                                          finding
         instead of 8                                    stay above 7 in 18 cycles in the bench's backlog. A faster walk is no fault at the ports, and the
                                                         interface bounds the walker's wait only from above.
 100     control logic: the same fill ages in 3 cycles   Timing only, as for 27.
-24      a link report of bank 1 also marks in-flight    Caught by ``pool`` at 0c7c819 (``link_pending_posts``). While the walker flushes the list of bank 2,
+24      a link report of bank 1 also marks in-flight    Caught by ``pool`` at 976e1ee (``link_pending_posts``). While the walker flushes the list of bank 2,
         slot 0 as written                               a post behind its tail queues an old-tail update there, and the next post, to a failed pair, is
                                                         allocated in bank 2 behind it, in slot 0. The full buffer writes the update and the new wr_id word,
                                                         and the link word waits behind the walker's reads. With the change a bank 1 report publishes the
                                                         record, and the flush that reaches it returns its previous PSN and opcode and follows its old link.
                                                         In ``pool`` the gap of 5 doorbell cycles catches it. In scratch runs of the task on a copy with the
                                                         change applied by hand, gaps of 4, 5, 7 and 8 cycles caught it in every slice, 6 and 9 in none.
-101     control logic: a post publishing as the walker  Caught by ``pool`` at 0c7c819 (``retired_tail_posts``). The pool is full but for the retired
+101     control logic: a post publishing as the walker  Caught by ``pool`` at 976e1ee (``retired_tail_posts``). The pool is full but for the retired
         retires its pair's last record also links that  record, so the next post takes it two cycles after the retire, while three old-tail reads hold the
         record                                          tail queue. The change's link write to the freed record then lands after the new owner's word,
                                                         and the new owner completes with the old PSN and opcode. Retire and publish meet in one cycle,
