@@ -1,7 +1,7 @@
 Run rb-3: both levels on the repaired slice RTL
 ===============================================
 
-Run rb-3 builds both levels from an empty build folder on the RTL of 896642f, which repairs the walker's pick and the response merge and keeps eight link words in post ingress. Its slice is slice-rb-3 and its top will be top-rb-3. The slice is routed and signed off in this record. The top is not built yet.
+Run rb-3 builds both levels from an empty build folder on the RTL of 896642f, which repairs the walker's pick and the response merge and keeps eight link words in post ingress. Its slice is slice-rb-3 and its top is top-rb-3. Both levels are routed and signed off with ``--record`` in this record. Each reads SIGNOFF OPEN: the slice on its mutant draw, and the top on *levels*, since the slice is open.
 
 Slice
 -----
@@ -54,17 +54,74 @@ Sign-off
 - coverage 100% of lines and branches of the slice's list
 - mutants 23 of 30 and 18 of 20, survivors 2, 13, 14, 15, 24, 26 and 27, and 100 and 101 in control logic (``signoff/pending``)
 
-The record run rewrote the slice's rows of ``runs/signoff.csv``. The own checks of the slice's half of ``make signoff`` (scan shift and the floorplan at placement and routed) were started after it and did not finish before the run was stopped.
+The record run rewrote the slice's rows of ``runs/signoff.csv``. The own checks of the slice's half of ``make signoff`` ran after it in the same make call and passed:
+
+- scan shift (``scripts/scan/scan_shift.py``, 99 s): all four chains of 1,699 flops, ``scan_out[3]`` carries ``scan_in[3]`` after 1,699 cycles, inverted
+- floorplan at placement: utilization 53.3% of a 440.6 x 53.7 um core, 10 macros, pins W 359, E 134, S 1
+- floorplan routed: utilization 55.5%, routing up to M6 on 41,310 routed nets
 
 Top
 ---
 
-The top's floorplan to clock tree ran once on the views of the first slice layout (4702d92), with placement at +20.6 ps and the clock tree at +20.5 ps. Its global route then stopped with GRT-0116, 98 gcells over on M3 and one on M5, all on ``net2984``. That net is one hop of the repeater chain of the top's ``core_clk`` scan chain, from ``counter_word[57]`` in the west column to ``slice_cpl_credit[1]`` in the east column, and it crosses ``u_slice1`` from the channel above it to the channel below it at x = 285.6 um. The global router closes its top routing layer over a macro that is obstructed on the layer below, so with M2 to M7 every slice's full M6 obstruction closed M7 over it as well. GRT-0053 gave M7 605,837 original resources with M7 on top, against 1,646,283 with M8 above it. No layer then crossed a slice, and the net took M3 over ``u_slice1`` at capacity 0. 0c562c7 gives the global route M2 to M8 with no capacity on M8 and hands the database on with M2 to M7. On the same clock tree database (scratch, 2 threads) the first route then had no overflow after 4 iterations, the net crossed ``u_slice1`` on M7, and the stage reported +30.5 ps at SS and +21.2 ps of hold at FF with 11,752 cells.
+The top was built at 12 threads by ``make top-final`` at 4de51f5 on the views of slice-rb-3, from the floorplan of the first attempt (its floorplan and power grid stages had the same inputs and were kept). It took 4 h 45 min from placement to GDS, of which the detailed route took about two hours and the ECO and the first two fix passes, which route every signal net again, another 2 h 20 min.
 
-The ECO stage's global route of every net (``flow/eco_top.tcl``) still uses M2 to M7. A scratch route of that kind on the mended global route database left the same 98 gcells over on M3, so the ECO stage needs the same setting before the top can be routed. The fix stages route incrementally and were not tried. The slice views have changed since, so the top must be built again from its floorplan.
+The first attempt's global route, on the views of the first slice layout (4702d92), stopped with GRT-0116, 98 gcells over on M3 and one on M5, all on ``net2984``. That net is one hop of the repeater chain of the top's ``core_clk`` scan chain, from ``counter_word[57]`` in the west column to ``slice_cpl_credit[1]`` in the east column, and it crossed ``u_slice1`` at x = 285.6 um. The global router closes its top routing layer over a macro that is obstructed on the layer below, so with M2 to M7 every slice's full M6 obstruction closed M7 over it as well. GRT-0053 gave M7 605,837 original resources with M7 on top, against 1,646,283 with M8 above it. No layer then crossed a slice, and the net took M3 over ``u_slice1`` at capacity 0.
+
+0c562c7 gives the global route stage M2 to M8 with no capacity on M8, and 4de51f5 does the same for the ECO stage's global route of every net and for the fix passes' incremental routes. Each hands the detailed router M2 to M7. A scratch route of the ECO stage's kind with M2 to M7 had left the same 98 gcells over. In this build every global route had no overflow and no signal took M8.
+
+====================  ==========  ===========  ==========  ========  ==========================================
+stage                 WNS at SS   TNS at SS    hold at FF  cells     note
+====================  ==========  ===========  ==========  ========  ==========================================
+placement             +10.4 ps    0            -           -
+clock tree            +12.6 ps    0            +10.1 ps    9,904
+global route          +29.4 ps    0            +15.6 ps    11,848    overflow 0
+detailed route        -3.7 ps     -4.3 ps      +7.5 ps     11,848    2 violations
+ECO                   -5.9 ps     -5.9 ps      -6.8 ps     11,936    85 slew buffers, 13 LVT swaps, 0 violations
+fix                   +28.5 ps    0            +6.4 ps     11,989    39 slew and 14 hold buffers
+second fix pass       +34.9 ps    0            +15.1 ps    12,062    66 hold and 7 slew buffers, 44 slew swaps
+third fix pass        +42.8 ps    0            +12.2 ps    12,232    174 hold buffers, 337 nets routed again
+swap pass (8_fix4)    +12.6 ps    0            +12.0 ps    12,232    read on the setup twins, 73 clock cells
+final                 +42.8 ps    0            +12.0 ps    12,232    filled
+====================  ==========  ===========  ==========  ========  ==========================================
+
+The figures are the stages' own (OpenROAD at SS with the 5% derates, hold at FF, and from the third fix pass on with the slices' min twins). The swap pass reads WNS on the slices' setup twins, which the other stages do not read. Its clock swap moved the latest port register of the top to 53.8 ps after its mean. The cell counts are the top's own cells, without the four slices, taps and fill.
+
+Sign-off
+~~~~~~~~
+
+``make signoff-top RECORD=1 SIGNOFF_CORES=12 RUN_NAME=rb-3`` at 4de51f5 on this layout and slice-rb-3 gave::
+
+    SIGNOFF OPEN qpe_top (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+    fail qpe_slice: build/signoff/qpe_slice/report.json says OPEN [open: listed at the block's level]
+
+- setup +42.8 ps at SS (``u_slice0/rsp_ready`` into a response entry's clock gate), hold +12.0 ps at FF (``u_event.in_pair[3]`` to ``slice_evt_data[37]``)
+- port skew 44.4 ps on ``core_clk`` and 7.8 ps on ``db_clk`` at SS, clock slew 43.6 ps at TT
+- IR drop 1.05% on VDD and 1.62% on VSS, power 209.6 mW at TT with the four slices
+- DRC, LVS, equivalence, 24 gate-level runs, the bench and the draw of 28 of 30 and 17 of 20 pass
+
+The record run rewrote the top's rows of ``runs/signoff.csv``. The own checks of the top's half ran after it:
+
+- hand-off views read back at SS, TT and FF, scan shift through every chain of the top and its slices (243 s), and no unknown control output after reset (``xcheck``)
+- flat timing of both levels at SS and FF in both modes (table below)
+- no SLVT cell or library, RVT 92.8% of the slice's 40,828 cells and 85.8% of the top's 12,232
+- the floorplan at final: utilization 84.5% of a 499.4 x 248.4 um core, widest channel 8.28 um, routing up to M7
+- the drop budget: 1.801% on VDD and 2.134% on VSS, slice and top together, against 3%
+- the clock report: the mean arrival at SS is 712.5 ps at the top's registers and 636.9 ps at the slices' registers
+
+``make signoff-report`` then lists every check of both halves as passing except the two sign-off runs, which read SIGNOFF OPEN.
+
+Flat timing of both levels (``scripts/flat_timing.tcl``, both netlists with each slice's SPEF):
+
+======  ======  ===========  =========  ==================================================================
+mode    corner  setup        hold       worst setup path
+======  ======  ===========  =========  ==================================================================
+func    SS      +9.8 ps      +17.2 ps   the top's slice reset register into ``u_slice0``'s free list
+func    FF      +346.1 ps    +7.1 ps    ``cpl2_credit`` into the lane's credit register
+shift   SS      +948.8 ps    +17.2 ps   the doorbell FIFO's read pointer into its synchronizer
+shift   FF      +1,081.8 ps  +9.8 ps    as at SS
+======  ======  ===========  =========  ==================================================================
 
 What was not run
 ----------------
 
-- The top, its sign-off and the own checks of the top's half of ``make signoff``.
 - A second build of the slice from an empty folder at the final commit. The slice's stages before the second fix pass are those of 4702d92.

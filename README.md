@@ -8,7 +8,7 @@ The routed top is 501.58 x 250.79 um (`make top-image`). Its west and east colum
 
 **Release 1.0** is commit e321a3d. Both levels of that release are signed off: one `make signoff` on a fresh clone with an empty build folder (run rb-2, `runs/rb2.rst`) gave SIGNOFF PASS with the release bars at `qpe_slice` and `qpe_top`, and every own check passed.
 
-**Main is not signed off.** Its slice RTL repairs two faults of release 1.0 and widens post ingress's forwarding, so both levels are being laid out again (run rb-3, `runs/rb3.rst`). See *Since release 1.0* below. The table under *Targets and results* is release 1.0's.
+**Main is not signed off.** Its slice RTL repairs two faults of release 1.0 and widens post ingress's forwarding, and both levels are laid out again on it (run rb-3, `runs/rb3.rst`). `signoff run --record` reads SIGNOFF OPEN at both levels: the slice is open only on its mutant draw, and the top only on *levels*, which waits for the slice. Every other check and every own check of `make signoff` passes. See *Since release 1.0* below. The table under *Targets and results* is release 1.0's.
 
 ## Since release 1.0
 
@@ -21,15 +21,16 @@ The routed top is 501.58 x 250.79 um (`make top-image`). Its west and east colum
 |---|---|---|
 | posts accepted per `db_clk` cycle | 1.0 | 1.0 spread, one pair, 2 and 4 pairs of one slice; **missed**: 0.8504 (8 pairs of one slice), 0.6496 (64 pairs), 0.6260 (32 failed pairs) (bench run `rates`) |
 | events accepted per `core_clk` cycle | 1.0 | 1.0 spread and one pair; **missed**: 0.9720 (8 pairs of one slice), 0.7220 (64 pairs); one every two cycles for pairs of one context bank that miss the cache, as the interface states |
-| mutants caught, slice | 85% of 30, 70% of 20 | **missed**: 23 of 30 (survivors 2, 13, 14, 15, 24, 26, 27), 18 of 20 |
+| mutants caught, slice | 85% of 30, 70% of 20 | **missed**: 24 of 30 (survivors 2, 13, 14, 15, 26, 27), 19 of 20 |
 | mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 |
 | coverage, lines and branches | >= 90% | top list 976 of 976 and 420 of 420 |
 | flush of 1,024 records | <= 1,040 cycles | 1,032; 1,033 for 512 pairs of two |
 | ACK west to east | <= 10 cycles | 10 |
-| slice layout (slice-rb-3) | sign-off | SIGNOFF OPEN, 27 checks passing, only the mutant draw open; setup +10.2 ps at SS, hold +7.1 ps, port skew and DRC, LVS and IR passing; its own checks did not run |
-| top layout (top-rb-3) | sign-off | not built; its global route on the first slice views stopped with one scan net over capacity across `u_slice1`, since mended in the global route stage |
+| slice layout (slice-rb-3) | sign-off | SIGNOFF OPEN, 27 checks passing, only the mutant draw open; setup +10.2 ps at SS, hold +7.1 ps (FF), port skew 53.6 ps, IR 0.75% (VDD), 47.7 mW, 24,745 um2; scan shift and floorplan checks pass |
+| top layout (top-rb-3) | sign-off | SIGNOFF OPEN, 28 checks passing, only *levels* open; setup +42.8 ps at SS, hold +12.0 ps (FF), port skew 44.4 ps, IR 1.05% (VDD) and 1.62% (VSS), 209.6 mW with its four slices, DRC and LVS clean |
+| flat timing of both levels (own check) | >= 0 | SS: func +9.8 / +17.2 ps (setup / hold), shift +948.8 / +17.2 ps; FF: func +346.1 / +7.1 ps, shift +1,081.8 / +9.8 ps |
 
-The bench figures come from `signoff run --only bench,coverage,mutants` at 9e77085 (bench and RTL as on main). `signoff/pending` lists the slice's mutant draw and the few-pair rates.
+The bench figures come from `signoff run --only bench,coverage,mutants` at 9e77085, and the slice's mutant row from `signoff run signoff/qpe_slice.toml --only bench,mutants` with the bench at 976e1ee (RTL as on main). The layout rows come from run rb-3: `make signoff-slice RECORD=1` at 4359aa0, whose draw with the bench of that commit caught 23 of 30, and `make signoff-top RECORD=1` at 4de51f5, both with their own checks. `signoff/pending` lists the slice's mutant draw and the few-pair rates.
 
 ## Targets and results
 
@@ -62,12 +63,11 @@ SRAM timing rests on typical-only views with a 10% derate, and SRAM power on the
 
 ## Open
 
-- The top must be built and both levels signed off on the repaired RTL (run rb-3). The slice's port skew was mended by the second fix pass's clock swaps (4359aa0).
-- The global router closed M7 over the slices, so a net from one channel to another across a slice overflowed on M3. The top's global route stage now routes with an empty M8 above M7 (0c562c7); the ECO stage's full global route still needs the same setting (`runs/rb3.rst`).
+- The slice's mutant draw catches 24 of 30 against 26, so the slice and, through *levels*, the top read SIGNOFF OPEN. Survivors 13, 14 and 15 are equivalent at the ports, and 2, 26 and 27 change only timing that the interface does not bound (`doc/plan.rst`, *Coverage and mutants*). The traffic in `pool` that catches 24 and 101 meets its race at cycles found in scratch runs, and no check confirms that the race is reached.
 - Posts to more than four pairs of one slice and events to many pairs of one slice fall short of one per cycle (table above, `signoff/pending`).
-- The slice's mutant draw catches 23 of 30 against 26. Survivors 13, 14 and 15 are equivalent at the ports, 2, 26 and 27 change only timing that the interface does not bound, and 24 changes content that no bench run reaches (`doc/plan.rst`, *Coverage and mutants*).
+- No release run has been made on main: `--release` is refused while `signoff/pending` has rows. The slice's stages before its second fix pass ran at 4702d92, and neither level has been built again from an empty folder at the current commit.
 - Release 1.0's open items stand for its layout: thin flat margins at SS, the top's sign-off reading the plain slice views, the west column's routing margin, the view gaps of `doc/integration.rst` and no spare cells (`doc/release.rst`).
-- The full build takes about 9 hours (`runs/rb2.rst`).
+- The full build takes about 9 hours (`runs/rb2.rst`). In run rb-3 the top took 4 h 45 min from placement to GDS at 12 threads.
 
 ## Using it
 
