@@ -9,6 +9,7 @@ module qpe_pending_map (
   input  logic       pick_enable,
   input  logic [3:0] hold_valid,
   input  logic [8:0] hold_pair [4],
+  output logic       busy,
   output logic       picking,
   output logic       pick_valid,
   output logic [8:0] pick_pair
@@ -167,6 +168,15 @@ module qpe_pending_map (
     .found (unused_index_found),
     .index (bit_index)
   );
+
+  // A pair outside the walker waits, seen one edge late
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= pointer_found || (ahead_found ? (ahead_bits != '0) : (any_found && any_bits != '0));
+    end
+  end
 
   assign picking    = stage2_valid;
   assign pick_valid = stage2_valid && (candidates != '0);

@@ -399,6 +399,7 @@ module qpe_slice #(
 
   // PENDING MAP
   logic       pick_enable;
+  logic       map_busy;
   logic       picking;
   logic       pick_valid;
   logic [8:0] pick_pair;
@@ -415,6 +416,7 @@ module qpe_slice #(
     .pick_enable (pick_enable),
     .hold_valid  (hold_valid),
     .hold_pair   (hold_pair),
+    .busy        (map_busy),
     .picking     (picking),
     .pick_valid  (pick_valid),
     .pick_pair   (pick_pair)
@@ -434,6 +436,7 @@ module qpe_slice #(
     .start_way         (ev_pend_way),
     .start_taken       (ev_direct),
     .pick_enable       (pick_enable),
+    .map_busy          (map_busy),
     .picking           (picking),
     .pick_valid        (pick_valid),
     .pick_pair         (pick_pair),

@@ -15,6 +15,7 @@ module qpe_walker #(
   output logic                 start_taken,
 
   output logic                 pick_enable,
+  input  logic                 map_busy,
   input  logic                 picking,
   input  logic                 pick_valid,
   input  logic [8:0]           pick_pair,
@@ -312,14 +313,31 @@ module qpe_walker #(
 
   // DIRECT START
   // An idle walker takes the pair of an event with a nonempty list at once, and that
-  // pair's pending bit is then left clear.
+  // pair's pending bit is then left clear. While pairs wait in the pending map, the walker
+  // takes at most one event's pair in this way, or straight into a next slot, between two
+  // picks of the map. The event's pair still holds its context, which keeps a flush of
+  // short lists at one record per cycle.
   logic idle;
   logic start_direct;
+  logic direct_turn;
+  logic direct_ok;
+
+  assign direct_ok = !map_busy || direct_turn;
 
   // A pick in progress saw the holds of the last cycle, so no direct start meets it.
   assign idle         = !cur_valid && !upd_valid && (nq_valid == 2'b00) && !picking;
-  assign start_direct = idle && start_offer;
+  assign start_direct = idle && start_offer && direct_ok;
   assign start_taken  = start_direct || push_direct;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      direct_turn <= 1'b1;
+    end else if (pick_valid) begin
+      direct_turn <= 1'b1;
+    end else if (start_taken && map_busy) begin
+      direct_turn <= 1'b0;
+    end
+  end
 
   // PAIR AND READ STATE
   always_ff @(posedge clk) begin
@@ -518,7 +536,7 @@ module qpe_walker #(
   assign offer_held  = (cur_valid && cur_pair == start_pair) || (upd_valid && upd_pair == start_pair) ||
                        (nq_valid[0] && nq_pair[0] == start_pair) ||
                        (nq_valid[1] && nq_pair[1] == start_pair);
-  assign push_direct = start_offer && !start_direct && !offer_held && !pick_valid &&
+  assign push_direct = start_offer && !start_direct && !offer_held && !pick_valid && direct_ok &&
                        (2'(kept_valid[0]) + 2'(kept_valid[1]) + 2'(picking)) < 2'd2;
 
   always_ff @(posedge clk) begin
