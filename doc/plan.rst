@@ -116,7 +116,7 @@ A record is freed only after its link has been read valid, or when the cache sho
 Walker
 ~~~~~~
 
-One walker serves both retirement and flush. A pending bitmap (512 flops) and a round-robin pick choose the next pair. The pick takes the pairs of the pointer's 32-pair group above the pointer first, then the groups above it, and wraps to the lowest group, so every pending pair gets its turn of at most 64 records in each round. An idle walker starts directly on any event to a pair with records, before the PSN compare, and an event can also put its pair straight into the walker's next slot. The walker starts from the head in the cache and counts as busy until its last update is in the cache.
+One walker serves both retirement and flush. A pending bitmap (512 flops) and a round-robin pick choose the next pair. The pick takes the pairs of the pointer's 32-pair group above the pointer first, then the groups above it, and wraps to the lowest group, so every pending pair gets its turn of at most 64 records in each round. An idle walker starts directly on an event to a pair with records, before the PSN compare, and an event can also put its pair straight into the walker's next slot, with its context already pinned. While a pair outside the walker waits in the bitmap, the walker takes at most one event's pair in this way between two picks, and other events set their pairs pending. Without the direct pair the short-list flush below took 1,538 cycles, because each pair picked from the bitmap must have its context filled again. The walker starts from the head in the cache and counts as busy until its last update is in the cache.
 
 The next-record fetch is a one-cycle loop. It selects the link of the bank just read, compares the current record with the tail and drives the next address. The chip enable goes only to the bank of the next record (decoded from bits [1:0] of ``issue_record`` in the walker), so each record costs one link read and one wr_id read, and the other banks stay free for posts. A record that is not the tail and whose link valid is clear stalls the walker until its link write lands.
 
@@ -548,7 +548,7 @@ figure                                      traffic                             
 
 The two-pair post rate counts posts leaving the FIFO (credits returned) per offered cycle over 1,000 cycles, because the FIFO's free entries would hide a slice that falls behind. Posts accepted at the pins read 1.0 in the same window.
 
-Each few-pair case starts from a core reset, and every lane gets its credit back in the cycle after each word. Posts are offered in every doorbell cycle, each to one of the pairs at random. To READY pairs an ACK goes every 8 cycles, in turn, at the newest post of the next pair that has left the FIFO. Post rates are posts accepted per offered cycle over 3,000 core cycles, counted once the host is out of doorbell credits, so that the FIFO does not hide a shortfall. Events are offered in every cycle and each ACK advances its pair. The interface gives one post per ``db_clk`` cycle for up to four pairs of one slice, and ``rates`` fails when 2 or 4 pairs fall below it. With the RTL of 3d253c6 the two rates read 0.9355 and 0.7489, and the run fails. Beyond four pairs the interface gives no rate, and the shortfall against Throughput stands as a miss in ``signoff/pending``.
+Each few-pair case starts from a core reset, and every lane gets its credit back in the cycle after each word. Posts are offered in every doorbell cycle, each to one of the pairs at random. To READY pairs an ACK goes every 8 cycles, in turn, at the newest post of the next pair that has left the FIFO. Post rates are posts accepted per offered cycle over 3,000 core cycles, counted once the host is out of doorbell credits, so that the FIFO does not hide a shortfall. Events are offered in every cycle and each ACK advances its pair. The interface gives one post per ``db_clk`` cycle for up to four pairs of one slice, and ``rates`` fails when 2 or 4 pairs fall below it. Beyond four pairs the interface gives no rate, and the shortfall against Throughput stands as a miss in ``signoff/pending``.
 
 Bank misses with the walker busy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

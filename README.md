@@ -8,13 +8,13 @@ The routed top is 501.58 x 250.79 um (`make top-image`). Its west and east colum
 
 **Release 1.0** is commit e321a3d. Both levels of that release are signed off: one `make signoff` on a fresh clone with an empty build folder (run rb-2, `runs/rb2.rst`) gave SIGNOFF PASS with the release bars at `qpe_slice` and `qpe_top`, and every own check passed.
 
-**Main is not signed off.** Its slice RTL repairs two faults of release 1.0 and widens post ingress's forwarding, and both levels are laid out again on it (run rb-3, `runs/rb3.rst`). `signoff run --record` reads SIGNOFF OPEN at both levels: the slice is open only on its mutant draw, and the top only on *levels*, which waits for the slice. Every other check and every own check of `make signoff` passes. See *Since release 1.0* below. The table under *Targets and results* is release 1.0's.
+**Main is not signed off.** Its slice RTL repairs faults of release 1.0 and widens post ingress's forwarding. Run rb-3 (`runs/rb3.rst`) laid out both levels on the RTL of 896642f, before the walker's limit on pairs taken straight from events (97259ff), and its layouts do not hold that change. On rb-3, `signoff run --record` reads SIGNOFF OPEN at both levels: the slice is open only on its mutant draw, and the top only on *levels*, which waits for the slice. Every other check and every own check of `make signoff` passes. See *Since release 1.0* below. The table under *Targets and results* is release 1.0's.
 
 ## Since release 1.0
 
-- The walker's round-robin pick kept the pairs below the last pick as its pointer mask and searched the pointer's own 32-pair group only on the wrap, so a pending pair above a lower pair of its group that posts kept pending waited without bound (7,759 cycles in the bench on 1.0's RTL). It now serves every pending pair in turn, and a due record waits at most one turn of 64 records of each other pending pair.
-- With one lane credit, `rsp_ready` stepped aside for a cycle that had no credit, so counter responses in every cycle starved slice 0's completions. After a response it now stays low while completions wait, until one has been sent.
-- Post ingress keeps the link words of the last eight published posts, not two, so posts to up to four pairs of one slice are taken at one per `db_clk` cycle.
+- The walker serves the pending pairs of each slice in turn, and between two of those picks it takes at most one pair straight from an event, so pairs that take events no longer keep the pending pairs waiting.
+- On lane 0, `rsp_ready` stays low after a response while completions wait, until one has been sent, so responses and completions share the lane at any credit count.
+- Post ingress keeps the link words of the last eight published posts, so posts to up to four pairs of one slice are taken at one per `db_clk` cycle.
 - The bench has a check for each (`races_order`, `races_events`, `rates`), each seen to fail on 1.0's RTL, and the interface states the repaired rules.
 
 | item (main) | limit | measured |
