@@ -169,12 +169,12 @@ module qpe_pending_map (
     .index (bit_index)
   );
 
-  // A pair outside the walker waits, seen one edge late
+  // Any pending pair, seen one edge late
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= pointer_found || (ahead_found ? (ahead_bits != '0) : (any_found && any_bits != '0));
+      busy <= any_found;
     end
   end
 
