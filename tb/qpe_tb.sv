@@ -284,21 +284,37 @@ module qpe_tb;
     return ack_of(pair, traffic_psn[pair]);
   endfunction
 
+  function automatic logic [127:0] rising_post(logic [10:0] pair);
+    traffic_psn[pair] = traffic_psn[pair] + 24'($urandom_range(1, 4));
+    return post_of(pair, traffic_psn[pair]);
+  endfunction
+
   function automatic logic [127:0] traffic_post();
     logic [10:0] pair;
     pair = traffic_pair();
     for (int attempt = 0; attempt < 8 && u_scoreboard.slice_records(int'(pair[1:0])) > slice_record_limit; attempt++)
       pair = traffic_pair();
-    traffic_psn[pair] = traffic_psn[pair] + 24'($urandom_range(1, 4));
-    return post_of(pair, traffic_psn[pair]);
+    return rising_post(pair);
   endfunction
 
+  // An ACK stream goes to the fixed pairs in turn, one ACK in every cycle that the event port takes. Each names the
+  // PSN of its pair's newest post at db_data minus one, so it retires every record but that newest one.
   bit counter_stream = 0;
+  bit ack_stream = 0;
+  int stream_turn = 0;
+
+  function automatic logic [63:0] stream_ack();
+    logic [10:0] pair;
+    pair = 11'(traffic_fixed[stream_turn % traffic_fixed.size()]);
+    stream_turn++;
+    return ack_of(pair, u_scoreboard.last_psn(pair) - 24'd1);
+  endfunction
 
   always @(posedge core_clk) begin
     #(DRIVE_DELAY / 2.0);
     while (traffic_events && evt_queue.size() < 4) evt_queue.push_back(traffic_event());
     while (counter_stream && evt_queue.size() < 4) evt_queue.push_back(read_counters_of());
+    if (ack_stream && evt_queue.size() == 0) evt_queue.push_back(stream_ack());
   end
 
   always @(posedge db_clk) begin
@@ -1333,6 +1349,120 @@ module qpe_tb;
     for (int lane = 0; lane < 4; lane++) u_writer.release_delay[lane] = 3;
   endtask
 
+  // Five READY pairs of one slice take a random post in every doorbell cycle and the ACK stream, so they reach the
+  // walker from their ACKs and, when an ACK names posts still in the FIFO, through the pending map. From 300 cycles
+  // into the streams, failed pairs with empty lists take one post each, one after the other. From the moment such a
+  // post leaves the FIFO its record may wait one turn of at most 64 records for each of the five and one turn already
+  // running, 384 completions in all. The failed pairs lie below, between, inside and above the groups of the READY
+  // pairs, so that the round-robin pointer reaches them from every side.
+  task automatic walker_turns_against_events(int slice, output int worst_count, output longint worst_wait);
+    int          ready_locals [5] = '{200, 264, 328, 392, 456};
+    int          failed_locals [6] = '{500, 196, 300, 216, 420, 240};
+    logic [10:0] ready [5];
+    logic [10:0] failed [6];
+    int          count;
+    longint      waited;
+
+    foreach (ready[index]) begin
+      ready[index] = {9'(ready_locals[index]), 2'(slice)};
+      u_scoreboard.status_trace[ready[index]] = "";
+    end
+    foreach (failed[index]) begin
+      failed[index] = {9'(failed_locals[index]), 2'(slice)};
+      u_scoreboard.status_trace[failed[index]] = "";
+      evt_queue.push_back(force_of(failed[index]));
+    end
+    wait_events_accepted();
+    for (int lane = 0; lane < 4; lane++) u_writer.release_delay[lane] = 0;
+
+    // four posts to each READY pair, then both streams
+    for (int round = 0; round < 4; round++) foreach (ready[index]) post_queue.push_back(rising_post(ready[index]));
+    while (post_queue.size() > 0) db_cycles(1);
+    traffic_fixed.delete();
+    foreach (ready[index]) traffic_fixed.push_back(int'(ready[index]));
+    traffic_posts = 1;
+    ack_stream = 1;
+    core_cycles(300);
+
+    worst_count = 0;
+    worst_wait = 0;
+    foreach (failed[index]) begin
+      failed_post_window(failed[index], ready, count, waited);
+      if (count > worst_count) worst_count = count;
+      if (waited > worst_wait) worst_wait = waited;
+    end
+
+    traffic_posts = 0;
+    ack_stream = 0;
+    wait_events_accepted();
+    wait_posts_landed();
+    foreach (ready[index]) evt_queue.push_back(ack_of(ready[index], u_scoreboard.last_psn(ready[index])));
+    foreach (ready[index]) wait_pair_done(ready[index], 2000);
+    foreach (failed[index]) expect_statuses(failed[index], "F", "post to a failed pair against ACKs to other pairs");
+    traffic_fixed.delete();
+    for (int lane = 0; lane < 4; lane++) u_writer.release_delay[lane] = 3;
+  endtask
+
+  // The window opens at the doorbell credit for the post's entry, which follows the read by the crossing of the read
+  // pointer, so it starts a few cycles late.
+  task automatic failed_post_window(logic [10:0] failed, logic [10:0] ready [5], output int count, output longint waited);
+    longint start_edge;
+    int     completed_before;
+    bit     started;
+
+    post_queue.push_back(post_of(failed, 24'($urandom)));
+    while (u_scoreboard.outstanding(failed) == 0) core_cycles(1);
+
+    started = 0;
+    start_edge = u_scoreboard.core_edge;
+    completed_before = 0;
+    waited = 0;
+    while (u_scoreboard.outstanding(failed) > 0 && waited < 5000) begin
+      if (!started && u_scoreboard.newest_delivered(int'(failed)) >= 0) begin
+        started = 1;
+        start_edge = u_scoreboard.core_edge;
+        foreach (ready[index]) completed_before += u_scoreboard.status_trace[ready[index]].len();
+      end
+      core_cycles(1);
+      waited = u_scoreboard.core_edge - start_edge;
+    end
+
+    // A record that completes before its credit is seen closes an empty window.
+    if (!started) begin
+      foreach (ready[index]) completed_before += u_scoreboard.status_trace[ready[index]].len();
+      start_edge = u_scoreboard.pair_last_edge[failed];
+    end
+    count = -completed_before;
+    foreach (ready[index]) count += u_scoreboard.status_trace[ready[index]].len();
+    if (u_scoreboard.outstanding(failed) == 0) waited = u_scoreboard.pair_last_edge[failed] - start_edge;
+    $display("failed pair %0d against five READY pairs of slice %0d: its record completes %0d cycles after its post leaves the FIFO, behind %0d completions of the others",
+             failed, failed[1:0], waited, count);
+    if (u_scoreboard.outstanding(failed) > 0)
+      fail($sformatf("pair %0d: its record is still open %0d cycles after its post left the FIFO, with ACKs to five pairs of its slice",
+                     failed, waited));
+    else if (count > 384)
+      fail($sformatf("pair %0d: its record waits behind %0d completions of five READY pairs fed by ACKs, over the 384 of one turn for each and one running",
+                     failed, count));
+  endtask
+
+  task automatic race_walker_fairness();
+    int     slices [3] = '{0, 2, 3};
+    int     count;
+    int     worst_count;
+    longint waited;
+    longint worst_wait;
+
+    worst_count = 0;
+    worst_wait = 0;
+    foreach (slices[index]) begin
+      walker_turns_against_events(slices[index], count, waited);
+      if (count > worst_count) worst_count = count;
+      if (waited > worst_wait) worst_wait = waited;
+    end
+    $display("FIGURE walker_turn_completions %0d", worst_count);
+    $display("FIGURE walker_turn_wait_cycles %0d", worst_wait);
+  endtask
+
   // Every pair of slice 1 is made pending at once. Each gets one record at its acknowledged PSN while lane 1 has no
   // credits, so the walker must take all 512 pairs from the pending bitmap, and every record completes without a
   // further event. The case touches every pair of slice 1, so it runs last.
@@ -1383,6 +1513,7 @@ module qpe_tb;
     race_pick_and_ack();
     race_pending_behind_flushes();
     race_turn_behind_failed();
+    race_walker_fairness();
     race_every_pair_pending();
     read_counters();
   endtask
