@@ -1023,6 +1023,91 @@ module qpe_tb;
     if (last_edge - nak_edge > 1040)
       fail($sformatf("512 short lists take %0d cycles to flush, over the 1040 of the specification", last_edge - nak_edge));
     traffic_slices = 4'hf;
+
+    fresh_pairs();
+    short_lists_with_posts(3);
+  endtask
+
+  // The 512 short lists again, in slice 3 after a core reset, with a post in every doorbell cycle to one of the
+  // failing pairs from the first NAK on. Every new post is flushed behind its pair's two records, and those that the
+  // walker reaches first delay the last of the 1,024. Both figures are reported without a bar.
+  task automatic short_lists_with_posts(int slice);
+    logic [10:0] pairs [512];
+    logic [23:0] nak_psn [512];
+    bit          done [512];
+    int          open;
+    int          waited;
+    longint      words_before;
+    longint      nak_edge;
+    longint      last_edge;
+    longint      beside;
+
+    traffic_fixed.delete();
+    for (int local_pair = 0; local_pair < 512; local_pair++) begin
+      pairs[local_pair] = {9'(local_pair), 2'(slice)};
+      u_scoreboard.status_trace[pairs[local_pair]] = "";
+      traffic_fixed.push_back(int'(pairs[local_pair]));
+      post_queue.push_back(rising_post(pairs[local_pair]));
+      nak_psn[local_pair] = traffic_psn[pairs[local_pair]];
+      post_queue.push_back(rising_post(pairs[local_pair]));
+      done[local_pair] = 0;
+    end
+    wait_posts_landed();
+
+    // NAKs in the group order of the case above, posts from the first NAK on
+    words_before = u_scoreboard.lane_words[slice];
+    watched_event = nak_of(pairs[0], nak_psn[0], 8'h12);
+    watching_event = 1;
+    evt_queue.push_back(watched_event);
+    for (int step = 1; step < 512; step++) begin
+      int index;
+      index = (step % 16) * 32 + step / 16;
+      evt_queue.push_back(nak_of(pairs[index], nak_psn[index], 8'h12));
+    end
+    while (watching_event) core_cycles(1);
+    nak_edge = watched_edge;
+    slice_record_limit = 4 * RECORDS;
+    traffic_posts = 1;
+
+    // The lane sends one word per cycle, so the poll that sees a pair's second completion sees it at its own edge.
+    open = 512;
+    waited = 0;
+    last_edge = 0;
+    beside = 0;
+    while (open > 0 && waited < 6000) begin
+      core_cycles(1);
+      waited++;
+      foreach (pairs[index]) begin
+        if (!done[index] && u_scoreboard.status_trace[pairs[index]].len() >= 2) begin
+          done[index] = 1;
+          open--;
+        end
+      end
+      if (open == 0) begin
+        last_edge = u_scoreboard.core_edge;
+        beside = u_scoreboard.lane_words[slice] - words_before - 2 * 512;
+      end
+    end
+    traffic_posts = 0;
+    slice_record_limit = 800;
+    if (open > 0) fail($sformatf("%0d of 512 short lists still open %0d cycles after the first NAK, with posts to them", open, waited));
+    $display("512 short lists of slice %0d with posts to them: the last of the 1024 records %0d cycles after the first NAK, %0d new posts flushed before it",
+             slice, last_edge - nak_edge, beside);
+    $display("FIGURE flush_short_lists_with_posts_cycles %0d", last_edge - nak_edge);
+    $display("FIGURE flush_short_lists_with_posts_beside %0d", beside);
+
+    wait_events_accepted();
+    wait_posts_landed();
+    foreach (pairs[index]) begin
+      wait_pair_done(pairs[index], 4000);
+      if (u_scoreboard.status_trace[pairs[index]].len() < 2)
+        fail($sformatf("pair %0d: %0d completions, two records were posted before its NAK", pairs[index],
+                       u_scoreboard.status_trace[pairs[index]].len()));
+      else
+        expect_statuses(pairs[index], {"N", letters("F", u_scoreboard.status_trace[pairs[index]].len() - 1)},
+                        "short list flush with posts");
+    end
+    traffic_fixed.delete();
   endtask
 
   // RACES ON ORDER AND STATUS
