@@ -236,6 +236,8 @@ The banks therefore run full for the length of the flush. With events first and 
 
 The ``flush`` run measures ``flush_cycles_short_lists`` at 1,033 cycles, within the 1,040, so the fill order stays as built. That figure rests on the bench's traffic (512 NAKs offered one per cycle, with background posts to the other three slices). Other traffic during a short-list flush may cost more cycles, and the margin is 7 cycles.
 
+Posts to the pairs being flushed are outside that figure. Each such post is a context miss with its own fill and write-back, and an unaged post fill goes before an unaged walker fill, so the walker's turns wait behind them and the NAKs themselves are accepted more slowly. With a post in every ``db_clk`` cycle to the 512 pairs, ``flush`` measures 4,255 cycles, with 767 posts flushed beside the records (``flush_short_lists_with_posts_cycles`` and ``flush_short_lists_with_posts_beside``), where one completion per cycle would give 1,040 + 767 = 1,807. The 512 NAKs alone take about 1,200 cycles to be accepted under these posts. The requirement of one completion per cycle is therefore missed in this case, and ``signoff/pending`` lists it.
+
 Timing budgets
 --------------
 
@@ -466,8 +468,8 @@ run                  content
 ``rates_walker``     events to 64 pairs of bank 0 that miss the cache while the walker clears a backlog of 129 records in bank 1, in slices 1 and 2, then the same with each ACK advancing
 ``rates_writeback``  events to 64 pairs of bank 0 that miss the cache, each ACK advancing so that every miss writes a context back, with the walker idle, in slices 1 and 2
 ``latency``          uncontended ACK retiring one record, three times in every slice, the third after its pair's context has left the cache
-``flush``            NAK on one pair holding all 1,024 records of a slice, again while posts to other pairs of that slice wait for its records, then NAKs to 512 pairs of two records sent across the 32-pair groups in turn, with background traffic in the other slices
-``races_order``      post racing a NAK, flush while posts stream in, two ACKs in consecutive cycles, posts after a failure or below the acknowledged PSN, NAK behind an ACK, NAK below the acknowledged PSN, failure status across walker turns, ACK to a pair in ERROR, walker pick against an ACK, a pending pair behind two flushed pairs, a READY pair behind four failed pairs of its slice that keep taking posts, every pair of a slice pending at once
+``flush``            NAK on one pair holding all 1,024 records of a slice, again while posts to other pairs of that slice wait for its records, then NAKs to 512 pairs of two records sent across the 32-pair groups in turn, with background traffic in the other slices, then the same short lists in slice 3 with a post in every ``db_clk`` cycle to the pairs being flushed
+``races_order``      post racing a NAK, flush while posts stream in, two ACKs in consecutive cycles, posts after a failure or below the acknowledged PSN, NAK behind an ACK, NAK below the acknowledged PSN, failure status across walker turns, ACK to a pair in ERROR, walker pick against an ACK, a pending pair behind two flushed pairs, a READY pair behind four failed pairs of its slice that keep taking posts, every pair of a slice pending at once, posts to six failed pairs in turn while five READY pairs of their slice take posts and an ACK in every cycle, in slices 0, 2 and 3
 ``races_events``     retry limits 0, 2 and 7, limit stamping, second failure in every slice, PSN wrap, records on either side of a carry into each PSN bit, forced errors, error reads after each failure, response backlog and mix on lane 0, completions and counter reads sharing 1, 2 and 4 credits of lane 0, unknown types
 ``races_flow``       the four model counterexamples C1 to C4, pool exhaustion, withheld lane credits, a slow completion writer
 ``pool``             every record of every slice in use, twice, then posts behind the walk of a full bank in 24 repetitions, then in each slice posts to nine pairs in turn while one record bank holds every free record, so that old-tail reads wait behind a full link write buffer, then posts into a bank under flush while link words land in bank 1 (3 repetitions), and posts published as their pair's last record retires in a full pool (12 repetitions)
@@ -509,6 +511,7 @@ Each limit comes from *Throughput and latency* of the interface, or from its ``r
 - 10 cycles for an uncontended ACK. The first two ACKs of each slice find their context in the cache and take 9 cycles, and the third reads it from its bank and takes 10 (``ack_latency_cold_cycles``), so the cold case sits on the limit.
 - 1,040 cycles for a flush of 1,024 records, whether one pair holds them or 512 pairs hold two each.
 - The walker's turns. The READY pair's 20 records wait at most one turn of 64 records for each of the four failed pairs, after the ACK's 10 cycles, and then leave at one word a cycle, so the last is due 10 + 4 x 64 + 20 = 286 cycles after the ACK.
+- The walker's turns against events. A failed pair's post, behind five READY pairs of its slice that take posts and an ACK in every cycle, waits behind at most 384 of their completions, one turn of 64 records for each of the five and one running. The window opens at the doorbell credit that returns the post's FIFO entry, a few cycles after the slice takes it. Each slice runs six such windows, with the failed pairs below, between, inside and above the READY pairs' 32-pair groups.
 - ``rsp_ready`` (*Slice ports*). While completions wait, a response must be followed by a completion before the next response, at any credit count. ``races_events`` counts responses that leave right behind another between the first and the last of 20 completions, at 1, 2 and 4 credits of lane 0.
 
 Where the interface says only that work completes, the bench still has to stop waiting, so it sets its own bound, either several times the design's figure or derived from a stated one:
@@ -519,18 +522,19 @@ Where the interface says only that work completes, the bench still has to stop w
 - On lane 0 with 1, 2 or 4 credits, returned 0 to 3 cycles after each word, and ``CFG_READ_COUNTERS`` in every cycle, a returned credit is given the ACK's 10 cycles to the next word, 14 cycles a word in all. With each completion behind at most one response, the 20 completions of one ACK are due within 10 + 2 x 20 x 14 = 570 cycles. The alternation gives at least one response for every two completions while they leave (10), and the responses alone must then keep to one every 14 cycles (14 in the next 200 cycles).
 
 ===============================================  ================  ============  ============
-check                                            run               bound         measured
+check (bench at 97de371, RTL of ff2547f)         run               bound         measured
 ===============================================  ================  ============  ============
 backlog of 65 records, events to the other bank  ``rates``         1,950 cycles  411
 backlog of 129 records in the events' bank       ``rates``         3,870 cycles  1,374
-pending pair behind two refilled flushes         ``races_order``   1,000 cycles  103
+pending pair behind two refilled flushes         ``races_order``   1,000 cycles  104
 512 pending pairs of slice 1                     ``races_order``   3,000 cycles  passes
-20 completions at 1, 2 and 4 credits of lane 0   ``races_events``  570 cycles    309, 163, 87
+failed pair's post behind five ACK-fed pairs     ``races_order``   384 records   189
+20 completions at 1, 2 and 4 credits of lane 0   ``races_events``  570 cycles    315, 159, 88
 responses while the 20 leave                     ``races_events``  >= 10         21, 22, 24
-responses in the 200 cycles after                ``races_events``  >= 14         26, 51, 105
+responses in the 200 cycles after                ``races_events``  >= 14         26, 53, 103
 ===============================================  ================  ============  ============
 
-``rates`` also reports figures that have no bar (bench at cd7f267):
+``rates`` also reports figures that have no bar (bench at 97de371 on the RTL of ff2547f):
 
 ==========================================  ==============================================  ========
 figure                                      traffic                                         measured
@@ -538,12 +542,12 @@ figure                                      traffic                             
 ``event_rate_two_pairs_one_bank``           events to two pairs of one bank, every slice    1.0
 ``post_rate_two_pairs_one_bank``            posts to the same pairs, leaving the FIFO       0.9987
 ``walker_cycles_per_record_shared_bank``    the walker's pace in the events' bank, slice 2  10.65
-``post_rate_pairs_one_slice_8``             posts to 8 READY pairs of slice 0               0.8504
-``post_rate_pairs_one_slice_64``            posts to 64 READY pairs                         0.6496
-``post_rate_few_pairs_one_slice``           worst of 2, 4, 8 and 64 READY pairs             0.6496
-``post_rate_failed_pairs_one_slice``        posts to 32 failed pairs of slice 2, no events  0.6260
-``event_rate_pairs_one_slice_8``            events to 8 pairs of slice 1, both banks        0.9720
-``event_rate_pairs_one_slice_64``           events to 64 pairs of slice 1, both banks       0.7220
+``post_rate_pairs_one_slice_8``             posts to 8 READY pairs of slice 0               0.8486
+``post_rate_pairs_one_slice_64``            posts to 64 READY pairs                         0.6394
+``post_rate_few_pairs_one_slice``           worst of 2, 4, 8 and 64 READY pairs             0.6394
+``post_rate_failed_pairs_one_slice``        posts to 32 failed pairs of slice 2, no events  0.6229
+``event_rate_pairs_one_slice_8``            events to 8 pairs of slice 1, both banks        0.9630
+``event_rate_pairs_one_slice_64``           events to 64 pairs of slice 1, both banks       0.7163
 ==========================================  ==============================================  ========
 
 The two-pair post rate counts posts leaving the FIFO (credits returned) per offered cycle over 1,000 cycles, because the FIFO's free entries would hide a slice that falls behind. Posts accepted at the pins read 1.0 in the same window.
@@ -562,7 +566,7 @@ The interface gives one event every two cycles for events to different pairs of 
 This runs in slices 1 and 2, first with ACKs at the acknowledged PSN and then with every ACK advancing its pair, so that every miss also writes a context back to bank 0. Both cases fail below 0.5. ``rates_writeback`` runs the advancing misses with the walker idle. With write-backs each event holds its bank for two cycles, and the rate keeps above 0.5 because the fill arbiter passes over a client whose bank takes a write-back in that cycle, so that a fill for the other bank goes first.
 
 =============================================  =====  ======  =====================
-figure (bench at cd7f267, seed 1)              slice  limit   measured
+figure (bench at cd7f267, RTL of 896642f)      slice  limit   measured
 =============================================  =====  ======  =====================
 ``event_rate_one_bank_misses_walker``          1      >= 0.5  0.8771 (944 cycles)
 ``event_rate_one_bank_misses_walker``          2      >= 0.5  0.8773 (978 cycles)

@@ -51,6 +51,8 @@ Known limits
 
 - **The walker's pick starves pending pairs.** The pending map's pointer keeps the pairs below the last pick, and the pointer's own 32-pair group is searched again only on the wrap. A pair above a lower pending pair of its group waits while posts keep that pair pending: a READY pair behind four failed pairs of its slice that take posts completed 7,759 cycles after its ``ACK`` (bench on this RTL, ``races_order``). Repaired on main after this release, not in its layout.
 - **Responses starve completions at one lane credit.** ``rsp_ready`` stepped aside for only the cycle after a response, which has no credit when the lane holds one, so with ``CFG_READ_COUNTERS`` in every cycle none of 20 completions of slice 0 left in 5,000 cycles (``races_events``). Repaired on main after this release, not in its layout.
+- **Events pass the pending map into the walker.** An event to a pair with records could take a free next slot of the walker in any cycle without a pick, so pairs fed by ACKs kept the pending pairs waiting. With ACKs to five READY pairs of a slice, a post to a failed pair of that slice waited behind up to 724 of their completions, against 384 for one turn of each and one running (``races_order`` on the RTL of d9b4b52, whose walker is this release's; not run on this release's RTL). Limited on main after this release, not in its layout.
+- **Posts to the pairs being flushed slow a flush.** With a post in every ``db_clk`` cycle to the 512 pairs of a short-list flush, the flush took 4,211 cycles with 800 posts flushed beside it, against 1,040 + 800 at one completion per cycle (``flush`` on the RTL of d9b4b52; not run on this release's RTL). The interface's flush figure holds without such posts.
 - **Posts and events to a few pairs of one slice.** Throughput asks for one post per ``db_clk`` cycle and one event per ``core_clk`` cycle into the block. This release meets both for spread traffic and for one pair, but posts to 2, 4, 8 and 64 READY pairs of one slice are taken at 0.9355, 0.7489, 0.6883 and 0.6331 per ``db_clk`` cycle, posts to 32 failed pairs of one slice at 0.6082, and events to 8 and 64 pairs of one slice at 0.9693 and 0.7210 per cycle (``rates`` of the current bench on this release's RTL). Events to pairs of one context bank that miss the cache are taken at one every two cycles, as the interface states.
 - **Thin flat margins at SS.** Flat timing of both levels gives hold +5.7 ps at SS (``u_slice3``'s error queue into the top's error queue) and setup +9.8 ps (inside the slices, ``po_apply_record[3]``). Both pass, with little to spare for a change of parasitics.
 - **The top's sign-off reads the plain slice views.** Each view has one clock-to-output arc per output, its latest, and its checks carry no derate, so the top's own figures for hold through slice outputs and setup into long slice paths are looser than the layout's. Flat timing, an own check in ``make signoff``, closes that gap. The top's third fix pass and swap pass read the views' min and setup twins, but its earlier stages repair on the plain views.

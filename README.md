@@ -19,12 +19,12 @@ The routed top is 501.58 x 250.79 um (`make top-image`). Its west and east colum
 
 | item (main) | limit | measured |
 |---|---|---|
-| posts accepted per `db_clk` cycle | 1.0 | 1.0 spread, one pair, 2 and 4 pairs of one slice; **missed**: 0.8504 (8 pairs of one slice), 0.6496 (64 pairs), 0.6260 (32 failed pairs) (bench run `rates`) |
-| events accepted per `core_clk` cycle | 1.0 | 1.0 spread and one pair; **missed**: 0.9720 (8 pairs of one slice), 0.7220 (64 pairs); one every two cycles for pairs of one context bank that miss the cache, as the interface states |
+| posts accepted per `db_clk` cycle | 1.0 | 1.0 spread, one pair, 2 and 4 pairs of one slice; **missed**: 0.8486 (8 pairs of one slice), 0.6394 (64 pairs), 0.6229 (32 failed pairs) (bench run `rates`) |
+| events accepted per `core_clk` cycle | 1.0 | 1.0 spread and one pair; **missed**: 0.9630 (8 pairs of one slice), 0.7163 (64 pairs); one every two cycles for pairs of one context bank that miss the cache, as the interface states |
 | mutants caught, slice | 85% of 30, 70% of 20 | **missed**: 24 of 30 (survivors 2, 13, 14, 15, 26, 27), 19 of 20 |
 | mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 |
 | coverage, lines and branches | >= 90% | top list 976 of 976 and 420 of 420 |
-| flush of 1,024 records | <= 1,040 cycles | 1,032; 1,033 for 512 pairs of two |
+| flush of 1,024 records | <= 1,040 cycles | 1,032; 1,033 for 512 pairs of two; **missed** with a post in every `db_clk` cycle to the 512 pairs being flushed: 4,255 cycles with 767 posts flushed beside (1,807 at one completion per cycle) |
 | ACK west to east | <= 10 cycles | 10 |
 | slice layout (slice-rb-3) | sign-off | SIGNOFF OPEN, 27 checks passing, only the mutant draw open; setup +10.2 ps at SS, hold +7.1 ps (FF), port skew 53.6 ps, IR 0.75% (VDD), 47.7 mW, 24,745 um2; scan shift and floorplan checks pass |
 | top layout (top-rb-3) | sign-off | SIGNOFF OPEN, 28 checks passing, only *levels* open; setup +42.8 ps at SS, hold +12.0 ps (FF), port skew 44.4 ps, IR 1.05% (VDD) and 1.62% (VSS), 209.6 mW with its four slices, DRC and LVS clean |
