@@ -803,8 +803,17 @@ module qpe_tb;
   task automatic walker_backlog(int slice, int pairs, int event_bank, output real rate);
     logic [23:0] psn;
     int          open;
+    int          left;
     int          waited;
     int          limit;
+    int          accepted_by[$]; // events since the mark, by cycle
+    int          offered_by[$];
+    int          completed_at[$]; // cycle of each completion
+    int          first;
+    int          window;
+    real         window_rate;
+    real         contended_rate;
+    real         worst_rate;
 
     psn = 24'($urandom);
     for (int index = 0; index < pairs; index++) evt_queue.push_back(ack_of({9'(2 * index + 1), 2'(slice)}, psn));
@@ -824,9 +833,17 @@ module qpe_tb;
     core_cycles(4);
     mark_rates();
     waited = 0;
-    while (u_scoreboard.slice_records(slice) > 0 && waited < limit) begin
+    left = open;
+    accepted_by = '{0};
+    offered_by = '{0};
+    completed_at.delete();
+    while (left > 0 && waited < limit) begin
       core_cycles(1);
       waited++;
+      left = u_scoreboard.slice_records(slice);
+      accepted_by.push_back(int'(u_scoreboard.events_accepted - mark_accepted));
+      offered_by.push_back(int'(u_scoreboard.event_offers - mark_offers));
+      while (completed_at.size() < open - left) completed_at.push_back(waited);
     end
     rate = event_rate();
     $display("slice %0d, %0d records of pairs in bank 1 waiting, events to 64 pairs of bank %0d: %0d left after %0d cycles, event rate %0.4f",
@@ -838,11 +855,33 @@ module qpe_tb;
 
     // Shared bank
     // A walker that clears the backlog faster than its aged fills suggest is no fault, so only the events' rate
-    // is bounded here.
+    // is bounded here. The cache holds at most eight of the walker's contexts when the events begin, and those
+    // records leave without a fill and lift the whole average. The floor is therefore also applied from the ninth
+    // completion to the last, and to every 180 cycles (ten periods of 18) within that stretch.
     if (event_bank == 1) begin
+      first = completed_at.size() >= 9 ? completed_at[8] : 0;
+      contended_rate = real'(accepted_by[waited] - accepted_by[first]) / real'(offered_by[waited] - offered_by[first]);
+      window = 180;
+      worst_rate = contended_rate;
+      for (int start = first; start + window <= waited; start++) begin
+        window_rate = real'(accepted_by[start + window] - accepted_by[start]) /
+                      real'(offered_by[start + window] - offered_by[start]);
+        if (window_rate < worst_rate) worst_rate = window_rate;
+      end
+      $display("slice %0d, from the ninth completion at cycle %0d to cycle %0d: event rate %0.4f, worst %0d cycles %0.4f",
+               slice, first, waited, contended_rate, window, worst_rate);
       $display("FIGURE walker_cycles_per_record_shared_bank %0.2f", real'(waited) / real'(open));
+      $display("FIGURE event_rate_shared_bank %0.4f", rate);
+      $display("FIGURE event_rate_shared_bank_from_record_9 %0.4f", contended_rate);
+      $display("FIGURE event_rate_shared_bank_worst_180_cycles %0.4f", worst_rate);
       if (advancing_acks && rate < 7.0 / 18.0)
         fail($sformatf("slice %0d: %0.4f events per cycle with the walker in their bank, under 7 in 18 cycles", slice, rate));
+      if (advancing_acks && contended_rate < 7.0 / 18.0)
+        fail($sformatf("slice %0d: %0.4f events per cycle from the ninth completion on, under 7 in 18 cycles", slice,
+                       contended_rate));
+      if (advancing_acks && worst_rate < 7.0 / 18.0)
+        fail($sformatf("slice %0d: %0.4f events per cycle in the worst %0d cycles from the ninth completion on, under 7 in 18 cycles",
+                       slice, worst_rate, window));
     end
     traffic_events = 0;
     traffic_fixed.delete();
