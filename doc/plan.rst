@@ -585,7 +585,7 @@ When the walker's pairs sit in the bank that the events miss in, the fills of bo
 
 With one record a pair, the same order makes the design's walk take at least 9 cycles a record, apart from up to eight pairs whose contexts the cache holds when the misses begin. This is the design's pace and not a rule of the interface, which bounds a walker fill's wait only from above. A faster walk is no fault, so the bench sets no lower bound on the walker's time and only reports it.
 
-The second backlog of ``rates`` builds this case in slice 2. The walker gets 129 records in bank 1 as in the steps above, the events go to the other 64 pairs of bank 1 (local pairs 385 to 511), and every ACK advances its pair. The run fails when the records take more than 30 cycles each, or when the events fall below 0.389 per cycle over the whole backlog, from the ninth completion to the last, or in the worst 180 cycles of that stretch. The last two leave out the first eight records, which can find their contexts in the cache and lift the whole average over the floor even where the walker's fills go first much sooner than after 8 cycles. The figures are in the tables of *Bench runs*.
+The second backlog of ``rates`` builds this case in slice 2. The walker gets 129 records in bank 1 as in the steps above, the events go to the other 64 pairs of bank 1 (local pairs 385 to 511) in turn, so that every event misses the 8-way cache, and every ACK advances its pair. The run fails when the records take more than 30 cycles each, or when the events fall below 0.389 per cycle over the whole backlog, from the ninth completion to the last, or in the worst 180 cycles of that stretch. The last two leave out the first eight records, which can find their contexts in the cache and lift the whole average over the floor even where the walker's fills go first much sooner than after 8 cycles. The figures are in the tables of *Bench runs*.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~

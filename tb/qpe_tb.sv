@@ -235,6 +235,8 @@ module qpe_tb;
   int          traffic_low = 256;
   int          traffic_high = 511;
   int          traffic_fixed [$];
+  bit          traffic_in_turn = 0;    // fixed pairs in rotation, not at random
+  int          traffic_turn = 0;
   int          nak_rate = 2;           // per mille of events
   int          force_rate = 1;
   int          retry_rate = 30;
@@ -254,6 +256,10 @@ module qpe_tb;
 
   function automatic logic [10:0] traffic_pair();
     int slice;
+    if (traffic_fixed.size() > 0 && traffic_in_turn) begin
+      traffic_turn++;
+      return 11'(traffic_fixed[traffic_turn % traffic_fixed.size()]);
+    end
     if (traffic_fixed.size() > 0) return 11'(traffic_fixed[$urandom_range(0, traffic_fixed.size() - 1)]);
     do slice = $urandom_range(0, 3); while (!traffic_slices[slice]);
     return {9'($urandom_range(traffic_low, traffic_high)), 2'(slice)};
@@ -828,6 +834,11 @@ module qpe_tb;
 
     traffic_fixed.delete();
     for (int local_pair = 384 + event_bank; local_pair < 512; local_pair += 2) traffic_fixed.push_back(local_pair * 4 + slice);
+
+    // Taken in turn, the 64 pairs all miss the 8-way cache. In the walker's bank every event then fills and writes
+    // back, as the floor of 7 in 18 cycles assumes. Random picks find some pairs still cached, and those hits can
+    // hide a walker that takes the bank too often.
+    traffic_in_turn = event_bank == 1;
     traffic_events = 1;
     u_writer.hold[slice] = 0;
     core_cycles(4);
@@ -884,6 +895,7 @@ module qpe_tb;
                        slice, worst_rate, window));
     end
     traffic_events = 0;
+    traffic_in_turn = 0;
     traffic_fixed.delete();
     wait_events_accepted();
   endtask
