@@ -534,20 +534,20 @@ responses while the 20 leave                     ``races_events``  >= 10        
 responses in the 200 cycles after                ``races_events``  >= 14         26, 53, 103
 ===============================================  ================  ============  ============
 
-``rates`` also reports figures that have no bar (bench at 97de371 on the RTL of ff2547f):
+``rates`` also reports figures that have no bar (bench at c3dce70 on the RTL of ff2547f):
 
 ==========================================  ==============================================  ========
 figure                                      traffic                                         measured
 ==========================================  ==============================================  ========
 ``event_rate_two_pairs_one_bank``           events to two pairs of one bank, every slice    1.0
 ``post_rate_two_pairs_one_bank``            posts to the same pairs, leaving the FIFO       0.9987
-``walker_cycles_per_record_shared_bank``    the walker's pace in the events' bank, slice 2  10.65
-``post_rate_pairs_one_slice_8``             posts to 8 READY pairs of slice 0               0.8486
-``post_rate_pairs_one_slice_64``            posts to 64 READY pairs                         0.6394
-``post_rate_few_pairs_one_slice``           worst of 2, 4, 8 and 64 READY pairs             0.6394
-``post_rate_failed_pairs_one_slice``        posts to 32 failed pairs of slice 2, no events  0.6229
-``event_rate_pairs_one_slice_8``            events to 8 pairs of slice 1, both banks        0.9630
-``event_rate_pairs_one_slice_64``           events to 64 pairs of slice 1, both banks       0.7163
+``walker_cycles_per_record_shared_bank``    the walker's pace in the events' bank, slice 2  11.04
+``post_rate_pairs_one_slice_8``             posts to 8 READY pairs of slice 0               0.8655
+``post_rate_pairs_one_slice_64``            posts to 64 READY pairs                         0.6411
+``post_rate_few_pairs_one_slice``           worst of 2, 4, 8 and 64 READY pairs             0.6411
+``post_rate_failed_pairs_one_slice``        posts to 32 failed pairs of slice 2, no events  0.6131
+``event_rate_pairs_one_slice_8``            events to 8 pairs of slice 1, both banks        0.9587
+``event_rate_pairs_one_slice_64``           events to 64 pairs of slice 1, both banks       0.7253
 ==========================================  ==============================================  ========
 
 The two-pair post rate counts posts leaving the FIFO (credits returned) per offered cycle over 1,000 cycles, because the FIFO's free entries would hide a slice that falls behind. Posts accepted at the pins read 1.0 in the same window.
@@ -585,7 +585,7 @@ When the walker's pairs sit in the bank that the events miss in, the fills of bo
 
 With one record a pair, the same order makes the design's walk take at least 9 cycles a record, apart from up to eight pairs whose contexts the cache holds when the misses begin. This is the design's pace and not a rule of the interface, which bounds a walker fill's wait only from above. A faster walk is no fault, so the bench sets no lower bound on the walker's time and only reports it.
 
-The second backlog of ``rates`` builds this case in slice 2. The walker gets 129 records in bank 1 as in the steps above, the events go to the other 64 pairs of bank 1 (local pairs 385 to 511) in turn, so that every event misses the 8-way cache, and every ACK advances its pair. The run fails when the records take more than 30 cycles each, or when the events fall below 0.389 per cycle over the whole backlog, from the ninth completion to the last, or in the worst 180 cycles of that stretch. The last two leave out the first eight records, which can find their contexts in the cache and lift the whole average over the floor even where the walker's fills go first much sooner than after 8 cycles. The figures are in the tables of *Bench runs*.
+The second backlog of ``rates`` builds this case in slice 2. The walker gets 129 records in bank 1 as in the steps above, the events go to the other 64 pairs of bank 1 (local pairs 385 to 511) in turn, so that every event misses the 8-way cache, and every ACK advances its pair. The run fails when the records take more than 30 cycles each, or when the events fall below 0.389 per cycle over the whole backlog, from the ninth completion to the last, or in the worst 180 cycles of that stretch. The last two leave out the first eight records, which can find their contexts in the cache and lift the whole average over the floor even where the walker's fills go first much sooner than after 8 cycles. With the bench at c3dce70 on the RTL of ff2547f they read 0.4185, 0.4168 and 0.4056, and the walker takes 11.04 cycles a record.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
@@ -594,12 +594,12 @@ Sign-off's coverage check holds the hand-written RTL to 90% of its lines and of 
 
 The top's list reaches 976 of 976 lines and 420 of 420 branches, and the slice's list 750 of 750 lines and 344 of 344 branches, on the current RTL with the bench at 9e77085 (``signoff run signoff/qpe_top.toml --only bench,coverage`` and ``signoff run signoff/qpe_slice.toml --only bench,coverage,mutants``). Before 9e77085 the top's list missed two lines and two branches (974 of 976 and 418 of 420, CI at 60713e3), which were the old-tail read held while its link buffer is full, in post ingress. With eight link words kept, an old-tail read needs posts to nine or more pairs of one slice in turn, and the nine-pair posts of ``pool`` now reach it in every slice. A monitor bound to post ingress in a scratch build of that traffic counted 202 held reads among the 207 old-tail reads of each slice.
 
-The mutant draws on the RTL of 896642f with the bench at cd7f267 (``signoff run signoff/qpe_slice.toml --only bench,mutants`` and the same for ``qpe_top``) give these results. The slice's row is its draw with the bench at 976e1ee, which also catches 24 and 101 in ``pool``. The top's list passes its bench and reaches the same 976 lines and 420 branches at 976e1ee (``signoff run signoff/qpe_top.toml --only bench,coverage``), with all runs at 40 s together:
+The slice's draw on the RTL of ff2547f with the bench at c3dce70 (``signoff run signoff/qpe_slice.toml --only bench,mutants``) gives the slice's row. It catches 24 and 101 in ``pool`` and 27 and 100 in ``rates``. The top's row is its draw on the RTL of 896642f with the bench at cd7f267 (the same command for ``qpe_top``):
 
 =====  ==========================  ==========================  ============================================
 level  all modules (bar 26)        control logic (bar 14)      survivors
 =====  ==========================  ==========================  ============================================
-slice  24 of 30 (80%)              19 of 20 (95%)              2, 13, 14, 15, 26, 27, control 100
+slice  25 of 30 (83.3%)            20 of 20 (100%)             2, 13, 14, 15, 26
 top    28 of 30 (93.3%)            17 of 20 (85%)              9, 17, control 90, 100, 108
 =====  ==========================  ==========================  ============================================
 
@@ -634,10 +634,10 @@ mutant  change                                          finding
 26      the pair in the walker's first next slot is     Timing only, from the RTL. The second stage masks every held pair except the update stage's, so the
         not masked in the pointer group's first stage   pair is never picked twice. When it is the pointer group's only pending pair, that pick comes up
                                                         empty and the next slot is filled a turn later. No figure of the interface bounds that delay.
-27      the walker's context fill ages in 4 cycles      Timing only. The walker takes its fills from a shared bank sooner and walks faster, and the events
-        instead of 8                                    stay above 7 in 18 cycles in the bench's backlog. A faster walk is no fault at the ports, and the
-                                                        interface bounds the walker's wait only from above.
-100     control logic: the same fill ages in 3 cycles   Timing only, as for 27.
+27      the walker's context fill ages in 4 cycles      Caught by ``rates`` at c3dce70. In the shared-bank backlog, with every event missing and writing back,
+        instead of 8                                    the events' rate reads 0.3767 from the ninth completion and 0.3667 in the worst 180 cycles, under
+                                                        the floor of 7 in 18 cycles.
+100     control logic: the same fill ages in 3 cycles   Caught by ``rates`` at c3dce70, in the worst 180 cycles of the same backlog (0.3833).
 24      a link report of bank 1 also marks in-flight    Caught by ``pool`` at 976e1ee (``link_pending_posts``). While the walker flushes the list of bank 2,
         slot 0 as written                               a post behind its tail queues an old-tail update there, and the next post, to a failed pair, is
                                                         allocated in bank 2 behind it, in slot 0. The full buffer writes the update and the new wr_id word,
@@ -697,7 +697,7 @@ Open items
 ----------
 
 - Release 1.0 (e321a3d) was signed off on run rb-2 (``runs/rb2.rst``). One ``make signoff`` from an empty build folder gave SIGNOFF PASS with the release bars at both levels, on layouts byte-identical to slice-rt-8 and top-rt-12 of the RTL before 2d64990, and every own check passed. Main's RTL has three repairs since: the walker's round-robin pick, the response merge at one lane credit, and eight kept link words. Both levels are laid out on that RTL in run rb-3 (``runs/rb3.rst``) and read SIGNOFF OPEN with ``--record``: the slice on its mutant draw and the top on *levels* alone, with every own check passing. The layout figures of this plan (placement, timing, Vt mix, floorplan and IR drop) still describe rb-2's layout, and rb-3's are in its record and the README.
-- The slice's mutant check is open at 24 of 30 against 26 (``signoff/pending``). The survivors left change no content at the ports, or only timing that the interface does not bound.
+- The slice's mutant check is open at 25 of 30 against 26 (``signoff/pending``). The survivors left change no content at the ports, or only timing that the interface does not bound.
 - The two tasks at the end of ``pool`` that catch slice mutants 24 and 101 reach their races at cycles found in scratch runs, and nothing in the run checks that the race's state is reached. Scratch monitors on the same traffic saw the early publish in one of the three gaps and the retire meeting a publish in four of the twelve repetitions. A change of the free list, the bank arbitration or the walker's timing can move these windows, so the tasks must be checked again after such a change.
 - The walked-bank posts at the end of ``pool`` were written to reach the early publish of slice mutant 24. With eight kept link words they no longer reach that window, so that part of ``pool`` passes without testing what it was written for. Where its records fall in banks and in-flight slots depends on the free list and post ingress, and nothing in the run checks that the race's state is reached. The fill at one post per doorbell cycle does not keep each list in one bank, because allocation prefers a bank with no queued write. In a scratch run of the same fill in slice 0, the posts after one list was freed were allocated in all four banks. The nine-pair posts of ``pool`` therefore space their fill by three doorbell cycles.
 - Posts to 8 and 64 READY pairs and to 32 failed pairs of one slice, and events to 8 and 64 pairs of one slice, fall short of Throughput and stand as a miss in ``signoff/pending``.

@@ -19,9 +19,9 @@ The routed top is 501.58 x 250.79 um (`make top-image`). Its west and east colum
 
 | item (main) | limit | measured |
 |---|---|---|
-| posts accepted per `db_clk` cycle | 1.0 | 1.0 spread, one pair, 2 and 4 pairs of one slice; **missed**: 0.8486 (8 pairs of one slice), 0.6394 (64 pairs), 0.6229 (32 failed pairs) (bench run `rates`) |
-| events accepted per `core_clk` cycle | 1.0 | 1.0 spread and one pair; **missed**: 0.9630 (8 pairs of one slice), 0.7163 (64 pairs); one every two cycles for pairs of one context bank that miss the cache, as the interface states |
-| mutants caught, slice | 85% of 30, 70% of 20 | **missed**: 24 of 30 (survivors 2, 13, 14, 15, 26, 27), 19 of 20 |
+| posts accepted per `db_clk` cycle | 1.0 | 1.0 spread, one pair, 2 and 4 pairs of one slice; **missed**: 0.8655 (8 pairs of one slice), 0.6411 (64 pairs), 0.6131 (32 failed pairs) (bench run `rates`) |
+| events accepted per `core_clk` cycle | 1.0 | 1.0 spread and one pair; **missed**: 0.9587 (8 pairs of one slice), 0.7253 (64 pairs); one every two cycles for pairs of one context bank that miss the cache, as the interface states |
+| mutants caught, slice | 85% of 30, 70% of 20 | **missed**: 25 of 30 (survivors 2, 13, 14, 15, 26), 20 of 20 |
 | mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 |
 | coverage, lines and branches | >= 90% | top list 976 of 976 and 420 of 420 |
 | flush of 1,024 records | <= 1,040 cycles | 1,032; 1,033 for 512 pairs of two; **missed** with a post in every `db_clk` cycle to the 512 pairs being flushed: 4,255 cycles with 767 posts flushed beside (1,807 at one completion per cycle) |
@@ -30,7 +30,7 @@ The routed top is 501.58 x 250.79 um (`make top-image`). Its west and east colum
 | top layout (top-rb-3) | sign-off | SIGNOFF OPEN, 28 checks passing, only *levels* open; setup +42.8 ps at SS, hold +12.0 ps (FF), port skew 44.4 ps, IR 1.05% (VDD) and 1.62% (VSS), 209.6 mW with its four slices, DRC and LVS clean |
 | flat timing of both levels (own check) | >= 0 | SS: func +9.8 / +17.2 ps (setup / hold), shift +948.8 / +17.2 ps; FF: func +346.1 / +7.1 ps, shift +1,081.8 / +9.8 ps |
 
-The bench figures come from `signoff run --only bench,coverage,mutants` at 9e77085, and the slice's mutant row from `signoff run signoff/qpe_slice.toml --only bench,mutants` with the bench at 976e1ee (RTL as on main). The layout rows come from run rb-3: `make signoff-slice RECORD=1` at 4359aa0, whose draw with the bench of that commit caught 23 of 30, and `make signoff-top RECORD=1` at 4de51f5, both with their own checks. `signoff/pending` lists the slice's mutant draw and the few-pair rates.
+The bench figures come from `signoff run signoff/qpe_top.toml --only bench` at c3dce70, the top's mutant and coverage rows from `signoff run --only bench,coverage,mutants` at 9e77085, and the slice's mutant row from `signoff run signoff/qpe_slice.toml --only bench,mutants` with the bench of c3dce70 on the RTL of ff2547f. The layout rows come from run rb-3: `make signoff-slice RECORD=1` at 4359aa0, whose draw with the bench of that commit caught 23 of 30, and `make signoff-top RECORD=1` at 4de51f5, both with their own checks. `signoff/pending` lists the slice's mutant draw, the few-pair rates and the short-list flush under posts to its own pairs.
 
 ## Targets and results
 
@@ -63,7 +63,7 @@ SRAM timing rests on typical-only views with a 10% derate, and SRAM power on the
 
 ## Open
 
-- The slice's mutant draw catches 24 of 30 against 26, so the slice and, through *levels*, the top read SIGNOFF OPEN. Survivors 13, 14 and 15 are equivalent at the ports, and 2, 26 and 27 change only timing that the interface does not bound (`doc/plan.rst`, *Coverage and mutants*). The traffic in `pool` that catches 24 and 101 meets its race at cycles found in scratch runs, and no check confirms that the race is reached.
+- The slice's mutant draw catches 25 of 30 against 26, so the slice and, through *levels*, the top read SIGNOFF OPEN. Survivors 13, 14 and 15 are equivalent at the ports, and 2 and 26 change only timing that the interface does not bound (`doc/plan.rst`, *Coverage and mutants*). The traffic in `pool` that catches 24 and 101 meets its race at cycles found in scratch runs, and no check confirms that the race is reached.
 - Posts to more than four pairs of one slice and events to many pairs of one slice fall short of one per cycle (table above, `signoff/pending`).
 - No release run has been made on main: `--release` is refused while `signoff/pending` has rows. The slice's stages before its second fix pass ran at 4702d92, and neither level has been built again from an empty folder at the current commit.
 - Release 1.0's open items stand for its layout: thin flat margins at SS, the top's sign-off reading the plain slice views, the west column's routing margin, the view gaps of `doc/integration.rst` and no spare cells (`doc/release.rst`).
