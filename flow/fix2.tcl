@@ -242,9 +242,58 @@ dict for {name cell} $late_cells {
 lassign [latest_after_mean [register_arrivals]] mean_after latest_after
 unset_case_analysis [get_ports scan_en]
 set hold_after [expr {min([sta::worst_slack -corner SS -min], [sta::worst_slack -corner FF -min])}]
+
+# A path found by one search is freed by the next, so only its names are kept.
+proc worst_hold_path {} {
+  set worst {}
+  foreach corner {SS FF} {
+    set path [lindex [find_timing_paths -path_delay min -corner $corner -group_path_count 1] 0]
+    if {$path eq ""} {
+      continue
+    }
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  return $worst
+}
+# A swap makes its registers launch earlier, so hold into the registers they feed shrinks.
+# While hold is under the floor, the swapped cell nearest to the launching register of
+# the worst hold path goes back to RVT.
+set clock_reverts 0
+while {$hold_after < min($hold_before, $late_hold_floor)} {
+  lassign [worst_hold_path] slack start end
+  set iterm NULL
+  if {$start ne "" && [llength [get_ports -quiet $start]] == 0} {
+    set iterm [clock_input [[sta::sta_to_db_pin [get_pins $start]] getInst]]
+  }
+  set reverted ""
+  for {set level 0} {$level <= $late_levels && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {incr level} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[dict exists $late_cells [$cell getName]] && [string match *_ASAP7_75t_L [[$cell getMaster] getName]]} {
+      $cell swapMaster [$db findMaster [regsub {_ASAP7_75t_L$} [[$cell getMaster] getName] {_ASAP7_75t_R}]]
+      set reverted [$cell getName]
+      break
+    }
+    set iterm [clock_input $cell]
+  }
+  if {$reverted eq ""} {
+    break
+  }
+  incr clock_reverts
+  incr clock_swaps -1
+  set hold_after [expr {min([sta::worst_slack -corner SS -min], [sta::worst_slack -corner FF -min])}]
+  puts [format "fix2: %s back to RVT for hold from %s to %s, worst hold %.1f ps" $reverted $start $end $hold_after]
+}
 set_case_analysis 0 [get_ports scan_en]
-puts [format "fix2: %d clock cells to LVT; latest register %.1f ps after the mean before, %.1f after; worst hold %.1f ps before, %.1f after" \
-  $clock_swaps $latest_before $latest_after $hold_before $hold_after]
+lassign [latest_after_mean [register_arrivals]] mean_after latest_after
+puts [format "fix2: %d clock cells to LVT, %d back to RVT; latest register %.1f ps after the mean before, %.1f after; worst hold %.1f ps before, %.1f after" \
+  $clock_swaps $clock_reverts $latest_before $latest_after $hold_before $hold_after]
 if {$hold_after < min($hold_before, $late_hold_floor)} {
   error "fix2: the clock swaps take hold to $hold_after ps"
 }
