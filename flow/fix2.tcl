@@ -298,6 +298,46 @@ if {$hold_after < min($hold_before, $late_hold_floor)} {
   error "fix2: the clock swaps take hold to $hold_after ps"
 }
 
+# EARLY CLOCK LEAVES
+# The clock tree's trunk is LVT, so a leaf with no clock gate below it can clock its
+# registers well before the mean: on the layout of ff2547f, clkbuf_leaf_119 and
+# clkbuf_leaf_26 (BUFx8, LVT) clocked their registers about 70 ps before it. The leaf
+# driver of every register more than the margin before the mean moves to its RVT twin.
+set arrivals [register_arrivals]
+lassign [latest_after_mean $arrivals] mean_after latest_after
+set early_cells {}
+dict for {name item} $arrivals {
+  lassign $item arrival iterm
+  if {$mean_after - $arrival <= $late_margin} {
+    continue
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && $driver ne ""} {
+    set cell [$driver getInst]
+    dict set early_cells [$cell getName] $cell
+  }
+}
+set early_swaps 0
+dict for {name cell} $early_cells {
+  set master [$cell getMaster]
+  set slow [$db findMaster [regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_R}]]
+  if {$slow ne "NULL" && [string match *_ASAP7_75t_L [$master getName]]} {
+    $cell swapMaster $slow
+    incr early_swaps
+  }
+}
+set arrivals [register_arrivals]
+lassign [latest_after_mean $arrivals] mean_after latest_after
+set earliest_after [expr {$mean_after - [tcl::mathfunc::min {*}[lmap {name item} $arrivals {lindex $item 0}]]}]
+unset_case_analysis [get_ports scan_en]
+set hold_after [expr {min([sta::worst_slack -corner SS -min], [sta::worst_slack -corner FF -min])}]
+set_case_analysis 0 [get_ports scan_en]
+puts [format "fix2: %d early leaf drivers to RVT; earliest register %.1f ps before the mean, latest %.1f after; worst hold %.1f ps" \
+  $early_swaps $earliest_after $latest_after $hold_after]
+if {$hold_after < min($hold_before, $late_hold_floor)} {
+  error "fix2: the leaf swaps take hold to $hold_after ps"
+}
+
 set worst 0.0
 set over 0
 foreach pin [get_pins -hierarchical *] {
@@ -328,5 +368,7 @@ puts $file [format "slew_over  %d" $over]
 puts $file [format "setup_swaps %d" $setup_swaps]
 puts $file [format "clock_swaps %d" $clock_swaps]
 puts $file [format "clock_late %.1f" $latest_after]
+puts $file [format "early_swaps %d" $early_swaps]
+puts $file [format "clock_early %.1f" $earliest_after]
 close $file
 puts [exec cat $reports/$stage.txt]
