@@ -69,8 +69,9 @@ slice-rb-2   316709c    slice  sign-off      +9.8      0           +8.2    0    
 top-rb-2     4c7eea2    top    sign-off      +38.3     0           +12.7   0         0    release, SIGNOFF PASS      rb2.rst
 slice-rb-3a  4702d92    slice  global route  -39.9     -2,367      +10.1   0         -    stopped, route entry       rb3.rst
 slice-rb-3   4359aa0    slice  final         +0.7      0           +7.1    0         0    40,828 cells               rb3.rst
-top-grt-13   0c562c7    top    global route  +30.5     0           +21.2   0         -    M8 empty over M7, scratch   rb3.rst
+top-grt-13   0c562c7    top    global route  +30.5     0           +21.2   0         -    M8 empty over M7, scratch  rb3.rst
 top-rb-3     4de51f5    top    sign-off      +42.8     0           +12.0   0         0    12,232 cells, levels open  rb3.rst
+slice-rb-4   ab6875b    slice  sign-off      +8.5      0           +5.0    0         0    41,795 cells, mutants 25   rb4.rst
 ===========  =========  =====  ============  ========  ==========  ======  ========  ===  =========================  =========================
 
 The slice of run slice-5 places 34,193 standard cells (33,746 RVT, 447 LVT), 3,699 taps and 10 macros. Its worst paths are the co  ntext cache entry loads from ``ev_apply_way`` (22 levels, +0.3 ps) and the pending map's picker (20 levels, +1.0 ps). The top of run top-4 places 7,849 standard cells of its own (6,986 RVT, 863 LVT), 4,446 taps, 3 SRAMs and the 4 slices, and its worst paths are the slice reset register to the four ``core_rst_n`` pins (+5.7 to +54.8 ps).
