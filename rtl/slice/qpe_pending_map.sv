@@ -169,12 +169,13 @@ module qpe_pending_map (
     .index (bit_index)
   );
 
-  // Any pending pair, seen one edge late
+  // Any pending pair, seen one edge late. A set counts from the cycle it is offered, since
+  // the bitmap shows it only two edges later and the walker's direct turns must see it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= any_found;
+      busy <= any_found || (set_valid_q != '0) || (set_valid != '0);
     end
   end
 
