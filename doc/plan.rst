@@ -625,15 +625,17 @@ mutant  change                                          finding
                                                         to 42 of the read word or of a kept post, so bits 43 to 63 of a link bank never reach an output.
 15      bit 54 of entry 0 of the link write buffer of   Equivalent, as for 14. An entry is watch (1), tag (2), address (8) and data (64), so bit 54 is data bit
         bank 3 inverted                                 54 and ends up in bit 54 of a link word.
-2       the held-slot count for a direct push reads     Timing only. A direct push is refused while a pick is in progress with both next slots free, and the
-        one too many                                    event's pair is then taken from the pending bitmap. With both slots held the count would wrap, but a
-                                                        pick starts only while the held slots, the pick in progress and a direct push add up to at most one,
-                                                        so that case does not occur. Records of the pair still complete in order, and only the latency of an
-                                                        ACK that meets a pick in progress changes. That ACK is contended, and the interface bounds only an
-                                                        uncontended one.
-26      the pair in the walker's first next slot is     Timing only, from the RTL. The second stage masks every held pair except the update stage's, so the
-        not masked in the pointer group's first stage   pair is never picked twice. When it is the pointer group's only pending pair, that pick comes up
-                                                        empty and the next slot is filled a turn later. No figure of the interface bounds that delay.
+2       the held-slot count for a direct push reads     Timing only. A direct push is refused while a pick that finds no pair is in progress with both next
+        one too many                                    slots free, since a pick that finds one blocks the push anyway, and the event's pair is then taken from
+                                                        the pending bitmap. With both slots held the count would wrap, but a pick starts only while the held
+                                                        slots, the pick in progress and a direct push add up to at most one, so that case does not occur.
+                                                        Records of the pair still complete in order, and only the latency of an ACK that meets an empty pick
+                                                        changes. That ACK is contended, and the interface bounds only an uncontended one.
+26      the pair in the walker's first next slot is     Timing only, from the RTL. The second stage masks every held pair except the update stage's, so the pair
+        not masked in the pointer group's first stage   is never picked twice. When it is the pointer group's only pending pair, that pick comes up empty and
+                                                        the next slot is filled a turn later. An empty pick leaves the pointer, the bitmap and the walker's
+                                                        direct turn as they were, so no pair gains a turn, and the interface bounds the wait in turns, not
+                                                        cycles. Neither flush shape meets it, because a pair taken straight from its NAK is never also pending.
 27      the walker's context fill ages in 4 cycles      Caught by ``rates`` at c3dce70. In the shared-bank backlog, with every event missing and writing back,
         instead of 8                                    the events' rate reads 0.3767 from the ninth completion and 0.3667 in the worst 180 cycles, under
                                                         the floor of 7 in 18 cycles.
