@@ -62,6 +62,11 @@ Sign-off
 
 The record run rewrote the slice's rows of ``runs/signoff.csv`` again. The own checks of the slice's half ran after it in the same make call and passed: scan shift (63 s), the floorplan at placement (utilization 53.3% of a 440.6 x 53.7 um core) and at final (55.7%, routing up to M6).
 
+Rebuild on another machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same ``make slice-views slice-final`` at 8 threads, from an empty build folder on another machine of the same kind at a8251a2, gave the figures of the table above exactly, stage by stage, for the clock tree (40,848 cells), global route (41,512 cells), detailed route and the ECO (41,795 cells). It was stopped in the fix stage, when 62b4288 changed the pending map, and the slice is laid out again on that RTL in run rb-5 (``runs/rb5.rst``).
+
 What was not run
 ----------------
 
