@@ -469,7 +469,7 @@ run                  content
 ``rates_writeback``  events to 64 pairs of bank 0 that miss the cache, each ACK advancing so that every miss writes a context back, with the walker idle, in slices 1 and 2
 ``latency``          uncontended ACK retiring one record, three times in every slice, the third after its pair's context has left the cache
 ``flush``            NAK on one pair holding all 1,024 records of a slice, again while posts to other pairs of that slice wait for its records, then NAKs to 512 pairs of two records sent across the 32-pair groups in turn, with background traffic in the other slices, then the same short lists in slice 3 with a post in every ``db_clk`` cycle to the pairs being flushed
-``races_order``      post racing a NAK, flush while posts stream in, two ACKs in consecutive cycles, posts after a failure or below the acknowledged PSN, NAK behind an ACK, NAK below the acknowledged PSN, failure status across walker turns, ACK to a pair in ERROR, walker pick against an ACK, a pending pair behind two flushed pairs, a READY pair behind four failed pairs of its slice that keep taking posts, every pair of a slice pending at once, posts to six failed pairs in turn while five READY pairs of their slice take posts and an ACK in every cycle, in slices 0, 2 and 3
+``races_order``      post racing a NAK, flush while posts stream in, two ACKs in consecutive cycles, posts after a failure or below the acknowledged PSN, NAK behind an ACK, NAK below the acknowledged PSN, failure status across walker turns, ACK to a pair in ERROR, walker pick against an ACK, a pending pair behind two flushed pairs, a READY pair behind four failed pairs of its slice that keep taking posts, every pair of a slice pending at once, posts to six failed pairs in turn while five READY pairs of their slice take posts and an ACK in every cycle, in slices 0, 2 and 3, a READY pair refused while both next slots are full, ahead of ACKs to three pairs of 64 records, in every slice
 ``races_events``     retry limits 0, 2 and 7, limit stamping, second failure in every slice, PSN wrap, records on either side of a carry into each PSN bit, forced errors, error reads after each failure, response backlog and mix on lane 0, completions and counter reads sharing 1, 2 and 4 credits of lane 0, unknown types
 ``races_flow``       the four model counterexamples C1 to C4, pool exhaustion, withheld lane credits, a slow completion writer
 ``pool``             every record of every slice in use, twice, then posts behind the walk of a full bank in 24 repetitions, then in each slice posts to nine pairs in turn while one record bank holds every free record, so that old-tail reads wait behind a full link write buffer, then posts into a bank under flush while link words land in bank 1 (3 repetitions), and posts published as their pair's last record retires in a full pool (12 repetitions)
@@ -512,6 +512,7 @@ Each limit comes from *Throughput and latency* of the interface, or from its ``r
 - 1,040 cycles for a flush of 1,024 records, whether one pair holds them or 512 pairs hold two each.
 - The walker's turns. The READY pair's 20 records wait at most one turn of 64 records for each of the four failed pairs, after the ACK's 10 cycles, and then leave at one word a cycle, so the last is due 10 + 4 x 64 + 20 = 286 cycles after the ACK.
 - The walker's turns against events. A failed pair's post, behind five READY pairs of its slice that take posts and an ACK in every cycle, waits behind at most 384 of their completions, one turn of 64 records for each of the five and one running. The window opens at the doorbell credit that returns the post's FIFO entry, a few cycles after the slice takes it. Each slice runs six such windows, with the failed pairs below, between, inside and above the READY pairs' 32-pair groups.
+- A pair refused beside two full next slots. A READY pair is acknowledged while a pair of 24 records runs and two pairs of one record hold both next slots, so it is set pending, and ACKs to three pairs of 64 records follow in the next cycles. No other pair is pending, and the round-robin pointer is parked just below the refused pair by a post at the acknowledged PSN of its neighbour. The refused record may therefore wait for the turns already in the walker and one event pair's turn beside them, so at most 64 records of the three later pairs complete before it (``walker_refused_wait_records``). The refused ACK is swept from 17 to 24 idle cycles behind the short pairs' ACKs in every slice, which covers the cycles in which the running pair ends.
 - ``rsp_ready`` (*Slice ports*). While completions wait, a response must be followed by a completion before the next response, at any credit count. ``races_events`` counts responses that leave right behind another between the first and the last of 20 completions, at 1, 2 and 4 credits of lane 0.
 
 Where the interface says only that work completes, the bench still has to stop waiting, so it sets its own bound, either several times the design's figure or derived from a stated one:
@@ -529,10 +530,13 @@ backlog of 129 records in the events' bank       ``rates``         3,870 cycles 
 pending pair behind two refilled flushes         ``races_order``   1,000 cycles  104
 512 pending pairs of slice 1                     ``races_order``   3,000 cycles  passes
 failed pair's post behind five ACK-fed pairs     ``races_order``   384 records   189
+pair refused beside two full next slots          ``races_order``   64 records    64
 20 completions at 1, 2 and 4 credits of lane 0   ``races_events``  570 cycles    315, 159, 88
 responses while the 20 leave                     ``races_events``  >= 10         21, 22, 24
 responses in the 200 cycles after                ``races_events``  >= 14         26, 53, 103
 ===============================================  ================  ============  ============
+
+The row of the refused pair was measured when the check was added, by ``races_order`` at seed 1 on the RTL of 62b4288, and every slice reads 64. On the pending map of a8251a2, whose busy flag rose three edges after a refused event's set, the same run reads 192 in slices 0, 2 and 3 and fails. With Verilator seeds 2 to 5 it fails in every slice on that RTL, with 128 or 192.
 
 ``rates`` also reports figures that have no bar (bench at c3dce70 on the RTL of ff2547f):
 

@@ -1599,6 +1599,92 @@ module qpe_tb;
     $display("FIGURE walker_turn_wait_cycles %0d", worst_wait);
   endtask
 
+  // A READY pair is acknowledged while the walker runs a pair of 24 records and two pairs of one record hold both
+  // next slots, so the walker refuses it and sets it pending. ACKs to three pairs of 64 records follow in the next
+  // cycles. No other pair is pending, so the refused record may wait for one event pair's turn of at most 64 records
+  // beside the turns already in the walker. A post at the acknowledged PSN of the marker pair, just below the
+  // refused one, first parks the round-robin pointer there, so that the later pairs come after it when they are
+  // refused in turn.
+  task automatic refused_pair_case(logic [10:0] pairs [8], int gap, output int count);
+    int          lengths [8] = '{0, 1, 24, 1, 1, 64, 64, 64};
+    logic [23:0] first [8];
+    logic [10:0] marker;
+    logic [10:0] refused;
+    int          waited;
+
+    marker = pairs[0];
+    refused = pairs[1];
+    foreach (pairs[index]) begin
+      first[index] = u_scoreboard.ack_psn[pairs[index]] + 24'd1;
+      u_scoreboard.status_trace[pairs[index]] = "";
+    end
+    post_queue.push_back(post_of(marker, u_scoreboard.ack_psn[marker]));
+    for (int index = 1; index < 8; index++) post_list(pairs[index], first[index], lengths[index]);
+    wait_posts_landed();
+    wait_pair_done(marker, 200);
+    core_cycles(20);
+
+    // running pair and both next slots, then the refused pair and the later pairs
+    for (int index = 2; index < 5; index++) evt_queue.push_back(ack_of(pairs[index], first[index] + 24'(lengths[index] - 1)));
+    idle_cycles(gap);
+    evt_queue.push_back(ack_of(refused, first[1]));
+    for (int index = 5; index < 8; index++) evt_queue.push_back(ack_of(pairs[index], first[index] + 24'd63));
+
+    waited = 0;
+    while (u_scoreboard.outstanding(refused) > 0 && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    count = 0;
+    for (int index = 5; index < 8; index++) count += u_scoreboard.status_trace[pairs[index]].len();
+    if (u_scoreboard.outstanding(refused) > 0)
+      fail($sformatf("pair %0d: its record is still open %0d cycles after its ACK, refused beside two full next slots",
+                     refused, waited));
+    for (int index = 2; index < 8; index++) wait_pair_done(pairs[index], 2000);
+  endtask
+
+  // The refused pair's ACK is swept over the cycles in which the running pair ends. The gaps that meet the window
+  // move by a cycle or two from slice to slice, so the sweep is wider than the two or three that hit.
+  task automatic race_refused_pair();
+    int          locals [8] = '{333, 338, 342, 344, 346, 432, 459, 476};
+    logic [10:0] pairs [8];
+    int          count;
+    int          worst;
+    int          slice_worst;
+    int          worst_gap;
+
+    wait_drained();
+    for (int lane = 0; lane < 4; lane++) u_writer.release_delay[lane] = 0;
+    worst = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      foreach (pairs[index]) begin
+        pairs[index] = {9'(locals[index]), 2'(slice)};
+        if (u_scoreboard.pair_error[pairs[index]] || u_scoreboard.outstanding(pairs[index]) > 0)
+          fail($sformatf("pair %0d is not an idle READY pair", pairs[index]));
+        if (!u_scoreboard.ack_valid[pairs[index]]) evt_queue.push_back(ack_of(pairs[index], 24'($urandom)));
+      end
+      wait_events_accepted();
+
+      slice_worst = 0;
+      worst_gap = 0;
+      for (int gap = 17; gap <= 24; gap++) begin
+        refused_pair_case(pairs, gap, count);
+        if (count > slice_worst) begin
+          slice_worst = count;
+          worst_gap = gap;
+        end
+      end
+      $display("pair %0d of slice %0d, refused beside two full next slots: its record completes behind at most %0d records of the three pairs acknowledged after it (gap %0d)",
+               pairs[1], slice, slice_worst, worst_gap);
+      if (slice_worst > 64)
+        fail($sformatf("pair %0d: its record waits behind %0d records of pairs acknowledged after it, over the 64 of one event pair's turn",
+                       pairs[1], slice_worst));
+      if (slice_worst > worst) worst = slice_worst;
+    end
+    $display("FIGURE walker_refused_wait_records %0d", worst);
+    for (int lane = 0; lane < 4; lane++) u_writer.release_delay[lane] = 3;
+  endtask
+
   // Every pair of slice 1 is made pending at once. Each gets one record at its acknowledged PSN while lane 1 has no
   // credits, so the walker must take all 512 pairs from the pending bitmap, and every record completes without a
   // further event. The case touches every pair of slice 1, so it runs last.
@@ -1650,6 +1736,7 @@ module qpe_tb;
     race_pending_behind_flushes();
     race_turn_behind_failed();
     race_walker_fairness();
+    race_refused_pair();
     race_every_pair_pending();
     read_counters();
   endtask
