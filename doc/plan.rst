@@ -236,7 +236,7 @@ The banks therefore run full for the length of the flush. With events first and 
 
 The ``flush`` run measures ``flush_cycles_short_lists`` at 1,033 cycles, within the 1,040, so the fill order stays as built. That figure rests on the bench's traffic (512 NAKs offered one per cycle, with background posts to the other three slices). Other traffic during a short-list flush may cost more cycles, and the margin is 7 cycles.
 
-Posts to the pairs being flushed are outside that figure. Each such post is a context miss with its own fill and write-back, and an unaged post fill goes before an unaged walker fill, so the walker's turns wait behind them and the NAKs themselves are accepted more slowly. With a post in every ``db_clk`` cycle to the 512 pairs, ``flush`` measures 4,255 cycles, with 767 posts flushed beside the records (``flush_short_lists_with_posts_cycles`` and ``flush_short_lists_with_posts_beside``), where one completion per cycle would give 1,040 + 767 = 1,807. The 512 NAKs alone take about 1,200 cycles to be accepted under these posts. The requirement of one completion per cycle is therefore missed in this case, and ``signoff/pending`` lists it.
+Posts to the pairs being flushed are outside that figure. Each such post is a context miss with its own fill and write-back, and an unaged post fill goes before an unaged walker fill, so the walker's turns wait behind them and the NAKs themselves are accepted more slowly. With a post in every ``db_clk`` cycle to the 512 pairs, ``flush`` measures 4,473 cycles, with 864 posts flushed beside the records (``flush_short_lists_with_posts_cycles`` and ``flush_short_lists_with_posts_beside``), where one completion per cycle would give 1,040 + 864 = 1,904. The 512 NAKs alone take about 1,200 cycles to be accepted under these posts. The requirement of one completion per cycle is therefore missed in this case, and ``signoff/pending`` lists it.
 
 Timing budgets
 --------------
@@ -523,35 +523,33 @@ Where the interface says only that work completes, the bench still has to stop w
 - On lane 0 with 1, 2 or 4 credits, returned 0 to 3 cycles after each word, and ``CFG_READ_COUNTERS`` in every cycle, a returned credit is given the ACK's 10 cycles to the next word, 14 cycles a word in all. With each completion behind at most one response, the 20 completions of one ACK are due within 10 + 2 x 20 x 14 = 570 cycles. The alternation gives at least one response for every two completions while they leave (10), and the responses alone must then keep to one every 14 cycles (14 in the next 200 cycles).
 
 ===============================================  ================  ============  ============
-check (bench at 97de371, RTL of ff2547f)         run               bound         measured
+check (bench and RTL of 1a18529)                 run               bound         measured
 ===============================================  ================  ============  ============
-backlog of 65 records, events to the other bank  ``rates``         1,950 cycles  411
-backlog of 129 records in the events' bank       ``rates``         3,870 cycles  1,374
+backlog of 65 records, events to the other bank  ``rates``         1,950 cycles  396
+backlog of 129 records in the events' bank       ``rates``         3,870 cycles  1,428
 pending pair behind two refilled flushes         ``races_order``   1,000 cycles  104
 512 pending pairs of slice 1                     ``races_order``   3,000 cycles  passes
-failed pair's post behind five ACK-fed pairs     ``races_order``   384 records   189
+failed pair's post behind five ACK-fed pairs     ``races_order``   384 records   160
 pair refused beside two full next slots          ``races_order``   64 records    64
 20 completions at 1, 2 and 4 credits of lane 0   ``races_events``  570 cycles    315, 159, 88
 responses while the 20 leave                     ``races_events``  >= 10         21, 22, 24
 responses in the 200 cycles after                ``races_events``  >= 14         26, 53, 103
 ===============================================  ================  ============  ============
 
-The row of the refused pair was measured when the check was added, by ``races_order`` at seed 1 on the RTL of 62b4288, and every slice reads 64. On the pending map of a8251a2, whose busy flag rose three edges after a refused event's set, the same run reads 192 in slices 0, 2 and 3 and fails. With Verilator seeds 2 to 5 it fails in every slice on that RTL, with 128 or 192.
-
-``rates`` also reports figures that have no bar (bench at c3dce70 on the RTL of ff2547f):
+``rates`` also reports figures that have no bar (bench and RTL of 1a18529):
 
 ==========================================  ==============================================  ========
 figure                                      traffic                                         measured
 ==========================================  ==============================================  ========
 ``event_rate_two_pairs_one_bank``           events to two pairs of one bank, every slice    1.0
 ``post_rate_two_pairs_one_bank``            posts to the same pairs, leaving the FIFO       0.9987
-``walker_cycles_per_record_shared_bank``    the walker's pace in the events' bank, slice 2  11.04
-``post_rate_pairs_one_slice_8``             posts to 8 READY pairs of slice 0               0.8655
-``post_rate_pairs_one_slice_64``            posts to 64 READY pairs                         0.6411
-``post_rate_few_pairs_one_slice``           worst of 2, 4, 8 and 64 READY pairs             0.6411
-``post_rate_failed_pairs_one_slice``        posts to 32 failed pairs of slice 2, no events  0.6131
-``event_rate_pairs_one_slice_8``            events to 8 pairs of slice 1, both banks        0.9587
-``event_rate_pairs_one_slice_64``           events to 64 pairs of slice 1, both banks       0.7253
+``walker_cycles_per_record_shared_bank``    the walker's pace in the events' bank, slice 2  11.07
+``post_rate_pairs_one_slice_8``             posts to 8 READY pairs of slice 0               0.8620
+``post_rate_pairs_one_slice_64``            posts to 64 READY pairs                         0.6469
+``post_rate_few_pairs_one_slice``           worst of 2, 4, 8 and 64 READY pairs             0.6469
+``post_rate_failed_pairs_one_slice``        posts to 32 failed pairs of slice 2, no events  0.6278
+``event_rate_pairs_one_slice_8``            events to 8 pairs of slice 1, both banks        0.9650
+``event_rate_pairs_one_slice_64``           events to 64 pairs of slice 1, both banks       0.7227
 ==========================================  ==============================================  ========
 
 The two-pair post rate counts posts leaving the FIFO (credits returned) per offered cycle over 1,000 cycles, because the FIFO's free entries would hide a slice that falls behind. Posts accepted at the pins read 1.0 in the same window.
@@ -589,7 +587,7 @@ When the walker's pairs sit in the bank that the events miss in, the fills of bo
 
 With one record a pair, the same order makes the design's walk take at least 9 cycles a record, apart from up to eight pairs whose contexts the cache holds when the misses begin. This is the design's pace and not a rule of the interface, which bounds a walker fill's wait only from above. A faster walk is no fault, so the bench sets no lower bound on the walker's time and only reports it.
 
-The second backlog of ``rates`` builds this case in slice 2. The walker gets 129 records in bank 1 as in the steps above, the events go to the other 64 pairs of bank 1 (local pairs 385 to 511) in turn, so that every event misses the 8-way cache, and every ACK advances its pair. The run fails when the records take more than 30 cycles each, or when the events fall below 0.389 per cycle over the whole backlog, from the ninth completion to the last, or in the worst 180 cycles of that stretch. The last two leave out the first eight records, which can find their contexts in the cache and lift the whole average over the floor even where the walker's fills go first much sooner than after 8 cycles. With the bench at c3dce70 on the RTL of ff2547f they read 0.4185, 0.4168 and 0.4056, and the walker takes 11.04 cycles a record.
+The second backlog of ``rates`` builds this case in slice 2. The walker gets 129 records in bank 1 as in the steps above, the events go to the other 64 pairs of bank 1 (local pairs 385 to 511) in turn, so that every event misses the 8-way cache, and every ACK advances its pair. The run fails when the records take more than 30 cycles each, or when the events fall below 0.389 per cycle over the whole backlog, from the ninth completion to the last, or in the worst 180 cycles of that stretch. The last two leave out the first eight records, which can find their contexts in the cache and lift the whole average over the floor even where the walker's fills go first much sooner than after 8 cycles. With the bench and RTL of 1a18529 they read 0.4251, 0.4221 and 0.4000, and the walker takes 11.07 cycles a record.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
@@ -598,7 +596,7 @@ Sign-off's coverage check holds the hand-written RTL to 90% of its lines and of 
 
 The top's list reaches 976 of 976 lines and 420 of 420 branches, and the slice's list 750 of 750 lines and 344 of 344 branches, on the current RTL with the bench at 9e77085 (``signoff run signoff/qpe_top.toml --only bench,coverage`` and ``signoff run signoff/qpe_slice.toml --only bench,coverage,mutants``). Before 9e77085 the top's list missed two lines and two branches (974 of 976 and 418 of 420, CI at 60713e3), which were the old-tail read held while its link buffer is full, in post ingress. With eight link words kept, an old-tail read needs posts to nine or more pairs of one slice in turn, and the nine-pair posts of ``pool`` now reach it in every slice. A monitor bound to post ingress in a scratch build of that traffic counted 202 held reads among the 207 old-tail reads of each slice.
 
-The slice's draw on the RTL of ff2547f with the bench at c3dce70 (``signoff run signoff/qpe_slice.toml --only bench,mutants``) gives the slice's row. It catches 24 and 101 in ``pool`` and 27 and 100 in ``rates``. The top's row is its draw on the RTL of 896642f with the bench at cd7f267 (the same command for ``qpe_top``):
+The slice's draw at 1a18529 (``signoff run signoff/qpe_slice.toml --only bench,mutants``) gives the slice's row. It catches 24 and 101 in ``pool`` and 27 and 100 in ``rates``. The top's row is its draw on the RTL of 896642f with the bench at cd7f267 (the same command for ``qpe_top``):
 
 =====  ==========================  ==========================  ============================================
 level  all modules (bar 26)        control logic (bar 14)      survivors
@@ -707,7 +705,7 @@ Open items
 - The two tasks at the end of ``pool`` that catch slice mutants 24 and 101 reach their races at cycles found in scratch runs, and nothing in the run checks that the race's state is reached. Scratch monitors on the same traffic saw the early publish in one of the three gaps and the retire meeting a publish in four of the twelve repetitions. A change of the free list, the bank arbitration or the walker's timing can move these windows, so the tasks must be checked again after such a change.
 - The walked-bank posts at the end of ``pool`` were written to reach the early publish of slice mutant 24. With eight kept link words they no longer reach that window, so that part of ``pool`` passes without testing what it was written for. Where its records fall in banks and in-flight slots depends on the free list and post ingress, and nothing in the run checks that the race's state is reached. The fill at one post per doorbell cycle does not keep each list in one bank, because allocation prefers a bank with no queued write. In a scratch run of the same fill in slice 0, the posts after one list was freed were allocated in all four banks. The nine-pair posts of ``pool`` therefore space their fill by three doorbell cycles.
 - Between two picks of the bitmap the walker takes one event's pair straight in, so a pending pair can wait for one turn of an event's pair beside each turn of the others, and a pair fed by events can take more than one turn while another waits. Taking no pair from events while the bitmap holds one would give one turn of each other pending pair, but it took the short-list flush to 1,538 cycles, because each pair then needs its context filled again.
-- A post in every ``db_clk`` cycle to the pairs of a short-list flush slows it to 4,255 cycles with 767 of those posts flushed beside it, against 1,807 at one completion per cycle (*Flush time*). The miss stands in ``signoff/pending``.
+- A post in every ``db_clk`` cycle to the pairs of a short-list flush slows it to 4,473 cycles with 864 of those posts flushed beside it, against 1,904 at one completion per cycle (*Flush time*). The miss stands in ``signoff/pending``.
 - Posts to 8 and 64 READY pairs and to 32 failed pairs of one slice, and events to 8 and 64 pairs of one slice, fall short of Throughput and stand as a miss in ``signoff/pending``.
 - Every SRAM timing figure rests on typical-only views and is an estimate.
 - The slice has 34,992 placed cells in slice-rt-8, 59% above the first estimate of 22,000, and the outline follows from it. The outline was fixed at RTL freeze.

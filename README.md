@@ -19,18 +19,18 @@ The routed top is 501.58 x 250.79 um (`make top-image`). Its west and east colum
 
 | item (main) | limit | measured |
 |---|---|---|
-| posts accepted per `db_clk` cycle | 1.0 | 1.0 spread, one pair, 2 and 4 pairs of one slice; **missed**: 0.8655 (8 pairs of one slice), 0.6411 (64 pairs), 0.6131 (32 failed pairs) (bench run `rates`) |
-| events accepted per `core_clk` cycle | 1.0 | 1.0 spread and one pair; **missed**: 0.9587 (8 pairs of one slice), 0.7253 (64 pairs); one every two cycles for pairs of one context bank that miss the cache, as the interface states |
+| posts accepted per `db_clk` cycle | 1.0 | 1.0 spread, one pair, 2 and 4 pairs of one slice; **missed**: 0.8620 (8 pairs of one slice), 0.6469 (64 pairs), 0.6278 (32 failed pairs) (bench run `rates`) |
+| events accepted per `core_clk` cycle | 1.0 | 1.0 spread and one pair; **missed**: 0.9650 (8 pairs of one slice), 0.7227 (64 pairs); one every two cycles for pairs of one context bank that miss the cache, as the interface states |
 | mutants caught, slice | 85% of 30, 70% of 20 | **missed**: 25 of 30 (survivors 2, 13, 14, 15, 26), 20 of 20 |
 | mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 |
 | coverage, lines and branches | >= 90% | top list 976 of 976 and 420 of 420 |
-| flush of 1,024 records | <= 1,040 cycles | 1,032; 1,033 for 512 pairs of two; **missed** with a post in every `db_clk` cycle to the 512 pairs being flushed: 4,255 cycles with 767 posts flushed beside (1,807 at one completion per cycle) |
+| flush of 1,024 records | <= 1,040 cycles | 1,032; 1,033 for 512 pairs of two; **missed** with a post in every `db_clk` cycle to the 512 pairs being flushed: 4,473 cycles with 864 posts flushed beside (1,904 at one completion per cycle) |
 | ACK west to east | <= 10 cycles | 10 |
 | slice layout (slice-rb-4) | sign-off | SIGNOFF OPEN, 27 checks passing, only the mutant draw open; setup +8.5 ps at SS, hold +5.0 ps (FF), port skew 55.3 ps, IR 0.72% (VDD), 47.7 mW, 24,745 um2; scan shift and floorplan checks pass |
 | top layout (top-rb-3, on the slice of 896642f) | sign-off | SIGNOFF OPEN, 28 checks passing, only *levels* open; setup +42.8 ps at SS, hold +12.0 ps (FF), port skew 44.4 ps, IR 1.05% (VDD) and 1.62% (VSS), 209.6 mW with its four slices, DRC and LVS clean |
 | flat timing of both levels (own check) | >= 0 | SS: func +9.8 / +17.2 ps (setup / hold), shift +948.8 / +17.2 ps; FF: func +346.1 / +7.1 ps, shift +1,081.8 / +9.8 ps |
 
-The bench figures come from `signoff run signoff/qpe_top.toml --only bench` at c3dce70, the top's mutant and coverage rows from `signoff run --only bench,coverage,mutants` at 9e77085, and the slice's mutant row from `signoff run signoff/qpe_slice.toml --only bench,mutants` with the bench of c3dce70 on the RTL of ff2547f. The slice's layout row comes from `make signoff-slice RECORD=1` at ab6875b (run rb-4), and the top's and the flat timing rows from `make signoff-top RECORD=1` at 4de51f5 (run rb-3), each with its own checks. `signoff/pending` lists the slice's mutant draw, the few-pair rates and the short-list flush under posts to its own pairs.
+The bench figures come from `signoff run signoff/qpe_top.toml --only bench` at 1a18529, the top's mutant and coverage rows from `signoff run --only bench,coverage,mutants` at 9e77085, and the slice's mutant row from `signoff run signoff/qpe_slice.toml --only bench,mutants` at 1a18529. The slice's layout row comes from `make signoff-slice RECORD=1` at ab6875b (run rb-4), and the top's and the flat timing rows from `make signoff-top RECORD=1` at 4de51f5 (run rb-3), each with its own checks. `signoff/pending` lists the slice's mutant draw, the few-pair rates and the short-list flush under posts to its own pairs.
 
 ## Targets and results
 
@@ -67,7 +67,7 @@ SRAM timing rests on typical-only views with a 10% derate, and SRAM power on the
 - Posts to more than four pairs of one slice and events to many pairs of one slice fall short of one per cycle (table above, `signoff/pending`).
 - The top is not yet laid out on slice-rb-4, so the top's sign-off, flat timing and the drop budget have not been run on main's RTL.
 - Between two picks of the pending map the walker takes one event's pair straight in, so a pending pair waits for one turn of each other pending pair and one turn of an event's pair beside each (the interface's bound). The stricter bound of one turn of each other pending pair, with no pair from events while the map holds one, took the short-list flush to 1,538 cycles (`doc/plan.rst`, *Walker*).
-- A short-list flush with a post in every `db_clk` cycle to its own pairs takes 4,255 cycles, against 1,807 at one completion per cycle (`signoff/pending`).
+- A short-list flush with a post in every `db_clk` cycle to its own pairs takes 4,473 cycles, against 1,904 at one completion per cycle (`signoff/pending`).
 - No release run has been made on main: `--release` is refused while `signoff/pending` has rows.
 - Release 1.0's open items stand for its layout: thin flat margins at SS, the top's sign-off reading the plain slice views, the west column's routing margin, the view gaps of `doc/integration.rst` and no spare cells (`doc/release.rst`).
 - The full build takes about 9 hours (`runs/rb2.rst`). In run rb-3 the top took 4 h 45 min from placement to GDS at 12 threads, and in run rb-4 the slice took about 2 h 40 min from synthesis to its views at 8 threads.
