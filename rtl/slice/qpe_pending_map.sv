@@ -23,6 +23,7 @@ module qpe_pending_map (
   logic         last_valid;
   logic [3:0]   last_group;
   logic [31:0]  last_chosen;
+  logic [15:0]  skip_groups;   // groups whose last pick found only held pairs
 
   // Sets land one edge late, which keeps the event compare out of the bitmap decode.
   // A pick never needs them earlier, and a set always wins over a clear.
@@ -40,19 +41,28 @@ module qpe_pending_map (
 
   // STAGE 1: GROUP CHOICE
   logic [15:0] group_any;
+  logic [15:0] group_open;
   logic [15:0] group_ahead;
   logic        ahead_found;
   logic [3:0]  ahead_index;
   logic        any_found;
   logic [3:0]  any_index;
+  logic        pending_any;
 
   for (genvar g = 0; g < 16; g++) begin : g_group
     assign group_any[g] = (pending[g*32 +: 32] != '0);
   end
 
+  assign pending_any = (group_any != '0);
+
+  // A group whose pick came up empty holds only pairs that the walker has, so it is passed
+  // over until the next pair is picked. Otherwise a held pair that its own events keep
+  // pending would take every pick, and the walker's turn would never end.
+  assign group_open = group_any & ~skip_groups;
+
   // After the pointer's own pairs, the groups above it go first and the rest follow on
   // the wrap.
-  assign group_ahead = group_any & (16'hfffe << pointer_group);
+  assign group_ahead = group_open & (16'hfffe << pointer_group);
 
   qpe_first_one #(.WIDTH(16)) u_ahead (
     .bits  (group_ahead),
@@ -61,7 +71,7 @@ module qpe_pending_map (
   );
 
   qpe_first_one #(.WIDTH(16)) u_any (
-    .bits  (group_any),
+    .bits  (group_open),
     .found (any_found),
     .index (any_index)
   );
@@ -112,7 +122,7 @@ module qpe_pending_map (
     if (!rst_n) begin
       stage2_valid <= 1'b0;
     end else begin
-      stage2_valid <= pick_enable && any_found;
+      stage2_valid <= pick_enable && (pointer_found || any_found);
     end
   end
 
@@ -175,7 +185,7 @@ module qpe_pending_map (
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= any_found || (set_valid_q != '0) || (set_valid != '0);
+      busy <= pending_any || (set_valid_q != '0) || (set_valid != '0);
     end
   end
 
@@ -188,6 +198,16 @@ module qpe_pending_map (
       last_valid <= 1'b0;
     end else begin
       last_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip_groups <= '0;
+    end else if (pick_valid || !any_found) begin
+      skip_groups <= '0;
+    end else if (stage2_valid) begin
+      skip_groups[stage2_group] <= 1'b1;
     end
   end
 
