@@ -189,12 +189,12 @@ Throughput and latency
 ----------------------
 
 - The block accepts one event per ``core_clk`` cycle and one post per ``db_clk`` cycle when the traffic is spread over the pairs, and also when all of it goes to one pair.
-- Posts to up to four pairs of one slice, each post to one of them at random, are also accepted at one per ``db_clk`` cycle. With more pairs of one slice the post rate falls, because an old tail that is not one of the last eight published posts is read and written back in two cycles, and events to many pairs of one slice are slowed by the cache's fills and write-backs. No rate is given for these cases. The ``rates`` run measures posts to 8 and 64 pairs of one slice at 0.87 and 0.64 per ``db_clk`` cycle, and events to 8 and 64 pairs of one slice at 0.96 and 0.73 per cycle.
+- Posts to up to four pairs of one slice, each post to one of them at random, are also accepted at one per ``db_clk`` cycle. With more pairs of one slice the post rate falls, because an old tail that is not one of the last eight published posts is read and written back in two cycles, and events to many pairs of one slice are slowed by the cache's fills and write-backs. No rate is given for these cases.
 - Events to different pairs of one context bank that all miss the context cache are accepted at one every two cycles, and ``evt_ready`` falls to hold them back. This holds while the flush walker takes its contexts from the other bank.
 - The walker's context fills share the bank with the events' fills. A walker fill waits behind the events' misses for at most 8 cycles, and then goes first. When every miss also writes a context back to that bank, each event and each walker fill takes the bank for two cycles, and the events are accepted at 7 in 18 cycles (0.389) or more.
 - The walker serves the pending pairs of a slice in turn, and between two of those picks it takes at most one pair straight from an event. A due record therefore waits for at most one turn of each other pending pair, one turn of an event's pair beside each of those, and the turns already in the walker, each turn of at most 64 records.
 - Each slice sends up to one completion per cycle. A flush of 1,024 records completes within 1,040 cycles of the NAK at the pins, both when one pair holds all the records and when 512 pairs hold two each, while no posts go to the pairs being flushed. For slice 0 the figure holds with no responses on lane 0, since each response takes one lane cycle from the flush.
-- Posts to the pairs being flushed slow the flush by much more than their own lane cycles, because each post is a context miss that shares the banks with the walker's fills. No figure is given for that case. With a post in every ``db_clk`` cycle to the 512 pairs of a short-list flush, the ``flush`` run measures 4,473 cycles, with 864 of those posts flushed beside the 1,024 records.
+- Posts to the pairs being flushed slow the flush by much more than their own lane cycles, because each post is a context miss that shares the banks with the walker's fills. No figure is given for that case.
 - An uncontended ``ACK`` that retires a record gives its completion at the east pins within 10 ``core_clk`` cycles, counted from the edge that accepts the ACK to the first edge at which ``cplN_valid`` is high.
 
 Resets

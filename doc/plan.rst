@@ -116,7 +116,7 @@ A record is freed only after its link has been read valid, or when the cache sho
 Walker
 ~~~~~~
 
-One walker serves both retirement and flush. A pending bitmap (512 flops) and a round-robin pick choose the next pair. The pick takes the pairs of the pointer's 32-pair group above the pointer first, then the groups above it, and wraps to the lowest group, so every pending pair gets its turn of at most 64 records in each round. An idle walker starts directly on an event to a pair with records, before the PSN compare, and an event can also put its pair straight into the walker's next slot, with its context already pinned. While the bitmap holds a pending pair, or a pair is being set in it, the walker takes at most one event's pair in this way between two picks, and other events set their pairs pending. Without the direct pair the short-list flush below took 1,538 cycles, because each pair picked from the bitmap must have its context filled again. The walker starts from the head in the cache and counts as busy until its last update is in the cache.
+One walker serves both retirement and flush. A pending bitmap (512 flops) and a round-robin pick choose the next pair. The pick takes the pairs of the pointer's 32-pair group above the pointer first, then the groups above it, and wraps to the lowest group, so every pending pair gets its turn of at most 64 records in each round. A pair that the walker holds can still be pending, because its own events set it again. A pick that finds only such pairs in its group comes up empty, and that group is passed over until the next pair is picked, so a busy pair never keeps the pick from reaching the groups after it. An idle walker starts directly on an event to a pair with records, before the PSN compare, and an event can also put its pair straight into the walker's next slot, with its context already pinned. While the bitmap holds a pending pair, or a pair is being set in it, the walker takes at most one event's pair in this way between two picks, and other events set their pairs pending. Without the direct pair the short-list flush below took 1,538 cycles, because each pair picked from the bitmap must have its context filled again. The walker starts from the head in the cache and counts as busy until its last update is in the cache.
 
 The next-record fetch is a one-cycle loop. It selects the link of the bank just read, compares the current record with the tail and drives the next address. The chip enable goes only to the bank of the next record (decoded from bits [1:0] of ``issue_record`` in the walker), so each record costs one link read and one wr_id read, and the other banks stay free for posts. A record that is not the tail and whose link valid is clear stalls the walker until its link write lands.
 

@@ -1,7 +1,7 @@
 Run rb-5: the layout on the pending map's earlier busy flag
 ===========================================================
 
-Run rb-5 lays out the slice again on the RTL of 62b4288, whose pending map counts a set toward ``busy`` from the cycle that it is offered, so that the walker's one event pair between two picks of the map is counted from then on. Its slice is slice-rb-5. The slice's RTL is otherwise that of rb-4 (``runs/rb4.rst``), and its flow is unchanged since rb-4.
+Run rb-5 lays out the slice again on the RTL of 62b4288, whose pending map counts a set toward ``busy`` from the cycle that it is offered, so that the walker's one event pair between two picks of the map is counted from then on. Its slice is slice-rb-5, and the top's attempt on it is top-rb-5. The slice's RTL is otherwise that of rb-4 (``runs/rb4.rst``), and its flow is unchanged since rb-4.
 
 Slice
 -----
@@ -59,7 +59,19 @@ The record run rewrote the slice's rows of ``runs/signoff.csv``, in 69 min at th
 Top
 ---
 
-The top is built on the views of slice-rb-5 by ``make top-final`` at 12 threads, and its figures are not yet in this record.
+``make top-final`` at 12 threads took the top from synthesis on the views of slice-rb-5. It was stopped in the ECO stage, when 2731182 changed the pending map, so top-rb-5 has no routed layout of record and no sign-off run.
+
+====================  ==========  ===========  ==========  ========  ==========================================
+stage                 WNS at SS   TNS at SS    hold at FF  cells     note
+====================  ==========  ===========  ==========  ========  ==========================================
+placement             +9.7 ps     0            -           -         error record's clearing flag into its data
+clock tree            -1.5 ps     -1.5 ps      +9.6 ps     9,846
+global route          +21.3 ps    0            +20.4 ps    11,787    overflow 0
+detailed route        -82.5 ps    -1,263 ps    +16.0 ps    11,787    0 violations
+ECO, before routing   +36.6 ps    -            +16.0 ps    -         103 cells new or changed, 204 nets
+====================  ==========  ===========  ==========  ========  ==========================================
+
+The detailed route's worst path runs from an error queue's ``out_valid`` to the error record's write data, with 95 ps of clock skew against it (launch 794.9 ps, capture 699.6 ps). On an idle machine the detailed route took 48 min, against about two hours in rb-3, and the whole run from synthesis to the start of the ECO about an hour.
 
 What was not run
 ----------------
