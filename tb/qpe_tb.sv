@@ -304,15 +304,20 @@ module qpe_tb;
   endfunction
 
   // An ACK stream goes to the fixed pairs in turn, one ACK in every cycle that the event port takes. Each names the
-  // PSN of its pair's newest post at db_data minus one, so it retires every record but that newest one.
+  // PSN of its pair's newest post at db_data minus one, so it retires every record but that newest one. With
+  // ack_newest set it names that PSN itself. An empty list then leaves every post at or below the acknowledged PSN,
+  // so the ACK names that PSN and changes nothing.
   bit counter_stream = 0;
   bit ack_stream = 0;
+  bit ack_newest = 0;
   int stream_turn = 0;
 
   function automatic logic [63:0] stream_ack();
     logic [10:0] pair;
     pair = 11'(traffic_fixed[stream_turn % traffic_fixed.size()]);
     stream_turn++;
+    if (ack_newest && u_scoreboard.outstanding(pair) == 0) return ack_of(pair, u_scoreboard.ack_psn[pair]);
+    if (ack_newest) return ack_of(pair, u_scoreboard.last_psn(pair));
     return ack_of(pair, u_scoreboard.last_psn(pair) - 24'd1);
   endfunction
 
@@ -1685,6 +1690,112 @@ module qpe_tb;
     for (int lane = 0; lane < 4; lane++) u_writer.release_delay[lane] = 3;
   endtask
 
+  // The busy pair takes a post in every doorbell cycle and an ACK at its newest post in every cycle, so the walker
+  // holds it while its own events keep setting it pending. The failed pair, with an empty list in a later group,
+  // then takes one post. From the doorbell credit that returns that post's entry, its record may wait for the busy
+  // pair's turns in the walker and both next slots, one pick of the busy pair from the map, and one event's turn
+  // beside that pick and beside its own, each of at most 64 records, 384 in all. A post at the acknowledged PSN of
+  // the marker pair first parks the round-robin pointer in group 0, so that the busy pair's group comes first on
+  // every pick.
+  task automatic busy_pair_case(logic [10:0] marker, logic [10:0] busy, logic [10:0] failed, output int count);
+    longint start_edge;
+    longint waited;
+    int     completed_before;
+    bit     started;
+
+    if (u_scoreboard.pair_error[marker] || u_scoreboard.outstanding(marker) > 0)
+      fail($sformatf("pair %0d is not an idle READY pair", marker));
+    if (u_scoreboard.pair_error[busy] || u_scoreboard.outstanding(busy) > 0)
+      fail($sformatf("pair %0d is not an idle READY pair", busy));
+    if (u_scoreboard.pair_error[failed] || u_scoreboard.outstanding(failed) > 0)
+      fail($sformatf("pair %0d is not an idle READY pair", failed));
+    u_scoreboard.status_trace[busy] = "";
+    u_scoreboard.status_trace[failed] = "";
+    if (!u_scoreboard.ack_valid[marker]) evt_queue.push_back(ack_of(marker, 24'($urandom)));
+    if (!u_scoreboard.ack_valid[busy]) evt_queue.push_back(ack_of(busy, 24'($urandom)));
+    evt_queue.push_back(force_of(failed));
+    wait_events_accepted();
+
+    post_queue.push_back(post_of(marker, u_scoreboard.ack_psn[marker]));
+    wait_posts_landed();
+    wait_pair_done(marker, 200);
+
+    // busy streams, then the failed pair's post
+    traffic_psn[busy] = u_scoreboard.ack_psn[busy];
+    traffic_fixed = '{int'(busy)};
+    traffic_posts = 1;
+    ack_newest = 1;
+    ack_stream = 1;
+    core_cycles(300);
+    post_queue.push_back(post_of(failed, 24'($urandom)));
+    while (u_scoreboard.outstanding(failed) == 0) core_cycles(1);
+
+    started = 0;
+    start_edge = u_scoreboard.core_edge;
+    completed_before = 0;
+    waited = 0;
+    while (u_scoreboard.outstanding(failed) > 0 && waited < 3000) begin
+      if (!started && u_scoreboard.newest_delivered(int'(failed)) >= 0) begin
+        started = 1;
+        start_edge = u_scoreboard.core_edge;
+        completed_before = u_scoreboard.status_trace[busy].len();
+      end
+      core_cycles(1);
+      waited = u_scoreboard.core_edge - start_edge;
+    end
+
+    if (!started) begin
+      completed_before = u_scoreboard.status_trace[busy].len();
+      start_edge = u_scoreboard.pair_last_edge[failed];
+    end
+    count = u_scoreboard.status_trace[busy].len() - completed_before;
+    if (u_scoreboard.outstanding(failed) == 0) waited = u_scoreboard.pair_last_edge[failed] - start_edge;
+    $display("failed pair %0d beside busy pair %0d of slice %0d: its record completes %0d cycles after its post leaves the FIFO, behind %0d completions of the busy pair",
+             failed, busy, busy[1:0], waited, count);
+    if (u_scoreboard.outstanding(failed) > 0 && !started)
+      fail($sformatf("pair %0d: its post has not left the FIFO %0d cycles after it was written, beside busy pair %0d",
+                     failed, waited, busy));
+    else if (u_scoreboard.outstanding(failed) > 0)
+      fail($sformatf("pair %0d: its record is still open %0d cycles after its post left the FIFO, behind %0d completions of busy pair %0d",
+                     failed, waited, count, busy));
+    else if (count > 384)
+      fail($sformatf("pair %0d: its record waits behind %0d completions of busy pair %0d, over the 384 of the turns in the walker and one pick",
+                     failed, count, busy));
+
+    traffic_posts = 0;
+    ack_stream = 0;
+    ack_newest = 0;
+    wait_events_accepted();
+    wait_posts_landed();
+    if (u_scoreboard.outstanding(busy) > 0) evt_queue.push_back(ack_of(busy, u_scoreboard.last_psn(busy)));
+    wait_pair_done(busy, 2000);
+    wait_pair_done(failed, 4000);
+    expect_statuses(failed, "F", "post to a failed pair beside a busy pair");
+    traffic_fixed.delete();
+  endtask
+
+  // The marker pair sits in group 0 and the busy pairs in group 1. The failed pairs are five groups above the busy
+  // pair, and in the last group.
+  task automatic race_busy_pair();
+    int busy_locals [2] = '{40, 59};
+    int failed_locals [2] = '{210, 508};
+    int count;
+    int worst;
+
+    wait_drained();
+    for (int lane = 0; lane < 4; lane++) u_writer.release_delay[lane] = 0;
+    worst = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      foreach (busy_locals[placement]) begin
+        busy_pair_case({9'd20, 2'(slice)}, {9'(busy_locals[placement]), 2'(slice)},
+                       {9'(failed_locals[placement]), 2'(slice)}, count);
+        if (count > worst) worst = count;
+      end
+    end
+    $display("FIGURE walker_busy_pair_wait_records %0d", worst);
+    for (int lane = 0; lane < 4; lane++) u_writer.release_delay[lane] = 3;
+  endtask
+
   // Every pair of slice 1 is made pending at once. Each gets one record at its acknowledged PSN while lane 1 has no
   // credits, so the walker must take all 512 pairs from the pending bitmap, and every record completes without a
   // further event. The case touches every pair of slice 1, so it runs last.
@@ -1737,6 +1848,7 @@ module qpe_tb;
     race_turn_behind_failed();
     race_walker_fairness();
     race_refused_pair();
+    race_busy_pair();
     race_every_pair_pending();
     read_counters();
   endtask
