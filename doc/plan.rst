@@ -469,7 +469,7 @@ run                  content
 ``rates_writeback``  events to 64 pairs of bank 0 that miss the cache, each ACK advancing so that every miss writes a context back, with the walker idle, in slices 1 and 2
 ``latency``          uncontended ACK retiring one record, three times in every slice, the third after its pair's context has left the cache
 ``flush``            NAK on one pair holding all 1,024 records of a slice, again while posts to other pairs of that slice wait for its records, then NAKs to 512 pairs of two records sent across the 32-pair groups in turn, with background traffic in the other slices, then the same short lists in slice 3 with a post in every ``db_clk`` cycle to the pairs being flushed
-``races_order``      post racing a NAK, flush while posts stream in, two ACKs in consecutive cycles, posts after a failure or below the acknowledged PSN, NAK behind an ACK, NAK below the acknowledged PSN, failure status across walker turns, ACK to a pair in ERROR, walker pick against an ACK, a pending pair behind two flushed pairs, a READY pair behind four failed pairs of its slice that keep taking posts, every pair of a slice pending at once, posts to six failed pairs in turn while five READY pairs of their slice take posts and an ACK in every cycle, in slices 0, 2 and 3, a READY pair refused while both next slots are full, ahead of ACKs to three pairs of 64 records, in every slice, a failed pair's post beside a busy pair that takes a post and an ACK in every cycle, twice in every slice
+``races_order``      post racing a NAK, flush while posts stream in, two ACKs in consecutive cycles, posts after a failure or below the acknowledged PSN, NAK behind an ACK, NAK below the acknowledged PSN, failure status across walker turns, ACK to a pair in ERROR, walker pick against an ACK, a pending pair behind two flushed pairs, a READY pair behind four failed pairs of its slice that keep taking posts, every pair of a slice pending at once, posts to six failed pairs in turn while five READY pairs of their slice take posts and an ACK in every cycle, in slices 0, 2 and 3, a READY pair refused while both next slots are full, ahead of ACKs to three pairs of 64 records, in every slice, a failed pair's post beside a busy pair that takes a post and an ACK in every cycle, twice in every slice, a READY pair of group 0 behind four failed pairs of groups 14 and 15 that keep taking posts, in slice 2
 ``races_events``     retry limits 0, 2 and 7, limit stamping, second failure in every slice, PSN wrap, records on either side of a carry into each PSN bit, forced errors, error reads after each failure, response backlog and mix on lane 0, completions and counter reads sharing 1, 2 and 4 credits of lane 0, unknown types
 ``races_flow``       the four model counterexamples C1 to C4, pool exhaustion, withheld lane credits, a slow completion writer
 ``pool``             every record of every slice in use, twice, then posts behind the walk of a full bank in 24 repetitions, then in each slice posts to nine pairs in turn while one record bank holds every free record, so that old-tail reads wait behind a full link write buffer, then posts into a bank under flush while link words land in bank 1 (3 repetitions), and posts published as their pair's last record retires in a full pool (12 repetitions)
@@ -514,6 +514,7 @@ Each limit comes from *Throughput and latency* of the interface, or from its ``r
 - The walker's turns against events. A failed pair's post, behind five READY pairs of its slice that take posts and an ACK in every cycle, waits behind at most 384 of their completions, one turn of 64 records for each of the five and one running. The window opens at the doorbell credit that returns the post's FIFO entry, a few cycles after the slice takes it. Each slice runs six such windows, with the failed pairs below, between, inside and above the READY pairs' 32-pair groups.
 - A pair refused beside two full next slots. A READY pair is acknowledged while a pair of 24 records runs and two pairs of one record hold both next slots, so it is set pending, and ACKs to three pairs of 64 records follow in the next cycles. No other pair is pending, and the round-robin pointer is parked just below the refused pair by a post at the acknowledged PSN of its neighbour. The refused record may therefore wait for the turns already in the walker and one event pair's turn beside them, so at most 64 records of the three later pairs complete before it (``walker_refused_wait_records``). The refused ACK is swept from 17 to 24 idle cycles behind the short pairs' ACKs in every slice, which covers the cycles in which the running pair ends.
 - A failed pair's post beside a busy pair. A READY pair of group 1 takes a post in every ``db_clk`` cycle and an ACK at its newest post in every cycle, so the walker holds it while its own ACKs keep it pending. A failed pair with an empty list in a later group then takes one post. Its record may wait for the busy pair's turns in the walker and both next slots, one pick of the busy pair from the map, and one event pair's turn beside that pick and beside its own, so at most 384 records of the busy pair complete before it (``walker_busy_pair_wait_records``). The window opens at the doorbell credit as above, and a record still open 3,000 cycles later also fails the run. Each slice runs it with the failed pair five groups above the busy pair and in the last group, after a post to a pair of group 0 parks the round-robin pointer below both.
+- The pointer's wrap. Four failed pairs of slice 2 in groups 14 and 15 hold 100 records each and take a post in every ``db_clk`` cycle, so the walker holds three of them and the fourth is always pending. A READY pair of group 0 is acknowledged 20 cycles after the lane passes from one failed pair to another, inside a turn with both next slots full, so it is set pending and is picked only when the round-robin pointer wraps. Its records may wait for the three turns already in the walker and one turn of each failed pair, so at most 448 records of the failed pairs complete before its last (``walker_wrap_wait_records``).
 - ``rsp_ready`` (*Slice ports*). While completions wait, a response must be followed by a completion before the next response, at any credit count. ``races_events`` counts responses that leave right behind another between the first and the last of 20 completions, at 1, 2 and 4 credits of lane 0.
 
 Where the interface says only that work completes, the bench still has to stop waiting, so it sets its own bound, either several times the design's figure or derived from a stated one:
@@ -533,6 +534,7 @@ pending pair behind two refilled flushes         ``races_order``   1,000 cycles 
 failed pair's post behind five ACK-fed pairs     ``races_order``   384 records   160
 pair refused beside two full next slots          ``races_order``   64 records    64
 failed pair's post beside a busy pair            ``races_order``   384 records   98
+pair of group 0 behind failed groups 14 and 15   ``races_order``   448 records   361
 20 completions at 1, 2 and 4 credits of lane 0   ``races_events``  570 cycles    315, 159, 88
 responses while the 20 leave                     ``races_events``  >= 10         21, 22, 24
 responses in the 200 cycles after                ``races_events``  >= 14         26, 53, 103

@@ -1796,6 +1796,104 @@ module qpe_tb;
     for (int lane = 0; lane < 4; lane++) u_writer.release_delay[lane] = 3;
   endtask
 
+  // Four failed pairs in the top two groups of slice 2 hold 100 records each and take a post in every doorbell cycle,
+  // so the walker holds three of them and the fourth is always pending. A READY pair of group 0 is acknowledged inside
+  // a turn, while both next slots are full, so it is set pending and is picked only once the round-robin pointer wraps
+  // past group 15. Its records may wait for the three turns already in the walker and one turn of each failed pair,
+  // 448 records in all.
+  task automatic race_wrap_behind_failed();
+    int          failed_locals [4] = '{452, 470, 486, 503};
+    logic [10:0] failed [4];
+    logic [10:0] waiting;
+    logic [23:0] first;
+    int          seen [4];
+    int          last_index;
+    bit          switched;
+    int          completed_before;
+    int          count;
+    int          waited;
+    longint      accepted_edge;
+
+    wait_drained();
+    waiting = {9'd20, 2'd2};
+    if (u_scoreboard.pair_error[waiting] || u_scoreboard.outstanding(waiting) > 0)
+      fail($sformatf("pair %0d is not an idle READY pair", waiting));
+    foreach (failed[index]) begin
+      failed[index] = {9'(failed_locals[index]), 2'd2};
+      if (u_scoreboard.pair_error[failed[index]] || u_scoreboard.outstanding(failed[index]) > 0)
+        fail($sformatf("pair %0d is not an idle READY pair", failed[index]));
+      u_scoreboard.status_trace[failed[index]] = "";
+    end
+    u_scoreboard.status_trace[waiting] = "";
+    if (!u_scoreboard.ack_valid[waiting]) evt_queue.push_back(ack_of(waiting, 24'($urandom)));
+    wait_events_accepted();
+    for (int lane = 0; lane < 4; lane++) u_writer.release_delay[lane] = 0;
+
+    // lists above the acknowledged PSNs, then the failures
+    first = u_scoreboard.ack_psn[waiting] + 24'd1;
+    post_list(waiting, first, 20);
+    foreach (failed[index]) begin
+      traffic_psn[failed[index]] = u_scoreboard.ack_psn[failed[index]] + 24'd100;
+      post_list(failed[index], u_scoreboard.ack_psn[failed[index]] + 24'd1, 100);
+    end
+    wait_posts_landed();
+    foreach (failed[index]) evt_queue.push_back(force_of(failed[index]));
+    wait_events_accepted();
+    traffic_fixed = '{int'(failed[0]), int'(failed[1]), int'(failed[2]), int'(failed[3])};
+    traffic_posts = 1;
+    core_cycles(100);
+
+    // The ACK goes out 20 cycles after the lane changes from one failed pair to another, so that it lands in the
+    // middle of a turn of 64 records. Near the end of a turn the walker may take the pair straight into a free next
+    // slot, which would pass over the pending map.
+    foreach (failed[index]) seen[index] = u_scoreboard.status_trace[failed[index]].len();
+    last_index = -1;
+    switched = 0;
+    waited = 0;
+    while (!switched && waited < 1000) begin
+      core_cycles(1);
+      waited++;
+      foreach (failed[index]) begin
+        if (u_scoreboard.status_trace[failed[index]].len() > seen[index]) begin
+          switched = switched || (last_index >= 0 && last_index != index);
+          last_index = index;
+          seen[index] = u_scoreboard.status_trace[failed[index]].len();
+        end
+      end
+    end
+    if (!switched) fail("the walker does not pass between the four failed pairs of slice 2");
+    core_cycles(20);
+    send_timed(ack_of(waiting, first + 24'd19), accepted_edge);
+
+    completed_before = 0;
+    foreach (failed[index]) completed_before += u_scoreboard.status_trace[failed[index]].len();
+    count = 0;
+    waited = 0;
+    while (u_scoreboard.outstanding(waiting) > 0 && count <= 448 && waited < 3000) begin
+      core_cycles(1);
+      waited++;
+      count = -completed_before;
+      foreach (failed[index]) count += u_scoreboard.status_trace[failed[index]].len();
+    end
+    if (u_scoreboard.outstanding(waiting) == 0) waited = int'(u_scoreboard.pair_last_edge[waiting] - accepted_edge);
+    $display("pair %0d of group 0 behind four failed pairs of groups 14 and 15: %0d of 20 records done %0d cycles after the ACK, behind %0d completions of the failed pairs",
+             waiting, u_scoreboard.status_trace[waiting].len(), waited, count);
+    if (u_scoreboard.outstanding(waiting) > 0 && count <= 448)
+      fail($sformatf("pair %0d: %0d of 20 records still open %0d cycles after its ACK, behind four failed pairs of its slice",
+                     waiting, u_scoreboard.outstanding(waiting), waited));
+    else if (count > 448)
+      fail($sformatf("pair %0d: its records wait behind %0d completions of four failed pairs, over the 448 of the turns in the walker and one turn of each",
+                     waiting, count));
+    $display("FIGURE walker_wrap_wait_records %0d", count);
+
+    traffic_posts = 0;
+    traffic_fixed.delete();
+    foreach (failed[index]) wait_pair_done(failed[index], 4000);
+    wait_pair_done(waiting, 4000);
+    expect_statuses(waiting, letters("S", 20), "READY pair of group 0 behind failed pairs of groups 14 and 15");
+    for (int lane = 0; lane < 4; lane++) u_writer.release_delay[lane] = 3;
+  endtask
+
   // Every pair of slice 1 is made pending at once. Each gets one record at its acknowledged PSN while lane 1 has no
   // credits, so the walker must take all 512 pairs from the pending bitmap, and every record completes without a
   // further event. The case touches every pair of slice 1, so it runs last.
@@ -1849,6 +1947,7 @@ module qpe_tb;
     race_walker_fairness();
     race_refused_pair();
     race_busy_pair();
+    race_wrap_behind_failed();
     race_every_pair_pending();
     read_counters();
   endtask
