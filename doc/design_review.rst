@@ -181,7 +181,7 @@ These faults came up after the reviews, in the models, the bench and the first p
    * - I5
      - Posts to a few pairs of one slice fall below one per ``db_clk`` cycle, because step 4 reads an old tail that it cannot forward in two cycles. With the last two published posts kept, two pairs of one bank reached 0.9159 (doorbell credits returned per offered cycle), and 2, 4, 8 and 64 READY pairs of one slice 0.9355, 0.7489, 0.6883 and 0.6331.
      - serious
-     - Step 4 keeps the link words of the last eight published posts. Two and four pairs of one slice now reach 1.0, two pairs of one bank 0.9987. Eight and 64 pairs (0.8620 and 0.6469) and 32 failed pairs (0.6278, bench at 1a18529) still fall short of Throughput and stand in ``signoff/pending``.
+     - Step 4 keeps the link words of the last eight published posts. Two and four pairs of one slice now reach 1.0, two pairs of one bank 0.9987. Eight and 64 pairs (0.8709 and 0.6549) and 32 failed pairs (0.6300, bench at 22df02f) still fall short of Throughput and stand in ``signoff/pending``.
      - ``rates``, which holds 2 and 4 READY pairs of one slice (``post_rate_pairs_one_slice_2`` and ``_4``) to 1.0 and reports ``post_rate_two_pairs_one_bank``, 8 and 64 pairs and ``post_rate_failed_pairs_one_slice`` without a bar
    * - I6
      - An ACK whose pair's context has left the cache takes 10 cycles from west to east, exactly the limit. A warm context takes 9.

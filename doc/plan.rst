@@ -236,7 +236,7 @@ The banks therefore run full for the length of the flush. With events first and 
 
 The ``flush`` run measures ``flush_cycles_short_lists`` at 1,033 cycles, within the 1,040, so the fill order stays as built. That figure rests on the bench's traffic (512 NAKs offered one per cycle, with background posts to the other three slices). Other traffic during a short-list flush may cost more cycles, and the margin is 7 cycles.
 
-Posts to the pairs being flushed are outside that figure. Each such post is a context miss with its own fill and write-back, and an unaged post fill goes before an unaged walker fill, so the walker's turns wait behind them and the NAKs themselves are accepted more slowly. With a post in every ``db_clk`` cycle to the 512 pairs, ``flush`` measures 4,473 cycles, with 864 posts flushed beside the records (``flush_short_lists_with_posts_cycles`` and ``flush_short_lists_with_posts_beside``), where one completion per cycle would give 1,040 + 864 = 1,904. The 512 NAKs alone take about 1,200 cycles to be accepted under these posts. The requirement of one completion per cycle is therefore missed in this case, and ``signoff/pending`` lists it.
+Posts to the pairs being flushed are outside that figure. Each such post is a context miss with its own fill and write-back, and an unaged post fill goes before an unaged walker fill, so the walker's turns wait behind them and the NAKs themselves are accepted more slowly. With a post in every ``db_clk`` cycle to the 512 pairs, ``flush`` measures 4,488 cycles, with 846 posts flushed beside the records (``flush_short_lists_with_posts_cycles`` and ``flush_short_lists_with_posts_beside``), where one completion per cycle would give 1,040 + 846 = 1,886. The 512 NAKs alone take about 1,200 cycles to be accepted under these posts. The requirement of one completion per cycle is therefore missed in this case, and ``signoff/pending`` lists it.
 
 Timing budgets
 --------------
@@ -481,7 +481,7 @@ run                  content
 
 Every reset is held for the minimum length. The first event and the first post after each reset are sent at the earliest cycle the interface allows.
 
-Besides the scoreboard's checks, the runs fail on the figures that the interface states, so that CI catches a slow design and not only a wrong one. ``event_rate``, ``post_rate``, ``ack_latency_cycles`` and ``flush_cycles`` are also goals in the sign-off limits. The measured figures below come from seed 1, as the worst slice where a run measures several (bench at cd7f267, RTL of 896642f).
+Besides the scoreboard's checks, the runs fail on the figures that the interface states, so that CI catches a slow design and not only a wrong one. ``event_rate``, ``post_rate``, ``ack_latency_cycles`` and ``flush_cycles`` are also goals in the sign-off limits. The measured figures below come from seed 1, as the worst slice where a run measures several (bench and RTL of 22df02f).
 
 =============================================  ================  ========  ========
 figure or check                                run               limit     measured
@@ -493,12 +493,12 @@ figure or check                                run               limit     measu
 ``event_rate_one_bank_misses``                 ``rates``         >= 0.5    0.988
 ``post_rate_pairs_one_slice_2``                ``rates``         >= 1.0    1.0
 ``post_rate_pairs_one_slice_4``                ``rates``         >= 1.0    1.0
-events per cycle, backlog in the events' bank  ``rates``         >= 0.389  0.4360
+events per cycle, backlog in the events' bank  ``rates``         >= 0.389  0.4251
 ``ack_latency_cycles``                         ``latency``       <= 10     10
 ``flush_cycles``                               ``flush``         <= 1,040  1,032
 ``flush_cycles_with_posts``                    ``flush``         <= 1,040  1,032
 ``flush_cycles_short_lists``                   ``flush``         <= 1,040  1,033
-READY pair behind four failed pairs (cycles)   ``races_order``   <= 286    88
+READY pair behind four failed pairs (cycles)   ``races_order``   <= 286    155
 responses back to back on lane 0               ``races_events``  0         0
 =============================================  ================  ========  ========
 
@@ -525,13 +525,13 @@ Where the interface says only that work completes, the bench still has to stop w
 - On lane 0 with 1, 2 or 4 credits, returned 0 to 3 cycles after each word, and ``CFG_READ_COUNTERS`` in every cycle, a returned credit is given the ACK's 10 cycles to the next word, 14 cycles a word in all. With each completion behind at most one response, the 20 completions of one ACK are due within 10 + 2 x 20 x 14 = 570 cycles. The alternation gives at least one response for every two completions while they leave (10), and the responses alone must then keep to one every 14 cycles (14 in the next 200 cycles).
 
 ===============================================  ================  ============  ============
-check (bench and RTL of 1a18529)                 run               bound         measured
+check (bench and RTL of 22df02f)                 run               bound         measured
 ===============================================  ================  ============  ============
 backlog of 65 records, events to the other bank  ``rates``         1,950 cycles  396
 backlog of 129 records in the events' bank       ``rates``         3,870 cycles  1,428
 pending pair behind two refilled flushes         ``races_order``   1,000 cycles  104
 512 pending pairs of slice 1                     ``races_order``   3,000 cycles  passes
-failed pair's post behind five ACK-fed pairs     ``races_order``   384 records   160
+failed pair's post behind five ACK-fed pairs     ``races_order``   384 records   223
 pair refused beside two full next slots          ``races_order``   64 records    64
 failed pair's post beside a busy pair            ``races_order``   384 records   98
 pair of group 0 behind failed groups 14 and 15   ``races_order``   448 records   361
@@ -540,7 +540,7 @@ responses while the 20 leave                     ``races_events``  >= 10        
 responses in the 200 cycles after                ``races_events``  >= 14         26, 53, 103
 ===============================================  ================  ============  ============
 
-``rates`` also reports figures that have no bar (bench and RTL of 1a18529):
+``rates`` also reports figures that have no bar (bench and RTL of 22df02f):
 
 ==========================================  ==============================================  ========
 figure                                      traffic                                         measured
@@ -548,12 +548,12 @@ figure                                      traffic                             
 ``event_rate_two_pairs_one_bank``           events to two pairs of one bank, every slice    1.0
 ``post_rate_two_pairs_one_bank``            posts to the same pairs, leaving the FIFO       0.9987
 ``walker_cycles_per_record_shared_bank``    the walker's pace in the events' bank, slice 2  11.07
-``post_rate_pairs_one_slice_8``             posts to 8 READY pairs of slice 0               0.8620
-``post_rate_pairs_one_slice_64``            posts to 64 READY pairs                         0.6469
-``post_rate_few_pairs_one_slice``           worst of 2, 4, 8 and 64 READY pairs             0.6469
-``post_rate_failed_pairs_one_slice``        posts to 32 failed pairs of slice 2, no events  0.6278
-``event_rate_pairs_one_slice_8``            events to 8 pairs of slice 1, both banks        0.9650
-``event_rate_pairs_one_slice_64``           events to 64 pairs of slice 1, both banks       0.7227
+``post_rate_pairs_one_slice_8``             posts to 8 READY pairs of slice 0               0.8709
+``post_rate_pairs_one_slice_64``            posts to 64 READY pairs                         0.6549
+``post_rate_few_pairs_one_slice``           worst of 2, 4, 8 and 64 READY pairs             0.6549
+``post_rate_failed_pairs_one_slice``        posts to 32 failed pairs of slice 2, no events  0.6300
+``event_rate_pairs_one_slice_8``            events to 8 pairs of slice 1, both banks        0.9573
+``event_rate_pairs_one_slice_64``           events to 64 pairs of slice 1, both banks       0.7210
 ==========================================  ==============================================  ========
 
 The two-pair post rate counts posts leaving the FIFO (credits returned) per offered cycle over 1,000 cycles, because the FIFO's free entries would hide a slice that falls behind. Posts accepted at the pins read 1.0 in the same window.
@@ -591,16 +591,16 @@ When the walker's pairs sit in the bank that the events miss in, the fills of bo
 
 With one record a pair, the same order makes the design's walk take at least 9 cycles a record, apart from up to eight pairs whose contexts the cache holds when the misses begin. This is the design's pace and not a rule of the interface, which bounds a walker fill's wait only from above. A faster walk is no fault, so the bench sets no lower bound on the walker's time and only reports it.
 
-The second backlog of ``rates`` builds this case in slice 2. The walker gets 129 records in bank 1 as in the steps above, the events go to the other 64 pairs of bank 1 (local pairs 385 to 511) in turn, so that every event misses the 8-way cache, and every ACK advances its pair. The run fails when the records take more than 30 cycles each, or when the events fall below 0.389 per cycle over the whole backlog, from the ninth completion to the last, or in the worst 180 cycles of that stretch. The last two leave out the first eight records, which can find their contexts in the cache and lift the whole average over the floor even where the walker's fills go first much sooner than after 8 cycles. With the bench and RTL of 1a18529 they read 0.4251, 0.4221 and 0.4000, and the walker takes 11.07 cycles a record.
+The second backlog of ``rates`` builds this case in slice 2. The walker gets 129 records in bank 1 as in the steps above, the events go to the other 64 pairs of bank 1 (local pairs 385 to 511) in turn, so that every event misses the 8-way cache, and every ACK advances its pair. The run fails when the records take more than 30 cycles each, or when the events fall below 0.389 per cycle over the whole backlog, from the ninth completion to the last, or in the worst 180 cycles of that stretch. The last two leave out the first eight records, which can find their contexts in the cache and lift the whole average over the floor even where the walker's fills go first much sooner than after 8 cycles. With the bench and RTL of 22df02f they read 0.4251, 0.4221 and 0.4000, and the walker takes 11.07 cycles a record.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's coverage check holds the hand-written RTL to 90% of its lines and of its branches and reports no toggle figure. Its mutant check draws 30 mutants over all modules and 20 more in control logic, and the benches must catch 26 and 14 of them. A hang counts as caught, and a mutant that the check proves equivalent is replaced. Both checks run in ``make signoff`` at both levels, and in CI for the top. The slice's draw comes from the slice alone and runs the slice's list through the top, where the slice is placed four times. The top's draw covers every module, the slices' included.
 
-The top's list reaches 976 of 976 lines and 420 of 420 branches, and the slice's list 750 of 750 lines and 344 of 344 branches, on the current RTL with the bench at 9e77085 (``signoff run signoff/qpe_top.toml --only bench,coverage`` and ``signoff run signoff/qpe_slice.toml --only bench,coverage,mutants``). Before 9e77085 the top's list missed two lines and two branches (974 of 976 and 418 of 420, CI at 60713e3), which were the old-tail read held while its link buffer is full, in post ingress. With eight link words kept, an old-tail read needs posts to nine or more pairs of one slice in turn, and the nine-pair posts of ``pool`` now reach it in every slice. A monitor bound to post ingress in a scratch build of that traffic counted 202 held reads among the 207 old-tail reads of each slice.
+The top's list reaches 995 of 995 lines and 430 of 430 branches, and the slice's list 769 of 769 lines and 354 of 354 branches, with the bench and RTL of 22df02f (``signoff run signoff/qpe_top.toml --only bench,coverage,mutants`` and the same for ``qpe_slice``). Before 9e77085 the top's list missed two lines and two branches (974 of 976 and 418 of 420, CI at 60713e3), which were the old-tail read held while its link buffer is full, in post ingress. With eight link words kept, an old-tail read needs posts to nine or more pairs of one slice in turn, and the nine-pair posts of ``pool`` now reach it in every slice. A monitor bound to post ingress in a scratch build of that traffic counted 202 held reads among the 207 old-tail reads of each slice.
 
-The slice's draw at 1a18529 (``signoff run signoff/qpe_slice.toml --only bench,mutants``) gives the slice's row. It catches 24 and 101 in ``pool`` and 27 and 100 in ``rates``. The top's row is its draw on the RTL of 896642f with the bench at cd7f267 (the same command for ``qpe_top``):
+The slice's draw at 22df02f (``signoff run signoff/qpe_slice.toml --only bench,coverage,mutants``) gives the slice's row. It catches 3 in ``races_order``, 24 and 101 in ``pool`` and 27 and 100 in ``rates``. The top's row is its draw at 22df02f (the same command for ``qpe_top``):
 
 =====  ==========================  ==========================  ============================================
 level  all modules (bar 26)        control logic (bar 14)      survivors
@@ -659,6 +659,10 @@ mutant  change                                          finding
                                                         and the new owner completes with the old PSN and opcode. Retire and publish meet in one cycle,
                                                         with the ACK 9 cycles behind the donor's, in all four slices. The new owner's write goes first only
                                                         where no old-tail write takes its bank in that cycle, which in ``pool`` is slice 2.
+3       bit 1 of the round-robin pointer's group stuck  Caught by ``races_order`` at 22df02f (``walker_wrap_wait_records``). A pick in group 14 or 15 leaves the
+        at 0                                            pointer in group 12 or 13, so the next picks search groups 13 to 15 again, and the pointer does not wrap
+                                                        while a failed pair there is pending. The READY pair of group 0 then waits behind more than 448 of the
+                                                        failed pairs' records.
 ======  ==============================================  ========================================================================================================
 
 The top's survivors are these:
@@ -709,7 +713,7 @@ Open items
 - The two tasks at the end of ``pool`` that catch slice mutants 24 and 101 reach their races at cycles found in scratch runs, and nothing in the run checks that the race's state is reached. Scratch monitors on the same traffic saw the early publish in one of the three gaps and the retire meeting a publish in four of the twelve repetitions. A change of the free list, the bank arbitration or the walker's timing can move these windows, so the tasks must be checked again after such a change.
 - The walked-bank posts at the end of ``pool`` were written to reach the early publish of slice mutant 24. With eight kept link words they no longer reach that window, so that part of ``pool`` passes without testing what it was written for. Where its records fall in banks and in-flight slots depends on the free list and post ingress, and nothing in the run checks that the race's state is reached. The fill at one post per doorbell cycle does not keep each list in one bank, because allocation prefers a bank with no queued write. In a scratch run of the same fill in slice 0, the posts after one list was freed were allocated in all four banks. The nine-pair posts of ``pool`` therefore space their fill by three doorbell cycles.
 - Between two picks of the bitmap the walker takes one event's pair straight in, so a pending pair can wait for one turn of an event's pair beside each turn of the others, and a pair fed by events can take more than one turn while another waits. Taking no pair from events while the bitmap holds one would give one turn of each other pending pair, but it took the short-list flush to 1,538 cycles, because each pair then needs its context filled again.
-- A post in every ``db_clk`` cycle to the pairs of a short-list flush slows it to 4,473 cycles with 864 of those posts flushed beside it, against 1,904 at one completion per cycle (*Flush time*). The miss stands in ``signoff/pending``.
+- A post in every ``db_clk`` cycle to the pairs of a short-list flush slows it to 4,488 cycles with 846 of those posts flushed beside it, against 1,886 at one completion per cycle (*Flush time*). The miss stands in ``signoff/pending``.
 - Posts to 8 and 64 READY pairs and to 32 failed pairs of one slice, and events to 8 and 64 pairs of one slice, fall short of Throughput and stand as a miss in ``signoff/pending``.
 - Every SRAM timing figure rests on typical-only views and is an estimate.
 - The slice has 34,992 placed cells in slice-rt-8, 59% above the first estimate of 22,000, and the outline follows from it. The outline was fixed at RTL freeze.

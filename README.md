@@ -8,29 +8,30 @@ The routed top is 501.58 x 250.79 um (`make top-image`). Its west and east colum
 
 **Release 1.0** is commit e321a3d. Both levels of that release are signed off: one `make signoff` on a fresh clone with an empty build folder (run rb-2, `runs/rb2.rst`) gave SIGNOFF PASS with the release bars at `qpe_slice` and `qpe_top`, and every own check passed.
 
-**Main is not signed off.** Its slice RTL repairs faults of release 1.0, widens post ingress's forwarding and limits the walker's pairs taken straight from events (ff2547f). 62b4288 then counts a pair offered to the pending map toward the walker's limit from the cycle it is offered. The slice is laid out on that RTL in run rb-5 (`runs/rb5.rst`) and reads SIGNOFF OPEN with `--record`, open only on its mutant draw, with every own check of its half passing. The top is not yet laid out on slice-rb-5: its figures below are those of top-rb-3 (`runs/rb3.rst`), built on the slice of 896642f, which does not hold the walker changes. See *Since release 1.0* below. The table under *Targets and results* is release 1.0's.
+**Main is not signed off.** Its slice RTL repairs faults of release 1.0, widens post ingress's forwarding, limits the walker's pairs taken straight from events (ff2547f, 62b4288) and passes over a pending-map group whose pick found only pairs that the walker holds (2731182). The slice of 62b4288 is laid out in run rb-5 (`runs/rb5.rst`) and reads SIGNOFF OPEN with `--record`, open only on its mutant draw, with every own check of its half passing. The slice of 2731182 is being laid out again, and the top is not yet laid out on either: its figures below are those of top-rb-3 (`runs/rb3.rst`), built on the slice of 896642f, which holds none of the walker changes. See *Since release 1.0* below. The table under *Targets and results* is release 1.0's.
 
 ## Since release 1.0
 
 - The walker serves the pending pairs of each slice in turn, and between two of those picks it takes at most one pair straight from an event, so pairs that take events no longer keep the pending pairs waiting.
 - On lane 0, `rsp_ready` stays low after a response while completions wait, until one has been sent, so responses and completions share the lane at any credit count.
+- A pair that the walker holds, and that its own events keep pending, no longer stops the pending map's round, so its turn ends at 64 records when another pair waits.
 - Post ingress keeps the link words of the last eight published posts, so posts to up to four pairs of one slice are taken at one per `db_clk` cycle.
-- The bench has a check for each (`races_order`, `races_events`, `rates`), each seen to fail on 1.0's RTL, and the interface states the repaired rules.
+- The bench has a check for each (`races_order`, `races_events`, `rates`), each seen to fail on the RTL before its repair, and the interface states the repaired rules.
 
 | item (main) | limit | measured |
 |---|---|---|
-| posts accepted per `db_clk` cycle | 1.0 | 1.0 spread, one pair, 2 and 4 pairs of one slice; **missed**: 0.8620 (8 pairs of one slice), 0.6469 (64 pairs), 0.6278 (32 failed pairs) (bench run `rates`) |
-| events accepted per `core_clk` cycle | 1.0 | 1.0 spread and one pair; **missed**: 0.9650 (8 pairs of one slice), 0.7227 (64 pairs); one every two cycles for pairs of one context bank that miss the cache, as the interface states |
+| posts accepted per `db_clk` cycle | 1.0 | 1.0 spread, one pair, 2 and 4 pairs of one slice; **missed**: 0.8709 (8 pairs of one slice), 0.6549 (64 pairs), 0.6300 (32 failed pairs) (bench run `rates`) |
+| events accepted per `core_clk` cycle | 1.0 | 1.0 spread and one pair; **missed**: 0.9573 (8 pairs of one slice), 0.7210 (64 pairs); one every two cycles for pairs of one context bank that miss the cache, as the interface states |
 | mutants caught, slice | 85% of 30, 70% of 20 | **missed**: 25 of 30 (survivors 2, 13, 14, 15, 26), 20 of 20 |
 | mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 |
-| coverage, lines and branches | >= 90% | top list 976 of 976 and 420 of 420 |
-| flush of 1,024 records | <= 1,040 cycles | 1,032; 1,033 for 512 pairs of two; **missed** with a post in every `db_clk` cycle to the 512 pairs being flushed: 4,473 cycles with 864 posts flushed beside (1,904 at one completion per cycle) |
+| coverage, lines and branches | >= 90% | top list 995 of 995 and 430 of 430, slice list 769 of 769 and 354 of 354 |
+| flush of 1,024 records | <= 1,040 cycles | 1,032; 1,033 for 512 pairs of two; **missed** with a post in every `db_clk` cycle to the 512 pairs being flushed: 4,488 cycles with 846 posts flushed beside (1,886 at one completion per cycle) |
 | ACK west to east | <= 10 cycles | 10 |
 | slice layout (slice-rb-5) | sign-off | SIGNOFF OPEN, 27 checks passing, only the mutant draw open; setup +11.1 ps at SS, hold +5.1 ps (FF), port skew 42.4 ps, IR 0.63% (VDD), 47.7 mW, 24,745 um2; scan shift and floorplan checks pass |
 | top layout (top-rb-3, on the slice of 896642f) | sign-off | SIGNOFF OPEN, 28 checks passing, only *levels* open; setup +42.8 ps at SS, hold +12.0 ps (FF), port skew 44.4 ps, IR 1.05% (VDD) and 1.62% (VSS), 209.6 mW with its four slices, DRC and LVS clean |
 | flat timing of both levels (own check) | >= 0 | SS: func +9.8 / +17.2 ps (setup / hold), shift +948.8 / +17.2 ps; FF: func +346.1 / +7.1 ps, shift +1,081.8 / +9.8 ps |
 
-The bench figures come from `signoff run signoff/qpe_top.toml --only bench` at 1a18529, the top's mutant and coverage rows from `signoff run --only bench,coverage,mutants` at 9e77085, and the slice's mutant row from `signoff run signoff/qpe_slice.toml --only bench,mutants` at 1a18529. The slice's layout row comes from `make signoff-slice RECORD=1` at 88b955e (run rb-5), and the top's and the flat timing rows from `make signoff-top RECORD=1` at 4de51f5 (run rb-3), each with its own checks. `signoff/pending` lists the slice's mutant draw, the few-pair rates and the short-list flush under posts to its own pairs.
+The bench, mutant and coverage rows come from `signoff run --only bench,coverage,mutants` at 22df02f on each level. The slice's layout row comes from `make signoff-slice RECORD=1` at 88b955e (run rb-5), and the top's and the flat timing rows from `make signoff-top RECORD=1` at 4de51f5 (run rb-3), each with its own checks. `signoff/pending` lists the slice's mutant draw, the few-pair rates and the short-list flush under posts to its own pairs.
 
 ## Targets and results
 
@@ -63,11 +64,11 @@ SRAM timing rests on typical-only views with a 10% derate, and SRAM power on the
 
 ## Open
 
-- The slice's mutant draw catches 25 of 30 against 26, so the slice and, through *levels*, the top read SIGNOFF OPEN. Survivors 13, 14 and 15 are equivalent at the ports, and 2 and 26 change only timing that the interface does not bound (`doc/plan.rst`, *Coverage and mutants*). The traffic in `pool` that catches 24 and 101 meets its race at cycles found in scratch runs, and no check confirms that the race is reached.
+- The slice's mutant draw catches 25 of 30 against 26, so the slice and, through *levels*, the top read SIGNOFF OPEN. Survivors 13, 14 and 15 are equivalent at the ports, and 2 and 26 change only timing that the interface does not bound (`doc/plan.rst`, *Coverage and mutants*). Mutant 3, which the pending map's change of 2731182 let through the old bench, is caught by a check added for it. The traffic in `pool` that catches 24 and 101 meets its race at cycles found in scratch runs, and no check confirms that the race is reached.
 - Posts to more than four pairs of one slice and events to many pairs of one slice fall short of one per cycle (table above, `signoff/pending`).
-- The top is not yet laid out on slice-rb-5, so the top's sign-off, flat timing and the drop budget have not been run on main's RTL.
+- The slice is not yet laid out on main's RTL (2731182), and the top is not laid out on any slice since 896642f, so neither level's sign-off, flat timing or the drop budget has been run on main's RTL.
 - Between two picks of the pending map the walker takes one event's pair straight in, so a pending pair waits for one turn of each other pending pair and one turn of an event's pair beside each (the interface's bound). The stricter bound of one turn of each other pending pair, with no pair from events while the map holds one, took the short-list flush to 1,538 cycles (`doc/plan.rst`, *Walker*).
-- A short-list flush with a post in every `db_clk` cycle to its own pairs takes 4,473 cycles, against 1,904 at one completion per cycle (`signoff/pending`).
+- A short-list flush with a post in every `db_clk` cycle to its own pairs takes 4,488 cycles, against 1,886 at one completion per cycle (`signoff/pending`).
 - No release run has been made on main: `--release` is refused while `signoff/pending` has rows.
 - Release 1.0's open items stand for its layout: thin flat margins at SS, the top's sign-off reading the plain slice views, the west column's routing margin, the view gaps of `doc/integration.rst` and no spare cells (`doc/release.rst`).
 - The full build takes about 9 hours (`runs/rb2.rst`). In run rb-3 the top took 4 h 45 min from placement to GDS at 12 threads, and in run rb-5 the slice took 2 h 23 min from synthesis to its views at 8 threads.
