@@ -1,7 +1,7 @@
 Run rb-5: the layout on the pending map's earlier busy flag
 ===========================================================
 
-Run rb-5 lays out the slice again on the RTL of 62b4288, whose pending map counts a set toward ``busy`` from the cycle that it is offered, so that the walker's one event pair between two picks of the map is counted from then on. Its slice is slice-rb-5, and the top's attempt on it is top-rb-5. The slice's RTL is otherwise that of rb-4 (``runs/rb4.rst``), and its flow is unchanged since rb-4.
+Run rb-5 lays out the slice again on the RTL of 62b4288, whose pending map counts a set toward ``busy`` from the cycle that it is offered, so that the walker's one event pair between two picks of the map is counted from then on. Its slice is slice-rb-5, and the top's attempt on it is top-rb-5. The slice's RTL is otherwise that of rb-4 (``runs/rb4.rst``), and its flow is unchanged since rb-4. The pending map changed again in 2731182, and run rb-6 (``runs/rb6.rst``) lays the slice out on that RTL, so slice-rb-5 is no longer main's slice.
 
 Slice
 -----

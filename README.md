@@ -8,7 +8,7 @@ The routed top is 501.58 x 250.79 um (`make top-image`). Its west and east colum
 
 **Release 1.0** is commit e321a3d. Both levels of that release are signed off: one `make signoff` on a fresh clone with an empty build folder (run rb-2, `runs/rb2.rst`) gave SIGNOFF PASS with the release bars at `qpe_slice` and `qpe_top`, and every own check passed.
 
-**Main is not signed off.** Its slice RTL repairs faults of release 1.0, widens post ingress's forwarding, limits the walker's pairs taken straight from events (ff2547f, 62b4288) and passes over a pending-map group whose pick found only pairs that the walker holds (2731182). The slice of 62b4288 is laid out in run rb-5 (`runs/rb5.rst`) and reads SIGNOFF OPEN with `--record`, open only on its mutant draw, with every own check of its half passing. The slice of 2731182 is being laid out again, and the top is not yet laid out on either: its figures below are those of top-rb-3 (`runs/rb3.rst`), built on the slice of 896642f, which holds none of the walker changes. See *Since release 1.0* below. The table under *Targets and results* is release 1.0's.
+**Main is not signed off.** Its slice RTL repairs faults of release 1.0, widens post ingress's forwarding, limits the walker's pairs taken straight from events (ff2547f, 62b4288) and passes over a pending-map group whose pick found only pairs that the walker holds (2731182). The slice is laid out on that RTL in run rb-6 (`runs/rb6.rst`) and reads SIGNOFF OPEN with `--record`, open only on its mutant draw, with every own check of its half passing. The top is not yet laid out on slice-rb-6: its figures below are those of top-rb-3 (`runs/rb3.rst`), built on the slice of 896642f, which holds none of the walker changes. See *Since release 1.0* below. The table under *Targets and results* is release 1.0's.
 
 ## Since release 1.0
 
@@ -27,11 +27,11 @@ The routed top is 501.58 x 250.79 um (`make top-image`). Its west and east colum
 | coverage, lines and branches | >= 90% | top list 995 of 995 and 430 of 430, slice list 769 of 769 and 354 of 354 |
 | flush of 1,024 records | <= 1,040 cycles | 1,032; 1,033 for 512 pairs of two; **missed** with a post in every `db_clk` cycle to the 512 pairs being flushed: 4,488 cycles with 846 posts flushed beside (1,886 at one completion per cycle) |
 | ACK west to east | <= 10 cycles | 10 |
-| slice layout (slice-rb-5) | sign-off | SIGNOFF OPEN, 27 checks passing, only the mutant draw open; setup +11.1 ps at SS, hold +5.1 ps (FF), port skew 42.4 ps, IR 0.63% (VDD), 47.7 mW, 24,745 um2; scan shift and floorplan checks pass |
+| slice layout (slice-rb-6) | sign-off | SIGNOFF OPEN, 27 checks passing, only the mutant draw open; setup +9.6 ps at SS, hold +5.1 ps (FF), port skew 47.0 ps, IR 0.87% (VDD), 47.8 mW, 24,745 um2; scan shift and floorplan checks pass |
 | top layout (top-rb-3, on the slice of 896642f) | sign-off | SIGNOFF OPEN, 28 checks passing, only *levels* open; setup +42.8 ps at SS, hold +12.0 ps (FF), port skew 44.4 ps, IR 1.05% (VDD) and 1.62% (VSS), 209.6 mW with its four slices, DRC and LVS clean |
 | flat timing of both levels (own check) | >= 0 | SS: func +9.8 / +17.2 ps (setup / hold), shift +948.8 / +17.2 ps; FF: func +346.1 / +7.1 ps, shift +1,081.8 / +9.8 ps |
 
-The bench, mutant and coverage rows come from `signoff run --only bench,coverage,mutants` at 22df02f on each level. The slice's layout row comes from `make signoff-slice RECORD=1` at 88b955e (run rb-5), and the top's and the flat timing rows from `make signoff-top RECORD=1` at 4de51f5 (run rb-3), each with its own checks. `signoff/pending` lists the slice's mutant draw, the few-pair rates and the short-list flush under posts to its own pairs.
+The bench, mutant and coverage rows come from `signoff run --only bench,coverage,mutants` at 22df02f on each level. The slice's layout row comes from `make signoff-slice RECORD=1` at 399f293 (run rb-6), and the top's and the flat timing rows from `make signoff-top RECORD=1` at 4de51f5 (run rb-3), each with its own checks. `signoff/pending` lists the slice's mutant draw, the few-pair rates and the short-list flush under posts to its own pairs.
 
 ## Targets and results
 
@@ -66,12 +66,12 @@ SRAM timing rests on typical-only views with a 10% derate, and SRAM power on the
 
 - The slice's mutant draw catches 25 of 30 against 26, so the slice and, through *levels*, the top read SIGNOFF OPEN. Survivors 13, 14 and 15 are equivalent at the ports, and 2 and 26 change only timing that the interface does not bound (`doc/plan.rst`, *Coverage and mutants*). Mutant 3, which the pending map's change of 2731182 let through the old bench, is caught by a check added for it. The traffic in `pool` that catches 24 and 101 meets its race at cycles found in scratch runs, and no check confirms that the race is reached.
 - Posts to more than four pairs of one slice and events to many pairs of one slice fall short of one per cycle (table above, `signoff/pending`).
-- The slice is not yet laid out on main's RTL (2731182), and the top is not laid out on any slice since 896642f, so neither level's sign-off, flat timing or the drop budget has been run on main's RTL.
+- The top is not yet laid out on slice-rb-6, so the top's sign-off, flat timing and the drop budget have not been run on main's RTL. A top on slice-rb-6 was in detailed routing at 399f293 (`runs/rb6.rst`).
 - Between two picks of the pending map the walker takes one event's pair straight in, so a pending pair waits for one turn of each other pending pair and one turn of an event's pair beside each (the interface's bound). The stricter bound of one turn of each other pending pair, with no pair from events while the map holds one, took the short-list flush to 1,538 cycles (`doc/plan.rst`, *Walker*).
 - A short-list flush with a post in every `db_clk` cycle to its own pairs takes 4,488 cycles, against 1,886 at one completion per cycle (`signoff/pending`).
 - No release run has been made on main: `--release` is refused while `signoff/pending` has rows.
 - Release 1.0's open items stand for its layout: thin flat margins at SS, the top's sign-off reading the plain slice views, the west column's routing margin, the view gaps of `doc/integration.rst` and no spare cells (`doc/release.rst`).
-- The full build takes about 9 hours (`runs/rb2.rst`). In run rb-3 the top took 4 h 45 min from placement to GDS at 12 threads, and in run rb-5 the slice took 2 h 23 min from synthesis to its views at 8 threads.
+- The full build takes about 9 hours (`runs/rb2.rst`). In run rb-3 the top took 4 h 45 min from placement to GDS at 12 threads, and in runs rb-5 and rb-6 the slice took 2 h 23 min from synthesis to its views at 8 threads.
 
 ## Using it
 
