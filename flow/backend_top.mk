@@ -90,14 +90,24 @@ $(TOP)/8_fix4.odb: $(TOP)/8_fix4.key $(TOP)/8_fix3.odb
 	STAGE=8_fix4 SLICE_MIN_VIEWS=$(SLICE_VIEWS) SLICE_SETUP_VIEWS=$(SLICE_VIEWS) INPUT_DB=$(TOP)/8_fix3.odb SPEF=$(TOP)/8_fix3.spef $(TOP_RUN) -log $(TOP)/8_fix4.log flow/fix2.tcl
 	mv $@.tmp $@
 
+# INPUT SLEW SWAPS
+# A net still over the slew bar whose driver is LVT already: the drivers of that driver's
+# inputs move to LVT, with no wire changed (flow/fix5_top.tcl).
+$(TOP)/8_fix5.key: FORCE $(TOP)/8_fix4.odb
+	@$(STAMP) $@ $(TOP)/8_fix4.odb $(TOP)/8_fix3.spef flow/fix5_top.tcl $(TOP_BACKEND) --text "$(TOP_TOOLS)"
+
+$(TOP)/8_fix5.odb: $(TOP)/8_fix5.key $(TOP)/8_fix4.odb
+	SLICE_MIN_VIEWS=$(SLICE_VIEWS) SLICE_SETUP_VIEWS=$(SLICE_VIEWS) INPUT_DB=$(TOP)/8_fix4.odb SPEF=$(TOP)/8_fix3.spef $(TOP_RUN) -log $(TOP)/8_fix5.log flow/fix5_top.tcl
+	mv $@.tmp $@
+
 # FILL AND GDS
 # The slice's own GDS is merged as a cell. The kit ships no layout for the SRAMs, so the
 # merge is told to leave them empty, the slice's fakeram_256x64 among them.
-$(TOP)/9_final.key: FORCE $(TOP)/8_fix4.odb
-	@$(STAMP) $@ $(TOP)/8_fix4.odb flow/final_top.tcl $(TOP_BACKEND) --text "$(TOP_TOOLS)"
+$(TOP)/9_final.key: FORCE $(TOP)/8_fix5.odb
+	@$(STAMP) $@ $(TOP)/8_fix5.odb flow/final_top.tcl $(TOP_BACKEND) --text "$(TOP_TOOLS)"
 
-$(TOP)/9_final.odb: $(TOP)/9_final.key $(TOP)/8_fix4.odb
-	INPUT_DB=$(TOP)/8_fix4.odb $(TOP_RUN) -log $(TOP)/9_final.log flow/final_top.tcl
+$(TOP)/9_final.odb: $(TOP)/9_final.key $(TOP)/8_fix5.odb
+	INPUT_DB=$(TOP)/8_fix5.odb $(TOP_RUN) -log $(TOP)/9_final.log flow/final_top.tcl
 	mv $@.tmp $@
 
 $(TOP)/klayout.lyt: $(PLATFORM)/.done $(SLICE)/views/.done
@@ -124,7 +134,7 @@ top-cts: $(TOP)/6_cts.odb
 top-grt: $(TOP)/7_grt.odb
 top-route: $(TOP)/8_route.odb
 top-eco: $(TOP)/8_eco.odb
-top-fix: $(TOP)/8_fix4.odb
+top-fix: $(TOP)/8_fix5.odb
 top-final: $(TOP)/9_final.gds
 top-image: $(TOP)/9_final.png
 	cp $< doc/images/qpe_top_route.png
