@@ -708,7 +708,7 @@ Beyond the ``signoff`` command the project has its own short scripts. These exis
 Open items
 ----------
 
-- Release 1.0 (e321a3d) was signed off on run rb-2 (``runs/rb2.rst``). One ``make signoff`` from an empty build folder gave SIGNOFF PASS with the release bars at both levels, on layouts byte-identical to slice-rt-8 and top-rt-12 of the RTL before 2d64990, and every own check passed. Main's RTL has three repairs since: the walker's round-robin pick, the response merge at one lane credit, and eight kept link words. Both levels are laid out on that RTL in run rb-3 (``runs/rb3.rst``) and read SIGNOFF OPEN with ``--record``: the slice on its mutant draw and the top on *levels* alone, with every own check passing. ff2547f and 62b4288 then limit the walker's pairs taken straight from events, and 2731182 passes over a pending-map group whose pick found only held pairs. The slice is laid out on that RTL in run rb-6 (``runs/rb6.rst``), and the top is not yet laid out on slice-rb-6. The layout figures of this plan (placement, timing, Vt mix, floorplan and IR drop) still describe rb-2's layout, and those of the later runs are in their records and the README.
+- Release 1.0 (e321a3d) was signed off on run rb-2 (``runs/rb2.rst``). One ``make signoff`` from an empty build folder gave SIGNOFF PASS with the release bars at both levels, on layouts byte-identical to slice-rt-8 and top-rt-12 of the RTL before 2d64990, and every own check passed. Main's RTL has three repairs since: the walker's round-robin pick, the response merge at one lane credit, and eight kept link words. Both levels are laid out on that RTL in run rb-3 (``runs/rb3.rst``) and read SIGNOFF OPEN with ``--record``: the slice on its mutant draw and the top on *levels* alone, with every own check passing. ff2547f and 62b4288 then limit the walker's pairs taken straight from events, and 2731182 passes over a pending-map group whose pick found only held pairs. Both levels are laid out on that RTL in run rb-6 (``runs/rb6.rst``) and read SIGNOFF OPEN with ``--record``, the slice on its mutant draw and the top on *levels*. Its flat timing fails by 19.2 ps at SS, on ``rsp_valid`` into ``u_slice0``'s ``rsp_ready`` register. The layout figures of this plan (placement, timing, Vt mix, floorplan and IR drop) still describe rb-2's layout, and those of the later runs are in their records and the README.
 - The slice's mutant check is open at 25 of 30 against 26 (``signoff/pending``). The survivors left change no content at the ports, or only timing that the interface does not bound.
 - The two tasks at the end of ``pool`` that catch slice mutants 24 and 101 reach their races at cycles found in scratch runs, and nothing in the run checks that the race's state is reached. Scratch monitors on the same traffic saw the early publish in one of the three gaps and the retire meeting a publish in four of the twelve repetitions. A change of the free list, the bank arbitration or the walker's timing can move these windows, so the tasks must be checked again after such a change.
 - The walked-bank posts at the end of ``pool`` were written to reach the early publish of slice mutant 24. With eight kept link words they no longer reach that window, so that part of ``pool`` passes without testing what it was written for. Where its records fall in banks and in-flight slots depends on the free list and post ingress, and nothing in the run checks that the race's state is reached. The fill at one post per doorbell cycle does not keep each list in one bank, because allocation prefers a bank with no queued write. In a scratch run of the same fill in slice 0, the posts after one list was freed were allocated in all four banks. The nine-pair posts of ``pool`` therefore space their fill by three doorbell cycles.

@@ -75,6 +75,7 @@ slice-rb-4   ab6875b    slice  sign-off      +8.5      0           +5.0    0    
 slice-rb-5   88b955e    slice  sign-off      +11.1     0           +5.1    0         0    40,928 cells, mutants 25   rb5.rst
 top-rb-5     88b955e    top    route         -82.5     -1,263      +16.0   0         0    stopped in the ECO         rb5.rst
 slice-rb-6   399f293    slice  sign-off      +9.6      0           +5.1    0         0    40,941 cells, mutants 25   rb6.rst
+top-rb-6     da9f413    top    sign-off      +33.2     0           +13.9   0         0    12,053 cells, flat -19.2   rb6.rst
 ===========  =========  =====  ============  ========  ==========  ======  ========  ===  =========================  =========================
 
 The slice of run slice-5 places 34,193 standard cells (33,746 RVT, 447 LVT), 3,699 taps and 10 macros. Its worst paths are the co  ntext cache entry loads from ``ev_apply_way`` (22 levels, +0.3 ps) and the pending map's picker (20 levels, +1.0 ps). The top of run top-4 places 7,849 standard cells of its own (6,986 RVT, 863 LVT), 4,446 taps, 3 SRAMs and the 4 slices, and its worst paths are the slice reset register to the four ``core_rst_n`` pins (+5.7 to +54.8 ps).
@@ -113,4 +114,4 @@ Run top-rb-3 is the top of 4de51f5 on the views of slice-rb-3, from placement to
 
 Run slice-rb-4 is the slice of ff2547f from synthesis, with the second fix pass of ab6875b, signed off with ``--record`` (``SIGNOFF OPEN``, 27 checks passing, only the mutant draw open). Run slice-rb-5 is the slice of 62b4288 from synthesis at 8 threads, signed off with ``--record`` at 88b955e (``SIGNOFF OPEN``, 27 checks passing, only the mutant draw open). Their WNS and hold are sign-off's, and their hold figures are the worst of all modes and corners (FF).
 
-Run top-rb-5 is the top from synthesis on the views of slice-rb-5, stopped in its ECO when 2731182 changed the pending map; its figures are those of the route stage. Run slice-rb-6 is the slice of 2731182 from synthesis at 8 threads, signed off with ``--record`` at 399f293 with the bench of 22df02f (``SIGNOFF OPEN``, 27 checks passing, only the mutant draw open); its WNS and hold are sign-off's, and its hold figure is the worst of all modes and corners (FF).
+Run top-rb-5 is the top from synthesis on the views of slice-rb-5, stopped in its ECO when 2731182 changed the pending map; its figures are those of the route stage. Run slice-rb-6 is the slice of 2731182 from synthesis at 8 threads, signed off with ``--record`` at 399f293 with the bench of 22df02f (``SIGNOFF OPEN``, 27 checks passing, only the mutant draw open); its WNS and hold are sign-off's, and its hold figure is the worst of all modes and corners (FF). Run top-rb-6 is the top of da9f413 on the views of slice-rb-6, resumed once in its detailed route, with the input slew swaps of ``8_fix5``, signed off with ``--record`` (``SIGNOFF OPEN``, 28 checks passing, only levels open); its own flat timing check fails at SS in the functional mode by 19.2 ps, on ``rsp_valid`` into ``u_slice0``.

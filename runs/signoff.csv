@@ -51,34 +51,44 @@ qpe_top,bench_ack_latency_cycles,10
 qpe_top,bench_event_rate,1
 qpe_top,bench_event_rate_one_bank_misses,0.988
 qpe_top,bench_event_rate_one_pair,1
-qpe_top,bench_event_rate_pairs_one_slice_64,0.722
-qpe_top,bench_event_rate_pairs_one_slice_8,0.972
+qpe_top,bench_event_rate_pairs_one_slice_64,0.721
+qpe_top,bench_event_rate_pairs_one_slice_8,0.9573
+qpe_top,bench_event_rate_shared_bank,0.4251
+qpe_top,bench_event_rate_shared_bank_from_record_9,0.4221
+qpe_top,bench_event_rate_shared_bank_worst_180_cycles,0.4
 qpe_top,bench_event_rate_two_pairs_one_bank,1
 qpe_top,bench_flush_cycles,1032
 qpe_top,bench_flush_cycles_short_lists,1033
 qpe_top,bench_flush_cycles_with_posts,1032
+qpe_top,bench_flush_short_lists_with_posts_beside,846
+qpe_top,bench_flush_short_lists_with_posts_cycles,4488
 qpe_top,bench_post_rate,1
-qpe_top,bench_post_rate_failed_pairs_one_slice,0.626
-qpe_top,bench_post_rate_few_pairs_one_slice,0.6496
+qpe_top,bench_post_rate_failed_pairs_one_slice,0.63
+qpe_top,bench_post_rate_few_pairs_one_slice,0.6549
 qpe_top,bench_post_rate_one_pair,1
 qpe_top,bench_post_rate_pairs_one_slice_2,1
 qpe_top,bench_post_rate_pairs_one_slice_4,1
-qpe_top,bench_post_rate_pairs_one_slice_64,0.6496
-qpe_top,bench_post_rate_pairs_one_slice_8,0.8504
+qpe_top,bench_post_rate_pairs_one_slice_64,0.6549
+qpe_top,bench_post_rate_pairs_one_slice_8,0.8709
 qpe_top,bench_post_rate_two_pairs_one_bank,0.9987
 qpe_top,bench_power_from_ns,3665.5
 qpe_top,bench_power_to_ns,18041.5
-qpe_top,bench_walker_cycles_per_record_shared_bank,10.65
-qpe_top,cell_area_um2,1817.34
+qpe_top,bench_walker_busy_pair_wait_records,98
+qpe_top,bench_walker_cycles_per_record_shared_bank,11.07
+qpe_top,bench_walker_refused_wait_records,64
+qpe_top,bench_walker_turn_completions,223
+qpe_top,bench_walker_turn_wait_cycles,305
+qpe_top,bench_walker_wrap_wait_records,361
+qpe_top,cell_area_um2,1808.62
 qpe_top,core_area_um2,124049
 qpe_top,die_area_um2,125789
 qpe_top,excepted_endpoints,76
 qpe_top,exceptions,14
-qpe_top,hold_slack_ns,0.012011
+qpe_top,hold_slack_ns,0.013887
 qpe_top,max_delays_ns,1.1976
 qpe_top,period_ns,1.1976
-qpe_top,power_mw,209.575
-qpe_top,setup_slack_ns,0.04284
+qpe_top,power_mw,209.919
+qpe_top,setup_slack_ns,0.033247
 qpe_top,synth_cells,6468
 qpe_top,timed_endpoints,12704
-qpe_top,wire_length_um,257177
+qpe_top,wire_length_um,248345

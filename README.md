@@ -8,7 +8,7 @@ The routed top is 501.58 x 250.79 um (`make top-image`). Its west and east colum
 
 **Release 1.0** is commit e321a3d. Both levels of that release are signed off: one `make signoff` on a fresh clone with an empty build folder (run rb-2, `runs/rb2.rst`) gave SIGNOFF PASS with the release bars at `qpe_slice` and `qpe_top`, and every own check passed.
 
-**Main is not signed off.** Its slice RTL repairs faults of release 1.0, widens post ingress's forwarding, limits the walker's pairs taken straight from events (ff2547f, 62b4288) and passes over a pending-map group whose pick found only pairs that the walker holds (2731182). The slice is laid out on that RTL in run rb-6 (`runs/rb6.rst`) and reads SIGNOFF OPEN with `--record`, open only on its mutant draw, with every own check of its half passing. The top is not yet laid out on slice-rb-6: its figures below are those of top-rb-3 (`runs/rb3.rst`), built on the slice of 896642f, which holds none of the walker changes. See *Since release 1.0* below. The table under *Targets and results* is release 1.0's.
+**Main is not signed off.** Its slice RTL repairs faults of release 1.0, widens post ingress's forwarding, limits the walker's pairs taken straight from events (ff2547f, 62b4288) and passes over a pending-map group whose pick found only pairs that the walker holds (2731182). Both levels are laid out on that RTL in run rb-6 (`runs/rb6.rst`) and read SIGNOFF OPEN with `--record`: the slice only on its mutant draw, the top only on *levels*. Every own check passes except flat timing, which fails by 19.2 ps at SS on `rsp_valid` into `u_slice0`'s `rsp_ready` register. See *Since release 1.0* below. The table under *Targets and results* is release 1.0's.
 
 ## Since release 1.0
 
@@ -28,10 +28,10 @@ The routed top is 501.58 x 250.79 um (`make top-image`). Its west and east colum
 | flush of 1,024 records | <= 1,040 cycles | 1,032; 1,033 for 512 pairs of two; **missed** with a post in every `db_clk` cycle to the 512 pairs being flushed: 4,488 cycles with 846 posts flushed beside (1,886 at one completion per cycle) |
 | ACK west to east | <= 10 cycles | 10 |
 | slice layout (slice-rb-6) | sign-off | SIGNOFF OPEN, 27 checks passing, only the mutant draw open; setup +9.6 ps at SS, hold +5.1 ps (FF), port skew 47.0 ps, IR 0.87% (VDD), 47.8 mW, 24,745 um2; scan shift and floorplan checks pass |
-| top layout (top-rb-3, on the slice of 896642f) | sign-off | SIGNOFF OPEN, 28 checks passing, only *levels* open; setup +42.8 ps at SS, hold +12.0 ps (FF), port skew 44.4 ps, IR 1.05% (VDD) and 1.62% (VSS), 209.6 mW with its four slices, DRC and LVS clean |
-| flat timing of both levels (own check) | >= 0 | SS: func +9.8 / +17.2 ps (setup / hold), shift +948.8 / +17.2 ps; FF: func +346.1 / +7.1 ps, shift +1,081.8 / +9.8 ps |
+| top layout (top-rb-6) | sign-off | SIGNOFF OPEN, 28 checks passing, only *levels* open; setup +33.2 ps at SS, hold +13.9 ps (FF), port skew 25.5 ps, IR 1.09% (VDD) and 1.62% (VSS), 209.9 mW with its four slices, DRC and LVS clean; scan shift, X check, views, SLVT, Vt mix, floorplan and drop budget (1.954% and 2.353%) pass |
+| flat timing of both levels (own check) | >= 0 | **missed** at SS: func -19.2 / +9.0 ps (setup / hold), shift +934.5 / +9.0 ps; FF: func +348.8 / +5.1 ps, shift +1,077.3 / +6.6 ps |
 
-The bench, mutant and coverage rows come from `signoff run --only bench,coverage,mutants` at 22df02f on each level. The slice's layout row comes from `make signoff-slice RECORD=1` at 399f293 (run rb-6), and the top's and the flat timing rows from `make signoff-top RECORD=1` at 4de51f5 (run rb-3), each with its own checks. `signoff/pending` lists the slice's mutant draw, the few-pair rates and the short-list flush under posts to its own pairs.
+The bench, mutant and coverage rows come from `signoff run --only bench,coverage,mutants` at 22df02f on each level. The slice's layout row comes from `make signoff-slice RECORD=1` at 399f293, and the top's and the flat timing rows from `make signoff-top RECORD=1` at da9f413, both in run rb-6 and each with its own checks. `signoff/pending` lists the slice's mutant draw, the few-pair rates and the short-list flush under posts to its own pairs.
 
 ## Targets and results
 
@@ -66,12 +66,12 @@ SRAM timing rests on typical-only views with a 10% derate, and SRAM power on the
 
 - The slice's mutant draw catches 25 of 30 against 26, so the slice and, through *levels*, the top read SIGNOFF OPEN. Survivors 13, 14 and 15 are equivalent at the ports, and 2 and 26 change only timing that the interface does not bound (`doc/plan.rst`, *Coverage and mutants*). Mutant 3, which the pending map's change of 2731182 let through the old bench, is caught by a check added for it. The traffic in `pool` that catches 24 and 101 meets its race at cycles found in scratch runs, and no check confirms that the race is reached.
 - Posts to more than four pairs of one slice and events to many pairs of one slice fall short of one per cycle (table above, `signoff/pending`).
-- The top is not yet laid out on slice-rb-6, so the top's sign-off, flat timing and the drop budget have not been run on main's RTL. A top on slice-rb-6 was in detailed routing at 399f293 (`runs/rb6.rst`).
+- Flat timing of top-rb-6 fails at SS in the functional mode by 19.2 ps, from the top's `rsp_valid` register through the hold buffer `hold4574` and the inverter `_5327_` into `u_slice0`'s `rsp_ready` register. The top's swap pass read the path on the views' setup twins at +9.9 ps. Every top-side cell of the path is LVT already, so the repair needs a wire change (the hold buffer out, or the inverter upsized) as a scripted stage after `8_fix5`, and a new sign-off; neither has been made (`runs/rb6.rst`).
 - Between two picks of the pending map the walker takes one event's pair straight in, so a pending pair waits for one turn of each other pending pair and one turn of an event's pair beside each (the interface's bound). The stricter bound of one turn of each other pending pair, with no pair from events while the map holds one, took the short-list flush to 1,538 cycles (`doc/plan.rst`, *Walker*).
 - A short-list flush with a post in every `db_clk` cycle to its own pairs takes 4,488 cycles, against 1,886 at one completion per cycle (`signoff/pending`).
 - No release run has been made on main: `--release` is refused while `signoff/pending` has rows.
 - Release 1.0's open items stand for its layout: thin flat margins at SS, the top's sign-off reading the plain slice views, the west column's routing margin, the view gaps of `doc/integration.rst` and no spare cells (`doc/release.rst`).
-- The full build takes about 9 hours (`runs/rb2.rst`). In run rb-3 the top took 4 h 45 min from placement to GDS at 12 threads, and in runs rb-5 and rb-6 the slice took 2 h 23 min from synthesis to its views at 8 threads.
+- The full build takes about 9 hours (`runs/rb2.rst`). In run rb-6 the top took 5 h 03 min from its detailed route to GDS at 12 threads (the detailed route 2 h 16 min, the ECO and three fix passes 2 h 43 min), and the slice 2 h 23 min from synthesis to its views at 8 threads.
 
 ## Using it
 
